@@ -1,0 +1,236 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below was
+shown with a failing case, the plan was fixed, and the fix is covered by the
+test or run named in the last column. A second set of cases (S1 to S6) came
+from a later reading of the plan and the requirements, with nothing run; each
+was worked through against the design as it stands.
+
+State is *open* until the named test or run exists and passes on the current
+design, and *closed* after. The run or commit that closed a row is named in
+runs/README.rst.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - O1
+     - high
+     - The HT, VHT, HE and EHT short training fields later in a PPDU have the
+       same 16-sample period, so a rearmed detector declares a second burst
+       inside one PPDU.
+     - The detector stays disarmed after a declaration and rearms after a
+       programmed quiet time on the summed P of the mask, or a maximum
+       hold-off.
+     - bench runs ``test=ppdu_full`` and ``test=ppdu_half``
+     - open
+   * - O2
+     - high
+     - The sums read-modify-write spans several cycles and a stream can
+       return after 1, 2, 3 or 5 beats, so a single forward loses updates and
+       P can wrap for good.
+     - The four-term change is computed ahead of a single-add loop, and the
+       stream is compared with every update in flight, the newest winning.
+     - bench run ``test=sums_order`` (ascending and descending frames, back to
+       back and spaced, both rates, offset words bit-exact)
+     - open
+   * - O3
+     - medium
+     - With one shifted word per pass, 12 lanes need two passes per stream,
+       over the 4 us report bound.
+     - Lanes take consecutive (stream, lag) entries, one shifted word per
+       stream in a pass.
+     - correlator unit bench at LANES 12, 16 and 24 (cycle count and report
+       latency)
+     - open
+   * - O4
+     - medium
+     - The first estimate term can reach the estimate adder before the
+       occupancy decision that gates it.
+     - The mask is frozen before a guard frame, and the window starts at the
+       second frame after the freeze.
+     - bench run ``test=decl_boundary`` at both rates
+     - open
+   * - O5
+     - medium
+     - The kit's macro models OR each write into the old word, and the
+       two-port ones have single-port pins.
+     - The project's own models with the Liberty pins, plain overwrite and
+       the write mask, in RTL and netlist simulation.
+     - every bench run (two bursts per run, second report against the
+       model), gate-level simulation at sign-off
+     - open
+   * - L1
+     - high
+     - A one-cycle answer from the port stage inside the stopped-clock gap
+       of a rate switch is never seen, and every later report is dropped.
+     - Two-phase request and acknowledge bits between the core and the
+       ``clk_fast`` port stage.
+     - bench run ``test=rate_switch`` (two reports pending, ``rpt_ready``
+       rising in each cycle from 4 before to 8 after the switch)
+     - open
+   * - L2
+     - high
+     - At half rate a one-cycle ``core_rst_n`` pulse between two ``clk_slow``
+       edges resets the port stage and not the core.
+     - The reset is captured at the pin and stretched until the core has
+       seen four edges, and every core, port-stage and mux flop takes it from
+       that signal (the mux flops since excluded, see S4).
+     - bench run ``test=core_reset`` (pulses of 1, 2 and 3 ``clk_fast``
+       cycles at each phase, a report held, an access in the first cycle
+       after)
+     - open
+   * - L3
+     - high
+     - Clearing one side of the ingress FIFO alone drops beats and can make a
+       Gray pointer jump by two steps.
+     - Pointers clear only while both resets are asserted, a core reset
+       keeps the queue and drops ``fe_tready``, a front-end reset stops the
+       writer and the core drains.
+     - bench run ``test=fe_reset`` (reset swept in small steps, every
+       accepted beat processed exactly once by the ``BEATS`` count)
+     - open
+   * - L4
+     - medium
+     - ``|S|^2 >= th^2 P^2`` holds when S and P are zero, so silent chains
+       declare bursts continuously.
+     - A stream also needs P at or above a programmed floor, reset value 256.
+     - bench run ``test=silent``
+     - open
+   * - L5
+     - high
+     - A non-inverting gate, OR and test mux stretch the high phase by about
+       9 ps at SS, below the 444 ps minimum pulse.
+     - Gates and combine from inverting NAND stages in matched pairs with
+       equal loads, both phases measured at the mux output.
+     - mode-switch simulation on the routed netlist with delays, sign-off's
+       pulse-width check
+     - open
+   * - B1
+     - high
+     - A mux chain of three non-inverting stages, a trunk and a stock tree
+       give about 425 ps of insertion, over 350 ps.
+     - One three-input NAND mux stage with ``scan_clk`` as an input, SLVT
+       clock cells, an M7 trunk to the centre, an H-tree to four taps, budget
+       340 ps, the port branch through a copy of the mux stage.
+     - insertion and skew per domain after the clock tree and after routing,
+       SS and FF, full and half
+     - open
+   * - B2
+     - medium
+     - The per-cycle budget used an SLVT flop's clock-to-output, and two
+       chained CORDIC iterations do not fit.
+     - Budget 690 ps of logic, the second iteration computed for both
+       directions.
+     - synthesis and placement at SS with scan flops (runs/ table)
+     - open
+   * - B3
+     - medium
+     - A 145 um core leaves out the keep-out and the SRAM hold buffers, so
+       utilization starts near 58%.
+     - ``W^2 x 15/16 = (cells + hold buffers + macros) / 0.53``, recomputed
+       by the floorplan script from synthesis.
+     - floorplan check (utilization over the core less the keep-out)
+     - open
+   * - B4
+     - medium
+     - Four capture macros cannot stand south of the centre with pins facing
+       east.
+     - A 2 x 2 block across the centre line at the west of the lanes, the
+       columns facing each other across a 15 um channel.
+     - floorplan check of orientation and halos, global route with no
+       overflow in the channel
+     - open
+   * - B5
+     - medium
+     - An own trunk with gated lane branches gave 84 ps of skew, and SRAMs on
+       a separate macro tree were clocked 150 ps early.
+     - One gate per lane at its tap, gated branches balanced afterwards, SRAM
+       clock pins hung on the register tree after the tree is built.
+     - skew per domain at SS and FF after the tree and after routing, SRAM
+       clock pins counted as sinks
+     - open
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - S1
+     - medium
+     - Freezing the mask at the first subchannel to qualify reports a
+       16-subchannel burst whose subchannel 3 qualified one frame early as
+       a single subchannel.
+     - After the declaration the mask keeps growing for ``OCCUPY.GROW``
+       frames (reset 2) and is frozen then, and the estimate starts two
+       frames after the freeze.
+     - bench run ``test=wideband`` (mask 0xFFFF)
+     - open
+   * - S2
+     - medium
+     - With the history slot taken from a frame count, subchannels 8 to 15
+       resume at full rate in the wrong slot after half rate, and their P
+       never returns to zero.
+     - Each stream has its own pair index, advanced only by its own beats
+       and cleared by the reset sweep.
+     - bench run on case ``resume`` (half rate, then full rate, then a weak
+       burst on subchannels 8 to 15 detected)
+     - open
+   * - S3
+     - medium
+     - A core reset in mid-frame, with frames tracked in the core, splits
+       every later frame across two true frames with no error.
+     - Frames are tracked on the FIFO's write side, which a core reset leaves
+       alone, and each beat carries ``first`` and ``last`` flags.
+     - bench run ``test=core_reset`` (reset in mid-frame, next burst
+       bit-exact)
+     - open
+   * - S4
+     - high
+     - Resetting the mux flops with the core either stops ``core_clk`` in
+       reset or makes a short pulse at half rate.
+     - The mux flops take no reset and the rate select initializes them, and
+       the core reset is held until the core has seen four edges.
+     - bench run ``test=core_reset`` at half rate, mode-switch simulation
+     - open
+   * - S5
+     - high
+     - Frames sent back to back at half rate leave 8 beats queued, which
+       takes the offset word to 30 cycles against 27.
+     - Twelve CORDIC iterations, two per cycle, and at half rate every second
+       CORDIC register bypassed: 25 cycles worst case.
+     - bench run ``test=workload`` (``offset_latency_cycles`` at both rates,
+       back-to-back frames at half rate)
+     - open
+   * - S6
+     - high
+     - The output delay counts from the port flop's clock, so a port branch
+       matched to a 340 ps core tree plus clock-to-output misses 445 ps by
+       about 60 ps.
+     - None needed: the port budgets count from the mean clock arrival at
+       the port registers (``at_mean_arrival``), as the plan's finding B1
+       already noted, so the insertion delay is not charged to the 417 ps
+       left after the output delay and uncertainty. What remains is
+       clock-to-output, the output buffer and the wire, about 115 ps.
+     - sign-off timing of ``rpt_`` and ``ofs_`` outputs in full and half at
+       SS and FF
+     - open

@@ -1,0 +1,337 @@
+Marsabit-SYNC interface
+=======================
+
+The block has five interfaces: the front-end sample stream on the west edge,
+the report and offset ports on the east edge, the APB register port and the
+scan port on the south edge, and the clock and reset pins. Every input is
+sampled on the rising edge of its clock, every reset is synchronous and active
+low, and every output comes from a flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_fast``
+     - in
+     - 1
+     -
+     - 1.125 GHz from the radio PLL, north edge
+   * - ``clk_slow``
+     - in
+     - 1
+     -
+     - ``clk_fast`` divided by two outside the block, rising edges aligned
+   * - ``clk_fe``
+     - in
+     - 1
+     -
+     - 640 MHz front-end clock, asynchronous
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - 100 MHz APB clock, asynchronous
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz scan shift clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``clk_fast``
+     - core reset (see the specification, Resets)
+   * - ``fe_rst_n``
+     - in
+     - 1
+     - ``clk_fe``
+     - front-end side reset
+   * - ``fe_tvalid``
+     - in
+     - 1
+     - ``clk_fe``
+     - AXI4-Stream TVALID
+   * - ``fe_tready``
+     - out
+     - 1
+     - ``clk_fe``
+     - AXI4-Stream TREADY
+   * - ``fe_tdata``
+     - in
+     - 64
+     - ``clk_fe``
+     - two samples of one stream: bits 15:0 I and 31:16 Q of the earlier,
+       47:32 I and 63:48 Q of the later, 16-bit two's complement
+   * - ``fe_tuser``
+     - in
+     - 8
+     - ``clk_fe``
+     - stream index, chain times 16 plus subchannel
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk_fast``
+     - a report is offered
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk_fast``
+     - the report is taken in a cycle with both high
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk_fast``
+     - report (specification, Report)
+   * - ``ofs_valid``
+     - out
+     - 1
+     - ``clk_fast``
+     - one-cycle pulse, a new offset word
+   * - ``ofs_word``
+     - out
+     - 24
+     - ``clk_fast``
+     - signed phase step per sample in units of 2^-24 turn, held until the
+       next pulse
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - APB completion and error
+   * - ``apb_presetn``
+     - in
+     - 1
+     - ``pclk``
+     - APB reset
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects ``scan_clk`` on every clock root, 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - ``scan_clk``
+     - the sixteen scan chains
+
+Front-end stream
+----------------
+
+A beat is accepted on a ``clk_fe`` edge with ``fe_tvalid`` and ``fe_tready``
+both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted, within three
+``clk_fe`` cycles of the core reset being asserted, and while the 16-entry FIFO
+is full. It rises in the first cycle after ``fe_rst_n`` is released if the
+core is out of reset and the FIFO has room, so a beat offered in that cycle is
+accepted. The front end must keep to the frame contract of the specification
+(Streams and frames). A beat with an inactive stream index is accepted and
+dropped, and a repeated stream closes the frame early.
+
+Report and offset ports
+-----------------------
+
+``rpt_valid`` stays high with ``rpt_data`` stable until a cycle with
+``rpt_ready`` high. The next report, if one waits in the core, appears at the
+earliest two ``clk_fast`` cycles later. ``ofs_valid`` is high for exactly one
+``clk_fast`` cycle per burst, and ``ofs_word`` changes only in that cycle. Both
+ports run on ``clk_fast`` in both rates and keep working while ``core_clk``
+is stopped by a rate switch. A core reset clears both, and a report waiting
+at the port is lost.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore
+writes. The configuration registers (0x004 to 0x024) are read and written
+without wait states. The status registers (0x040 to 0x054) live in the core
+and are reached through a handshake of about four ``pclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 30 10 26
+
+   * - Offset
+     - Name
+     - Access
+     - Field (bits)
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - ID (31:0)
+     - 0x4D530001
+     - block identity and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - ENABLE (0), HALF (1)
+     - 1, 0
+     - declarations allowed, half rate selected
+   * - 0x008
+     - ``QUANT``
+     - RW
+     - SHIFT (3:0)
+     - 8
+     - right shift before the 8-bit saturation
+   * - 0x00C
+     - ``THRESH``
+     - RW
+     - TH (7:0)
+     - 128
+     - metric threshold, TH/256 of P
+   * - 0x010
+     - ``PFLOOR``
+     - RW
+     - FLOOR (19:0)
+     - 256
+     - least P for the metric
+   * - 0x014
+     - ``OCCUPY``
+     - RW
+     - MINCH (2:0), HOLD (11:8), GROW (19:16)
+     - 2, 4, 2
+     - chains needed, consecutive frames needed, mask growth frames
+   * - 0x018
+     - ``PUNCTURE``
+     - RW
+     - MASK (15:0)
+     - 0
+     - punctured subchannels never qualify
+   * - 0x01C
+     - ``WINDOW``
+     - RW
+     - ESTF (4:0), CAPDLY (15:8)
+     - 8, 56
+     - estimate frames, frames from estimate to capture
+   * - 0x020
+     - ``QUIET``
+     - RW
+     - FLOOR (25:0)
+     - 4096
+     - summed P below which a frame is quiet
+   * - 0x024
+     - ``REARM``
+     - RW
+     - QFRAMES (7:0), HOLDOFF (31:16)
+     - 20, 0xFFFF
+     - quiet frames to rearm, frame closes to forced rearm
+   * - 0x040
+     - ``STATUS``
+     - W1C, RO
+     - PROTO (0), RDROP (1), READY (8), HALF (9), STATE (14:12)
+     - 0
+     - sticky frame error, sticky report drop, core ready, core at half
+       rate, burst state
+   * - 0x044
+     - ``DROPS``
+     - RO
+     - COUNT (15:0)
+     - 0
+     - inactive beats dropped, saturating
+   * - 0x048
+     - ``BURSTS``
+     - RO
+     - COUNT (15:0)
+     - 0
+     - declarations, wrapping
+   * - 0x04C
+     - ``RPT_DROPS``
+     - RO
+     - COUNT (15:0)
+     - 0
+     - reports dropped, saturating
+   * - 0x050
+     - ``OFFSET``
+     - RO
+     - WORD (23:0)
+     - 0
+     - last offset word
+   * - 0x054
+     - ``BEATS``
+     - RO
+     - COUNT (31:0)
+     - 0
+     - active beats processed, wrapping
+
+The status registers and their counters are reset by the core reset, and the
+configuration registers by ``apb_presetn``. ``STATUS.READY`` is set once the
+core is out of reset, has swept its memories and holds the configuration.
+
+An access to an address outside the map, and a write to ``ID`` or to a status
+register other than ``STATUS``, ends with ``apb_pslverr`` high and changes
+nothing. A read of such an address returns 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A write of 1 to ``STATUS.PROTO`` or ``RDROP`` in the core cycle in
+       which the core sets that bit
+     - The bit stays set: the new event is not lost.
+   * - A configuration write while the core is using the old values
+     - All fields change together in one core cycle, a few cycles after the
+       access ends. A change in mid-burst applies from that cycle, so the
+       burst's result is then undefined.
+   * - A configuration write while the previous copy to the core is in flight
+     - The access waits (``apb_pready`` low) until the copy ends, then
+       completes and starts a new copy.
+   * - A status access while the core is in reset
+     - The access waits and completes after the reset, with the values after
+       reset.
+   * - A status read of a counter that the core increments in that cycle
+     - The read returns the value before or after the increment, as one
+       value, never a mix.
+   * - ``CTRL.HALF`` written while beats flow
+     - ``core_clk`` switches without a pulse narrower than 444 ps. Beats
+       queued in the FIFO wait and are not lost. The front end must change
+       its stream set with the rate; a frame left open closes early.
+   * - A report taken (``rpt_ready``) during a rate switch
+     - It is taken exactly once. The next report is offered once
+       ``core_clk`` has restarted and the handshake completes.
+   * - A third report complete while two wait
+     - It is dropped, ``RPT_DROPS`` counts it and ``STATUS.RDROP`` is set.
+   * - A full FIFO when the core reset is asserted
+     - ``fe_tready`` stays low. The queued beats are kept and processed after
+       the reset and the sweep.
+   * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
+       rises
+     - Accepted if the core is out of reset and the FIFO has room.
+   * - An APB access in the first ``pclk`` cycle after ``apb_presetn`` rises
+     - Served normally. A configuration write then waits for the copy of the
+       reset values that the reset started.
+   * - A repeated stream within a frame
+     - The frame closes early before the repeated beat, which starts the next
+       frame, and ``STATUS.PROTO`` is set.

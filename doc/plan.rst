@@ -1,0 +1,591 @@
+Marsabit-SYNC specification
+===========================
+
+Marsabit-SYNC finds OFDM bursts on the 64 subchannel streams of a four-chain
+320 MHz Wi-Fi 7 receiver. It estimates the carrier offset from the legacy
+short training field (L-STF) by a lag-16 autocorrelation, captures the long
+training field (L-LTF) of every stream with that offset removed, and times the
+burst by cross-correlating the captured samples against the stored L-LTF. Each
+burst produces one offset word for the demodulator's rotator and one 64-bit
+report. The algorithm follows "A Performance and Complexity Comparison of
+Auto-Correlation and Cross-Correlation for OFDM Burst Synchronization"
+(sections 2, 3 and 5): the autocorrelator of its figure 2 with power
+normalization, and the parallel cross-correlator of its figure 4 with the
+earliest-peak detector of section 3 at a 50% magnitude threshold.
+
+The block is one flat level, ``marsabit_sync``, in ASAP7 at 1.125 GHz (SS,
+0.63 V, 100 C). Ports and registers are specified in the interface document
+(doc/interface.rst); this document gives the function, the timing contract and
+the implementation plan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data path
+---------
+
+Streams and frames
+~~~~~~~~~~~~~~~~~~
+
+The front end channelizes each of the four receive chains into sixteen 20 MHz
+subchannels. Stream ``s`` (0 to 63) is chain ``s[5:4]`` and subchannel
+``s[3:0]``. At full rate every subchannel is active (64 streams); at half rate
+only subchannels 0 to 7 are active (32 streams), so memory addressing is the
+same in both rates.
+
+One AXI4-Stream beat carries one *pair*: two consecutive complex samples of
+one stream, each 16-bit I and Q. A *frame* holds one pair of every active
+stream, in any order, and every beat of frame f arrives before any beat of
+frame f+1. A frame lasts 100 ns, so the nominal load is 640 M pairs/s at
+full rate and 320 M pairs/s at half rate, 57% of the core's one pair per
+cycle at 1.125 GHz and at 562.5 MHz.
+
+A beat whose ``fe_tuser`` is not an active stream (index 64 or more, or a
+subchannel of 8 or more at half rate) is accepted, dropped and counted in
+``DROPS``. It takes no part in frame tracking.
+
+Frame tracking is done on the write side of the ingress FIFO, in the ``clk_fe``
+domain, so that a core reset cannot misalign it. The writer keeps a 64-bit set
+``seen`` of the streams of the open frame and marks every accepted active beat
+with two flags:
+
+* ``first`` is set when ``seen`` is empty, or when the stream is already in
+  ``seen`` (a repeat). In both cases ``seen`` restarts with the beat's stream.
+* ``last`` is set when the beat completes the set of active streams. ``seen``
+  is then cleared.
+
+The core closes a frame on a beat marked ``last``, after processing it. A beat
+marked ``first`` that arrives while the core has a frame open closes that frame
+early, before the beat is processed, and sets the sticky ``STATUS.PROTO`` bit.
+This covers a repeated stream, a front-end reset in mid-frame, and a rate
+switch in mid-frame. After a core reset the core has no frame open, so the
+rest of an interrupted frame is processed and closed normally by its ``last``
+beat.
+
+Quantization
+~~~~~~~~~~~~
+
+Each 16-bit component ``v`` is quantized to 8 bits as
+``q(v) = clamp(v >>> SHIFT, -128, 127)``, an arithmetic (floor) shift by
+``QUANT.SHIFT`` followed by saturation. The same quantized samples feed the
+autocorrelator and the capture.
+
+A pair is stored in 32 bits: I of the earlier sample in bits 7:0, its Q in
+15:8, I of the later sample in 23:16 and its Q in 31:24.
+
+Autocorrelator and running sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has a 4-bit pair index ``pidx[s]``, a 16-pair circular history
+``H[s][0..15]`` and three running sums: ``SR[s]`` and ``SI[s]`` (21-bit two's
+complement) and ``P[s]`` (20-bit unsigned). All are cleared by the sweep that
+follows a core reset (see Resets). The pair index advances only when that
+stream's beat is processed, so a stream that pauses (subchannels 8 to 15 at
+half rate, or a stream missing from a frame closed early) keeps its history and
+sums consistent.
+
+For a beat of stream ``s`` with quantized pair ``c`` (samples c0, c1), let
+``p = pidx[s]``, ``b = H[s][p]`` (the pair 16 back, leaving the window) and
+``a = H[s][(p+8) mod 16]`` (the pair 8 back, lag 16 samples). With
+``conj(x)·y`` written out in integers::
+
+  dSR = a0i*c0i + a0q*c0q + a1i*c1i + a1q*c1q
+      - (b0i*a0i + b0q*a0q + b1i*a1i + b1q*a1q)
+  dSI = a0i*c0q - a0q*c0i + a1i*c1q - a1q*c1i
+      - (b0i*a0q - b0q*a0i + b1i*a1q - b1q*a1i)
+  dP  = c0i^2 + c0q^2 + c1i^2 + c1q^2 - (a0i^2 + a0q^2 + a1i^2 + a1q^2)
+
+  SR[s] = (SR[s] + dSR) mod 2^21     (two's complement)
+  SI[s] = (SI[s] + dSI) mod 2^21
+  P[s]  = (P[s] + dP) mod 2^20
+  H[s][p] = c
+  pidx[s] = (p + 1) mod 16
+
+After the update, ``S = SR + j·SI`` is the sum of ``r*(n-16)·r(n)`` and ``P``
+the sum of ``|r(n)|^2`` over the 16 samples ending with ``c1``, which is
+equation (1) of the reference with M = 16 and its power normalization. The
+ranges need exactly 21 and 20 bits: 16 terms of at most 2·128^2 give 2^19.
+
+The history of chain ``k`` lives in one two-port 128x64 macro. Slot ``j`` of
+stream ``s`` is in word ``{s[3:0], j[2:0]}``, bits 31:0 for j < 8 and 63:32
+for j >= 8. One read of word ``{s[3:0], p[2:0]}`` therefore returns both ``b``
+(half ``p[3]``) and ``a`` (the other half), and ``c`` is written into half
+``p[3]`` of the same word by the write mask. A history word is read again for
+the same stream only 8 beats of that stream later, so the history needs no
+forwarding.
+
+The sums live in the two-port 64x64 macro at address ``s``: ``SR`` in bits
+20:0, ``SI`` in 41:21 and ``P`` in 61:42 (63:62 are zero). Their
+read-modify-write spans several cycles, and a stream can return after 1, 2, 3
+or 5 beats (the last beat of a frame followed by the same stream first in the
+next, or a back-to-back frame in reverse order at half rate). The four-term
+change is therefore computed ahead of the loop, the loop is a single add, and
+the stream index is compared with every update still in flight up to the
+write edge, the newest match winning.
+
+Metric and occupancy
+~~~~~~~~~~~~~~~~~~~~
+
+A stream *holds* the metric at its beat when, with the updated sums,
+``65536·(SR^2 + SI^2) >= (TH·P)^2`` and ``P >= PFLOOR``, where ``TH`` is
+``THRESH.TH`` (8 bits, so the magnitude threshold is TH/256 of P) and
+``PFLOOR`` is ``PFLOOR.FLOOR``. The power floor keeps silent chains, where S and
+P are both zero, from passing.
+
+At every frame close, for every stream ``s``:
+
+* ``run[s] = min(run[s] + 1, 15)`` if ``s`` is active and held the metric at
+  its beat in the frame now closing, else ``run[s] = 0``.
+
+Then subchannel ``k`` *qualifies* when it is active, ``PUNCTURE[k]`` is clear,
+and at least ``max(MINCH, 1)`` of its four chains have
+``run >= max(HOLD, 1)``. ``q`` is the 16-bit set of qualifying subchannels.
+
+Burst states
+~~~~~~~~~~~~
+
+The burst controller advances only at frame closes. Frame counts below are
+frame closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - At each frame close
+   * - ARMED
+     - If ``CTRL.ENABLE`` is set and ``q`` is not empty, a burst is declared:
+       ``mask = q``, ``BURSTS`` is incremented, the hold-off count starts, and
+       the state becomes GROW (or GUARD when ``GROW`` is 0, the mask being
+       frozen at this close).
+   * - GROW
+     - ``mask |= q``. After ``GROW`` closes in this state the mask is frozen
+       and the state becomes GUARD.
+   * - GUARD
+     - One frame close, then EST. The guard frame keeps the estimate window
+       clear of the decision that gates it.
+   * - EST
+     - For ``max(ESTF,1)`` frames (ESTF 0 to 16), the updated S of every beat
+       whose stream's subchannel is in the mask is added to the estimate
+       ``E`` (32-bit two's complement for each of re and im, cleared on entry).
+       At the close of the last of them the offset is computed and the state
+       becomes DELAY.
+   * - DELAY
+     - ``max(CAPDLY, 1)`` frame closes, then CAPTURE. At least one frame
+       separates the estimate from the capture, so the rotator always has the
+       new offset.
+   * - CAPTURE
+     - 32 frames, numbered k = 0 to 31, are derotated and written to the
+       capture memories. At the close of frame 31 the capture closes, the
+       correlation starts and the state becomes CORRELATE.
+   * - CORRELATE
+     - Wait for the correlation and the report, then QUIET with the quiet
+       count at 0.
+   * - QUIET
+     - ``PSUM``, the sum of the updated P of every beat in the frame whose
+       subchannel is in the mask (26 bits), is compared with
+       ``QUIET.FLOOR``. The quiet count increments when ``PSUM < FLOOR`` and
+       is cleared otherwise. When it reaches ``max(QFRAMES,1)``, or when the
+       frame closes since the declaration reach ``HOLDOFF``, the detector
+       rearms (ARMED).
+
+The detector stays disarmed for the rest of the PPDU after a declaration,
+because the HT, VHT, HE and EHT short training fields later in a PPDU have the
+same 16-sample period. The reset values rearm 2 us after the PPDU's power
+falls, well inside a 16 us SIFS, and after 6.5 ms at most.
+
+``CTRL.ENABLE`` gates declarations only. A burst in progress completes.
+
+Offset estimate and arctangent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset is the angle of ``E`` divided by 16, because S rotates by the
+carrier's phase over 16 samples (equation (3) of the reference). It is
+computed by a vectoring CORDIC with exactly these steps, all in integers:
+
+1. ``x = ER``, ``y = EI``, ``z = 0`` as 34-bit two's complement values. If
+   ``ER < 0``: ``x = -ER``, ``y = -EI``, ``z = 2^23`` (half a turn).
+2. For ``i = 0 .. 11``: if ``y >= 0``: ``x, y, z = x + (y >>> i),
+   y - (x >>> i), z + A[i]``, else ``x, y, z = x - (y >>> i),
+   y + (x >>> i), z - A[i]``. Shifts are arithmetic, and both new values use
+   the old ``x`` and ``y``.
+3. ``z`` is kept modulo 2^24 as a signed angle in units of 2^-24 turn.
+   ``ofs_word = (z + 8) >>> 4`` sign-extended to 24 bits, a signed phase step
+   per sample in units of 2^-24 turn.
+4. The report's magnitude field is ``min(x >>> 17, 65535)`` with the final x.
+
+``A[i] = floor(2^24 · atan(2^-i) / (2π) + 0.5)``: 2097152, 1238021, 654136,
+332050, 166669, 83416, 41718, 20860, 10430, 5215, 2608, 1304.
+
+Twelve iterations leave an angle error below ``atan(2^-11)`` = 7.8·10^-5 turn
+over 16 samples, 4.9·10^-6 turn per sample or 98 Hz at 20 Msps. The reference
+needs the offset corrected to within 50 kHz before cross-correlation (section
+3), so the CORDIC error is 500 times below that and well below the estimate's
+own noise. More iterations would only lengthen the offset path.
+
+Capture and derotation
+~~~~~~~~~~~~~~~~~~~~~~
+
+During CAPTURE frame ``k`` the beat of stream ``s`` is derotated and stored.
+Sample ``j = 2k + i`` (i = 0 for the earlier) of the capture gets the phase
+``phi = (-theta · j) mod 2^24``, with ``theta = ofs_word``, and the rotation
+index ``u = ((phi + 2^15) >> 16) mod 256``. With the 8-bit quantized sample
+``x``::
+
+  yi = clamp((xi·C[u] - xq·S[u] + 64) >>> 7, -128, 127)
+  yq = clamp((xi·S[u] + xq·C[u] + 64) >>> 7, -128, 127)
+
+``C[u] = floor(127·cos(2πu/256) + 0.5)`` and ``S[u] = floor(127·sin(2πu/256)
++ 0.5)``. The table is generated by model/tables.py into
+rtl/rotator_table.sv.
+
+The capture memory of chain ``s[5:4]`` is one single-port 256x64 macro. The
+pairs of capture frames ``k`` and ``k+1`` (k even) of stream ``s`` form word
+``{s[3:0], k[4:1]}``, the even pair in bits 31:0 and the odd pair in 63:32, in
+the pair layout above. Because the macro has no write mask, the even pair of
+every stream is staged in flops and written with the odd one. A stream missing
+from a capture frame leaves that word unwritten, and the burst's timing is then
+undefined.
+
+Cross-correlation and fine timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference ``t(m)``, m = 0 to 47, is the first 48 samples of the 64-sample
+L-LTF symbol of the IEEE 802.11 OFDM PHY (the inverse DFT of its long training
+sequence), scaled so that the largest component is 7 and rounded to 4-bit
+signed values. It is generated by model/tables.py into rtl/ltf_reference.sv.
+Forty-eight taps are enough above 5 dB SNR (section 5 of the reference).
+
+For every active stream ``s`` and lag ``l`` = 0 to 15, with ``y(j)`` the
+captured sample j::
+
+  RR = sum over m of ( ti(m)·yi(l+m) + tq(m)·yq(l+m) )
+  RI = sum over m of ( ti(m)·yq(l+m) - tq(m)·yi(l+m) )
+  R12 = clamp((R + 32) >>> 6, -2048, 2047)        for each of RR and RI
+  E(s, l) = R12R^2 + R12I^2
+
+``ETOT(l)`` is the sum of ``E(s, l)`` over the active streams whose subchannel
+is in the mask (30 bits). With ``EMAX`` the largest ``ETOT(l)``, the fine
+timing is the smallest ``l`` with ``4·ETOT(l) >= EMAX``, that is the earliest
+lag whose magnitude is at least half of the largest (0 when EMAX is 0).
+
+The correlator has ``LANES`` complex multiply-accumulate lanes (12 to 24,
+planned at 16). The 1,024 (stream, lag) entries at full rate (512 at half
+rate) are listed with the chains interleaved (stream order 0, 16, 32, 48, 1,
+17, ... and lags 0 to 15 within a stream), and a pass gives consecutive entries
+to the lanes. Every lane uses the same broadcast tap ``t(m)`` in a cycle, and a
+pass carries one shifted sample word for each stream that it covers, each
+read from a different capture macro. A pass takes 48 cycles, so a burst takes
+``ceil(entries / LANES) · 48`` cycles plus a fixed tail for the last energies
+and the peak search. At 16 lanes that is 3,072 cycles at full rate (2.73 us)
+and 1,536 at half rate (also 2.73 us). The lane clock gates are open only
+during a correlation.
+
+Report
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Fine timing lag ``l``, in samples from the first captured sample.
+   * - 19:4
+     - Occupancy mask (frozen), bit k for subchannel k.
+   * - 20
+     - Half rate: ``CTRL.HALF`` as the core saw it at the declaration.
+   * - 21
+     - A frame was closed early between the declaration and the capture close.
+   * - 23:22
+     - Zero.
+   * - 39:24
+     - Peak energy ``min(EMAX >> 14, 65535)``.
+   * - 55:40
+     - Estimate magnitude from the CORDIC (see above).
+   * - 63:56
+     - Burst number, the low 8 bits of ``BURSTS`` after the declaration.
+
+A report waits at the port until ``rpt_ready`` takes it. At most two reports
+wait: the one at the port and one in the core. A burst whose report is
+complete while two wait is dropped, counted in ``RPT_DROPS`` and flagged by
+``STATUS.RDROP``.
+
+Timing contract
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bound
+     - Measured from
+   * - Throughput
+     - one beat per core cycle
+     - the workload run, ``pairs_per_us`` = 640.0 when every beat is taken
+   * - Offset word at ``ofs_valid``
+     - 27 core cycles, either rate
+     - the ``clk_fe`` edge that accepts the last beat of the last estimate frame
+   * - Report at ``rpt_valid``
+     - 4 us, either rate
+     - the ``clk_fe`` edge that accepts the last beat of capture frame 31
+
+The offset bound comes from the demodulator's 50 ns sample delay line. At half
+rate the front end may send frame f-1 in the second half of its 100 ns slot
+and frame f in the first half of the next, 64 beats back to back at 640 MHz,
+which leaves 64·(1 - 562.5/640) = 7.75, so 8, beats queued ahead of the last
+beat of frame f.
+
+Offset path budget (core cycles, FIFO empty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Full rate
+     - Half rate
+   * - Write, pointer synchronizer and read of the ingress FIFO
+     - 4
+     - 4
+   * - History and sums read
+     - 2
+     - 2
+   * - Products and their sum
+     - 2
+     - 2
+   * - Sums update
+     - 2
+     - 2
+   * - Estimate accumulation and frame close
+     - 1
+     - 1
+   * - Arctangent, 12 iterations
+     - 6
+     - 3
+   * - Rounding to the offset word
+     - 1
+     - 1
+   * - Handshake to the ``clk_fast`` port stage and port flop
+     - 2
+     - 2
+   * - Total
+     - 20
+     - 17
+   * - Queue ahead of the last beat (worst case)
+     - 1
+     - 8
+   * - Worst case
+     - 21
+     - 25
+
+The arctangent does two iterations per cycle, the second computed for both
+directions and selected by the sign from the first. At half rate every second
+CORDIC pipeline register is bypassed, so that four iterations run in each
+1,777.8 ps cycle. The bypass select is ``CTRL.HALF`` as held in the core, a
+quasi-static mode bit, and the four-iteration paths are timed in mode ``half``
+only. The bench asserts that the bit never changes while the CORDIC holds a
+valid value.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+   * - ``clk_fast``
+     - port, radio PLL
+     - 888.9 ps
+     - 27 ps
+   * - ``clk_slow``
+     - port, same PLL divided by two, edges aligned with ``clk_fast``
+     - 1,777.8 ps
+     - 53 ps
+   * - ``core_clk``
+     - generated on the core clock mux output, from ``clk_fast`` (mode
+       ``full``) or ``clk_slow`` (mode ``half``)
+     - 888.9 or 1,777.8 ps
+     - 27 or 53 ps
+   * - ``clk_fe``
+     - port, asynchronous
+     - 1,562.5 ps
+     - 47 ps
+   * - ``pclk``
+     - port, asynchronous
+     - 10 ns
+     - 300 ps
+   * - ``scan_clk``
+     - port, shift only
+     - 10 ns
+     - 300 ps
+
+Hold uncertainty is 8 ps on every clock, and 5% OCV derates apply to cells and
+nets, early and late (10% on the SRAM macros, whose Liberty is typical only).
+The modes are ``full``, ``half`` and ``shift`` on one layout. In ``shift`` only
+``scan_clk`` is defined, with ``scan_mode`` and ``scan_en`` at 1.
+
+Core clock mux
+~~~~~~~~~~~~~~
+
+The mux has three inputs, ``clk_fast``, ``clk_slow`` and ``scan_clk``. The fast
+and slow inputs each have a gate whose enable is requested by ``CTRL.HALF``,
+blocked while the other input's enable is on, and synchronized into the
+input's own clock by two flops on its falling edge. The second flop holds the
+enable through the whole high phase, which is what a latch would do in an
+integrated clock gate. The gated clocks and ``scan_clk`` gated by
+``scan_mode`` are combined in one stage, so one clock is stopped before the
+next starts, and the scan clock needs no second mux level. Each gate is a
+NAND2 and the combine a NAND3, two inverting stages with equal loads, because
+the rise and fall delays of non-inverting ASAP7 cells differ by up to 5 ps at
+SS and the half period of ``clk_fast`` (444.4 ps) leaves only 0.4 ps for
+duty-cycle distortion against the 444 ps minimum pulse. The mux and clock
+buffers are SLVT. The mux flops take no reset: the rate select initializes
+them within two cycles of each clock.
+
+A switch stops ``core_clk`` for up to three ``clk_slow`` cycles. The
+``clk_fe`` and ``pclk`` roots get a scan test mux each. Case analysis on the
+gate enables sets the mode in the SDC.
+
+The report and offset port flops are clocked from ``clk_fast`` in both rates,
+through a copy of the mux stage (``u_clocks.u_port_mux``) whose fast enable is
+tied on outside scan, so that the port branch tracks the core branch from SS
+to FF. The core hands a report or an offset to the port stage by a two-phase
+handshake: the core flips a request bit and the port stage flips an
+acknowledge bit, and each holds until the other side has seen it, so a
+handshake survives the stopped clock of a rate switch. ``clk_fast``,
+``clk_slow`` and ``core_clk`` come from one PLL, so these are ordinary
+single-cycle paths between related clocks. ``ofs_valid`` is a single
+``clk_fast`` cycle made from the change of the request bit.
+
+Resets
+~~~~~~
+
+Every reset is synchronous and active low, and each is timed to its own clock
+at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Captured by a ``clk_fast`` flop at the pin and stretched: the core
+       reset is released only after the pin has been high for 8 ``clk_fast``
+       cycles and the core has seen at least four ``core_clk`` edges with the
+       reset asserted, so a short pulse at half rate or during a switch still
+       resets the core and the port stage together. The mux flops are not
+       reset. Every core and port-stage flop, the burst state, the counters
+       and the status bits return to their reset values, and the port outputs
+       (``rpt_valid``, ``ofs_valid``) fall. The read side of the ingress FIFO
+       stops and a synchronized copy drops ``fe_tready`` within three
+       ``clk_fe`` cycles. Beats accepted before that stay queued and are
+       processed after the reset. After release the core sweeps zeros through
+       the history and sums memories (128 cycles) and waits for the
+       configuration to be copied in from the APB side before it reads the
+       FIFO.
+   * - ``fe_rst_n``
+     - Stops the writer, clears its frame tracking and drops ``fe_tready``.
+       The write pointer holds, the core drains what was queued, and the frame
+       left open is closed as a protocol error by the next ``first`` beat.
+   * - ``apb_presetn``
+     - Returns the APB registers to their reset values. The new values are
+       copied to the core as after any write, and ``CTRL.HALF`` returning to
+       0 switches the core to full rate.
+   * - All together
+     - The FIFO pointers are cleared only while both ``fe_rst_n`` and the
+       core reset are asserted, as at power-up, because clearing one side
+       alone would move a Gray pointer by more than one step.
+
+The core reset status is synchronized into ``clk_fe`` (for ``fe_tready`` and
+the pointer clear) and into ``pclk`` (to send the configuration again).
+
+Register crossings
+~~~~~~~~~~~~~~~~~~
+
+The configuration registers are held in the ``pclk`` domain. After a write, an
+APB reset or a core reset, the whole configuration is copied to the core by a
+four-phase handshake: the APB side raises a request with the configuration
+held, the core copies it and raises an acknowledge, and each side drops its
+bit after seeing the other's. A configuration write that arrives while a copy
+is in flight waits (``apb_pready`` low) until it ends, so the held value never
+changes under the core. Core status registers are read, and ``STATUS`` is
+written, by the same kind of handshake, with the address and data held. Such
+an access waits while the core is in reset and completes after it. A write to
+a read-only or reserved address, and any access outside the map, ends with
+``apb_pslverr``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit (instance)
+     - Clock
+     - Function
+   * - Ingress FIFO (``u_ingress``)
+     - ``clk_fe`` to ``core_clk``
+     - 16 entries of 73 bits (data, stream, ``first``, ``last``, ``drop``) in
+       flops, Gray pointers, two-flop synchronizers behind a wrapper, frame
+       tracking on the write side
+   * - Autocorrelator (``u_autocorr``)
+     - ``core_clk``
+     - quantization, pair index, history read and write, lag-16 products,
+       power, running-sum update with forwarding, reset sweep
+   * - Detector and offset (``u_detect``)
+     - ``core_clk``
+     - metric, run counts, occupancy, burst states, estimate, CORDIC, offset
+       word, capture control
+   * - Capture (``u_capture``)
+     - ``core_clk``
+     - phase accumulator, rotator, pair staging, the four capture memories and
+       their read port for the correlator
+   * - Cross-correlator (``u_xcorr``)
+     - ``core_clk``, gated
+     - ``LANES`` lanes, reference table, shifted sample words, per-lag energy,
+       peak search
+   * - Report and registers (``u_report``, ``u_regs``)
+     - ``core_clk``, ``clk_fast``, ``pclk``
+     - report assembly and queue, ``clk_fast`` port stage, APB register file
+       and its crossings
+   * - Clocks and resets (``u_clocks``, ``u_resets``)
+     - all
+     - core clock mux, port clock stage, test muxes, reset capture and
+       stretch
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Sample history
+     - ``fakeregfile_128x64`` (two-port)
+     - 4
+     - one per chain, word ``{subchannel, slot mod 8}``
+   * - Running sums
+     - ``fakeregfile_64x64`` (two-port)
+     - 1
+     - word ``s``: SR, SI, P
+   * - L-LTF capture
+     - ``fakeram_256x64`` (single-port)
+     - 4
+     - one per chain, word ``{subchannel, pair/2}``
+
+Every macro is behind a wrapper, its read data is registered next to it and
+its inputs come from flops next to it, because the 218 ps clock-to-output and
+50 ps setup (typical view, derated 10% at sign-off) leave no room for logic.
+The kit's simulation models of these macros have the wrong ports for the
+two-port parts and OR each write into the old word, so the project has its own
+models (tb/models/) with the Liberty pin names, plain overwrite and the write
+mask, used in RTL and netlist simulation alike. A read in the cycle of a write
+to the same word returns the old word.
