@@ -229,8 +229,9 @@ and are reached through a handshake of about four ``pclk`` cycles.
      - ``WINDOW``
      - RW
      - ESTF (4:0), CAPDLY (15:8)
-     - 8, 56
-     - estimate frames, frames from estimate to capture
+     - 8, 67
+     - estimate frames (values above 16 can wrap the estimate), frames from
+       estimate to capture
    * - 0x020
      - ``QUIET``
      - RW

@@ -190,6 +190,13 @@ frame closes.
        frame closes since the declaration reach ``HOLDOFF``, the detector
        rearms (ARMED).
 
+The close that enters QUIET is not counted as quiet, ``HOLDOFF`` is checked
+only in QUIET (the count of closes since the declaration saturates at
+0xFFFF), and a rearm takes effect from the next close, so no burst is declared
+at the close that rearms. The early-close flag of the report counts closes
+from the first close after the declaration up to and including the capture
+close.
+
 The detector stays disarmed for the rest of the PPDU after a declaration,
 because the HT, VHT, HE and EHT short training fields later in a PPDU have the
 same 16-sample period. The reset values rearm 2 us after the PPDU's power
@@ -211,15 +218,19 @@ computed by a vectoring CORDIC with exactly these steps, all in integers:
    y + (x >>> i), z - A[i]``. Shifts are arithmetic, and both new values use
    the old ``x`` and ``y``.
 3. ``z`` is kept modulo 2^24 as a signed angle in units of 2^-24 turn.
-   ``ofs_word = (z + 8) >>> 4`` sign-extended to 24 bits, a signed phase step
-   per sample in units of 2^-24 turn.
+   ``ofs_word = (z + 8) >>> 4``, with the add wrapped to 24 bits and the
+   result sign-extended to 24 bits, a signed phase step per sample in units
+   of 2^-24 turn.
 4. The report's magnitude field is ``min(x >>> 17, 65535)`` with the final x.
 
 ``A[i] = floor(2^24 · atan(2^-i) / (2π) + 0.5)``: 2097152, 1238021, 654136,
 332050, 166669, 83416, 41718, 20860, 10430, 5215, 2608, 1304.
 
-Twelve iterations leave an angle error below ``atan(2^-11)`` = 7.8·10^-5 turn
-over 16 samples, 4.9·10^-6 turn per sample or 98 Hz at 20 Msps. The reference
+For an estimate of magnitude 2^18 or more, twelve iterations leave an angle
+error below ``atan(2^-11)`` = 7.8·10^-5 turn over 16 samples, 4.9·10^-6 turn
+per sample or 98 Hz at 20 Msps. Smaller estimates lose a little more to the
+truncated shifts (20% more at 2^14), where the estimate's own noise is far
+larger. The reference
 needs the offset corrected to within 50 kHz before cross-correlation (section
 3), so the CORDIC error is 500 times below that and well below the estimate's
 own noise. More iterations would only lengthen the offset path.
@@ -245,8 +256,10 @@ pairs of capture frames ``k`` and ``k+1`` (k even) of stream ``s`` form word
 ``{s[3:0], k[4:1]}``, the even pair in bits 31:0 and the odd pair in 63:32, in
 the pair layout above. Because the macro has no write mask, the even pair of
 every stream is staged in flops and written with the odd one. A stream missing
-from a capture frame leaves that word unwritten, and the burst's timing is then
-undefined.
+from an odd capture frame leaves that word unwritten, one missing from an even
+frame has its stale staged pair written, and the burst's timing is then
+undefined either way. The streams correlated are those active under
+``CTRL.HALF`` as held at the capture close.
 
 Cross-correlation and fine timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,3 +602,98 @@ two-port parts and OR each write into the old word, so the project has its own
 models (tb/models/) with the Liberty pin names, plain overwrite and the write
 mask, used in RTL and netlist simulation alike. A read in the cycle of a write
 to the same word returns the old word.
+
+Sizes and margins
+-----------------
+
+Cycle budget
+~~~~~~~~~~~~
+
+One core cycle at full rate is 888.9 ps. Taking off 27 ps of setup
+uncertainty, 87 ps of clock-to-output of an LVT scan flop, 25 ps of setup,
+about 15 ps of OCV on the unshared part of the clock and 5% OCV on the data
+path leaves about 690 ps for logic and wire at SS. So every multiplier is
+split over two stages (partial products and compression, then the final add),
+every adder wider than about 24 bits gets its own stage, and the broadcast to
+the lanes is retimed so that no net crosses more than about a third of the die
+in one cycle. Two CORDIC iterations fit a cycle only because the second is
+computed for both directions and selected by the sign from the first.
+
+At half rate the cycle is 1,777.8 ps. Only the CORDIC uses it, for its
+bypassed registers.
+
+Die and utilization
+~~~~~~~~~~~~~~~~~~~
+
+The die is a square of side W with the PLL keep-out, a square of side W/4 at
+the northeast corner, taken out of the placeable area. At 53% starting
+utilization over the core less the keep-out::
+
+  W^2 x 15/16 = (cell area + SRAM hold buffers + macro area) / 0.53
+
+The plan's first estimate was 50,000 cells at about 0.14 um^2 each
+(7,000 um^2), about 300 um^2 of hold buffers on the 1,014 SRAM inputs, and
+4,170 um^2 of macros (four 8.36 x 33.6 um, one 8.36 x 28 um and four
+16.72 x 42 um), which gives W near 152 um. The floorplan script computes W
+from the synthesized area. The figures of each synthesis are in runs/.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay from a clock pin through the mux to any flop must stay within
+350 ps. It is budgeted at 70 ps for the mux stage, 60 ps for a trunk from the
+mux to the centre of the die on M7 at double width, 60 ps for an H-tree to
+four taps and 150 ps for the trees that the tree builder makes below each tap,
+340 ps in all. Skew within each domain must stay within 80 ps, and in full
+mode the ``clk_fast`` port flops within 80 ps of the core flops. The SRAM
+clock pins are cut from the tree before the tree is built and hung on the
+register tree after it, because the tree builder otherwise puts them on a
+macro tree that runs early. Every lane clock gate sits at its tap and is
+listed to the tree builder, and gated branches are balanced against free ones
+afterwards.
+
+The output budgets of the report and offset ports count from the mean clock
+arrival at the port registers, so the 417 ps left after the 445 ps output
+delay and the 27 ps uncertainty are spent on clock-to-output, the output
+buffer and the wire, about 115 ps.
+
+Report latency
+~~~~~~~~~~~~~~
+
+At 16 lanes the correlation takes 3,072 cycles at full rate and 1,536 at half
+rate, 2.73 us either way, and the tail (last energies, peak search, report
+handshake) adds about 100 cycles, so the report is at the port about 2.9 us
+after the capture closes. At 12 lanes a burst takes 4,128 cycles at full rate
+(3.67 us), which leaves about 0.2 us of margin to the 4 us bound, and at 24
+lanes 2,064 cycles.
+
+Floorplan
+---------
+
+Data flows from west to east. The ingress FIFO sits against the west edge
+beside the front-end pins. The five two-port macros stand in the west third,
+turned so that their pins (all on one edge, on M4) face the autocorrelator
+datapath beside them. The detector and offset logic sit north of the centre,
+between the autocorrelator and the offset port flops. The four capture macros
+form a 2 x 2 block across the centre line at the west side of the lane array,
+the two columns facing each other across a channel of about 15 um that holds
+their wrappers and read mux. The lanes fill the centre and east, with the
+shifted sample words and the reference tap entering from the west side of the
+array. The report and offset port flops sit against the east edge, south of
+the PLL keep-out. The APB register file sits at the south edge near its pins,
+and the scan pins share that edge.
+
+The PLL keep-out is a square at the northeast corner, a quarter of the die
+width on a side, with no cells and no metal below M6. ``clk_fast`` and
+``clk_slow`` enter on the north edge just west of it, next to the clock mux.
+Signals route on M2 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps and M7 straps as the block's supply pins, and stops short of the
+keep-out below M6.
+
+Scan
+----
+
+Sixteen scan chains are stitched by location after placement, with lockup
+latches where a chain crosses from one clock tree to another. No chain ends on
+the first stage of a synchronizer, and the clock mux flops are left out of the
+chains. In mode ``shift`` every clock root is ``scan_clk`` through its mux.

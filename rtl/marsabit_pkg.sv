@@ -34,7 +34,7 @@ package marsabit_pkg;
     grow_frames:     4'd2,
     puncture:        16'h0000,
     estimate_frames: 5'd8,
-    capture_delay:   8'd56,
+    capture_delay:   8'd67,
     quiet_floor:     26'd4096,
     quiet_frames:    8'd20,
     holdoff_frames:  16'hFFFF
