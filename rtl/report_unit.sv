@@ -1,0 +1,114 @@
+// Report assembly, report buffer and the clk_fast port stage
+//
+// A report is assembled one cycle after the correlation ends and kept in one
+// core-side buffer until the port stage takes it, and a report that completes
+// while the buffer still waits is dropped. Reports and offset words cross to
+// the port stage by two-phase handshakes, the core flipping a request bit and
+// the port stage its acknowledge bit once it has copied the value. Both sides
+// come from one PLL, so these are single-cycle paths without synchronizers.
+module report_unit (
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        port_clk,
+  input  logic        offset_pulse,
+  input  logic [23:0] offset_word,
+  input  logic [15:0] magnitude,
+  input  logic [15:0] burst_mask,
+  input  logic        burst_half,
+  input  logic        burst_error,
+  input  logic [7:0]  burst_number,
+  input  logic        xcorr_done,
+  input  logic [3:0]  fine_timing,
+  input  logic [15:0] peak_energy,
+  output logic        correlation_done,
+  output logic        rdrop_pulse,
+  output logic        rpt_valid,
+  input  logic        rpt_ready,
+  output logic [63:0] rpt_data,
+  output logic        ofs_valid,
+  output logic [23:0] ofs_word
+);
+
+  logic [63:0] report;
+  logic [63:0] report_buffer;
+  logic        report_request;
+  logic        report_acknowledge;
+  logic        buffer_waiting;
+  logic        offset_request;
+  logic        offset_acknowledge;
+
+  // Report fields
+  assign report = {
+    burst_number,
+    magnitude,
+    peak_energy,
+    2'b00,
+    burst_error,
+    burst_half,
+    burst_mask,
+    fine_timing
+  };
+
+  assign buffer_waiting = (report_request != report_acknowledge);
+
+  // Core side, sampled the cycle after xcorr_done so held results are settled
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      correlation_done <= 1'b0;
+      rdrop_pulse <= 1'b0;
+      report_request <= 1'b0;
+      offset_request <= 1'b0;
+    end else begin
+      correlation_done <= xcorr_done;
+      rdrop_pulse <= correlation_done && buffer_waiting;
+      if (correlation_done && !buffer_waiting) begin
+        report_request <= !report_request;
+      end
+      if (offset_pulse) begin
+        offset_request <= !offset_request;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (correlation_done && !buffer_waiting) begin
+      report_buffer <= report;
+    end
+  end
+
+  // Port stage, clk_fast
+  always_ff @(posedge port_clk) begin
+    if (!core_reset_n) begin
+      rpt_valid <= 1'b0;
+      report_acknowledge <= 1'b0;
+    end else if (rpt_valid) begin
+      if (rpt_ready) begin
+        rpt_valid <= 1'b0;
+      end
+    end else if (buffer_waiting) begin
+      rpt_valid <= 1'b1;
+      report_acknowledge <= report_request;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!rpt_valid && buffer_waiting) begin
+      rpt_data <= report_buffer;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!core_reset_n) begin
+      ofs_valid <= 1'b0;
+      ofs_word <= '0;
+      offset_acknowledge <= 1'b0;
+    end else begin
+      ofs_valid <= (offset_request != offset_acknowledge);
+      if (offset_request != offset_acknowledge) begin
+        ofs_word <= offset_word;
+        offset_acknowledge <= offset_request;
+      end
+    end
+  end
+
+endmodule
