@@ -23,21 +23,23 @@ package marsabit_pkg;
     logic [15:0] holdoff_frames;
   } config_t;
 
-  localparam config_t CONFIG_RESET = '{
-    enable:          1'b1,
-    half:            1'b0,
-    shift:           4'd8,
-    threshold:       8'd128,
-    power_floor:     20'd256,
-    min_chains:      3'd2,
-    hold_frames:     4'd4,
-    grow_frames:     4'd2,
-    puncture:        16'h0000,
-    estimate_frames: 5'd8,
-    capture_delay:   8'd67,
-    quiet_floor:     26'd4096,
-    quiet_frames:    8'd20,
-    holdoff_frames:  16'hFFFF
+  // Written as a concatenation in field order, because Icarus does not read a
+  // named assignment pattern of a packed struct
+  localparam config_t CONFIG_RESET = {
+    1'b1,
+    1'b0,
+    4'd8,
+    8'd128,
+    20'd256,
+    3'd2,
+    4'd4,
+    4'd2,
+    16'h0000,
+    5'd8,
+    8'd67,
+    26'd4096,
+    8'd20,
+    16'hFFFF
   };
 
   // Burst states, as read in STATUS.STATE
