@@ -408,7 +408,7 @@ module cross_correlator #(
 
     always_ff @(posedge core_clk) begin
       if (core_reset_n) begin
-        one_read_per_bank: assert ($onehot0(bank_slots));
+        one_read_per_bank: assert ((bank_slots & (bank_slots - 1'b1)) == '0);
       end
     end
   end
