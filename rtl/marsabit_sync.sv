@@ -2,7 +2,7 @@
 module marsabit_sync
   import marsabit_pkg::*;
 #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk_fast,
   input  logic        clk_slow,
