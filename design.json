@@ -85,6 +85,10 @@
   "bench": {
     "top": "marsabit_tb",
     "files": [
+      "tb/marsabit_tb_pkg.sv",
+      "tb/marsabit_bench_if.sv",
+      "tb/marsabit_agents_pkg.sv",
+      "tb/marsabit_bench_pkg.sv",
       "tb/marsabit_tb.sv"
     ],
     "inc": [],
@@ -94,7 +98,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppdu_full",
+      "+test=ppdu_half",
+      "+test=sums_order",
+      "+test=decl_boundary",
+      "+test=silent",
+      "+test=wideband",
+      "+test=core_reset",
+      "+test=fe_reset",
+      "+test=rate_switch",
+      "+test=apb",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+# Build the testbench with Verilator and run it: scripts/bench.sh [test=NAME ...]
+set -uo pipefail
+
+repository=$(cd "$(dirname "$0")/.." && pwd)
+cd "$repository"
+build=build/bench
+objects=$build/obj
+logs=$build/logs
+mkdir -p "$objects" "$logs"
+
+runs=(
+  "test=workload"
+  "test=ppdu_full"
+  "test=ppdu_half"
+  "test=sums_order"
+  "test=decl_boundary"
+  "test=silent"
+  "test=wideband"
+  "test=core_reset"
+  "test=fe_reset"
+  "test=rate_switch"
+  "test=apb"
+  "test=protocol"
+)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+# RTL from design.json, else every rtl/*.sv with the package first.
+# BENCH_RTL_DIR takes the same file names from another folder.
+rtl_files=$(python3 - <<'EOF'
+import json, pathlib
+files = []
+path = pathlib.Path("design.json")
+if path.exists():
+    files = json.loads(path.read_text()).get("files") or []
+if len(files) < 2:
+    others = sorted(str(p) for p in pathlib.Path("rtl").glob("*.sv") if p.name != "marsabit_pkg.sv")
+    files = ["rtl/marsabit_pkg.sv"] + others
+print("\n".join(files))
+EOF
+) || { echo "bench: cannot read the RTL file list" >&2; exit 1; }
+
+sources=()
+for file in $rtl_files; do
+  if [ -n "${BENCH_RTL_DIR:-}" ]; then
+    file=$BENCH_RTL_DIR/$(basename "$file")
+  fi
+  if [ ! -f "$file" ]; then
+    echo "bench: missing RTL file $file" >&2
+    exit 1
+  fi
+  sources+=("$file")
+done
+
+# SRAM models and kit cell models
+models=(tb/models/*.v)
+if [ ! -f "${models[0]}" ]; then
+  echo "bench: no SRAM models in tb/models" >&2
+  exit 1
+fi
+scripts/kit_cell_models.sh "$build/kit_cells" > "$build/kit_cells.log" 2>&1 || {
+  echo "bench: kit_cell_models.sh failed, see $build/kit_cells.log" >&2
+  exit 1
+}
+
+bench_files=(
+  tb/marsabit_tb_pkg.sv
+  tb/marsabit_bench_if.sv
+  tb/marsabit_agents_pkg.sv
+  tb/marsabit_bench_pkg.sv
+  tb/marsabit_tb.sv
+)
+
+# Build
+start=$(date +%s)
+if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module marsabit_tb -Mdir "$objects" -o marsabit_tb \
+    -f "$build/kit_cells/cells.f" "${models[@]}" "${sources[@]}" "${bench_files[@]}" \
+    > "$build/build.log" 2>&1; then
+  grep -m 20 '%Error' "$build/build.log" >&2
+  echo "bench: Verilator build failed, see $build/build.log" >&2
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "bench: built in $(( $(date +%s) - start )) s"
+
+# Runs in parallel, one log each
+pids=()
+names=()
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/ /,/g')
+  plusargs=()
+  for argument in $run; do
+    plusargs+=("+${argument#+}")
+  done
+  ( /usr/bin/time -f "%e" -o "$logs/$name.time" \
+      "$objects/marsabit_tb" "${plusargs[@]}" +period_ns=0.8889 > "$logs/$name.log" 2>&1 ) &
+  pids+=($!)
+  names+=("$name")
+done
+
+passed=0
+failed=0
+for i in "${!pids[@]}"; do
+  wait "${pids[$i]}"
+  status=$?
+  name=${names[$i]}
+  log=$logs/$name.log
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  seconds=$(tail -n 1 "$logs/$name.time" 2>/dev/null || echo "?")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+      && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (${seconds} s, exit $status), see $log"
+    grep -m 8 -e '^ERROR' -e '%Error' "$log" | sed 's/^/  /'
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/  /'
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
