@@ -146,9 +146,11 @@ Front-end stream
 ----------------
 
 A beat is accepted on a ``clk_fe`` edge with ``fe_tvalid`` and ``fe_tready``
-both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted, within three
-``clk_fe`` cycles of the core reset being asserted, and while the 16-entry FIFO
-is full. It rises in the first cycle after ``fe_rst_n`` is released if the
+both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted, from the
+fourth ``clk_fe`` edge after ``core_rst_n`` is sampled low (two ``clk_fast``
+flops at the pin, two synchronizer flops and the ``fe_tready`` flop, 7.1 ns at
+most in the testbench), and while the 16-entry FIFO is full. A beat offered
+while ``fe_tready`` is still high in that window is accepted and kept. It rises in the first cycle after ``fe_rst_n`` is released if the
 core is out of reset and the FIFO has room, so a beat offered in that cycle is
 accepted. The front end must keep to the frame contract of the specification
 (Streams and frames). A beat with an inactive stream index is accepted and

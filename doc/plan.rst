@@ -497,8 +497,8 @@ at the port.
        reset. Every core and port-stage flop, the burst state, the counters
        and the status bits return to their reset values, and the port outputs
        (``rpt_valid``, ``ofs_valid``) fall. The read side of the ingress FIFO
-       stops and a synchronized copy drops ``fe_tready`` within three
-       ``clk_fe`` cycles. Beats accepted before that stay queued and are
+       stops and a synchronized copy drops ``fe_tready`` at the fourth
+       ``clk_fe`` edge (the plan's three did not count the flop at the pin). Beats accepted before that stay queued and are
        processed after the reset. After release the core sweeps zeros through
        the history and sums memories (128 cycles) and waits for the
        configuration to be copied in from the APB side before it reads the
