@@ -131,8 +131,10 @@ Findings
      - medium
      - The per-cycle budget used an SLVT flop's clock-to-output, and two
        chained CORDIC iterations do not fit.
-     - Budget 690 ps of logic, the second iteration computed for both
-       directions.
+     - Budget 690 ps of logic. The plan's second iteration computed for
+       both directions was built and mapped to about 1,900 ps at SS, so the
+       CORDIC now does one iteration per cycle at full rate, with the offset
+       budget recounted (27 cycles at full rate, 26 at half).
      - synthesis and placement at SS with scan flops (runs/ table)
      - open
    * - B3
@@ -216,8 +218,9 @@ Second reading
      - high
      - Frames sent back to back at half rate leave 8 beats queued, which
        takes the offset word to 30 cycles against 27.
-     - Twelve CORDIC iterations, two per cycle, and at half rate every second
-       CORDIC register bypassed: 25 cycles worst case.
+     - Twelve CORDIC iterations (the precision argued in the
+       specification) and at half rate every second CORDIC register
+       bypassed, which brings the worst case to 26 cycles by budget.
      - bench run ``test=workload`` (``offset_latency_cycles`` at both rates,
        back-to-back frames at half rate)
      - open

@@ -362,7 +362,7 @@ Offset path budget (core cycles, FIFO empty):
      - Half rate
    * - Write, pointer synchronizer and read of the ingress FIFO
      - 4
-     - 4
+     - 3
    * - History and sums read
      - 2
      - 2
@@ -376,28 +376,33 @@ Offset path budget (core cycles, FIFO empty):
      - 1
      - 1
    * - Arctangent, 12 iterations
+     - 12
      - 6
-     - 3
    * - Rounding to the offset word
      - 1
      - 1
    * - Handshake to the ``clk_fast`` port stage and port flop
      - 2
-     - 2
+     - 1
    * - Total
-     - 20
-     - 17
+     - 26
+     - 18
    * - Queue ahead of the last beat (worst case)
      - 1
      - 8
    * - Worst case
-     - 21
-     - 25
+     - 27
+     - 26
 
-The arctangent does two iterations per cycle, the second computed for both
-directions and selected by the sign from the first. At half rate every second
-CORDIC pipeline register is bypassed, so that four iterations run in each
-1,777.8 ps cycle. The bypass select is ``CTRL.HALF`` as held in the core, a
+At half rate the two synchronizer flops and the ``clk_fast`` port stage take
+less of a core cycle each, hence the shorter FIFO and handshake rows. The
+testbench measures the real figure from the accepting ``clk_fe`` edge (the
+measured figures are in runs/). The arctangent does one
+iteration per cycle at full rate, because a 34-bit add and subtract with its
+select takes 550 to 600 ps in this library at SS and two chained iterations
+(about 1,900 ps as mapped) do not fit the 690 ps of logic in a cycle. At half
+rate every second CORDIC pipeline register is bypassed, so that two iterations
+run in each 1,777.8 ps cycle. The bypass select is ``CTRL.HALF`` as held in the core, a
 quasi-static mode bit, and the four-iteration paths are timed in mode ``half``
 only. The bench asserts that the bit never changes while the CORDIC holds a
 valid value.
@@ -616,8 +621,9 @@ path leaves about 690 ps for logic and wire at SS. So every multiplier is
 split over two stages (partial products and compression, then the final add),
 every adder wider than about 24 bits gets its own stage, and the broadcast to
 the lanes is retimed so that no net crosses more than about a third of the die
-in one cycle. Two CORDIC iterations fit a cycle only because the second is
-computed for both directions and selected by the sign from the first.
+in one cycle. A 34-bit add with its select takes most of a cycle, so the
+CORDIC does one iteration per cycle at full rate, and the estimate and power
+accumulators take their select decisions from registers.
 
 At half rate the cycle is 1,777.8 ps. Only the CORDIC uses it, for its
 bypassed registers.
