@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Writes tests/cases/NAME.stim and NAME.expect from the reference model."""
 
+import copy
+import math
 import pathlib
 import sys
 
@@ -8,6 +10,7 @@ import numpy as np
 
 import marsabit_model as mm
 import signals
+import tables
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES_DIRECTORY = REPOSITORY / "tests" / "cases"
@@ -192,6 +195,19 @@ class Stim:
                 index = self.beat(tuser, tdata, idle, frame)
                 if position == 0:
                     self.frame_first_beat[(segment, frame)] = index
+
+    def send_frame(self, pairs, segment, frame, rng, order=None):
+        """One frame of quantized pairs, zeros for streams not given, at one
+        beat a cycle at full rate and every second cycle at half rate."""
+        self.segment = segment
+        streams = ascending(self.half) if order is None else order
+        idle = 1 if self.half else 0
+        first = None
+        for stream in streams:
+            data = quantized_tdata(pairs.get(stream, ZERO_PAIR), rng)
+            index = self.beat(stream, data, idle, frame)
+            first = index if first is None else first
+        self.frame_first_beat[(segment, frame)] = first
 
     def beat_frame(self, index):
         segment, frame, _ = self.log[index]
@@ -676,6 +692,533 @@ def case_resume():
     return stim, "half rate, back to full rate, weak burst on subchannels 8 to 15"
 
 
+# Stimuli written at the quantizer's output
+
+ZERO_PAIR = (0, 0, 0, 0)
+PEAK_STEP = 1 << 14
+MAGNITUDE_STEP = 1 << 17
+
+# Designed bursts: hold 1 on all four chains, grow 1, delay 1, rearm after
+# one quiet frame. A burst then lasts about 95 frames at full rate.
+DESIGN_OCCUPY = 1 << 16 | 1 << 8 | 4
+DESIGN_REARM = 0xFFFF0001
+
+# Zero frames after a capture: the correlation takes about 38, then a quiet
+# frame rearms
+TAIL = 45
+
+
+def quantized_tdata(pair, rng):
+    """A beat whose samples quantize to `pair` at the reset shift, junk below the LSB."""
+    return mm.pack_tdata(*(256 * value + int(rng.integers(0, 256)) for value in pair))
+
+
+def clip8(value):
+    return max(-128, min(127, round(float(value))))
+
+
+def tone_pair(amplitude, frequency_hz, phase, frame):
+    """Quantized pair of a tone, `phase` in turns."""
+    values = []
+    for n in (2 * frame, 2 * frame + 1):
+        sample = amplitude * np.exp(2j * np.pi * (frequency_hz / signals.SAMPLE_RATE * n + phase))
+        values += [clip8(sample.real), clip8(sample.imag)]
+    return tuple(values)
+
+
+def tones(streams, amplitude, frequency_hz, rng):
+    """The same tone on each stream, with its own gain and phase."""
+    return {s: (amplitude * rng.uniform(0.8, 1.0), frequency_hz, rng.uniform()) for s in streams}
+
+
+def tone_frame(tone_set, frame):
+    return {s: tone_pair(a, f, p, frame) for s, (a, f, p) in tone_set.items()}
+
+
+def capture_input(theta, sample, target):
+    """Quantized sample whose derotation is `target`, else the nearest one."""
+    index = mm.rotation_index(theta, sample)
+    weight = complex(tables.ROTATOR_COSINE[index], tables.ROTATOR_SINE[index]) / 128
+    centre = complex(*target) / weight
+    best = None
+    for step_i in range(-2, 3):
+        for step_q in range(-2, 3):
+            x = (clip8(centre.real + step_i), clip8(centre.imag + step_q))
+            y = mm.derotate(*x, index)
+            distance = (y[0] - target[0]) ** 2 + (y[1] - target[1]) ** 2
+            if best is None or distance < best[0]:
+                best = (distance, x)
+    return best[1]
+
+
+def capture_pairs(theta, samples):
+    """The 32 quantized pairs that derotate to the 64 samples wanted."""
+    inputs = [capture_input(theta, j, target) for j, target in enumerate(samples)]
+    return [inputs[2 * k] + inputs[2 * k + 1] for k in range(mm.CAPTURE_FRAMES)]
+
+
+def derotated(theta, pairs):
+    samples = []
+    for k, (i0, q0, i1, q1) in enumerate(pairs):
+        samples.append(mm.derotate(i0, q0, mm.rotation_index(theta, 2 * k)))
+        samples.append(mm.derotate(i1, q1, mm.rotation_index(theta, 2 * k + 1)))
+    return samples
+
+
+def masked_streams(mask, half):
+    return [s for s in ascending(half) if mask >> mm.subchannel(s) & 1]
+
+
+def last_sample_energy(sample):
+    """Energy at lag 15 of a capture holding only `sample`, in place 62, the
+    last one that lag uses."""
+    tap_i = tables.LTF_I[tables.LTF_TAPS - 1]
+    tap_q = tables.LTF_Q[tables.LTF_TAPS - 1]
+    real = mm.clamp((tap_i * sample[0] + tap_q * sample[1] + 32) >> 6, -2048, 2047)
+    imag = mm.clamp((tap_i * sample[1] - tap_q * sample[0] + 32) >> 6, -2048, 2047)
+    return real * real + imag * imag
+
+
+def lag_totals(captures):
+    """ETOT of every lag over a set of captures, as the model forms it."""
+    samples = np.array([[complex(*y) for y in capture] for capture in captures])
+    taps = np.array(tables.LTF_I) - 1j * np.array(tables.LTF_Q)
+    totals = []
+    for lag in range(mm.LAGS):
+        window = samples[:, lag:lag + tables.LTF_TAPS]
+        real = (window.real * taps.real - window.imag * taps.imag).sum(axis=1).astype(np.int64)
+        imag = (window.real * taps.imag + window.imag * taps.real).sum(axis=1).astype(np.int64)
+        real = np.clip((real + 32) >> 6, -2048, 2047)
+        imag = np.clip((imag + 32) >> 6, -2048, 2047)
+        totals.append(int((real * real + imag * imag).sum()))
+    return totals
+
+
+def designed_burst(stim, segment, trigger, capture, tail, rng):
+    """One burst from the armed state. `trigger(frame, model)` gives the pairs
+    of each frame until the capture starts, `capture(theta, mask)` the
+    derotated samples wanted in the capture memories, as {stream: 64 samples},
+    or None to go on with the trigger, and `tail` frames of zeros follow."""
+    frame = 0
+    while stim.model.state != mm.CAPTURE:
+        require(frame < 60, stim, f"{segment}: no capture after {frame} frames")
+        stim.send_frame(trigger(frame, stim.model), segment, frame, rng)
+        frame += 1
+    if capture is None:
+        while stim.model.state == mm.CAPTURE:
+            stim.send_frame(trigger(frame, stim.model), segment, frame, rng)
+            frame += 1
+    else:
+        theta = stim.model.theta
+        wanted = capture(theta, stim.model.mask)
+        pairs = {stream: capture_pairs(theta, samples) for stream, samples in wanted.items()}
+        while stim.model.state == mm.CAPTURE:
+            k = stim.model.capture_frame
+            stim.send_frame({s: p[k] for s, p in pairs.items()}, segment, frame, rng)
+            frame += 1
+    for _ in range(tail):
+        stim.send_frame({}, segment, frame, rng)
+        frame += 1
+
+
+def null_capture(half, adjuster):
+    """Constant (0, -1) samples on every masked stream, whose correlation
+    rounds to zero at every lag, and on `adjuster` a single sample that gives
+    lag 15 the least energy, so the fine timing is 15 with the peak field 0."""
+    def capture(theta, mask):
+        wanted = {s: [(0, -1)] * 64 for s in masked_streams(mask, half)}
+        index = mm.rotation_index(theta, 62)
+        candidates = []
+        for xi in range(-20, 21):
+            for xq in range(-20, 21):
+                sample = mm.derotate(xi, xq, index)
+                energy = last_sample_energy(sample)
+                if energy > 0:
+                    candidates.append((energy, abs(xi) + abs(xq), sample))
+        wanted[adjuster] = [(0, 0)] * 62 + [min(candidates)[2], (0, 0)]
+        return wanted
+    return capture
+
+
+class PeakEdge:
+    """Dense L-LTF content peaking at lag 15 on every masked stream outside
+    one subchannel, whose four streams each carry one sample that adds to lag
+    15 alone. The content is scaled until the adjusters can bring the peak
+    total to exactly a step of the peak field (`below` 0) or one under it
+    (`below` 1). The content is kept for the next burst, so two bursts with
+    the same offset differ only in their adjusters."""
+
+    def __init__(self, half, adjust_subchannel, seed):
+        self.half = half
+        self.adjusters = [16 * c + adjust_subchannel for c in range(mm.CHAINS)]
+        self.seed = seed
+        self.theta = None
+
+    def plan(self, theta, mask):
+        # Energy that one adjuster sample can add, with the sample for each
+        index = mm.rotation_index(theta, 62)
+        energies = {}
+        for xi in range(-128, 128):
+            for xq in range(-128, 128):
+                sample = mm.derotate(xi, xq, index)
+                energies.setdefault(last_sample_energy(sample), sample)
+        self.pairs = {}
+        for first in sorted(energies):
+            for second in sorted(energies):
+                self.pairs.setdefault(first + second, (energies[first], energies[second]))
+        reach = max(self.pairs)
+
+        # Content with its first L-LTF symbol at lag 15, rotated ahead of the derotation
+        streams = [s for s in masked_streams(mask, self.half) if s not in self.adjusters]
+        symbol = signals.legacy_ltf()[32:96]
+        rng = np.random.default_rng(self.seed)
+        gains = {s: rng.uniform(0.7, 1.0) * np.exp(2j * np.pi * rng.uniform()) for s in streams}
+        turns = np.array([mm.rotation_index(theta, j) for j in range(64)]) / 256
+        ahead = np.roll(symbol, 15) * np.exp(-2j * np.pi * turns)
+        for step in range(400):
+            scale = 30.0 + 0.037 * step
+            content = {}
+            for s in streams:
+                wanted = scale * gains[s] * ahead
+                real = np.clip(np.round(wanted.real), -128, 127).astype(int)
+                imag = np.clip(np.round(wanted.imag), -128, 127).astype(int)
+                pairs = [(int(real[2 * k]), int(imag[2 * k]), int(real[2 * k + 1]), int(imag[2 * k + 1]))
+                         for k in range(mm.CAPTURE_FRAMES)]
+                content[s] = derotated(theta, pairs)
+            totals = lag_totals(list(content.values()))
+            top = (totals[15] // PEAK_STEP + 1) * PEAK_STEP
+            if max(totals[:15]) >= totals[15] or top - totals[15] > reach:
+                continue
+            if all(self.split(top - below - totals[15]) for below in (0, 1)):
+                self.content = content
+                self.base = totals
+                self.top = top
+                return
+        raise AssertionError("no content scale puts the peak within reach of a step")
+
+    def split(self, energy):
+        for first, samples in self.pairs.items():
+            if energy - first in self.pairs:
+                return samples + self.pairs[energy - first]
+        return None
+
+    def capture(self, below):
+        def capture(theta, mask):
+            if self.theta is None:
+                self.theta = theta
+                self.plan(theta, mask)
+            if theta != self.theta:
+                raise AssertionError("peak-edge bursts with different offsets")
+            wanted = dict(self.content)
+            samples = self.split(self.top - below - self.base[15])
+            for stream, sample in zip(self.adjusters, samples):
+                wanted[stream] = [(0, 0)] * 62 + [sample, (0, 0)]
+            return wanted
+        return capture
+
+
+def final_x(estimate_real, estimate_imag):
+    """The CORDIC's final x, as in the specification's steps, and whether its
+    last iteration turned up (y >= 0)."""
+    x = mm.to_signed(estimate_real, 34)
+    y = mm.to_signed(estimate_imag, 34)
+    if estimate_real < 0:
+        x = mm.to_signed(-estimate_real, 34)
+        y = mm.to_signed(-estimate_imag, 34)
+    up = True
+    for i in range(12):
+        up = y >= 0
+        if up:
+            x, y = x + (y >> i), y - (x >> i)
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+        x = mm.to_signed(x, 34)
+        y = mm.to_signed(y, 34)
+    return x, up
+
+
+class MagnitudeStep:
+    """A tone trigger with two estimate adjusters, streams of constant (c, 0)
+    whose newest sample in the last estimate frame is set to a + jb instead.
+    With the trial estimate taken at a + jb = 0, that adds c*(a + jb), coarsely
+    with c = 127 and finely with c = 1. The tones are first scaled until the
+    coarse adjuster can reach a step of the magnitude field, and the
+    adjusters then put the final x of the CORDIC exactly on it, with its last
+    iteration turning down."""
+
+    COARSE = 127
+    REACH = 20000
+
+    def __init__(self, tone_set, coarse, fine, estimate_frames):
+        self.tone_set = tone_set
+        self.coarse = coarse
+        self.fine = fine
+        self.estimate_frames = estimate_frames
+        self.scaled = None
+
+    def plain(self, frame):
+        pairs = tone_frame(self.scaled, frame)
+        pairs[self.coarse] = (self.COARSE, 0, self.COARSE, 0)
+        pairs[self.fine] = (1, 0, 1, 0)
+        return pairs
+
+    def last_estimate_frame(self, model):
+        return model.state == mm.EST and model.step_count == self.estimate_frames - 1
+
+    def trial_estimate(self, model, frame):
+        """Estimate after the last estimate frame with both newest samples at zero."""
+        trial = copy.deepcopy(model)
+        rng = np.random.default_rng(0)
+        while not self.last_estimate_frame(trial):
+            if frame > 60:
+                return None
+            for stream in ascending(trial.config.half):
+                trial.beat(stream, quantized_tdata(self.plain(frame).get(stream, ZERO_PAIR), rng))
+            frame += 1
+        pairs = self.plain(frame)
+        pairs[self.coarse] = (self.COARSE, 0, 0, 0)
+        pairs[self.fine] = (1, 0, 0, 0)
+        for stream in ascending(trial.config.half):
+            trial.beat(stream, quantized_tdata(pairs.get(stream, ZERO_PAIR), rng))
+        return trial.estimate_real, trial.estimate_imag
+
+    def __call__(self, frame, model):
+        if self.scaled is None:
+            for step in range(100):
+                scale = 1.0 - 0.005 * step
+                self.scaled = {s: (a * scale, f, p) for s, (a, f, p) in self.tone_set.items()}
+                estimate = self.trial_estimate(model, frame)
+                if estimate is None:
+                    continue
+                x, _ = final_x(*estimate)
+                nearest = round(x / MAGNITUDE_STEP) * MAGNITUDE_STEP
+                if nearest > 0 and abs(x - nearest) < self.REACH:
+                    break
+            else:
+                raise AssertionError("no tone scale brings the estimate near a magnitude step")
+        pairs = self.plain(frame)
+        if self.last_estimate_frame(model):
+            coarse, fine = self.adjust(*self.trial_estimate(model, frame))
+            pairs[self.coarse] = (self.COARSE, 0) + coarse
+            pairs[self.fine] = (1, 0) + fine
+        return pairs
+
+    def adjust(self, real, imag):
+        x, _ = final_x(real, imag)
+        target = round(x / MAGNITUDE_STEP) * MAGNITUDE_STEP
+        angle = np.angle(complex(real, imag))
+        distance = (target - x) / 1.6468 / self.COARSE
+        radial = (distance * np.cos(angle), distance * np.sin(angle))
+
+        # Coarse steps across the radius turn the last iteration, fine ones finish
+        across = sorted(((a, b) for a in range(-8, 9) for b in range(-8, 9)),
+                        key=lambda step: (abs(step[0]) + abs(step[1]), step))
+        fine = sorted(((a, b) for a in range(-40, 41) for b in range(-40, 41)
+                       if abs(a) + abs(b) <= 40),
+                      key=lambda step: (abs(step[0]) + abs(step[1]), step))
+        for a, b in across:
+            coarse = (clip8(radial[0] + a), clip8(radial[1] + b))
+            base_real = real + self.COARSE * coarse[0]
+            base_imag = imag + self.COARSE * coarse[1]
+            if final_x(base_real, base_imag)[1]:
+                continue
+            for step in fine:
+                x, up = final_x(base_real + step[0], base_imag + step[1])
+                if x == target and not up:
+                    return coarse, step
+        raise AssertionError("no adjuster step puts the final x on a magnitude step")
+
+
+def case_edges():
+    """Designed bursts whose outputs sit on decision edges: the peak total on
+    a step of the peak field and one under it, captures that correlate to
+    zero but for the least energy at lag 15, and an estimate whose CORDIC
+    magnitude lands on a step of its field. Every chain must qualify at full
+    rate, and a last burst is followed by a new tone before its quiet count
+    has run out."""
+    stim = Stim("edges")
+    rng = np.random.default_rng(901)
+    full = ascending(False)
+    stim.apb_write(mm.ADDRESS_OCCUPY, DESIGN_OCCUPY)
+    stim.apb_write(mm.ADDRESS_WINDOW, 1 << 8 | 2)
+    stim.apb_write(mm.ADDRESS_REARM, DESIGN_REARM)
+
+    edge = PeakEdge(False, 12, seed=902)
+    tone_set = tones(full, 90, -410e3, np.random.default_rng(904))
+    for below in (0, 1):
+        stim.comment(f"full rate, peak total {below} under a step of the peak field")
+        designed_burst(stim, f"peak_{below}", lambda f, m: tone_frame(tone_set, f),
+                       edge.capture(below), TAIL, rng)
+
+    stim.comment("full rate, three estimate frames, null capture, a new tone while quiet")
+    stim.apb_write(mm.ADDRESS_WINDOW, 1 << 8 | 3)
+    stim.apb_write(mm.ADDRESS_REARM, 0xFFFF0000 | 30)
+    tone_set = tones(full, 90, 400e3, np.random.default_rng(903))
+    designed_burst(stim, "null_full", lambda f, m: tone_frame(tone_set, f),
+                   null_capture(False, 63), TAIL, rng)
+    for frame in range(16):
+        stim.send_frame(tone_frame(tone_set, frame), "quiet_tone", frame, rng)
+    for frame in range(10):
+        stim.send_frame({}, "quiet_tone", 16 + frame, rng)
+    stim.apb_write(mm.ADDRESS_REARM, DESIGN_REARM)
+    for frame in range(4):
+        stim.send_frame({}, "quiet_tone", 26 + frame, rng)
+
+    stim.comment("half rate, subchannel 7 last in the frame with its own stronger tone, magnitude step")
+    stim.set_rate(True)
+    stim.apb_write(mm.ADDRESS_OCCUPY, 1 << 16 | 1 << 8 | 3)
+    stim.apb_write(mm.ADDRESS_WINDOW, 1 << 8 | 1)
+    half = ascending(True)
+    coarse, fine = 48, 49
+    tone_rng = np.random.default_rng(905)
+    tone_set = tones([s for s in half if mm.subchannel(s) != 7 and s not in (coarse, fine)],
+                     36, 150e3, tone_rng)
+    tone_set.update(tones([s for s in half if mm.subchannel(s) == 7], 100, -250e3, tone_rng))
+    step = MagnitudeStep(tone_set, coarse, fine, 1)
+    designed_burst(stim, "step_half", step, null_capture(True, 39), TAIL, rng)
+    stim.finish()
+
+    reports = [mm.unpack_report(word) for _, word in outputs_of(stim, mm.KIND_REPORT)]
+    totals = [event[2] for event in events_of(stim, "capture_close")]
+    require(len(reports) == 4 and stim.model.bursts == 4, stim, "burst count")
+    require(all(r["mask"] == 0xFFFF for r in reports[:3]), stim, "a chain did not qualify")
+    for below, report, total in zip((0, 1), reports, totals):
+        require(total[15] == edge.top - below and report["lag"] == 15, stim,
+                f"peak total {total[15]} against {edge.top - below}")
+    for report, total in zip(reports[2:], totals[2:]):
+        require(total[:15] == [0] * 15 and total[15] == 1 and report["lag"] == 15, stim,
+                f"null capture totals {total}")
+    offset = events_of(stim, "offset")[3]
+    x, up = final_x(offset[3], offset[4])
+    require(x % MAGNITUDE_STEP == 0 and not up and reports[3]["magnitude"] == x >> 17, stim,
+            "estimate not on a magnitude step")
+    return stim, "peak and timing edges, a magnitude step and a tone while quiet"
+
+
+def noise_frames(stream, sigma, frames, rng):
+    """Quantized complex noise on one stream, zeros elsewhere."""
+    result = []
+    for _ in range(frames):
+        values = rng.normal(0.0, sigma, 4)
+        result.append({stream: tuple(clip8(v) for v in values)})
+    return result
+
+
+def hold_thresholds(model, frames, stream):
+    """For each beat of `stream` in a trial of `frames`, the largest THRESH at
+    which it holds the metric, or -1 below the power floor."""
+    trial = copy.deepcopy(model)
+    rng = np.random.default_rng(0)
+    thresholds = []
+    for pairs in frames:
+        for s in ascending(trial.config.half):
+            trial.beat(s, quantized_tdata(pairs.get(s, ZERO_PAIR), rng))
+            if s == stream:
+                power = trial.power[stream]
+                magnitude = trial.sum_real[stream] ** 2 + trial.sum_imag[stream] ** 2
+                if power >= trial.config.power_floor and power > 0:
+                    thresholds.append(math.isqrt(65536 * magnitude) // power)
+                else:
+                    thresholds.append(-1)
+    return thresholds
+
+
+def case_threshold():
+    """Noise on one stream at a time, with THRESH at the least value at which
+    no beat holds the metric, so that one LSB less would declare. A last
+    stream has THRESH at the largest value at which its strongest beat still
+    holds, and declares a burst on it."""
+    stim = Stim("threshold")
+    rng = np.random.default_rng(1001)
+    stim.apb_write(mm.ADDRESS_OCCUPY, 1 << 16 | 1 << 8 | 1)
+    stim.apb_write(mm.ADDRESS_WINDOW, 1 << 8 | 1)
+    stim.apb_write(mm.ADDRESS_REARM, DESIGN_REARM)
+    for number, (stream, sigma) in enumerate(((27, 5.0), (4, 6.0), (58, 4.5))):
+        frames = noise_frames(stream, sigma, 20, rng) + [{}] * 10
+        threshold = max(hold_thresholds(stim.model, frames, stream)) + 1
+        require(0 < threshold < 256, stim, f"threshold {threshold}")
+        stim.comment(f"stream {stream}, THRESH {threshold}, one above its strongest beat")
+        stim.apb_write(mm.ADDRESS_THRESH, threshold)
+        for frame, pairs in enumerate(frames):
+            stim.send_frame(pairs, f"under_{number}", frame, rng)
+    require(stim.model.bursts == 0, stim, "a burst under the threshold")
+
+    frames = noise_frames(40, 5.5, 120, rng)
+    threshold = max(hold_thresholds(stim.model, frames[:20], 40))
+    stim.comment(f"stream 40, THRESH {threshold}, at its strongest beat, no growth")
+    stim.apb_write(mm.ADDRESS_OCCUPY, 1 << 8 | 1)
+    stim.apb_write(mm.ADDRESS_THRESH, threshold)
+    designed_burst(stim, "at", lambda frame, model: frames[frame], None, TAIL, rng)
+    stim.finish()
+
+    declared = events_of(stim, "declare")
+    require(len(declared) == 1 and stim.beat_frame(declared[0][1])[0] == "at", stim,
+            "no burst at the threshold")
+    return stim, "noise with THRESH one above and at its strongest beat"
+
+
+def tone_tdata(amplitude, frequency_hz, phase, pair, rng):
+    """A beat of a tone in 16-bit units, `phase` in turns."""
+    values = []
+    for n in (2 * pair, 2 * pair + 1):
+        sample = amplitude * np.exp(2j * np.pi * (frequency_hz / signals.SAMPLE_RATE * n + phase))
+        values += [sample.real, sample.imag]
+    return mm.pack_tdata(*(max(-32768, min(32767, round(v + rng.uniform(-2, 2)))) for v in values))
+
+
+def case_repeats():
+    """Frames of one or two beats, a stream repeated back to back, while the
+    detector is armed and growing, so that closes meet closes whose occupied
+    set is still on its way. Weak noise first, then a tone that declares. The
+    second pair of streams runs at QUANT.SHIFT 6 with samples that saturate
+    the quantizer both ways."""
+    stim = Stim("repeats")
+    rng = np.random.default_rng(1101)
+    stim.apb_write(mm.ADDRESS_OCCUPY, 2 << 16 | 1 << 8 | 1)
+    stim.apb_write(mm.ADDRESS_WINDOW, 1 << 8 | 2)
+    stim.apb_write(mm.ADDRESS_REARM, DESIGN_REARM)
+    full = ascending(False)
+    for frame in range(2):
+        stim.send_frame({}, "start", frame, rng)
+
+    # The tones set offsets whose rotation indices reach table entries that
+    # no other case uses
+    for number, (streams, shift, frequency) in enumerate((((21,), 8, 187e3),
+                                                          ((37, 6), 6, -215e3))):
+        segment = f"repeats_{number}"
+        stim.comment(f"streams {streams} repeated at QUANT.SHIFT {shift}, noise and then a tone")
+        stim.apb_write(mm.ADDRESS_QUANT, shift)
+        scale = 1 << shift
+        tone = tones(streams, 80, frequency, rng)
+        stim.segment = segment
+        pair = 0
+        while stim.model.state != mm.DELAY:
+            require(pair < 400, stim, f"{segment}: no offset")
+            for stream in streams:
+                if pair < 100:
+                    data = mm.pack_tdata(*(round(v) for v in rng.normal(0.0, 1.5 * scale, 4)))
+                else:
+                    amplitude, tone_frequency, phase = tone[stream]
+                    data = tone_tdata(amplitude * 256, tone_frequency, phase, pair - 100, rng)
+                stim.beat(stream, data, 0, pair)
+            pair += 1
+
+        # The streams not yet in the open frame complete it, then whole frames
+        frame = pair
+        stim.send_frame({}, segment, frame, rng, [s for s in full if s not in streams])
+        while stim.model.state == mm.CAPTURE:
+            frame += 1
+            stim.send_frame(tone_frame(tone, frame), segment, frame, rng)
+        for _ in range(TAIL):
+            frame += 1
+            stim.send_frame({}, segment, frame, rng)
+    stim.finish()
+
+    require(len(outputs_of(stim, mm.KIND_REPORT)) == 2, stim, "report count")
+    require(len(events_of(stim, "early_close")) > 200, stim, "too few early closes")
+    return stim, "one- and two-beat frames while armed and growing"
+
+
 CASES = {
     "workload": case_workload,
     "ppdu_full": lambda: case_ppdus(False),
@@ -686,6 +1229,9 @@ CASES = {
     "wideband": case_wideband,
     "protocol": case_protocol,
     "resume": case_resume,
+    "edges": case_edges,
+    "threshold": case_threshold,
+    "repeats": case_repeats,
 }
 
 

@@ -4,7 +4,8 @@ set -uo pipefail
 
 repository=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repository"
-build=build/bench
+# BENCH_BUILD moves the build and logs elsewhere under build/
+build=${BENCH_BUILD:-build/bench}
 objects=$build/obj
 logs=$build/logs
 mkdir -p "$objects" "$logs"

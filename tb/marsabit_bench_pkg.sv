@@ -894,15 +894,25 @@ package marsabit_bench_pkg;
         "ppdu_full":     test_case_only("ppdu_full");
         "ppdu_half":     test_case_only("ppdu_half");
         "sums_order":    test_case_only("sums_order");
-        "decl_boundary": test_case_only("decl_boundary");
-        "silent":        test_case_only("silent");
+        "decl_boundary": begin
+          test_case_only("decl_boundary");
+          test_case_only("edges");
+        end
         "wideband":      test_case_only("wideband");
         "resume":        test_case_only("resume");
         "core_reset":    test_core_reset();
         "fe_reset":      test_fe_reset();
         "rate_switch":   test_rate_switch();
         "apb":           test_apb();
-        "protocol":      test_protocol();
+        "silent": begin
+          test_case_only("silent");
+          test_case_only("threshold");
+        end
+        "protocol": begin
+          test_protocol();
+          // Repeated streams break the frame contract, so no latency bound applies
+          test_case_only("repeats", 1'b0);
+        end
         default:         fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -944,9 +954,9 @@ package marsabit_bench_pkg;
       group("workload figures", errors_before);
     endfunction
 
-    task test_case_only(input string name);
-      watchdog_ns = 400000.0;
-      run_case(name, READY_RANDOM, 1'b1);
+    task test_case_only(input string name, input bit timed = 1'b1);
+      watchdog_ns = $realtime + 400000.0;
+      run_case(name, READY_RANDOM, timed);
     endtask
 
     // Core reset pulses at half rate with a report held at the port
@@ -1338,13 +1348,26 @@ package marsabit_bench_pkg;
       check_config(what);
     endtask
 
+    // A write outside the configuration, then QUANT rewritten at once
+    task quiet_config_write(input bit status, input logic [11:0] address);
+      #(COPY_SETTLE_NS);
+      if (status) begin
+        apb_write(address, 32'h0);
+      end else begin
+        apb_refused(1'b1, address, 32'hFFFF_FFFF);
+      end
+      apb_write(ADDR_QUANT, config_values[1]);
+    endtask
+
     task apb_registers();
       int errors_before;
       logic [11:0] unmapped [8];
       logic [11:0] read_only [6];
+      logic [31:0] patterns [3];
 
       unmapped = '{12'h028, 12'h03C, 12'h058, 12'h05C, 12'h100, 12'h444, 12'h7FC, 12'hFFC};
       read_only = '{ADDR_ID, ADDR_DROPS, ADDR_BURSTS, ADDR_RPT_DROPS, ADDR_OFFSET, ADDR_BEATS};
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5};
 
       // Reset values
       errors_before = errors;
@@ -1370,15 +1393,29 @@ package marsabit_bench_pkg;
       errors_before = errors;
       foreach (unmapped[i]) begin
         apb_refused(1'b0, unmapped[i], 32'h0);
-        apb_refused(1'b1, unmapped[i], 32'hFFFF_FFFF);
+        foreach (patterns[j]) begin
+          apb_refused(1'b1, unmapped[i], patterns[j]);
+        end
       end
       foreach (read_only[i]) begin
-        apb_refused(1'b1, read_only[i], 32'hFFFF_FFFF);
+        foreach (patterns[j]) begin
+          apb_refused(1'b1, read_only[i], patterns[j]);
+        end
       end
       apb_check(ADDR_ID, ID_VALUE, "after refused writes");
       check_config("after refused writes");
       check_status_reset(1'b0, 0, "after refused writes");
       group("pslverr on unmapped and read-only addresses", errors_before);
+
+      // Nor do they start a configuration copy, which a STATUS write does not
+      // either, so a configuration write right after one takes no wait state
+      errors_before = errors;
+      quiet_config_write(1'b0, 12'h03C);
+      quiet_config_write(1'b0, ADDR_ID);
+      quiet_config_write(1'b0, ADDR_BEATS);
+      quiet_config_write(1'b1, ADDR_STATUS);
+      check_config("after writes outside the configuration");
+      group("no configuration copy after other writes", errors_before);
 
       config_values = CONFIG_RESET;
       for (int i = 0; i < CONFIG_COUNT; i++) begin
