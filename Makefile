@@ -1,0 +1,124 @@
+# marsabit_sync: physical flow and checks
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+DESIGN := marsabit_sync
+BUILD ?= build/flow
+# A fixed thread count, so that runs repeat exactly
+THREADS := 8
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export FLOW_BUILD := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export FLOW_EXTRA_SDC FLOW_HOOK_FLOORPLAN FLOW_HOOK_PDN FLOW_HOOK_TAP FLOW_HOOK_PLACE_GLOBAL FLOW_HOOK_PLACE_DETAIL
+
+COMMON_TCL := flow/config.tcl flow/setup.tcl flow/checks.tcl
+SDC := $(wildcard constraints/*.sdc)
+SETTINGS := threads=$(THREADS)
+
+STAMP = @flow/stamp $@ "$(SETTINGS)"
+
+# Runs one OpenROAD stage, with its log and run time
+define openroad_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "$(1): flow/$(1).tcl, log in $(BUILD)/logs/$(1).log"
+	@start=$$SECONDS; \
+	if ! $(OPENROAD) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1; then \
+	  tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; \
+	fi; \
+	echo "$(1): $$((SECONDS - start)) s" | tee $(BUILD)/logs/$(1).time
+endef
+
+.PHONY: all synth floorplan pdn tap place_global place_detail place report check-floorplan ci-place clean-flow FORCE
+
+all: place
+
+# ---------------------------------------------------------------- physical flow
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+tap: $(BUILD)/tap.odb
+place_global: $(BUILD)/place_global.odb
+place_detail: $(BUILD)/place_detail.odb
+
+$(BUILD)/stamps/synth: FORCE
+	@test -n "$(RTL)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(STAMP) $(RTL) flow/synth.tcl flow/config.tcl
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/logs
+	@echo "synth: flow/synth.tcl, log in $(BUILD)/logs/synth.log"
+	@start=$$SECONDS; \
+	if ! FLOW_RTL="$(RTL)" yosys -c flow/synth.tcl > $(BUILD)/logs/synth.log 2>&1; then \
+	  tail -15 $(BUILD)/logs/synth.log; echo "synth failed"; exit 1; \
+	fi; \
+	echo "synth: $$((SECONDS - start)) s" | tee $(BUILD)/logs/synth.time
+	@cat $(BUILD)/reports/synth_summary.txt
+
+$(BUILD)/stamps/floorplan: $(BUILD)/synth.v FORCE
+	$(STAMP) $(BUILD)/synth.v flow/floorplan.tcl flow/scan_flops.tcl flow/pins.tcl $(COMMON_TCL) $(FLOW_HOOK_FLOORPLAN)
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call openroad_stage,floorplan)
+
+$(BUILD)/stamps/pdn: $(BUILD)/floorplan.odb FORCE
+	$(STAMP) $(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON_TCL) $(FLOW_HOOK_PDN)
+$(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
+	$(call openroad_stage,pdn)
+
+$(BUILD)/stamps/tap: $(BUILD)/pdn.odb FORCE
+	$(STAMP) $(BUILD)/pdn.odb flow/tap.tcl $(COMMON_TCL) $(FLOW_HOOK_TAP)
+$(BUILD)/tap.odb: $(BUILD)/stamps/tap
+	$(call openroad_stage,tap)
+
+$(BUILD)/stamps/place_global: $(BUILD)/tap.odb FORCE
+	$(STAMP) $(BUILD)/tap.odb flow/place_global.tcl flow/pins.tcl flow/timing.tcl $(COMMON_TCL) $(SDC) $(FLOW_EXTRA_SDC) $(FLOW_HOOK_PLACE_GLOBAL)
+$(BUILD)/place_global.odb: $(BUILD)/stamps/place_global
+	$(call openroad_stage,place_global)
+
+$(BUILD)/stamps/place_detail: $(BUILD)/place_global.odb FORCE
+	$(STAMP) $(BUILD)/place_global.odb flow/place_detail.tcl flow/timing.tcl $(COMMON_TCL) $(SDC) $(FLOW_EXTRA_SDC) $(FLOW_HOOK_PLACE_DETAIL)
+$(BUILD)/place_detail.odb: $(BUILD)/stamps/place_detail
+	$(call openroad_stage,place_detail)
+
+# Timing after placement: setup at SS and hold at FF, in modes full and half
+REPORT_STAGE ?= place_detail
+REPORTS := $(foreach mode,full half,$(foreach corner,ss ff,$(BUILD)/reports/$(REPORT_STAGE)_$(mode)_$(corner).txt))
+
+report: $(REPORTS)
+
+$(BUILD)/stamps/report_$(REPORT_STAGE): $(BUILD)/$(REPORT_STAGE).odb FORCE
+	$(STAMP) $(BUILD)/$(REPORT_STAGE).odb flow/report.tcl flow/timing.tcl $(COMMON_TCL) $(SDC)
+
+$(BUILD)/reports/$(REPORT_STAGE)_%.txt: $(BUILD)/stamps/report_$(REPORT_STAGE)
+	@mkdir -p $(BUILD)/logs
+	@echo "report $*: log in $(BUILD)/logs/report_$(REPORT_STAGE)_$*.log"
+	@FLOW_REPORT_STAGE=$(REPORT_STAGE) FLOW_REPORT_MODE=$(word 1,$(subst _, ,$*)) FLOW_REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/report.tcl > $(BUILD)/logs/report_$(REPORT_STAGE)_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/report_$(REPORT_STAGE)_$*.log; exit 1; }
+
+place: place_detail report check-floorplan
+
+# ---------------------------------------------------------------- checks
+
+# The chains are stitched in a later stage; until then the check is told so
+CHECK_DB ?= $(BUILD)/place_detail.odb
+SCAN_UNSTITCHED_OK ?= 1
+
+check-floorplan: $(CHECK_DB)
+	@echo "check_floorplan on $(CHECK_DB)"
+	@CHECK_DB=$(CHECK_DB) CHECK_SCAN_UNSTITCHED=$(SCAN_UNSTITCHED_OK) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log | grep -E '^(check|FAIL|PASS|  )'; \
+	  exit $${PIPESTATUS[0]}
+
+# For CI: the flow through global placement, which stops on an unconstrained endpoint,
+# a constraint that names nothing, an illegal macro or an unconnected supply pin
+ci-place: place_global
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/place_global.odb
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- simulation
+# Simulation targets go here.

@@ -1,0 +1,24 @@
+# Mode half: core_clk runs from clk_slow
+
+set core_period 1777.8
+set core_uncertainty 53
+
+# clk_fast and clk_slow, from one PLL with rising edges aligned
+create_clock -name clk_fast -period 888.9 -waveform {0 444.45} [get_ports clk_fast]
+create_clock -name clk_slow -period 1777.8 -waveform {0 888.9} [get_ports clk_slow]
+set_clock_uncertainty -setup 27 [get_clocks clk_fast]
+set_clock_uncertainty -setup 53 [get_clocks clk_slow]
+
+# core_clk
+# Case analysis selects the rate: the fast gate's enable is held off in this mode.
+set_case_analysis 0 [get_pins u_clocks.u_core_mux.u_gate_fast/B]
+# Case analysis selects the rate: the slow gate's enable is held on in this mode.
+set_case_analysis 1 [get_pins u_clocks.u_core_mux.u_gate_slow/B]
+# The mux output is the core's clock root; its latency is traced through the gates only.
+create_generated_clock -name core_clk -source [get_ports clk_slow] -combinational [get_pins u_clocks.u_core_mux.u_combine/Y]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
+
+# CORDIC
+# Case analysis: the rate bit held in the core is 1 in this mode and changes only across a
+# rate switch, so paths through the CORDIC bypass select are not timed as single-cycle paths.
+set_case_analysis 0 [get_pins {u_regs.cfg\[122\]_reg/QN}]
