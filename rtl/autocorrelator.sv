@@ -84,13 +84,15 @@ module autocorrelator
   assign active = beat_pop && !beat_drop;
   assign position = pair_index[beat_stream];
 
+  // Each index counts up from its own flops, so the read select stays out of
+  // the update path
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      for (int stream = 0; stream < STREAMS; stream++) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (!core_reset_n) begin
         pair_index[stream] <= '0;
+      end else if (active && beat_stream == 6'(stream)) begin
+        pair_index[stream] <= pair_index[stream] + 4'd1;
       end
-    end else if (active) begin
-      pair_index[beat_stream] <= position + 4'd1;
     end
   end
 
@@ -104,12 +106,16 @@ module autocorrelator
     end
   end
 
+  logic [31:0] quantized;
+
+  for (genvar component = 0; component < 4; component++) begin : gen_quantize
+    assign quantized[8*component +: 8] = quantize(beat_data[16*component +: 16], cfg.shift);
+  end
+
   assign fetched.first = beat_first;
   assign fetched.last = beat_last;
   assign fetched.stream = beat_stream;
-  for (genvar component = 0; component < 4; component++) begin : gen_quantize
-    assign fetched.pair[8*component +: 8] = quantize(beat_data[16*component +: 16], cfg.shift);
-  end
+  assign fetched.pair = quantized;
 
   // Pipeline of the beat, t1 to t6
   logic [4:1] stage_valid;
@@ -138,26 +144,41 @@ module autocorrelator
   // {subchannel, j[2:0]}, half j[3], so one read returns the pair leaving the
   // window and the lagged pair. A history word is read again for the same
   // stream only eight of its beats later, so the history needs no forwarding.
-  logic [CHAINS-1:0][63:0] history_data;
+  logic [63:0]             history_data [CHAINS];
   logic [63:0]             history_word;
   logic [6:0]              history_write_address;
   logic [63:0]             history_write_mask;
-  logic [CHAINS-1:0]       history_write_enable;
+  beat_t                   write_beat;
+  beat_t                   read_beat;
+  logic [5:0]              write_stream;
+  logic [31:0]             write_pair;
+  logic [5:0]              read_stream;
 
-  assign history_write_address = sweep_write ? sweep_count[6:0] : {stage_beat[1].stream[3:0], stage1_position[2:0]};
+  assign write_beat = stage_beat[1];
+  assign read_beat = stage_beat[2];
+  assign write_stream = write_beat.stream;
+  assign write_pair = write_beat.pair;
+  assign read_stream = read_beat.stream;
+  assign history_write_address = sweep_write ? sweep_count[6:0] : {write_stream[3:0], stage1_position[2:0]};
   assign history_write_mask = sweep_write ? '1 : {{32{stage1_position[3]}}, {32{!stage1_position[3]}}};
 
   for (genvar chain = 0; chain < CHAINS; chain++) begin : gen_history
-    assign history_write_enable[chain] = sweep_write || (stage_valid[1] && stage_beat[1].stream[5:4] == chain);
+    logic        read_enable;
+    logic        write_enable;
+    logic [63:0] read_data;
+
+    assign read_enable = active && beat_stream[5:4] == chain;
+    assign write_enable = sweep_write || (stage_valid[1] && write_stream[5:4] == chain);
+    assign history_data[chain] = read_data;
 
     sram_2p_128x64 u_history (
       .clock         (core_clk),
-      .read_enable   (active && beat_stream[5:4] == chain),
+      .read_enable   (read_enable),
       .read_address  ({beat_stream[3:0], position[2:0]}),
-      .read_data     (history_data[chain]),
-      .write_enable  (history_write_enable[chain]),
+      .read_data     (read_data),
+      .write_enable  (write_enable),
       .write_address (history_write_address),
-      .write_data    (sweep_write ? '0 : {stage_beat[1].pair, stage_beat[1].pair}),
+      .write_data    (sweep_write ? '0 : {write_pair, write_pair}),
       .write_mask    (history_write_mask)
     );
   end
@@ -168,7 +189,7 @@ module autocorrelator
   logic [31:0] lagged;
   logic [31:0] leaving;
 
-  assign history_word = history_data[stage_beat[2].stream[5:4]];
+  assign history_word = history_data[read_stream[5:4]];
 
   always_ff @(posedge core_clk) begin
     leaving <= stage2_upper ? history_word[63:32] : history_word[31:0];
@@ -186,7 +207,10 @@ module autocorrelator
   logic [20:0]     delta_imag;
   logic [19:0]     delta_power;
 
-  assign current = stage_beat[3].pair;
+  beat_t product_beat;
+
+  assign product_beat = stage_beat[3];
+  assign current = product_beat.pair;
 
   // Operand bytes: 0 is I0, 1 is Q0, 2 is I1, 3 is Q1
   for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : gen_operand
@@ -247,7 +271,7 @@ module autocorrelator
   sram_2p_64x64 u_sums (
     .clock         (core_clk),
     .read_enable   (stage_valid[2]),
-    .read_address  (stage_beat[2].stream),
+    .read_address  (read_stream),
     .read_data     (sums_read_data),
     .write_enable  (sweep_write || acc_valid),
     .write_address (sweep_write ? sweep_count[5:0] : acc_stream),
@@ -256,11 +280,17 @@ module autocorrelator
   );
 
   // Stages t4 and t5: sums update, the changes arriving at t5
+  beat_t      update_beat;
+  logic [5:0] update_stream;
+
+  assign update_beat = stage_beat[4];
+  assign update_stream = update_beat.stream;
+
   sums_update u_update (
     .clock          (core_clk),
     .reset_n        (core_reset_n),
     .valid          (stage_valid[4]),
-    .stream         (stage_beat[4].stream),
+    .stream         (update_stream),
     .delta          ({delta_power, delta_imag, delta_real}),
     .stored         (sums_read_data[61:0]),
     .updated_valid  (acc_valid),
@@ -272,8 +302,11 @@ module autocorrelator
   assign acc_sr = updated[20:0];
   assign acc_si = updated[41:21];
   assign acc_p = updated[61:42];
-  assign acc_pair = stage_beat[6].pair;
-  assign acc_first = stage_beat[6].first;
-  assign acc_last = stage_beat[6].last;
+  beat_t result_beat;
+
+  assign result_beat = stage_beat[6];
+  assign acc_pair = result_beat.pair;
+  assign acc_first = result_beat.first;
+  assign acc_last = result_beat.last;
 
 endmodule

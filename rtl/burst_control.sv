@@ -11,6 +11,12 @@
 // a frame of a few beats can bring, waits in the queue in front of this unit.
 // The quiet decision of a QUIET close is taken from registers in the next
 // cycle, and a close in that cycle sees its outcome.
+//
+// Every decision starts at flops. The limits derived from the configuration
+// are registered, so they act a cycle after a configuration copy, and the
+// quiet power is compared with its floor in the close cycle, into a flag. The
+// estimate and the power sum add in parallel with the decisions, which only
+// select the result.
 module burst_control
   import marsabit_pkg::*;
 (
@@ -41,8 +47,6 @@ module burst_control
   output logic         estimate_start,
   output logic [31:0]  estimate_real,
   output logic [31:0]  estimate_imag,
-  output logic [32:0]  negated_real,
-  output logic [32:0]  negated_imag,
 
   output logic [15:0]  burst_mask,
   output logic         burst_half,
@@ -53,7 +57,7 @@ module burst_control
   output burst_state_t state
 );
 
-  localparam logic [7:0] CAPTURE_FRAMES = 8'd32;
+  localparam logic [7:0] LAST_CAPTURE_FRAME = 8'd31;
 
   logic [7:0]  frame_count;
   logic [15:0] since;
@@ -62,36 +66,91 @@ module burst_control
   logic        pending;
   logic        pending_declare;
   logic        quiet_check;
-  logic [25:0] quiet_power;
+  logic        quiet_low;
+  logic        since_due;
   logic        correlation_close;
+
+  // Frame count at the last close of each counted state, and the hold-off
+  // count one close before it is due
+  logic [7:0]  grow_last;
+  logic [7:0]  estimate_last;
+  logic [7:0]  delay_last;
+  logic [7:0]  quiet_last;
+  logic [15:0] holdoff_last;
+  logic        grow_none;
+
+  always_ff @(posedge clock) begin
+    grow_last <= (cfg.grow_frames == '0) ? '0 : 8'(cfg.grow_frames) - 8'd1;
+    estimate_last <= (cfg.estimate_frames == '0) ? '0 : 8'(cfg.estimate_frames) - 8'd1;
+    delay_last <= (cfg.capture_delay == '0) ? '0 : cfg.capture_delay - 8'd1;
+    quiet_last <= (cfg.quiet_frames == '0) ? '0 : cfg.quiet_frames - 8'd1;
+    holdoff_last <= (cfg.holdoff_frames == '0) ? '0 : cfg.holdoff_frames - 16'd1;
+    grow_none <= cfg.grow_frames == '0;
+  end
+
+  // Count since the declaration, plus one
+  logic [1:0][15:0] since_rows;
+  logic [15:0]      since_increment;
+
+  assign since_rows = {16'd0, since};
+
+  carry_save_tree #(
+    .WIDTH   (16),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_since (
+    .rows_in  (since_rows),
+    .carry_in (1'b1),
+    .rows_out (since_increment)
+  );
+
+  // The count since the declaration reaches the hold-off at the next close.
+  // A quiet decision follows a QUIET close, which counted, so the flag is
+  // exact when it is used.
+  always_ff @(posedge clock) begin
+    since_due <= since >= holdoff_last;
+  end
 
   // Outcome of a quiet decision due in this cycle
   burst_state_t state_now;
   logic [7:0]   count_now;
   logic [7:0]   count_increment;
-  logic [7:0]   quiet_count;
+  logic         quiet_due;
   logic         rearm;
 
   assign count_increment = frame_count + 8'd1;
-  assign quiet_count = (quiet_power < cfg.quiet_floor) ? count_increment : '0;
-  assign rearm = (quiet_count >= cfg.quiet_frames && quiet_count != '0) || since >= cfg.holdoff_frames;
-  assign state_now = (quiet_check && rearm) ? STATE_ARMED : state;
-  assign count_now = quiet_check ? (rearm ? '0 : quiet_count) : frame_count;
+  assign rearm = (quiet_low && quiet_due) || since_due;
+  assign count_now = quiet_check ? ((rearm || !quiet_low) ? '0 : count_increment) : frame_count;
 
-  // Frame counts of the counted states
-  logic [7:0] estimate_frames;
-  logic [7:0] capture_delay;
-  logic       last_frame;
+  // The quiet count reaches its limit, for the count of the next cycle. In
+  // QUIET the count changes only by a quiet decision, to zero or by one, and
+  // it enters QUIET at zero.
+  always_ff @(posedge clock) begin
+    if (correlation_done && state == STATE_CORRELATE) begin
+      quiet_due <= quiet_last == '0;
+    end else if (quiet_check) begin
+      quiet_due <= (rearm || !quiet_low) ? quiet_last == '0 : count_increment >= quiet_last;
+    end else begin
+      quiet_due <= frame_count >= quiet_last;
+    end
+  end
 
-  assign estimate_frames = (cfg.estimate_frames == '0) ? 8'd1 : 8'(cfg.estimate_frames);
-  assign capture_delay = (cfg.capture_delay == '0) ? 8'd1 : cfg.capture_delay;
+  always_comb begin
+    state_now = state;
+    if (quiet_check && rearm) begin
+      state_now = STATE_ARMED;
+    end
+  end
+
+  // Last close of the counted states
+  logic last_frame;
 
   always_comb begin
     case (state)
-      STATE_GROW: last_frame = count_increment >= 8'(cfg.grow_frames);
-      STATE_ESTIMATE: last_frame = count_increment >= estimate_frames;
-      STATE_DELAY: last_frame = count_increment >= capture_delay;
-      STATE_CAPTURE: last_frame = count_increment == CAPTURE_FRAMES;
+      STATE_GROW: last_frame = frame_count >= grow_last;
+      STATE_ESTIMATE: last_frame = frame_count >= estimate_last;
+      STATE_DELAY: last_frame = frame_count >= delay_last;
+      STATE_CAPTURE: last_frame = frame_count == LAST_CAPTURE_FRAME;
       default: last_frame = 1'b0;
     endcase
   end
@@ -107,7 +166,7 @@ module burst_control
 
   assign closing = beat_valid && (beat_close_before || beat_close_after);
   assign beat_take = beat_valid && !(closing && pending);
-  assign close = beat_take && (beat_close_before || beat_close_after);
+  assign close = closing && !pending;
   assign early = close && beat_close_before;
   assign armed_phase = state_now == STATE_ARMED || state == STATE_GROW;
   assign set_now = occupied_valid && gap == '0;
@@ -190,40 +249,69 @@ module burst_control
     end
   end
 
-  // Estimate, cleared at the guard close, with its negation for the CORDIC
-  logic        estimate_add;
-  logic        estimate_clear;
-  logic [31:0] real_base;
-  logic [31:0] imag_base;
-  logic [32:0] negated_real_base;
-  logic [32:0] negated_imag_base;
+  // Estimate, cleared at the guard close
+  logic             estimate_add;
+  logic             estimate_clear;
+  logic [31:0]      beat_real;
+  logic [31:0]      beat_imag;
+  logic [1:0][31:0] real_rows;
+  logic [1:0][31:0] imag_rows;
+  logic [31:0]      real_sum;
+  logic [31:0]      imag_sum;
 
   assign estimate_add = beat_take && estimate_beat && in_mask;
   assign estimate_clear = close && state == STATE_GUARD;
-  assign real_base = estimate_clear ? '0 : estimate_real;
-  assign imag_base = estimate_clear ? '0 : estimate_imag;
-  assign negated_real_base = estimate_clear ? '0 : negated_real;
-  assign negated_imag_base = estimate_clear ? '0 : negated_imag;
+  assign beat_real = 32'(signed'(beat_sr));
+  assign beat_imag = 32'(signed'(beat_si));
+  assign real_rows = {beat_real, estimate_real};
+  assign imag_rows = {beat_imag, estimate_imag};
+
+  carry_save_tree #(
+    .WIDTH   (32),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_real_sum (
+    .rows_in  (real_rows),
+    .carry_in (1'b0),
+    .rows_out (real_sum)
+  );
+
+  carry_save_tree #(
+    .WIDTH   (32),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_imag_sum (
+    .rows_in  (imag_rows),
+    .carry_in (1'b0),
+    .rows_out (imag_sum)
+  );
 
   always_ff @(posedge clock) begin
     if (estimate_add) begin
-      estimate_real <= real_base + 32'(signed'(beat_sr));
-      estimate_imag <= imag_base + 32'(signed'(beat_si));
-      negated_real <= negated_real_base - 33'(signed'(beat_sr));
-      negated_imag <= negated_imag_base - 33'(signed'(beat_si));
+      estimate_real <= estimate_clear ? beat_real : real_sum;
+      estimate_imag <= estimate_clear ? beat_imag : imag_sum;
     end else if (estimate_clear) begin
       estimate_real <= '0;
       estimate_imag <= '0;
-      negated_real <= '0;
-      negated_imag <= '0;
     end
   end
 
   // Power of the frame over the mask. A close before the beat starts the
   // new frame with it, a close after it ends the frame.
-  logic [25:0] power_added;
+  logic [1:0][25:0] power_rows;
+  logic [25:0]      power_added;
 
-  assign power_added = power_sum + 26'(in_mask ? beat_p : '0);
+  assign power_rows = {26'(beat_p), power_sum};
+
+  carry_save_tree #(
+    .WIDTH   (26),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_power_sum (
+    .rows_in  (power_rows),
+    .carry_in (1'b0),
+    .rows_out (power_added)
+  );
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -231,14 +319,58 @@ module burst_control
     end else if (close && beat_close_after) begin
       power_sum <= '0;
     end else if (close) begin
-      power_sum <= 26'(in_mask ? beat_p : '0);
-    end else if (beat_take) begin
+      power_sum <= in_mask ? 26'(beat_p) : '0;
+    end else if (beat_take && in_mask) begin
       power_sum <= power_added;
     end
   end
 
+  // Power of the closing frame below the floor, from the sign of the
+  // difference. A frame holds at most one beat of each stream, so its sum
+  // stays below 2^26 and needs no wrap.
+  logic [1:0][26:0] without_rows;
+  logic [2:0][27:0] with_rows;
+  logic [26:0]      without_difference;
+  logic [27:0]      with_difference;
+
+  assign without_rows = {~27'(cfg.quiet_floor), 27'(power_sum)};
+  assign with_rows = {~28'(cfg.quiet_floor), 28'(beat_p), 28'(power_sum)};
+
+  carry_save_tree #(
+    .WIDTH   (27),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_without (
+    .rows_in  (without_rows),
+    .carry_in (1'b1),
+    .rows_out (without_difference)
+  );
+
+  carry_save_tree #(
+    .WIDTH   (28),
+    .INPUTS  (3),
+    .OUTPUTS (1)
+  ) u_with (
+    .rows_in  (with_rows),
+    .carry_in (1'b1),
+    .rows_out (with_difference)
+  );
+
   always_ff @(posedge clock) begin
-    quiet_power <= beat_close_before ? power_sum : power_added;
+    quiet_low <= (beat_close_after && in_mask) ? with_difference[27] : without_difference[26];
+  end
+
+  // The next burst number is kept ready, so a declaration only loads it.
+  // Declarations are at least two cycles apart, as the first leaves ARMED.
+  logic [7:0] burst_number_next;
+  logic       declared;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      burst_number_next <= 8'd1;
+    end else begin
+      burst_number_next <= burst_number + 8'd1;
+    end
   end
 
   // State, counts and burst information
@@ -272,7 +404,7 @@ module burst_control
         state <= close_state;
         frame_count <= close_count;
         if (state_now != STATE_ARMED && since != 16'hFFFF) begin
-          since <= since + 16'd1;
+          since <= since_increment;
         end
         if (early && state != STATE_ARMED && state != STATE_CORRELATE && state != STATE_QUIET) begin
           burst_error <= 1'b1;
@@ -280,13 +412,17 @@ module burst_control
       end
 
       if (declare) begin
-        state <= (cfg.grow_frames == '0) ? STATE_GUARD : STATE_GROW;
+        if (grow_none) begin
+          state <= STATE_GUARD;
+        end else begin
+          state <= STATE_GROW;
+        end
         frame_count <= '0;
         since <= '0;
         burst_mask <= occupied;
         burst_error <= 1'b0;
         burst_half <= cfg.half;
-        burst_number <= burst_number + 8'd1;
+        burst_number <= burst_number_next;
       end else if (apply_set && !apply_declare) begin
         burst_mask <= burst_mask | occupied;
       end
@@ -330,6 +466,14 @@ module burst_control
       assert (!(occupied_valid && !close && gap == '0));
       assert (!(pending && gap == '0));
       assert (!(beat_valid && beat_close_before && beat_close_after));
+    end
+  end
+
+  // The next burst number is stale for a cycle after a declaration
+  always_ff @(posedge clock) begin
+    declared <= reset_n && declare;
+    if (reset_n && declared) begin
+      assert (!declare);
     end
   end
 

@@ -155,8 +155,6 @@ module detector
   logic        estimate_start;
   logic [31:0] estimate_real;
   logic [31:0] estimate_imag;
-  logic [32:0] negated_real;
-  logic [32:0] negated_imag;
 
   burst_control u_control (
     .clock             (core_clk),
@@ -182,8 +180,6 @@ module detector
     .estimate_start    (estimate_start),
     .estimate_real     (estimate_real),
     .estimate_imag     (estimate_imag),
-    .negated_real      (negated_real),
-    .negated_imag      (negated_imag),
     .burst_mask        (burst_mask),
     .burst_half        (burst_half),
     .burst_error       (burst_error),
@@ -201,8 +197,6 @@ module detector
     .start         (estimate_start),
     .estimate_real (estimate_real),
     .estimate_imag (estimate_imag),
-    .negated_real  (negated_real),
-    .negated_imag  (negated_imag),
     .offset_word   (offset_word),
     .magnitude     (magnitude),
     .offset_pulse  (offset_pulse)

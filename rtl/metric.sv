@@ -94,6 +94,7 @@ module metric #(
     .OUTPUTS (SQUARE_ROWS)
   ) u_square_first (
     .rows_in  (square_partial),
+    .carry_in (1'b0),
     .rows_out (square_compressed)
   );
 
@@ -112,6 +113,7 @@ module metric #(
     .OUTPUTS (2)
   ) u_scaled (
     .rows_in  (scaled_partial),
+    .carry_in (1'b0),
     .rows_out (scaled_compressed)
   );
 
@@ -124,6 +126,7 @@ module metric #(
   logic [1:0][SQUARE_WIDTH-1:0] square_rows;
   logic [1:0][SQUARE_WIDTH-1:0] square_rows_q;
   logic [1:0][SQUARE_WIDTH-1:0] square_rows_delayed;
+  logic [SCALED_WIDTH-1:0]      scaled_sum;
   logic [SCALED_WIDTH-1:0]      scaled;
 
   carry_save_tree #(
@@ -132,12 +135,23 @@ module metric #(
     .OUTPUTS (2)
   ) u_square_second (
     .rows_in  (square_compressed_q),
+    .carry_in (1'b0),
     .rows_out (square_rows)
+  );
+
+  carry_save_tree #(
+    .WIDTH   (SCALED_WIDTH),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_scaled_sum (
+    .rows_in  (scaled_compressed_q),
+    .carry_in (1'b0),
+    .rows_out (scaled_sum)
   );
 
   always_ff @(posedge clock) begin
     square_rows_q <= square_rows;
-    scaled <= scaled_compressed_q[0] + scaled_compressed_q[1];
+    scaled <= scaled_sum;
   end
 
   // M3: rows of (TH*P)^2
@@ -166,6 +180,7 @@ module metric #(
     .OUTPUTS (SCALED_SQUARE_ROWS)
   ) u_scaled_square (
     .rows_in  (scaled_square_partial),
+    .carry_in (1'b0),
     .rows_out (scaled_square_compressed)
   );
 
@@ -194,6 +209,7 @@ module metric #(
     .OUTPUTS (2)
   ) u_difference (
     .rows_in  (difference_partial),
+    .carry_in (1'b0),
     .rows_out (difference_rows)
   );
 
@@ -202,7 +218,15 @@ module metric #(
   end
 
   // M5: sign of the difference
-  assign difference = difference_rows_q[0] + difference_rows_q[1];
+  carry_save_tree #(
+    .WIDTH   (DIFFERENCE_WIDTH),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_difference_sum (
+    .rows_in  (difference_rows_q),
+    .carry_in (1'b0),
+    .rows_out (difference)
+  );
 
   always_ff @(posedge clock) begin
     held <= !difference[DIFFERENCE_WIDTH-1] && floor_pipe[4];

@@ -86,7 +86,9 @@ module occupancy
     end else begin
       frame_held <= frame_held_next;
       occupied_valid <= close;
-      run <= run_next;
+      for (int index = 0; index < STREAMS; index++) begin
+        run[index] <= run_next[index];
+      end
     end
   end
 

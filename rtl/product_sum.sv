@@ -34,7 +34,7 @@ module product_sum #(
   logic [ROWS-1:0][WIDTH-1:0]       partial;
   logic [STAGE_ROWS-1:0][WIDTH-1:0] compressed;
   logic [STAGE_ROWS-1:0][WIDTH-1:0] compressed_q;
-  logic [1:0][WIDTH-1:0]            final_rows;
+  logic [WIDTH-1:0]                 total;
 
   // Partial products
   for (genvar product = 0; product < 8; product++) begin : gen_product
@@ -59,6 +59,7 @@ module product_sum #(
     .OUTPUTS (STAGE_ROWS)
   ) u_first (
     .rows_in  (partial),
+    .carry_in (1'b0),
     .rows_out (compressed)
   );
 
@@ -70,14 +71,15 @@ module product_sum #(
   carry_save_tree #(
     .WIDTH   (WIDTH),
     .INPUTS  (STAGE_ROWS),
-    .OUTPUTS (2)
+    .OUTPUTS (1)
   ) u_second (
     .rows_in  (compressed_q),
-    .rows_out (final_rows)
+    .carry_in (1'b0),
+    .rows_out (total)
   );
 
   always_ff @(posedge clock) begin
-    sum <= final_rows[0] + final_rows[1];
+    sum <= total;
   end
 
 endmodule

@@ -13,7 +13,9 @@ module sram_1p_256x64 (
   logic [7:0]  address_q;
   logic [63:0] write_data_q;
 
-  // Input flops next to the macro
+  // Input flops next to the macro, kept so that synthesis does not share them
+  // between wrappers that get the same address or data
+  (* keep *)
   always_ff @(posedge clock) begin
     enable_q <= enable;
     write_enable_q <= write_enable;

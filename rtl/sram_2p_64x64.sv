@@ -17,7 +17,9 @@ module sram_2p_64x64 (
   logic [63:0] write_data_q;
   logic [63:0] write_mask_q;
 
-  // Input flops next to the macro
+  // Input flops next to the macro, kept so that synthesis does not share them
+  // between wrappers that get the same address or data
+  (* keep *)
   always_ff @(posedge clock) begin
     read_enable_q <= read_enable;
     read_address_q <= read_address;

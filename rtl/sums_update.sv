@@ -82,10 +82,44 @@ module sums_update (
   end
 
   // Stage t5: the loop
+  logic [1:0][20:0] real_rows;
+  logic [1:0][20:0] imag_rows;
+  logic [1:0][19:0] power_rows;
+
   assign operand = loop_select ? updated : loop_base;
-  assign result[20:0] = operand[20:0] + delta[20:0];
-  assign result[41:21] = operand[41:21] + delta[41:21];
-  assign result[61:42] = operand[61:42] + delta[61:42];
+  assign real_rows = {delta[20:0], operand[20:0]};
+  assign imag_rows = {delta[41:21], operand[41:21]};
+  assign power_rows = {delta[61:42], operand[61:42]};
+
+  carry_save_tree #(
+    .WIDTH   (21),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_real (
+    .rows_in  (real_rows),
+    .carry_in (1'b0),
+    .rows_out (result[20:0])
+  );
+
+  carry_save_tree #(
+    .WIDTH   (21),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_imag (
+    .rows_in  (imag_rows),
+    .carry_in (1'b0),
+    .rows_out (result[41:21])
+  );
+
+  carry_save_tree #(
+    .WIDTH   (20),
+    .INPUTS  (2),
+    .OUTPUTS (1)
+  ) u_power (
+    .rows_in  (power_rows),
+    .carry_in (1'b0),
+    .rows_out (result[61:42])
+  );
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -19,8 +19,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 # Offset latency from the pop of the last estimate beat to offset_pulse, and
 # from the CORDIC start to offset_pulse, in core cycles
-OFFSET_LATENCY = {0: 14, 1: 11}
-CORDIC_LATENCY = {0: 7, 1: 4}
+OFFSET_LATENCY = {0: 19, 1: 13}
+CORDIC_LATENCY = {0: 12, 1: 6}
 
 DETECTOR_SOURCES = [
     "marsabit_pkg.sv", "carry_save_tree.sv", "product_sum.sv", "sums_update.sv",

@@ -9,8 +9,6 @@ module cordic_bench;
   logic        start;
   logic [31:0] estimate_real;
   logic [31:0] estimate_imag;
-  logic [32:0] negated_real;
-  logic [32:0] negated_imag;
   logic [23:0] offset_word;
   logic [15:0] magnitude;
   logic        offset_pulse;
@@ -22,8 +20,6 @@ module cordic_bench;
     .start         (start),
     .estimate_real (estimate_real),
     .estimate_imag (estimate_imag),
-    .negated_real  (negated_real),
-    .negated_imag  (negated_imag),
     .offset_word   (offset_word),
     .magnitude     (magnitude),
     .offset_pulse  (offset_pulse)
@@ -54,8 +50,6 @@ module cordic_bench;
     while ($fscanf(vector_file, "%h %h %d\n", real_part, imag_part, gap) == 3) begin
       estimate_real = real_part;
       estimate_imag = imag_part;
-      negated_real = -33'(signed'(real_part));
-      negated_imag = -33'(signed'(imag_part));
       start = 1'b1;
       start_cycle.push_back(cycle);
       @(negedge clk);
