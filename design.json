@@ -123,7 +123,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/full.sdc"
+      "constraints/full.sdc",
+      "constraints/functional.sdc"
     ]
   },
   "goal": {

@@ -10,15 +10,55 @@ gds = "build/flow/final.gds"
 # modes, main mode first
 [[mode]]
 name = "full"
-sdc = ["constraints/full.sdc"]
+sdc = ["constraints/full.sdc", "constraints/functional.sdc"]
 
 [[mode]]
 name = "half"
-sdc = ["constraints/half.sdc"]
+sdc = ["constraints/half.sdc", "constraints/functional.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Functional ports in shift mode: the specification budgets them for full and
+# half only; in shift they run on scan_clk with the scan budget
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ofs_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 # SRAM macros with the project's own simulation models
 [[macro]]
