@@ -31,7 +31,7 @@ define openroad_stage
 	echo "$(1): $$((SECONDS - start)) s" | tee $(BUILD)/logs/$(1).time
 endef
 
-.PHONY: all synth floorplan pdn tap place_global place_detail place report check-floorplan ci-place clean-flow FORCE
+.PHONY: all synth floorplan pdn tap place_global place_detail place report check-floorplan ci-place ci clean-flow FORCE
 
 all: place
 
@@ -116,6 +116,10 @@ check-floorplan: $(CHECK_DB)
 # a constraint that names nothing, an illegal macro or an unconnected supply pin
 ci-place: place_global
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/place_global.odb
+
+# The landing checks, the README's test command
+ci:
+	@scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)

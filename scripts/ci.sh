@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks, one log each under build/ci
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAILED $name ($((SECONDS - started)) s)"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# A verdict line must be there: a missing one is a failure, never a pass
+verdict_ok() {
+  grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$1"
+}
+
+signoff_function() {
+  signoff run signoff/marsabit_sync.toml -j 8 --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_function | tee build/ci/signoff_function.txt
+  verdict_ok build/ci/signoff_function.txt
+}
+
+signoff_early() {
+  signoff run signoff/marsabit_sync.toml -j 8 --early build/flow/place_global.odb \
+    --out build/ci/signoff_early | tee build/ci/signoff_early.txt
+  verdict_ok build/ci/signoff_early.txt
+}
+
+step model_selftest python3 model/selftest.py
+step signoff_function signoff_function
+step flow_place_and_floorplan_check make ci-place
+step signoff_early signoff_early
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
