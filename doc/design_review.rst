@@ -34,7 +34,7 @@ Findings
        programmed quiet time on the summed P of the mask, or a maximum
        hold-off.
      - bench runs ``test=ppdu_full`` and ``test=ppdu_half``
-     - open
+     - closed
    * - O2
      - high
      - The sums read-modify-write spans several cycles and a stream can
@@ -44,7 +44,7 @@ Findings
        stream is compared with every update in flight, the newest winning.
      - bench run ``test=sums_order`` (ascending and descending frames, back to
        back and spaced, both rates, offset words bit-exact)
-     - open
+     - closed
    * - O3
      - medium
      - With one shifted word per pass, 12 lanes need two passes per stream,
@@ -53,7 +53,7 @@ Findings
        stream in a pass.
      - correlator unit bench at LANES 12, 16 and 24 (cycle count and report
        latency)
-     - open
+     - closed
    * - O4
      - medium
      - The first estimate term can reach the estimate adder before the
@@ -61,7 +61,7 @@ Findings
      - The mask is frozen before a guard frame, and the window starts at the
        second frame after the freeze.
      - bench run ``test=decl_boundary`` at both rates
-     - open
+     - closed
    * - O5
      - medium
      - The kit's macro models OR each write into the old word, and the
@@ -70,7 +70,7 @@ Findings
        the write mask, in RTL and netlist simulation.
      - every bench run (two bursts per run, second report against the
        model), gate-level simulation at sign-off
-     - open
+     - closed on RTL, open on netlists
    * - L1
      - high
      - A one-cycle answer from the port stage inside the stopped-clock gap
@@ -79,7 +79,7 @@ Findings
        ``clk_fast`` port stage.
      - bench run ``test=rate_switch`` (two reports pending, ``rpt_ready``
        rising in each cycle from 4 before to 8 after the switch)
-     - open
+     - open: passes, but rpt_ready is swept in steps of 3 cycles
    * - L2
      - high
      - At half rate a one-cycle ``core_rst_n`` pulse between two ``clk_slow``
@@ -90,7 +90,7 @@ Findings
      - bench run ``test=core_reset`` (pulses of 1, 2 and 3 ``clk_fast``
        cycles at each phase, a report held, an access in the first cycle
        after)
-     - open
+     - closed
    * - L3
      - high
      - Clearing one side of the ingress FIFO alone drops beats and can make a
@@ -100,14 +100,14 @@ Findings
        writer and the core drains.
      - bench run ``test=fe_reset`` (reset swept in small steps, every
        accepted beat processed exactly once by the ``BEATS`` count)
-     - open
+     - closed
    * - L4
      - medium
      - ``|S|^2 >= th^2 P^2`` holds when S and P are zero, so silent chains
        declare bursts continuously.
      - A stream also needs P at or above a programmed floor, reset value 256.
      - bench run ``test=silent``
-     - open
+     - closed
    * - L5
      - high
      - A non-inverting gate, OR and test mux stretch the high phase by about
@@ -134,9 +134,9 @@ Findings
      - Budget 690 ps of logic. The plan's second iteration computed for
        both directions was built and mapped to about 1,900 ps at SS, so the
        CORDIC now does one iteration per cycle at full rate, with the offset
-       budget recounted (27 cycles at full rate, 26 at half).
+       budget recounted (26 cycles at full rate, 25 at half).
      - synthesis and placement at SS with scan flops (runs/ table)
-     - open
+     - closed
    * - B3
      - medium
      - A 145 um core leaves out the keep-out and the SRAM hold buffers, so
@@ -144,7 +144,7 @@ Findings
      - ``W^2 x 15/16 = (cells + hold buffers + macros) / 0.53``, recomputed
        by the floorplan script from synthesis.
      - floorplan check (utilization over the core less the keep-out)
-     - open
+     - closed
    * - B4
      - medium
      - Four capture macros cannot stand south of the centre with pins facing
@@ -186,7 +186,7 @@ Second reading
        frames (reset 2) and is frozen then, and the estimate starts two
        frames after the freeze.
      - bench run ``test=wideband`` (mask 0xFFFF)
-     - open
+     - closed
    * - S2
      - medium
      - With the history slot taken from a frame count, subchannels 8 to 15
@@ -196,7 +196,7 @@ Second reading
        and cleared by the reset sweep.
      - bench run on case ``resume`` (half rate, then full rate, then a weak
        burst on subchannels 8 to 15 detected)
-     - open
+     - closed
    * - S3
      - medium
      - A core reset in mid-frame, with frames tracked in the core, splits
@@ -205,7 +205,7 @@ Second reading
        alone, and each beat carries ``first`` and ``last`` flags.
      - bench run ``test=core_reset`` (reset in mid-frame, next burst
        bit-exact)
-     - open
+     - closed
    * - S4
      - high
      - Resetting the mux flops with the core either stops ``core_clk`` in
@@ -213,17 +213,18 @@ Second reading
      - The mux flops take no reset and the rate select initializes them, and
        the core reset is held until the core has seen four edges.
      - bench run ``test=core_reset`` at half rate, mode-switch simulation
-     - open
+     - open: bench part passes, switch simulation to come
    * - S5
      - high
      - Frames sent back to back at half rate leave 8 beats queued, which
        takes the offset word to 30 cycles against 27.
      - Twelve CORDIC iterations (the precision argued in the
        specification) and at half rate every second CORDIC register
-       bypassed, which brings the worst case to 26 cycles by budget.
+       bypassed, which brings the worst case to 25 cycles by budget
+       and 24.28 measured.
      - bench run ``test=workload`` (``offset_latency_cycles`` at both rates,
        back-to-back frames at half rate)
-     - open
+     - closed
    * - S6
      - high
      - The output delay counts from the port flop's clock, so a port branch

@@ -378,26 +378,27 @@ Offset path budget (core cycles, FIFO empty):
    * - Arctangent, 12 iterations
      - 12
      - 6
-   * - Rounding to the offset word
-     - 1
-     - 1
+   * - Rounding to the offset word (in the last CORDIC stage)
+     - 0
+     - 0
    * - Handshake to the ``clk_fast`` port stage and port flop
      - 2
      - 1
    * - Total
-     - 26
-     - 18
+     - 25
+     - 17
    * - Queue ahead of the last beat (worst case)
      - 1
      - 8
    * - Worst case
-     - 27
      - 26
+     - 25
 
 At half rate the two synchronizer flops and the ``clk_fast`` port stage take
 less of a core cycle each, hence the shorter FIFO and handshake rows. The
 testbench measures the real figure from the accepting ``clk_fe`` edge (the
-measured figures are in runs/). The arctangent does one
+measured figures are in runs/: 23.56 cycles at full rate and 24.28 at half
+rate in the workload run of commit 9f4b2f6). The arctangent does one
 iteration per cycle at full rate, because a 34-bit add and subtract with its
 select takes 550 to 600 ps in this library at SS and two chained iterations
 (about 1,900 ps as mapped) do not fit the 690 ps of logic in a cycle. At half
