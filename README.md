@@ -1,0 +1,75 @@
+# Marsabit-SYNC
+
+Marsabit-SYNC is the OFDM preamble synchronizer of a Wi-Fi 7 access-point
+baseband. It watches the 64 subchannel streams of a four-chain 320 MHz
+receiver, declares a burst from a lag-16 autocorrelation of the legacy short
+training field, estimates the carrier offset with a CORDIC arctangent,
+captures the long training field with the offset removed, and times the burst
+with a 12-lane cross-correlator. Each burst gives a 24-bit offset word for the
+demodulator's rotator and a 64-bit report. The block is `marsabit_sync`, one
+flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
+(`full`, `half`, `shift`) on one layout.
+
+![Placed layout, registers coloured by unit](doc/images/placed.png)
+
+*Detailed placement (192 x 192 um): detector pink, cross-correlator orange,
+capture purple, autocorrelator green, ingress FIFO light green, macros dark,
+PLL keep-out at the northeast corner hatched.*
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the review findings with
+their tests are in [doc/design_review.rst](doc/design_review.rst). Runs and
+their records are in [runs/](runs/).
+
+## Status
+
+**Not signed off.** The design is complete at full size and placed on its
+floorplan with setup met at SS in both rates (ideal clocks). Scan stitching,
+the clock tree, routing, the GDS and the first whole `signoff` run are the
+open work; `make signoff` does not exist yet. Figures below are from commit
+9f4b2f6 (RTL) with the flow of e132bc9, each with its run in runs/.
+
+Closed: the specification and interface, the bit-exact reference model, the
+RTL of all six units with the clock mux, the twelve-run testbench (passes),
+mutants and coverage above their bars, the flow through detailed placement,
+the floorplan check, early sign-off of the constraints.
+
+Open: hold repair, scan chains, clock tree and its insertion and skew
+targets, routing, GDS, IR drop, DRC and LVS, gate-level simulation, the
+mode-switch and scan-shift simulations on the netlist, and the cell count,
+which is 1.8 times the planned 50,000.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | function, 9f4b2f6 |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (half rate), 23.56 (full) | function, 9f4b2f6 |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | function, 9f4b2f6 |
+| Mutants caught, general and control | 85%, 70% | 93.3%, 95.0% | mutants, 9f4b2f6 |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | mutants, 9f4b2f6 |
+| Setup WNS core_clk at SS, placed, ideal clocks | at least 0 (5% of the period at placement) | +5.6 ps full, +53.0 ps half | placement, see runs/ |
+| Hold WNS at FF, placed, ideal clocks | at least 0 | -14.4 ps (no hold repair yet) | placement |
+| Starting utilization over the core less the keep-out | 53% | 50.6% | placement, floorplan check |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | placement |
+| SLVT share of cells | at most 25% | 0.04% | placement, floorplan check |
+| Cells | about 50,000 (sign-off allows 150,000) | 89,279 (82,199 without buffers) | synthesis |
+| Insertion delay, skew, port-flop skew | 350 ps, 80 ps, 80 ps | not measured (no clock tree yet) | |
+| Static IR drop | at most 3% per rail | not measured | |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | not run whole yet | |
+
+## Building and testing
+
+The tools are the machine's: Yosys with read_slang, OpenROAD, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command,
+which is the project's sign-off and is needed for every check below. The
+ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks: model self-test, sign-off's lock, design, bench and mutant checks, the flow through global placement, early sign-off on the placed database, and the floorplan check |
+| `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
+| `scripts/bench.sh` | the twelve testbench runs in Verilator |
+| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
+| `make signoff` | the whole flow from a clean checkout and every sign-off check (not complete yet, see Status) |
+
+The test command is `make ci`. `build/` is a working folder and is never
+committed.
