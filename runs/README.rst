@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is in ps at SS with 5%
+derates and the specification's uncertainty, ideal clocks before the clock
+tree. A dash means the figure does not exist for that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core_clk full
+     - TNS full
+     - WNS half
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - synth-lanes
+     - 4bfcba7
+     - synthesis (LANES 12 and 16)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 88,962 and 89,661 cells
+   * - placement-4bfcba7
+     - 4bfcba7
+     - detailed placement
+     - -660.0
+     - -152,158
+     - -588.8
+     - \-
+     - \-
+     - \-
+     - 88,962 cells, die 192.24 um
+   * - placement-timing-fix
+     - b370cc1 (RTL just before 9f4b2f6)
+     - detailed placement
+     - +5.6
+     - 0
+     - +53.0
+     - -14.4
+     - \-
+     - \-
+     - 89,279 cells, utilization 50.6%
+   * - function
+     - 9f4b2f6
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 of 12 runs pass
+   * - mutants
+     - 9f4b2f6
+     - mutants and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28/30, 19/20; lines 99.8%, branches 99.7%
+   * - early
+     - e132bc9
+     - early sign-off, global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - SIGNOFF PARTIAL: lock, placement, sdc, constrained, exceptions pass
+
+Records
+-------
+
+* lanes.rst: the lane count from the first synthesis.
+* function.rst: the testbench, mutants and coverage by sign-off.
+* placement.rst: placed timing and the detector's long paths.
