@@ -219,6 +219,12 @@ module cross_correlator #(
 
   logic [SLOTS-1:0][15:0][15:0] window;
 
+  // Flat view of the windows, because Icarus cannot index the packed array
+  // with an expression of the loop variable
+  logic [SLOTS*256-1:0] window_flat;
+
+  assign window_flat = window;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_window
     sample_window u_window (
       .clock          (core_clk),
@@ -323,7 +329,7 @@ module cross_correlator #(
         lane_sample = window[lane / LAGS][lane % LAGS];
         for (int option = 1; option < OFFSETS; option++) begin
           if (lane_offset == 4'(option * STEP)) begin
-            lane_sample = window[(option * STEP + lane) / LAGS][(option * STEP + lane) % LAGS];
+            lane_sample = window_flat[(option * STEP + lane) * 16 +: 16];
           end
         end
       end
