@@ -124,5 +124,6 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)
 
-# ---------------------------------------------------------------- simulation
-# Simulation targets go here.
+# ---------------------------------------------------------------- own checks
+
+include flow/own_checks.mk

@@ -116,7 +116,9 @@ Findings
        equal loads, both phases measured at the mux output.
      - mode-switch simulation on the routed netlist with delays, sign-off's
        pulse-width check
-     - open
+     - open: the low phase at the mux output is 440.6 ps at SS and
+       442.9 ps at FF on the netlist after the tree and repair, with SDF
+       delays (make switch-sim-netlist)
    * - B1
      - high
      - A mux chain of three non-inverting stages, a trunk and a stock tree
@@ -126,7 +128,8 @@ Findings
        340 ps, the port branch through a copy of the mux stage.
      - insertion and skew per domain after the clock tree and after routing,
        SS and FF, full and half
-     - open
+     - open: core_clk insertion 450.5 ps at SS in full mode after the
+       tree (make clock-report), skew 69.5 ps; FF passes
    * - B2
      - medium
      - The per-cycle budget used an SLVT flop's clock-to-output, and two
@@ -213,7 +216,8 @@ Second reading
      - The mux flops take no reset and the rate select initializes them, and
        the core reset is held until the core has seen four edges.
      - bench run ``test=core_reset`` at half rate, mode-switch simulation
-     - open: bench part passes, switch simulation to come
+     - open: bench and RTL switch simulation pass; the netlist's low
+       phase misses 444 ps (see L5)
    * - S5
      - high
      - Frames sent back to back at half rate leave 8 beats queued, which

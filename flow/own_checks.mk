@@ -1,0 +1,54 @@
+# Own checks that sign-off does not make, each ending on one PASS or FAIL line
+
+OWN_BUILD := build/own
+OWN_OPENROAD := openroad -exit -no_init -threads 1
+OWN_LINES := -e '^[a-z_]* [a-z]* [SF][SF]:' -e '^[a-z_]*: ' -e '^  ' -e '^PASS ' -e '^FAIL '
+
+.PHONY: xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist scan-shift
+
+xcheck:
+	@scripts/xcheck_reset.sh
+
+switch-sim-rtl:
+	@scripts/switch_sim.sh rtl
+
+switch-sim-netlist:
+	@scripts/switch_sim.sh netlist
+
+scan-shift:
+	@scripts/scan_shift.sh
+
+cell-mix:
+	@mkdir -p $(OWN_BUILD)
+	@$(OWN_OPENROAD) scripts/cell_mix.tcl > $(OWN_BUILD)/cell_mix.log 2>&1; status=$$?; \
+	grep $(OWN_LINES) $(OWN_BUILD)/cell_mix.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(OWN_BUILD)/cell_mix.log; then \
+	  echo "FAIL cell_mix: OpenROAD ended with status $$status, see $(OWN_BUILD)/cell_mix.log"; \
+	fi; \
+	exit $$status
+
+# One OpenROAD session for each mode and corner, side by side: $(1) folder, $(2) script, $(3) sessions
+define own_sessions
+	@mkdir -p $(OWN_BUILD)/$(1)
+	@pids=(); \
+	for session in $(3); do \
+	  CLOCK_MODE=$${session%_*} CLOCK_CORNER=$${session#*_} FLOW_THREADS=1 \
+	    $(OWN_OPENROAD) scripts/$(2) > $(OWN_BUILD)/$(1)/$$session.log 2>&1 & \
+	  pids+=($$!); \
+	done; \
+	failed=0; \
+	for pid in $${pids[@]}; do wait $$pid || failed=$$((failed + 1)); done; \
+	for session in $(3); do \
+	  log=$(OWN_BUILD)/$(1)/$$session.log; \
+	  grep $(OWN_LINES) $$log | sed -E 's/^(PASS|FAIL) /  \1 /'; \
+	  grep -q '^PASS ' $$log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL $(1): see $(OWN_BUILD)/$(1)/*.log"; exit 1; fi; \
+	echo "PASS $(1): $(words $(3)) sessions"
+endef
+
+clock-report:
+	$(call own_sessions,clock-report,clock_report.tcl,full_ss full_ff half_ss half_ff)
+
+port-skew:
+	$(call own_sessions,port-skew,port_skew.tcl,full_ss full_ff)

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# Rate switches under traffic: scripts/switch_sim.sh rtl | netlist
+set -uo pipefail
+
+repository=$(cd "$(dirname "$0")/.." && pwd)
+cd "$repository"
+view=${1:-rtl}
+build=build/own/switch_$view
+mkdir -p "$build"
+
+fail() {
+  echo "FAIL switch-sim $view: $1"
+  exit 1
+}
+
+# Verdict of one run from its log
+verdict() {
+  local log=$1
+  local label=$2
+  local status=$3
+  sed "s/^SWITCH /  $label: /" < <(grep '^SWITCH' "$log" | grep -v -e '^SWITCH PASS' -e '^SWITCH FAIL')
+  if [ "$status" -ne 0 ]; then
+    echo "  $label: simulation ended with status $status, see $log"
+    return 1
+  fi
+  grep -q '^SWITCH FAIL' "$log" && return 1
+  grep -q '^SWITCH PASS' "$log" || { echo "  $label: no verdict in $log"; return 1; }
+  return 0
+}
+
+rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+  || fail "cannot read the RTL list from design.json"
+
+# RTL in Verilator, as the bench builds it; SWITCH_RTL_DIR takes the same file names from another folder
+if [ "$view" = rtl ]; then
+  command -v verilator > /dev/null || fail "verilator is not installed"
+  sources=()
+  for file in $rtl_files; do
+    if [ -n "${SWITCH_RTL_DIR:-}" ]; then
+      file=$SWITCH_RTL_DIR/$(basename "$file")
+    fi
+    [ -f "$file" ] || fail "missing RTL file $file"
+    sources+=("$file")
+  done
+  scripts/kit_cell_models.sh "$build/kit_cells" > "$build/kit_cells.log" 2>&1 \
+    || fail "kit_cell_models.sh failed, see $build/kit_cells.log"
+  if ! verilator --binary --timing -j 4 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style \
+      --top-module switch_tb -Mdir "$build/obj" -o switch_tb \
+      -f "$build/kit_cells/cells.f" tb/models/*.v "${sources[@]}" tests/switch/switch_tb.sv \
+      > "$build/build.log" 2>&1; then
+    grep -m 10 '%Error' "$build/build.log"
+    fail "Verilator cannot build the bench, see $build/build.log"
+  fi
+  timeout -k 5 300 "$build/obj/switch_tb" +switches=8 > "$build/run.log" 2>&1
+  status=$?
+  verdict "$build/run.log" RTL $status || fail "see $build/run.log"
+  echo "PASS switch-sim rtl: eight switches, no core_clk phase under 444 ps, no beat lost"
+  exit 0
+fi
+
+[ "$view" = netlist ] || fail "the view is rtl or netlist"
+command -v iverilog > /dev/null || fail "iverilog is not installed"
+
+# The routed database, else the placed one
+database=${SWITCH_DB:-}
+if [ -z "$database" ]; then
+  for stage in final fill eco route route_global repair cts scan place_detail; do
+    if [ -f "${FLOW_BUILD:-build/flow}/$stage.odb" ]; then
+      database=${FLOW_BUILD:-build/flow}/$stage.odb
+      break
+    fi
+  done
+fi
+[ -n "$database" ] && [ -f "$database" ] || fail "no database in ${FLOW_BUILD:-build/flow}"
+stage=$(basename "$database" .odb)
+echo "switch-sim netlist: $database"
+
+# Netlist with its delays at SS and FF, then one build for each corner
+tests/switch/delay_netlist.sh "$database" "$build" || fail "no netlist with delays"
+for corner in ss ff; do
+  iverilog -g2012 -gspecify -DNETLIST -s switch_tb -o "$build/$corner/switch.vvp" \
+    "$build/$corner/cells.v" "$build/$corner/netlist.v" tests/switch/switch_tb.sv > "$build/build_$corner.log" 2>&1 &
+done
+wait -n || fail "netlist bench not built, see $build/build_*.log"
+wait -n || fail "netlist bench not built, see $build/build_*.log"
+
+for corner in ss ff; do
+  timeout -k 5 900 vvp -n "$build/$corner/switch.vvp" +switches=2 +watchdog_ns=4000 > "$build/run_$corner.log" 2>&1 &
+  eval "pid_$corner=$!"
+done
+failed=0
+for corner in ss ff; do
+  eval "wait \$pid_$corner"
+  status=$?
+  verdict "$build/run_$corner.log" "${corner^^}" $status || failed=1
+done
+
+case $stage in
+  place*|scan) fail "clock tree not built in $stage" ;;
+esac
+[ $failed -eq 0 ] || fail "see $build/run_ss.log and $build/run_ff.log"
+echo "PASS switch-sim netlist: $stage at SS and FF, no core_clk phase under 444 ps, no beat lost"
