@@ -48,6 +48,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 89,279 cells, utilization 50.6%
+   * - placement-9f4b2f6
+     - 9f4b2f6, flow e132bc9
+     - detailed placement
+     - +4.7
+     - 0
+     - +137.1
+     - -14.5
+     - \-
+     - \-
+     - 89,049 cells
    * - function
      - 9f4b2f6
      - RTL bench

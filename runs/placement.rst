@@ -70,3 +70,12 @@ is in the synthesis script: ABC's ``dc2`` step folds Yosys's parallel-prefix
 adders back into carry chains, so the RTL keeps some adder signals to stop
 it, and small unrelated changes moved the detector's unit slack between
 +109 and +194 ps.
+
+The repeat on commit 9f4b2f6 itself (build folder of its own, same flow):
+
+.. code-block:: text
+
+   detailed placement, mode full, SS, ideal clocks
+   core_clk               setup         4.7          0.0        0     25451
+   place_detail, mode half, corner SS: core_clk setup 137.1, 0 failing
+   place_detail, mode full, corner FF: core_clk hold -14.5, 870 failing (no hold repair yet)

@@ -46,13 +46,17 @@ which is 1.8 times the planned 50,000.
 | Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | function, 9f4b2f6 |
 | Mutants caught, general and control | 85%, 70% | 93.3%, 95.0% | mutants, 9f4b2f6 |
 | Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | mutants, 9f4b2f6 |
-| Setup WNS core_clk at SS, placed, ideal clocks | at least 0 (5% of the period at placement) | +5.6 ps full, +53.0 ps half | placement, see runs/ |
-| Hold WNS at FF, placed, ideal clocks | at least 0 | -14.4 ps (no hold repair yet) | placement |
+| Setup WNS core_clk at SS, placed, ideal clocks | at least 0 (5% of the period at placement) | +4.7 ps full, +137.1 ps half | placement-9f4b2f6 |
+| Hold WNS at FF, placed, ideal clocks | at least 0 | -14.5 ps (no hold repair yet; repaired after the tree, see below) | placement-9f4b2f6 |
 | Starting utilization over the core less the keep-out | 53% | 50.6% | placement, floorplan check |
 | Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | placement |
 | SLVT share of cells | at most 25% | 0.04% | placement, floorplan check |
-| Cells | about 50,000 (sign-off allows 150,000) | 89,279 (82,199 without buffers) | synthesis |
-| Insertion delay, skew, port-flop skew | 350 ps, 80 ps, 80 ps | not measured (no clock tree yet) | |
+| Cells | about 50,000 (sign-off allows 150,000) | 89,049 (82,037 without buffers) | placement-9f4b2f6 |
+| Insertion delay core_clk at SS, full | at most 350 ps | 450.5 ps (FF passes) | clock-report after the tree, flow in progress |
+| Skew within core_clk | at most 80 ps | 69.5 ps | clock-report after the tree |
+| Port-flop skew, full mode | at most 80 ps | 8.5 ps at SS, 19.2 ps at FF | port-skew after the tree |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 440.6 ps at SS on the netlist with SDF delays | switch-sim-rtl, switch-sim-netlist |
+| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | xcheck, 1b5bbe7 |
 | Static IR drop | at most 3% per rail | not measured | |
 | Sign-off (`signoff run`, all checks) | SIGNOFF PASS | not run whole yet | |
 
