@@ -124,6 +124,10 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)
 
+# ---------------------------------------------------------------- back end
+
+include flow/back_end.mk
+
 # ---------------------------------------------------------------- own checks
 
 include flow/own_checks.mk

@@ -1,0 +1,165 @@
+# Shared by the stages after placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_wire_layer M5
+set clock_mux_cells {u_clocks.u_core_mux.* u_clocks.u_port_mux.*}
+set clock_mux_offset 4.0
+
+# Scan
+set scan_chains 16
+set scan_band 4.32
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_tree_order {u_clocks.u_fe_mux.* u_clocks.u_core_mux.* u_clocks.u_apb_mux.* u_clocks.u_port_mux.* u_xcorr.g_lane*.u_clock_gate.*}
+
+# Repair
+set hold_buffer BUFx2_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 10
+# Hold at FF is repaired with SS loaded too, so that its buffers keep the slow corner's setup
+set repair_steps {
+  full ss {design setup hold}
+  half ss {setup hold}
+  shift ss {hold}
+  full {ss ff} {hold}
+  half {ss ff} {hold}
+  shift {ss ff} {hold}
+  full ss {setup}
+}
+
+# Routing
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set rcx_rules $platform/rcx_patterns.rules
+
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5 at 19.
+proc set_clock_wire_model {} {
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# A stage's start: database, one corner's libraries, wire models, the mode's constraints.
+# After the tree the SDC is read with ::clock_tree_built set, so that port budgets
+# take a reference pin at the mean arrival.
+proc load_back_end {odb corner mode {tree 1}} {
+  set ::clock_tree_built $tree
+  read_db $odb
+  read_libraries $corner
+  set_parasitics_model
+  set_clock_wire_model
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+  read_constraints $mode
+}
+
+proc write_report {name text} {
+  global build
+  set file [open $build/reports/$name w]
+  puts -nonewline $file $text
+  close $file
+  puts $text
+}
+
+# Instances whose names match any of the patterns
+proc instances_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Clock latency at the registers of each clock, by the procedure that the SDC sources for
+# port budgets; clock gates and macros are left out as there
+proc clock_latency_summary {title} {
+  set lines [list $title [format "%-12s %8s %8s %8s %8s %9s" clock sinks min_ps mean_ps max_ps spread_ps]]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        lappend times [sta::time_sta_ui $seconds]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend lines [format "%-12s %8d %8.1f %8.1f %8.1f %9.1f" $clock [llength $times] $low $mean $high [expr {$high - $low}]]
+  }
+  return [report_table $lines]
+}
+
+# Worst slack, total negative slack and failing endpoints in one line for each check
+proc slack_line {label} {
+  set line [format "%-28s" $label]
+  foreach kind {max min} {
+    set worst 1e9
+    set total 0.0
+    set failing 0
+    dict for {group figures} [slack_by_group $kind] {
+      lassign $figures group_worst group_total group_failing
+      set worst [expr {min($worst, $group_worst)}]
+      set total [expr {$total + $group_total}]
+      incr failing $group_failing
+    }
+    append line [format " %9.1f %11.1f %6d" $worst $total $failing]
+  }
+  return $line
+}
+
+proc slack_header {} {
+  return [format "%-28s %9s %11s %6s %9s %11s %6s" "" setup_wns setup_tns fails hold_wns hold_tns fails]
+}
+
+# Cells and area without fill, taps and macros
+proc cell_area_line {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  }
+  return [format "cells %d, cell area %.1f um2" $count $area]
+}
+
+# Several corners in one session, for the ECO
+proc load_back_end_corners {odb corners mode} {
+  global platform
+  set ::clock_tree_built 1
+  read_db $odb
+  define_corners {*}$corners
+  source $platform/liberty_suppressions.tcl
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  set_parasitics_model
+  set_clock_wire_model
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+  read_constraints $mode
+}
+
+# Extraction drops the router's patches from the database, so it comes after write_db
+proc extract_to_spef {spef} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+}

@@ -1,0 +1,302 @@
+# Clock tree: mux beside the clock pins, SRAM clocks hung on the register tree, port branch balanced
+source [file join [file dirname [info script]] back_end.tcl]
+
+load_back_end $build/scan.odb ss full 0
+apply_dont_use
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Core and port clock muxes just inside the north edge, below clk_fast and clk_slow
+set pin_x 0
+set pin_y 0
+foreach name $keepout_clock_pins {
+  set box [[$block findBTerm $name] getBBox]
+  set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $keepout_clock_pins]}]
+  set pin_y [expr {max($pin_y, [$box yMax])}]
+}
+set mux_y [expr {[[$block getCoreArea] yMax] - round($clock_mux_offset * $micron)}]
+set mux_cells [instances_matching $clock_mux_cells]
+foreach inst $mux_cells {
+  $inst setLocation [expr {round($pin_x)}] $mux_y
+  $inst setPlacementStatus PLACED
+}
+puts "clock mux cells moved beside the clock pins: [llength $mux_cells]"
+
+# A strong buffer beside each mux output drives the trunk, which an x1 NAND3 cannot
+proc add_root_buffer {mux name} {
+  global block clock_root_buffer
+  set output [[$block findInst $mux] findITerm Y]
+  set tree_net [$output getNet]
+  set stub [odb::dbNet_create $block ${name}_mux]
+  $output disconnect
+  $output connect $stub
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm Y] connect $tree_net
+  $buffer setLocation {*}[[$block findInst $mux] getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set root_buffers {}
+foreach mux {core port fe apb} {
+  lappend root_buffers [add_root_buffer u_clocks.u_${mux}_mux.u_combine clock_root_$mux]
+}
+detailed_placement
+
+# The tree builder would otherwise move the mux outputs to the middle of their sinks
+foreach inst [concat [instances_matching {u_clocks.*}] $root_buffers] {
+  $inst setPlacementStatus FIRM
+}
+
+# SRAM clock pins off the tree until it is built
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# Trees only below the root buffers and the lane clock gates. Left to itself
+# the tree builder also treats the short PLL nets as trees and balances them against
+# everything below the mux, with over 400 ps of delay buffers ahead of the gates.
+set tree_names {}
+foreach inst $root_buffers {
+  lappend tree_names [[[$inst findITerm Y] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_names [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "clock nets given trees: [llength $tree_names]"
+
+clock_tree_synthesis -clk_nets [join $tree_names " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets -apply_ndr none
+
+# Each SRAM clock pin joins the nearest leaf buffer of its own tree, which also clocks the
+# registers around it
+proc tree_root {net} {
+  global root_of tree_names
+  set name [$net getName]
+  if {[info exists root_of($name)]} {
+    return $root_of($name)
+  }
+  if {$name in $tree_names} {
+    set root_of($name) $name
+    return $name
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set root $name
+  } else {
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
+      set root [tree_root [[$inst findITerm A] getNet]]
+    } else {
+      set root $name
+    }
+  }
+  set root_of($name) $root
+  return $root
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set clocks_registers 0
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {$clocks_registers} {
+    lappend leaves [list $inst $output [tree_root $output]]
+  }
+}
+
+foreach item $macro_clocks {
+  lassign $item iterm root
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst output leaf_root
+    if {$leaf_root ne $root} continue
+    lassign [$inst getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $output
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $root tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($micron)}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Branches that arrive early against the core's mean: the port flops' tree, far smaller than
+# the core's, the lane trees below their clock gates, and the clk_fe and pclk trees, which
+# scan_clk drives together with the core in mode shift. A chain of buffers at each branch's
+# root delays it to within half a buffer of the mean.
+set balance_buffer BUFx4_ASAP7_75t_SL
+set branch_roots {}
+set branch_clocks {port clk_fast fe clk_fe apb pclk}
+foreach mux {port fe apb} {
+  lappend branch_roots $mux [[$block findInst u_clocks.u_${mux}_mux.u_combine] findITerm Y]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_roots [string map {\\ ""} [$inst getName]] [$inst findITerm GCLK]
+  }
+}
+
+# Registers below a net, through the tree's buffers
+proc branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      # The tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[branch_registers $output]
+      }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found [string map {\\ ""} [$inst getName]]/CLK
+    }
+  }
+  return $found
+}
+
+proc register_latencies {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict set times $clock [string map {\\ ""} [sta::get_full_name $pin]] [sta::time_sta_ui $seconds]
+      }
+    }
+  }
+  return $times
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# {branch gap}: how far each branch's mean arrives ahead of the core's
+proc branch_gaps {} {
+  global branch_roots branch_clocks
+  set times [register_latencies]
+  set core [mean_of [dict values [dict get $times core_clk]]]
+  set gaps {}
+  foreach {branch driver} $branch_roots {
+    set clock [expr {[dict exists $branch_clocks $branch] ? [dict get $branch_clocks $branch] : "core_clk"}]
+    set values {}
+    foreach pin [branch_registers [$driver getNet]] {
+      if {[dict exists $times $clock $pin]} {
+        lappend values [dict get $times $clock $pin]
+      }
+    }
+    if {[llength $values]} {
+      dict set gaps $branch [expr {$core - [mean_of $values]}]
+    }
+  }
+  return $gaps
+}
+
+set inserted 0
+proc delay_branch {driver count} {
+  global block balance_buffer inserted
+  for {set i 0} {$i < $count} {incr i} {
+    set tree_net [$driver getNet]
+    set feed [odb::dbNet_create $block clock_balance_$inserted]
+    $driver disconnect
+    $driver connect $feed
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_balance_$inserted]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $tree_net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+}
+
+# One buffer each to learn its delay, then batches short of the gap by half a buffer
+set gaps [branch_gaps]
+set balance_lines [list [format "%-48s %9s %8s %9s" branch before_ps buffers after_ps]]
+set added {}
+set steps {}
+foreach {branch driver} $branch_roots {
+  dict set added $branch 0
+  if {[dict exists $gaps $branch] && [dict get $gaps $branch] > 10} {
+    delay_branch $driver 1
+    dict set added $branch 1
+  }
+}
+estimate_parasitics -placement
+set first $gaps
+set settled {}
+for {set round 0} {$round < 4} {incr round} {
+  set next [branch_gaps]
+  set batch 0
+  foreach {branch driver} $branch_roots {
+    if {![dict exists $next $branch] || [dict get $added $branch] == 0 || $branch in $settled} continue
+    set previous [expr {[dict exists $steps $branch] ? [lindex [dict get $steps $branch] 0] : [dict get $first $branch]}]
+    set count [expr {[dict exists $steps $branch] ? [lindex [dict get $steps $branch] 1] : 1}]
+    set step_delay [expr {max(2.0, ($previous - [dict get $next $branch]) / max($count, 1))}]
+    set more [expr {int(floor([dict get $next $branch] / $step_delay - 0.5))}]
+    dict set steps $branch [list [dict get $next $branch] $more]
+    if {$more > 0} {
+      delay_branch $driver $more
+      dict incr added $branch $more
+      incr batch
+    } else {
+      lappend settled $branch
+    }
+  }
+  if {$batch == 0} break
+  estimate_parasitics -placement
+}
+set last [branch_gaps]
+foreach {branch driver} $branch_roots {
+  if {![dict exists $first $branch]} continue
+  lappend balance_lines [format "%-48s %9.1f %8d %9.1f" $branch [dict get $first $branch] [dict get $added $branch] [dict get $last $branch]]
+}
+puts [report_table $balance_lines]
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply 0
+write_db $build/cts.odb
+estimate_parasitics -placement
+
+set text "Clock tree after flow/cts.tcl, mode full, SS, placement parasitics, clock wires on $clock_wire_layer\n"
+append text [clock_latency_summary "Latency at the registers, from the clock ports"] \n
+append text "Branches delayed toward the core's mean (gap: core mean minus branch mean)\n" [report_table $balance_lines]
+append text "Budget: 340 ps of insertion and 80 ps of skew within each domain\n\n"
+tee -variable skew -quiet {report_clock_skew -setup}
+append text $skew
+append text \n[cell_area_line]\n
+write_report cts.txt $text
+report_clock_latency -include_internal_latency

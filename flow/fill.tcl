@@ -1,0 +1,11 @@
+# Filler cells in every gap of the rows, after routing
+source [file join [file dirname [info script]] back_end.tcl]
+
+read_db $build/eco.odb
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supply 0
+
+write_db $build/fill.odb

@@ -1,0 +1,52 @@
+# Timing repair after the tree, one mode and one corner a session as sign-off times them
+source [file join [file dirname [info script]] back_end.tcl]
+
+set step $::env(FLOW_REPAIR_STEP)
+lassign [lrange $repair_steps [expr {3 * $step}] [expr {3 * $step + 2}]] mode corner actions
+if {$mode eq ""} {
+  error "repair step $step is not in the list"
+}
+set start [expr {$step == 0 ? "$build/cts.odb" : "$build/repair.odb"}]
+set limit [expr {[info exists ::env(FLOW_SETUP_ITERATIONS)] ? $::env(FLOW_SETUP_ITERATIONS) : 3000}]
+
+if {[llength $corner] > 1} {
+  load_back_end_corners $start $corner $mode
+} else {
+  load_back_end $start $corner $mode
+}
+apply_dont_use
+estimate_parasitics -placement
+set before [slack_line "step $step $mode [string toupper [join $corner +]] before"]
+
+# Slew, load and fanout first, then setup, then hold within the setup slack left
+if {"design" in $actions} {
+  repair_design
+  repair_clock_nets
+}
+if {"setup" in $actions} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $limit
+}
+if {"hold" in $actions} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+set after [slack_line "step $step $mode [string toupper [join $corner +]] after"]
+
+set file [open $build/reports/repair.txt [expr {$step == 0 ? "w" : "a"}]]
+if {$step == 0} {
+  puts $file "Timing repair after the tree by flow/repair.tcl, placement parasitics, in ps"
+  puts $file [slack_header]
+}
+puts $file $before
+puts $file $after
+if {$step == [llength $repair_steps] / 3 - 1} {
+  puts $file [cell_area_line]
+}
+close $file
+puts [slack_header]\n$before\n$after
+
+write_db $build/repair.odb
