@@ -24,20 +24,26 @@ their records are in [runs/](runs/).
 ## Status
 
 **Not signed off.** The design is complete at full size and placed on its
-floorplan with setup met at SS in both rates (ideal clocks). Scan stitching,
-the clock tree, routing, the GDS and the first whole `signoff` run are the
-open work; `make signoff` does not exist yet. Figures below are from commit
-9f4b2f6 (RTL) with the flow of e132bc9, each with its run in runs/.
+floorplan with setup met at SS in both rates (ideal clocks). The back-end
+stages (scan stitching, clock tree, repair in every mode, routing, fill, GDS,
+ECO) are written and have run through the clock tree and repair, but routing,
+the GDS and the first whole `signoff` run have not completed on the committed
+design, and `make signoff` does not exist yet. RTL figures are from commit
+9f4b2f6 (the later correlator edit for Icarus changes no logic), placement
+figures from the same commit with the flow of e132bc9, clock figures from
+this session's tree on a placement a few minutes older; each run is in
+runs/.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench (passes),
 mutants and coverage above their bars, the flow through detailed placement,
 the floorplan check, early sign-off of the constraints.
 
-Open: hold repair, scan chains, clock tree and its insertion and skew
-targets, routing, GDS, IR drop, DRC and LVS, gate-level simulation, the
-mode-switch and scan-shift simulations on the netlist, and the cell count,
-which is 1.8 times the planned 50,000.
+Open: routing, GDS, IR drop, DRC and LVS, gate-level simulation, the
+insertion-delay target (450.5 ps at SS against 350), the clock mux's duty
+cycle on the netlist (a 440.6 ps low phase at SS against 444), RTL freeze,
+and the cell count, which is 1.8 times the planned 50,000. The pending list
+is signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,7 +79,8 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
-| `make signoff` | the whole flow from a clean checkout and every sign-off check (not complete yet, see Status) |
+| `make route`, `make gds` | the back-end stages after placement (work in progress, see Status) |
+| `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `scan-shift` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
 
 The test command is `make ci`. `build/` is a working folder and is never
 committed.
