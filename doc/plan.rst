@@ -644,6 +644,19 @@ The plan's first estimate was 50,000 cells at about 0.14 um^2 each
 16.72 x 42 um), which gives W near 152 um. The floorplan script computes W
 from the synthesized area. The figures of each synthesis are in runs/.
 
+Lane count and cell count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the complete RTL gave 88,962 cells at ``LANES`` = 12
+and 89,661 at 16 (run synth-lanes in runs/), so ``LANES`` is 12, the count
+nearest the planned 50,000. The block is still about 39,000 cells (78%) over
+that plan. The largest overshoots are the CORDIC, which carries 34-bit x and
+y through twelve registered iterations, and the capture's 2,048 staging flops
+with their read mux, which the single-port macro without a write mask
+requires. The design was neither padded nor cut. The repipelined RTL of
+commit 9f4b2f6 places at 89,049 cells, and the die computed from it is
+192.24 um square.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
