@@ -95,3 +95,11 @@ Records
 * lanes.rst: the lane count from the first synthesis.
 * function.rst: the testbench, mutants and coverage by sign-off.
 * placement.rst: placed timing and the detector's long paths.
+* Review rows: O1, O2, O4, L2, L3, L4, S1, S2, S3 and S5 were closed by the
+  bench runs of run function (9f4b2f6, all twelve pass); O3 by the
+  correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24
+  lanes) and the report latency of run function at 12 lanes; O5 on RTL by
+  every bench run; B2 and B3 by run placement-9f4b2f6 and its floorplan
+  check. The clock figures in the review's open rows come from the own checks
+  (make clock-report, port-skew, switch-sim-netlist) on this session's tree,
+  whose flow is committed as work in progress.
