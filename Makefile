@@ -113,9 +113,11 @@ check-floorplan: $(CHECK_DB)
 	  exit $${PIPESTATUS[0]}
 
 # For CI: the flow through global placement, which stops on an unconstrained endpoint,
-# a constraint that names nothing, an illegal macro or an unconnected supply pin
-ci-place: place_global
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/place_global.odb
+# a constraint that names nothing, an illegal macro or an unconnected supply pin.
+# The floorplan check reads the legalized placement, because buffers that repair
+# adds during global placement can sit in the keep-out until legalization.
+ci-place: place_global place_detail
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/place_detail.odb
 
 # The landing checks, the README's test command
 ci:
