@@ -58,6 +58,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 89,049 cells
+   * - ci-d55c6fc
+     - d55c6fc (RTL of 1b5bbe7)
+     - detailed placement, from a clean checkout by make ci
+     - +1.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 90,061 instances, utilization 50.4%, floorplan check passes
    * - function
      - 9f4b2f6
      - RTL bench
