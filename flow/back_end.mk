@@ -14,9 +14,10 @@ BACK_END_SDC := $(wildcard constraints/*.sdc)
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-# Modes that the ECO visits, each with its own incremental route when it finds violations
+# Modes that the ECO repairs, one session each; the design is routed again only if one needed it
 ECO_MODES ?= full half shift
-REPAIR_STEPS := 0 1 2 3 4 5 6
+# One for each entry of repair_steps in flow/back_end.tcl
+REPAIR_STEPS := 0 1 2 3 4
 BACK_END_SETTINGS := threads=$(THREADS) eco=$(ECO_MODES)
 BACK_END_STAMP = @flow/stamp $@ "$(BACK_END_SETTINGS)"
 
@@ -81,15 +82,14 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 	$(BACK_END_STAMP) $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl $(BACK_END_TCL) $(BACK_END_SDC)
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
-	@if [ -z "$(strip $(ECO_MODES))" ]; then cp $(BUILD)/route.odb $@; cp $(BUILD)/route.spef $(BUILD)/eco.spef; fi
-	@input=route; for mode in $(ECO_MODES); do \
-	  $(MAKE) --no-print-directory -f flow/back_end.mk eco-round MODE=$$mode INPUT=$$input || exit 1; \
-	  input=eco; \
+	@rm -f $(BUILD)/eco_placed.odb $(BUILD)/reports/eco.txt
+	@for step in $(ECO_MODES) route; do \
+	  $(MAKE) --no-print-directory -f flow/back_end.mk eco-step STEP=$$step || exit 1; \
 	done
 
-.PHONY: eco-round
-eco-round:
-	$(call back_end_session,eco,eco_$(MODE),FLOW_ECO_MODE=$(MODE) FLOW_ECO_INPUT=$(INPUT))
+.PHONY: eco-step
+eco-step:
+	$(call back_end_session,eco,eco_$(STEP),FLOW_ECO_STEP=$(STEP))
 
 $(BUILD)/stamps/fill: $(BUILD)/eco.odb FORCE
 	$(BACK_END_STAMP) $(BUILD)/eco.odb flow/fill.tcl $(BACK_END_TCL)

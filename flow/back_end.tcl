@@ -12,6 +12,8 @@ set clock_cluster_diameter 40
 set clock_wire_layer M5
 set clock_mux_cells {u_clocks.u_core_mux.* u_clocks.u_port_mux.*}
 set clock_mux_offset 4.0
+set balance_buffer BUFx4_ASAP7_75t_SL
+set scan_clock_spacing 40.0
 
 # Scan
 set scan_chains 16
@@ -24,14 +26,13 @@ set scan_tree_order {u_clocks.u_fe_mux.* u_clocks.u_core_mux.* u_clocks.u_apb_mu
 set hold_buffer BUFx2_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
-# Hold at FF is repaired with SS loaded too, so that its buffers keep the slow corner's setup
+# The main mode comes last, since the other modes' hold buffers can cost it setup. Hold at FF
+# is repaired with SS loaded too, so that its buffers keep the slow corner's setup.
 set repair_steps {
-  full ss {design setup hold}
-  half ss {setup hold}
-  shift ss {hold}
-  full {ss ff} {hold}
-  half {ss ff} {hold}
-  shift {ss ff} {hold}
+  full ss {design}
+  shift {ss ff} {scan_clock hold}
+  half {ss ff} {setup hold}
+  full {ss ff} {setup hold}
   full ss {setup}
 }
 
@@ -97,6 +98,162 @@ proc clock_latency_summary {title} {
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lappend lines [format "%-12s %8d %8.1f %8.1f %8.1f %9.1f" $clock [llength $times] $low $mean $high [expr {$high - $low}]]
+  }
+  return [report_table $lines]
+}
+
+# Registers below a net, through the tree's buffers
+proc branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      # The tree builder's dummy loads drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[branch_registers $output]
+      }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found [string map {\\ ""} [$inst getName]]/CLK
+    }
+  }
+  return $found
+}
+
+proc register_latencies {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      # With several corners loaded, the first one defined
+      set name [string map {\\ ""} [sta::get_full_name $pin]]
+      dict for {corner seconds} $corners {
+        if {![dict exists $times $clock $name]} {
+          dict set times $clock $name [sta::time_sta_ui $seconds]
+        }
+      }
+    }
+  }
+  return $times
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Mean latency of each mux's registers on scan_clk
+proc scan_means {pins} {
+  set times [dict get [register_latencies] scan_clk]
+  set means {}
+  dict for {mux list} $pins {
+    set values {}
+    foreach pin $list {
+      if {[dict exists $times $pin]} {
+        lappend values [dict get $times $pin]
+      }
+    }
+    dict set means $mux [mean_of $values]
+  }
+  return $means
+}
+
+# In mode shift scan_clk reaches each clock mux over its own wire, the core's across the die.
+# That wire gets repeaters, and buffers at the scan inputs of the earlier muxes bring their
+# registers' mean latency to within half a buffer of the latest.
+proc balance_scan_clock {} {
+  global balance_buffer scan_clock_spacing
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+
+  # Repeaters from the scan_clk pin on the south edge to the core and port muxes on the north
+  set port_box [[$block findBTerm scan_clk] getBBox]
+  set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set north [[$block findInst u_clocks.u_core_mux.u_gate_scan] getLocation]
+  lassign $north x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set repeaters [expr {max(1, int(ceil($length / ($scan_clock_spacing * $micron))))}]
+  set net [[$block findBTerm scan_clk] getNet]
+  for {set i 0} {$i < $repeaters} {incr i} {
+    # Along the vertical first, then the horizontal
+    set along [expr {($i + 0.5) * $length / $repeaters}]
+    set rise [expr {abs($y1 - $y0)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] scan_clock_repeater_$i]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_clock_repeater_${i}_out]
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+  }
+  foreach mux {core port} {
+    set pin [[$block findInst u_clocks.u_${mux}_mux.u_gate_scan] findITerm A]
+    $pin disconnect
+    $pin connect $net
+  }
+  estimate_parasitics -placement
+
+  set roots {}
+  foreach mux {core port fe apb} {
+    dict set roots $mux [[[$block findInst u_clocks.u_${mux}_mux.u_combine] findITerm Y] getNet]
+  }
+  set pins {}
+  dict for {mux root} $roots {
+    dict set pins $mux [branch_registers $root]
+  }
+  set count 0
+  set added {}
+  set means [scan_means $pins]
+  set first $means
+  set step_delay 0
+  for {set round 0} {$round < 4} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set batch 0
+    dict for {mux mean} $means {
+      set gap [expr {$latest - $mean}]
+      set more [expr {$step_delay == 0 ? ($gap > 10 ? 1 : 0) : int(floor($gap / $step_delay - 0.5))}]
+      if {$more <= 0} continue
+      set pin [[$block findInst u_clocks.u_${mux}_mux.u_gate_scan] findITerm A]
+      for {set i 0} {$i < $more} {incr i} {
+        set net [$pin getNet]
+        set next [odb::dbNet_create $block scan_clock_delay_${count}_out]
+        $pin disconnect
+        $pin connect $next
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] scan_clock_delay_$count]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation {*}[[$pin getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+      dict incr added $mux $more
+      incr batch $more
+    }
+    if {$batch == 0} break
+    estimate_parasitics -placement
+    set previous $means
+    set means [scan_means $pins]
+    if {$step_delay == 0} {
+      # The first round adds one buffer to each early mux, which gives a buffer's delay
+      set delays {}
+      dict for {mux mean} $means {
+        if {[dict exists $added $mux]} {
+          lappend delays [expr {$mean - [dict get $previous $mux]}]
+        }
+      }
+      set step_delay [expr {max(2.0, [mean_of $delays])}]
+    }
+  }
+  set lines [list "scan_clk balance at the clock muxes, mean register latency in ps" [format "%-6s %9s %8s %9s" mux before buffers after]]
+  dict for {mux mean} $means {
+    lappend lines [format "%-6s %9.1f %8d %9.1f" $mux [dict get $first $mux] [expr {[dict exists $added $mux] ? [dict get $added $mux] : 0}] $mean]
   }
   return [report_table $lines]
 }

@@ -155,7 +155,6 @@ estimate_parasitics -placement
 # the core's, the lane trees below their clock gates, and the clk_fe and pclk trees, which
 # scan_clk drives together with the core in mode shift. A chain of buffers at each branch's
 # root delays it to within half a buffer of the mean.
-set balance_buffer BUFx4_ASAP7_75t_SL
 set branch_roots {}
 set branch_clocks {port clk_fast fe clk_fe apb pclk}
 foreach mux {port fe apb} {
@@ -165,42 +164,6 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend branch_roots [string map {\\ ""} [$inst getName]] [$inst findITerm GCLK]
   }
-}
-
-# Registers below a net, through the tree's buffers
-proc branch_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      # The tree builder's dummy loads drive nothing
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[branch_registers $output]
-      }
-    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-      lappend found [string map {\\ ""} [$inst getName]]/CLK
-    }
-  }
-  return $found
-}
-
-proc register_latencies {} {
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      dict for {corner seconds} $corners {
-        dict set times $clock [string map {\\ ""} [sta::get_full_name $pin]] [sta::time_sta_ui $seconds]
-      }
-    }
-  }
-  return $times
-}
-
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # {branch gap}: how far each branch's mean arrives ahead of the core's
@@ -229,7 +192,7 @@ proc delay_branch {driver count} {
   global block balance_buffer inserted
   for {set i 0} {$i < $count} {incr i} {
     set tree_net [$driver getNet]
-    set feed [odb::dbNet_create $block clock_balance_$inserted]
+    set feed [odb::dbNet_create $block clock_balance_${inserted}_in]
     $driver disconnect
     $driver connect $feed
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_balance_$inserted]

@@ -1,15 +1,8 @@
-# ECO on the routed database: repair what extraction still shows, then incremental routing
+# ECO after routing: repair what extraction still shows, one mode a session, then route again
 source [file join [file dirname [info script]] back_end.tcl]
 
-set mode $::env(FLOW_ECO_MODE)
-set input $::env(FLOW_ECO_INPUT)
+set step $::env(FLOW_ECO_STEP)
 set corners {ss ff}
-
-load_back_end_corners $build/$input.odb $corners $mode
-apply_dont_use
-foreach corner $corners {
-  read_spef -corner $corner $build/$input.spef
-}
 
 proc worst {kind} {
   set worst 1e9
@@ -19,50 +12,98 @@ proc worst {kind} {
   return $worst
 }
 
-# The first round starts the log
-set log_fresh [expr {$input eq "route"}]
 proc log_line {line} {
-  global build log_fresh
-  set file [open $build/reports/eco.txt [expr {$log_fresh ? "w" : "a"}]]
-  if {$log_fresh} {
-    puts $file "ECO rounds by flow/eco.tcl, corners SS and FF together, extracted, in ps"
+  global build
+  set fresh [expr {![file exists $build/reports/eco.txt]}]
+  set file [open $build/reports/eco.txt a]
+  if {$fresh} {
+    puts $file "ECO by flow/eco.tcl, corners SS and FF together, extracted after routing, in ps"
     puts $file [slack_header]
-    set log_fresh 0
   }
   puts $file $line
   close $file
+  puts $line
 }
 
-set before [slack_line "$mode before"]
-log_line $before
-puts [slack_header]\n$before
-if {[worst max] >= 0 && [worst min] >= 0} {
-  puts "mode $mode meets timing: no ECO"
-  write_db $build/eco.odb
-  if {$input ne "eco"} {
-    file copy -force $build/$input.spef $build/eco.spef
+# Routing again: the repaired placement, or the routed database untouched when no mode needed a repair
+if {$step eq "route"} {
+  if {![file exists $build/eco_placed.odb]} {
+    file copy -force $build/route.odb $build/eco.odb
+    file copy -force $build/route.spef $build/eco.spef
+    log_line "no repair: eco.odb is route.odb"
+    exit
   }
+  load_back_end_corners $build/eco_placed.odb $corners full
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $build/reports/eco_congestion.rpt
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  if {![design_is_routed]} {
+    error "nets are left unrouted after the ECO"
+  }
+  global_connect
+  set markers 0
+  if {[file exists $build/reports/eco_drc.rpt]} {
+    set file [open $build/reports/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  write_db $build/eco.odb
+  extract_to_spef $build/eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco.spef
+  }
+  log_line [slack_line "full after, routed"]
+  log_line "router violations: $markers"
+  log_line [cell_area_line]
   exit
 }
 
-# Cells before the repair: master and place
+# A repair round in one mode. The first starts from the routed database without its wires and
+# guides: a repair on routed nets crashes in the global router's callbacks in this release.
+# Nets that the repair touches are estimated from placement, all others keep their
+# extracted parasitics.
+set mode $step
+set first [expr {![file exists $build/eco_placed.odb]}]
+load_back_end_corners [expr {$first ? "$build/route.odb" : "$build/eco_placed.odb"}] $corners $mode
+apply_dont_use
 set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+if {$first} {
+  foreach net [$block getNets] {
+    $net clearGuides
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
 }
 
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -max_iterations 500
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+log_line [slack_line "$mode before"]
+if {[worst max] >= 0 && [worst min] >= 0} {
+  log_line "$mode meets timing: no repair"
+  exit
+}
 
-# Only new and resized cells move in legalization
-set changed {}
+# Cells before the repair, which stay where they are in legalization
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set kept [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -max_iterations 1000
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -72,45 +113,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-
-# Every net on a new, resized or moved cell is routed again
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation] && $inst ni $changed} {
-    lappend changed $inst
-    incr moved
-  }
-}
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [llength $changed] cells changed or moved ($moved moved), [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "nets are left unrouted after the ECO"
-}
+check_placement -verbose
 global_connect
-write_db $build/eco.odb
 
-extract_to_spef $build/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/eco.spef
-}
-set after [slack_line "$mode after, [dict size $nets] nets"]
-log_line $after
-puts [slack_header]\n$after
+log_line [slack_line "$mode after, placement estimates"]
+write_db $build/eco_placed.odb

@@ -67,12 +67,17 @@ view = pya.LayoutView()
 view.load_layout(stream, False)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
-# Routing layers M3 to M7 and the die outline; the M1 and M2 rails would cover the rest
-shown = {(30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (235, 0)}
+# M4 to M7 in their own colors and the die outline; the lower layers would cover the rest
+colors = {(40, 0): 0xE04040, (50, 0): 0x40C040, (60, 0): 0x4080FF, (70, 0): 0xE0C020, (235, 0): 0xFFFFFF}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    node.visible = (node.source_layer, node.source_datatype) in shown
+    key = (node.source_layer, node.source_datatype)
+    node.visible = key in colors
+    if key in colors:
+        node.fill_color = colors[key]
+        node.frame_color = colors[key]
+        node.dither_pattern = 0 if key != (235, 0) else 1
     layer.next()
 view.zoom_fit()
 view.save_image(picture, 900, 900)

@@ -19,6 +19,11 @@ estimate_parasitics -placement
 set before [slack_line "step $step $mode [string toupper [join $corner +]] before"]
 
 # Slew, load and fanout first, then setup, then hold within the setup slack left
+set scan_clock_lines ""
+if {"scan_clock" in $actions} {
+  set scan_clock_lines [balance_scan_clock]
+  puts $scan_clock_lines
+}
 if {"design" in $actions} {
   repair_design
   repair_clock_nets
@@ -43,6 +48,9 @@ if {$step == 0} {
 }
 puts $file $before
 puts $file $after
+if {$scan_clock_lines ne ""} {
+  puts -nonewline $file $scan_clock_lines
+}
 if {$step == [llength $repair_steps] / 3 - 1} {
   puts $file [cell_area_line]
 }
