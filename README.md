@@ -84,3 +84,21 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. `build/` is a working folder and is never
 committed.
+
+## Known weaknesses
+
+- The half-rate case analysis of the CORDIC bypass names the core's copy of
+  `CTRL.HALF` by its flop name (`u_regs.cfg[122]_reg`), so a reordered
+  configuration struct would move it silently.
+- ABC's `dc2` step folds Yosys's parallel-prefix adders back into carry
+  chains; the RTL keeps some adder signals to stop it, and small unrelated
+  edits moved the detector's unit slack between +109 and +194 ps.
+- The power-grid pitch is a hand estimate for 50,000 cells, and the grid's
+  drop has not been analysed.
+- The netlist switch simulation annotates delays as cell parameters (worst
+  arc at SS, best at FF, conditional arcs dropped), not by `$sdf_annotate`.
+- The rate-switch bench run sweeps `rpt_ready` in steps of three `clk_fast`
+  cycles, not every cycle from four before to eight after the switch.
+- Two general mutants survive as equivalent (a NAND input behind a tied-low
+  enable and a lane clock gate held open); the second was reasoned from the
+  RTL, not proved.
