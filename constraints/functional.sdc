@@ -78,6 +78,11 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # Crossings between asynchronous clocks, each bounded to the shorter period of the pair
 # Ingress FIFO words and Gray write pointer into the core, read behind a two-flop synchronizer.
 set_max_delay [expr {min(1562.5, $core_period)}] -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks core_clk]
+# The front-end reset is a clk_fe input with the 700 ps port budget and also one bit into a
+# two-flop synchronizer of the core. The port budget and the clk_fe latency take more than
+# the pointer bound above, and one bit has no word to keep coherent, so this crossing is
+# bounded by one clk_fe period from the port.
+set_max_delay 1562.5 -from [get_ports fe_rst_n] -to [get_clocks core_clk]
 # The FIFO words and write pointer settle through synchronizers, so hold has no meaning here.
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks core_clk]
 # Gray read pointer back to the front end, through two-flop synchronizers.
