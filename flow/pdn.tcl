@@ -33,9 +33,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch break the deck's 45 nm spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# Macros: their M4 supply pins meet the core's M5 straps
+# Macros: their M4 supply rails run across the macro, which is 8.36 or 16.72 um wide, so the
+# core's M5 straps 10.8 um apart cross a two-port macro once at most. The routed trial of
+# 754a87d then dropped 4.8% at the macros (sign-off's static IR), against 1.4% at any cell.
+# Over each macro its own M5 straps, 2.16 um apart, take the current up to the core's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
