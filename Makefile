@@ -133,3 +133,35 @@ include flow/back_end.mk
 # ---------------------------------------------------------------- own checks
 
 include flow/own_checks.mk
+
+# ---------------------------------------------------------------- sign-off
+
+# The whole sign-off: the flow to GDS, the machine's signoff command in every mode on this
+# build's views, then the project's own checks. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/marsabit_sync
+SIGNOFF_ARGS ?=
+OWN_CHECKS := xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist scan-shift
+
+.PHONY: signoff signoff-run own-checks
+
+signoff: gds
+	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  | tee $(SIGNOFF_OUT).txt; status=$${PIPESTATUS[0]}; \
+	grep -qE '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).txt || { echo "signoff gave no PASS or OPEN verdict"; exit 1; }; \
+	exit $$status
+
+# Every own check runs, whatever the others give; one line each, then the count
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ]

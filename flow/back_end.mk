@@ -18,7 +18,7 @@ export FLOW_THREADS := $(THREADS)
 ECO_MODES ?= full half shift
 # One for each entry of repair_steps in flow/back_end.tcl
 REPAIR_STEPS := 0 1 2 3 4
-BACK_END_SETTINGS := threads=$(THREADS) eco=$(ECO_MODES)
+BACK_END_SETTINGS := threads=$(THREADS)
 BACK_END_STAMP = @flow/stamp $@ "$(BACK_END_SETTINGS)"
 
 # One OpenROAD session with its log and run time: script, log name, environment
@@ -80,7 +80,7 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 # ---------------------------------------------------------------- ECO, fill, final views
 
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(BACK_END_STAMP) $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl $(BACK_END_TCL) $(BACK_END_SDC)
+	@flow/stamp $@ "$(BACK_END_SETTINGS) eco=$(ECO_MODES)" $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl $(BACK_END_TCL) $(BACK_END_SDC)
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	@rm -f $(BUILD)/eco_placed.odb $(BUILD)/reports/eco.txt
 	@for step in $(ECO_MODES) route; do \

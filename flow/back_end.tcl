@@ -24,8 +24,19 @@ set scan_tree_order {u_clocks.u_fe_mux.* u_clocks.u_core_mux.* u_clocks.u_apb_mu
 
 # Repair
 set hold_buffer BUFx2_ASAP7_75t_L
-set setup_margin 10
-set hold_margin 10
+# Margins over what placement parasitics show. The routed trial of 754a87d, extracted and
+# timed by sign-off, came out 33 ps worse in setup (full, SS) and 15 ps worse in hold at
+# FF than the repair's margins of 10 ps; in mode shift, where the ports and scan paths
+# see the spread of the whole tree against its mean arrival, hold came out 81 ps worse.
+# Hold buffers on shift paths sit on scan inputs or on port paths with a budget of
+# hundreds of ps, so the wide margin costs area only.
+set setup_margin 35
+set hold_margins {full 25 half 25 shift 90}
+# After routing the parasitics are extracted, so the ECO keeps a small margin only
+set eco_hold_margin 10
+proc hold_margin {mode} {
+  return [dict get $::hold_margins $mode]
+}
 # The main mode comes last, since the other modes' hold buffers can cost it setup. Hold at FF
 # is repaired with SS loaded too, so that its buffers keep the slow corner's setup.
 set repair_steps {
@@ -256,6 +267,51 @@ proc balance_scan_clock {} {
     lappend lines [format "%-6s %9.1f %8d %9.1f" $mux [dict get $first $mux] [expr {[dict exists $added $mux] ? [dict get $added $mux] : 0}] $mean]
   }
   return [report_table $lines]
+}
+
+# A clock port that meets logic gets a buffer beside its pin, as every switching port must.
+# Ports that already drive only buffers are left as they are.
+proc buffer_clock_ports {ports} {
+  global balance_buffer
+  set block [ord::get_db_block]
+  set added 0
+  foreach name $ports {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] ${name}_port_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
+# Scan enable and scan mode are constants in every mode, so the timer puts no slew on their
+# nets and repair_design leaves them alone. Their case analysis is lifted while the design is
+# repaired, then set again to the mode's values.
+proc repair_scan_enable {mode} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set value [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $value [get_ports {scan_en scan_mode}]
 }
 
 # Worst slack, total negative slack and failing endpoints in one line for each check

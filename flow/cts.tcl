@@ -6,6 +6,8 @@ apply_dont_use
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+puts "clock ports buffered: [buffer_clock_ports {clk_fast clk_slow clk_fe pclk}]"
+
 # Core and port clock muxes just inside the north edge, below clk_fast and clk_slow
 set pin_x 0
 set pin_y 0

@@ -83,12 +83,7 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
-
 log_line [slack_line "$mode before"]
-if {[worst max] >= 0 && [worst min] >= 0} {
-  log_line "$mode meets timing: no repair"
-  exit
-}
 
 # Cells before the repair, which stay where they are in legalization
 set kept {}
@@ -98,8 +93,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The clock ports' buffers and the scan enable's tree come from the tree and repair stages.
+# Adding cells here, after the extracted parasitics are read, stops the estimator (EST-0104).
+if {[worst max] >= 0 && [worst min] >= 0} {
+  log_line "$mode meets timing: no repair"
+  exit
+}
+
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -max_iterations 1000
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

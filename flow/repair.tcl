@@ -25,14 +25,14 @@ if {"scan_clock" in $actions} {
   puts $scan_clock_lines
 }
 if {"design" in $actions} {
-  repair_design
+  repair_scan_enable $mode
   repair_clock_nets
 }
 if {"setup" in $actions} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $limit
 }
 if {"hold" in $actions} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+  repair_timing -hold -hold_margin [hold_margin $mode] -setup_margin 0 -max_buffer_percent 30
 }
 
 detailed_placement
