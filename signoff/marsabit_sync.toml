@@ -68,6 +68,22 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports in functional use: the tester holds scan_in and ignores scan_out, so they
+# carry a budget against core_clk, which clocks most chain ends
+[[timing.port]]
+name = "scan_in*"
+modes = ["full", "half"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["full", "half"]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # SRAM macros with the project's own simulation models
 [[macro]]
 name = "fakeregfile_128x64"
