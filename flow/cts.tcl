@@ -126,6 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set macro_clock_count 0
 foreach item $macro_clocks {
   lassign $item iterm root
   set box [$iterm getBBox]
@@ -146,7 +147,19 @@ foreach item $macro_clocks {
   if {$best eq ""} {
     error "no leaf of the $root tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
+  # A buffer of its own beside the pin, fed from the leaf buffer's input, so that the macro
+  # gets the leaf's latency without loading the leaf's net: hung on the leaf net itself, the
+  # macro clock pins slowed 150 register clock pins to 96 ps of slew at TT in the routed trial.
+  set leaf_buffer [$best getFirstOutput]
+  set parent [[[$leaf_buffer getInst] findITerm A] getNet]
+  set pin_net [odb::dbNet_create $block macro_clock_[incr macro_clock_count]]
+  $pin_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[$leaf_buffer getInst] getMaster] macro_clock_buffer_$macro_clock_count]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $pin_net
+  $buffer setLocation [expr {max($x - 2 * $micron, [[$block getCoreArea] xMin])}] $y
+  $buffer setPlacementStatus PLACED
+  $iterm connect $pin_net
   puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($micron)}]]
 }
 
