@@ -708,7 +708,10 @@ width on a side, with no cells and no metal below M6. ``clk_fast`` and
 ``clk_slow`` enter on the north edge just west of it, next to the clock mux.
 Signals route on M2 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps and M7 straps as the block's supply pins, and stops short of the
-keep-out below M6.
+keep-out below M6. The macros' M4 supply rails run across them, and a
+two-port macro is only 8.36 um wide, so each macro gets M5 straps of its own
+every 2.16 um, which take its current to the M6 straps. With the core's
+straps alone (10.8 um apart) the static drop at those macros was 4.8%.
 
 Scan
 ----
@@ -717,3 +720,11 @@ Sixteen scan chains are stitched by location after placement, with lockup
 latches where a chain crosses from one clock tree to another. No chain ends on
 the first stage of a synchronizer, and the clock mux flops are left out of the
 chains. In mode ``shift`` every clock root is ``scan_clk`` through its mux.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1b5bbe7, the last change to rtl/. From there on
+an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason. Timing, power and layout fixes go
+into the flow and the constraints.
