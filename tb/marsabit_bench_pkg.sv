@@ -599,6 +599,7 @@ package marsabit_bench_pkg;
       realtime finish;
       real core_period;
       real cycles;
+      real budget;
       real latency;
 
       // Offset words
@@ -626,6 +627,11 @@ package marsabit_bench_pkg;
         end
         if (timed && cycles > OFFSET_CYCLES_TARGET) begin
           fail($sformatf("%s: offset %0d after %0.1f core cycles", case_name, i, cycles));
+        end
+        budget = half_at(start) ? OFFSET_BUDGET_HALF : OFFSET_BUDGET_FULL;
+        if (timed && cycles > budget) begin
+          fail($sformatf("%s: offset %0d after %0.2f core cycles, above %0.1f at %s rate",
+                         case_name, i, cycles, budget, rate_name(half_at(start))));
         end
 
         // CTRL.HALF holds while the offset is computed

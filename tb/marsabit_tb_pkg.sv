@@ -75,6 +75,10 @@ package marsabit_tb_pkg;
   localparam real OFFSET_CYCLES_TARGET  = 27.0;
   localparam real REPORT_NS_TARGET      = 4000.0;
 
+  // Offset path worst case by rate, in core cycles
+  localparam real OFFSET_BUDGET_FULL = 26.0;
+  localparam real OFFSET_BUDGET_HALF = 25.0;
+
   // Ready patterns at the report port
   typedef enum logic [1:0] {
     READY_HIGH   = 2'd0,
