@@ -35,6 +35,13 @@ if {"hold" in $actions} {
   repair_timing -hold -hold_margin [hold_margin $mode] -setup_margin 0 -max_buffer_percent 30
 }
 
+# The clock mux cells stay FIRM through the tree only. A resized mux flop can overlap its
+# neighbour, and FIRM cells are never legalized.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect
