@@ -27,7 +27,10 @@ package marsabit_bench_pkg;
 
   localparam int CORE_PULSES = 6;
   localparam int FE_RESETS = 12;
-  localparam int SWITCHES = 13;
+
+  // rpt_ready positions around a rate switch, in clk_fast cycles after the write
+  localparam int READY_FIRST = -4;
+  localparam int READY_LAST = 8;
 
   class marsabit_bench;
     virtual marsabit_bench_if vif;
@@ -1249,6 +1252,7 @@ package marsabit_bench_pkg;
     task switch_with_ready(input bit rate, input int lead, input string what);
       int report_base;
       realtime done_edge;
+      real position;
       logic [31:0] unused;
       bit error;
       int waits;
@@ -1272,6 +1276,17 @@ package marsabit_bench_pkg;
           traffic_stop = 1'b1;
         end
       join
+
+      // Edge that took the waiting report
+      if (report_base > 0 && ports.report_taken[report_base - 1] != 0.0) begin
+        position = (ports.report_taken[report_base - 1] - done_edge) / fast_period_ns;
+        $display("READY %s: taken %0.2f clk_fast cycles after the write", what, position);
+        if (position < lead - 0.01 || position > lead + 1.01) begin
+          fail($sformatf("%s: report taken %0.2f clk_fast cycles after the write", what,
+                         position));
+        end
+      end
+
       ports.ready_mode = READY_LOW;
       wait_status(STATUS_HALF, rate, 5000.0, what);
     endtask
@@ -1282,7 +1297,7 @@ package marsabit_bench_pkg;
       int offset_base;
       string what;
 
-      watchdog_ns = 300000.0;
+      watchdog_ns = 400000.0;
       power_up();
       write_short_config();
       ports.ready_mode = READY_LOW;
@@ -1295,14 +1310,16 @@ package marsabit_bench_pkg;
       wait_report(report_base + 1, 8000.0, "two reports pending");
       group("two reports pending", errors_before);
 
-      for (int i = 0; i < SWITCHES; i++) begin
-        what = $sformatf("switch to %s rate, rpt_ready at %0d", rate_name(!half),
-                         -4 + 3 * i);
-        errors_before = errors;
-        switch_with_ready(!half, -4 + 3 * i, what);
-        frame_reset(1'b0);
-        own_burst(1'b0);
-        group(what, errors_before);
+      // Every position, into each rate
+      for (int lead = READY_FIRST; lead <= READY_LAST; lead++) begin
+        repeat (2) begin
+          what = $sformatf("switch to %s rate, rpt_ready at %0d", rate_name(!half), lead);
+          errors_before = errors;
+          switch_with_ready(!half, lead, what);
+          frame_reset(1'b0);
+          own_burst(1'b0);
+          group(what, errors_before);
+        end
       end
 
       errors_before = errors;
