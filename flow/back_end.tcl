@@ -26,12 +26,12 @@ set scan_tree_order {u_clocks.u_fe_mux.* u_clocks.u_core_mux.* u_clocks.u_apb_mu
 set hold_buffer BUFx2_ASAP7_75t_L
 # Margins over what placement parasitics show. The routed trial of 754a87d, extracted and
 # timed by sign-off, came out 33 ps worse in setup (full, SS) and 15 ps worse in hold at
-# FF than the repair's margins of 10 ps; in mode shift, where the ports and scan paths
-# see the spread of the whole tree against its mean arrival, hold came out 81 ps worse.
-# Hold buffers on shift paths sit on scan inputs or on port paths with a budget of
-# hundreds of ps, so the wide margin costs area only.
+# FF than the repair's margins of 10 ps. In mode shift its worst hold was 81 ps worse, on
+# a few hundred port paths that see the spread of the whole tree against its mean
+# arrival. A shift margin of 90 ps put 26,444 scan paths under repair, so shift keeps
+# 30 ps and the ECO mends what extraction still shows.
 set setup_margin 35
-set hold_margins {full 25 half 25 shift 90}
+set hold_margins {full 25 half 25 shift 30}
 # After routing the parasitics are extracted, so the ECO keeps a small margin only
 set eco_hold_margin 10
 proc hold_margin {mode} {
