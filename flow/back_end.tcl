@@ -28,10 +28,12 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # timed by sign-off, came out 33 ps worse in setup (full, SS) and 15 ps worse in hold at
 # FF than the repair's margins of 10 ps. In mode shift its worst hold was 81 ps worse, on
 # a few hundred port paths that see the spread of the whole tree against its mean
-# arrival. A shift margin of 90 ps put 26,444 scan paths under repair, so shift keeps
-# 30 ps and the ECO mends what extraction still shows.
+# arrival. A shift margin of 90 ps, or even 30 ps, put 26,444 or 16,744 scan paths under
+# repair, so shift keeps 10 ps and only the input ports get 60 ps more, by a lower
+# minimum input delay in the repair session. The ECO mends what extraction still shows.
 set setup_margin 35
-set hold_margins {full 25 half 25 shift 30}
+set hold_margins {full 25 half 25 shift 10}
+set shift_port_hold_margin 60
 # After routing the parasitics are extracted, so the ECO keeps a small margin only
 set eco_hold_margin 10
 proc hold_margin {mode} {

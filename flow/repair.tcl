@@ -32,6 +32,10 @@ if {"setup" in $actions} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $limit
 }
 if {"hold" in $actions} {
+  if {$mode eq "shift"} {
+    set shift_ports [get_ports {fe_tvalid fe_tdata[*] fe_tuser[*] fe_rst_n rpt_ready core_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_presetn scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival scan_clk] -min -$shift_port_hold_margin $shift_ports
+  }
   repair_timing -hold -hold_margin [hold_margin $mode] -setup_margin 0 -max_buffer_percent 30
 }
 
