@@ -25,14 +25,16 @@ set scan_tree_order {u_clocks.u_fe_mux.* u_clocks.u_core_mux.* u_clocks.u_apb_mu
 # Repair
 set hold_buffer BUFx2_ASAP7_75t_L
 # Margins over what placement parasitics show. The routed trial of 754a87d, extracted and
-# timed by sign-off, came out 33 ps worse in setup (full, SS) and 15 ps worse in hold at
-# FF than the repair's margins of 10 ps. In mode shift its worst hold was 81 ps worse, on
-# a few hundred port paths that see the spread of the whole tree against its mean
-# arrival. A shift margin of 90 ps, or even 30 ps, put 26,444 or 16,744 scan paths under
-# repair, so shift keeps 10 ps and only the input ports get 60 ps more, by a lower
-# minimum input delay in the repair session. The ECO mends what extraction still shows.
+# timed by sign-off, came out 33 ps worse in setup (full, SS) than the repair's 10 ps
+# margin. Its hold misses after routing were few: three SRAM input pins at FF (-4.7 ps)
+# and, in mode shift, a few hundred input-port paths (-71 ps), which see the spread of
+# the whole tree against its mean arrival. A general hold margin of 25 ps put 14,858
+# endpoints under repair, so hold keeps 10 ps everywhere, and only the SRAM clock pins
+# (by hold uncertainty) and the input ports in shift (by a lower minimum input delay)
+# get more, in the repair sessions only. The ECO mends what extraction still shows.
 set setup_margin 35
-set hold_margins {full 25 half 25 shift 10}
+set hold_margins {full 10 half 10 shift 10}
+set macro_hold_margin 25
 set shift_port_hold_margin 60
 # After routing the parasitics are extracted, so the ECO keeps a small margin only
 set eco_hold_margin 10

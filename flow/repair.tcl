@@ -32,6 +32,8 @@ if {"setup" in $actions} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $limit
 }
 if {"hold" in $actions} {
+  set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input && is_clock"]
+  set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_clock_pins
   if {$mode eq "shift"} {
     set shift_ports [get_ports {fe_tvalid fe_tdata[*] fe_tuser[*] fe_rst_n rpt_ready core_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_presetn scan_in[*]}]
     set_input_delay {*}[at_mean_arrival scan_clk] -min -$shift_port_hold_margin $shift_ports
