@@ -78,8 +78,9 @@ Findings
      - Two-phase request and acknowledge bits between the core and the
        ``clk_fast`` port stage.
      - bench run ``test=rate_switch`` (two reports pending, ``rpt_ready``
-       rising in each cycle from 4 before to 8 after the switch)
-     - open: passes, but rpt_ready is swept in steps of 3 cycles
+       rising in each cycle from 4 before to 8 after the switch, in both
+       directions, with the edge that took each report checked)
+     - closed
    * - L2
      - high
      - At half rate a one-cycle ``core_rst_n`` pulse between two ``clk_slow``
@@ -156,7 +157,8 @@ Findings
        columns facing each other across a 15 um channel.
      - floorplan check of orientation and halos, global route with no
        overflow in the channel
-     - open
+     - closed: floorplan check passes, global route of run routed-b715fab
+       has no overflow on any layer
    * - B5
      - medium
      - An own trunk with gated lane branches gave 84 ps of skew, and SRAMs on

@@ -39,8 +39,23 @@ stage's slow gate, whose B pin is tied low, stuck at 0, and the clock gate of
 lane 10 held open (lane 10 is idle in the last pass at both rates and its
 accumulator restarts on the edge that loads its result; this was reasoned from
 the RTL, not proved). The control survivor delays ``ofs_valid`` at half rate
-by one cycle with the same word, which the specification's 27-cycle bound
+by one cycle with the same word, which the statement of work's 27-cycle bound
 allows.
+
+That survivor (control mutant 104, the half-rate valid bypass of CORDIC stage
+7 stuck off) got a better test at commit 3a84993: the bench now also holds
+each offset to the specification's worst case for its rate, 26 cycles at full
+rate and 25 at half. On the frozen RTL ``signoff run --only
+design,bench,mutants`` then caught it in ``test=workload``:
+
+.. code-block:: text
+
+   ERROR: workload: offset 1 after 25.28 core cycles, above 25.0 at half rate
+   104,control,caught,test=workload,"rtl/cordic.sv:115: u_detect.u_cordic.half stuck at 0 ..."
+
+The two general survivors above remain (48 of 51 mutants caught, one proved
+equivalent). The margin is small: the mutant arrives 0.28 cycles over the
+half-rate budget in that run.
 
 Note that the RTL was being changed for timing while these last runs were
 made, so the mutant draw differed from the first run's. The runs after the
