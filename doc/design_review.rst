@@ -70,7 +70,8 @@ Findings
        the write mask, in RTL and netlist simulation.
      - every bench run (two bursts per run, second report against the
        model), gate-level simulation at sign-off
-     - closed on RTL, open on netlists
+     - closed: sign-off's gatesim passes on the routed netlist of run
+       routed-b715fab
    * - L1
      - high
      - A one-cycle answer from the port stage inside the stopped-clock gap
@@ -117,9 +118,10 @@ Findings
        equal loads, both phases measured at the mux output.
      - mode-switch simulation on the routed netlist with delays, sign-off's
        pulse-width check
-     - open: the low phase at the mux output is 440.6 ps at SS and
-       442.9 ps at FF on the netlist after the tree and repair, with SDF
-       delays (make switch-sim-netlist)
+     - open: the low phase at the mux output is 439.62 ps at SS and
+       443.23 ps at FF on the routed netlist with its delays (run
+       routed-b715fab, make switch-sim-netlist); sign-off's pulse-width
+       check passes
    * - B1
      - high
      - A mux chain of three non-inverting stages, a trunk and a stock tree
@@ -129,8 +131,9 @@ Findings
        340 ps, the port branch through a copy of the mux stage.
      - insertion and skew per domain after the clock tree and after routing,
        SS and FF, full and half
-     - open: core_clk insertion 450.5 ps at SS in full mode after the
-       tree (make clock-report), skew 69.5 ps; FF passes
+     - open: core_clk insertion 359.6 ps at SS after routing (245.2 ps at
+       FF), skew 51.2 ps (run routed-b715fab, make clock-report); the M7
+       trunk and H-tree are not built
    * - B2
      - medium
      - The per-cycle budget used an SLVT flop's clock-to-output, and two
@@ -167,7 +170,9 @@ Findings
        clock pins hung on the register tree after the tree is built.
      - skew per domain at SS and FF after the tree and after routing, SRAM
        clock pins counted as sinks
-     - open
+     - closed: core_clk skew 51.2 ps at SS and 39.8 ps at FF after routing,
+       SRAM clock pins among the sinks (run routed-b715fab, make
+       clock-report)
 
 Second reading
 --------------
@@ -218,8 +223,8 @@ Second reading
      - The mux flops take no reset and the rate select initializes them, and
        the core reset is held until the core has seen four edges.
      - bench run ``test=core_reset`` at half rate, mode-switch simulation
-     - open: bench and RTL switch simulation pass; the netlist's low
-       phase misses 444 ps (see L5)
+     - open: bench and RTL switch simulation pass; the routed netlist's
+       low phase misses 444 ps (see L5)
    * - S5
      - high
      - Frames sent back to back at half rate leave 8 beats queued, which
@@ -243,4 +248,5 @@ Second reading
        clock-to-output, the output buffer and the wire, about 115 ps.
      - sign-off timing of ``rpt_`` and ``ofs_`` outputs in full and half at
        SS and FF
-     - open
+     - closed: no ``rpt_`` or ``ofs_`` path misses in sign-off's slack
+       check of run routed-b715fab

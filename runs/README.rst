@@ -99,12 +99,39 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - SIGNOFF PARTIAL: lock, placement, sdc, constrained, exceptions pass
 
+   * - routed-trial
+     - 754a87d (RTL before 9f4b2f6)
+     - GDS, whole sign-off
+     - -23.3 (extracted)
+     - -437.6
+     - \-
+     - -4.7 (shift -71.1)
+     - 0
+     - 0 router violations
+     - 94,375 cells; SIGNOFF FAIL, IR 4.82%
+   * - routed-b715fab
+     - b715fab (RTL 1b5bbe7)
+     - GDS, whole sign-off and own checks
+     - -103.9 (extracted; two scan inputs)
+     - -191.5
+     - met
+     - -4.0 (shift -13.1)
+     - 0
+     - 0 router violations, DRC 0
+     - 96,452 cells, 13,409 um2; SIGNOFF FAIL (crossings, electrical), slack open
+
 Records
 -------
 
 * lanes.rst: the lane count from the first synthesis.
 * function.rst: the testbench, mutants and coverage by sign-off.
 * placement.rst: placed timing and the detector's long paths.
+* routed_trial.rst: the first pass to GDS and its whole sign-off, and the
+  fixes it led to.
+* signoff_routed.rst: the first whole sign-off of the frozen RTL (run
+  routed-b715fab), with the own checks.
+* signoff.csv: the figures of run routed-b715fab, written by ``signoff run
+  --record``.
 * Review rows: O1, O2, O4, L2, L3, L4, S1, S2, S3 and S5 were closed by the
   bench runs of run function (9f4b2f6, all twelve pass); O3 by the
   correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24

@@ -160,3 +160,9 @@ scheme = "qualified"
 from = ["u_regs.status_read_data[*]_reg"]
 to = ["u_regs.apb_prdata[*]_reg"]
 reason = "status word held in the core while the acknowledge crosses; the APB side loads it when its synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "in functional use scan_out shows the last flop of its chain, which may sit in any domain; the tester observes scan_out only in mode shift"

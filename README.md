@@ -10,11 +10,12 @@ demodulator's rotator and a 64-bit report. The block is `marsabit_sync`, one
 flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 (`full`, `half`, `shift`) on one layout.
 
-![Placed layout, registers coloured by unit](doc/images/placed.png)
+![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Detailed placement (192 x 192 um): detector pink, cross-correlator orange,
-capture purple, autocorrelator green, ingress FIFO light green, macros dark,
-PLL keep-out at the northeast corner hatched.*
+*Routed layout of run routed-b715fab (192.24 x 192.24 um), M4 red, M5 green,
+M6 blue, M7 yellow; the PLL keep-out is the empty square at the northeast
+corner and the nine macros show as the dense M4 and M5 areas in the west
+and centre. The placement by unit is in doc/images/placed.png.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review findings with
@@ -23,54 +24,71 @@ their records are in [runs/](runs/).
 
 ## Status
 
-**Not signed off.** The design is complete at full size and placed on its
-floorplan with setup met at SS in both rates (ideal clocks). The back-end
-stages (scan stitching, clock tree, repair in every mode, routing, fill, GDS,
-ECO) are written and have run through the clock tree and repair, but routing,
-the GDS and the first whole `signoff` run have not completed on the committed
-design, and `make signoff` does not exist yet. RTL figures are from commit
-9f4b2f6 (the later correlator edit for Icarus changes no logic), placement
-figures from the same commit with the flow of e132bc9, clock figures from
-this session's tree on a placement a few minutes older; each run is in
-runs/.
+**Not signed off.** The full-size design is routed and streamed to GDS from
+the frozen RTL, and the first whole `signoff` run in the three modes is
+recorded (run routed-b715fab, runs/signoff_routed.rst). Its verdict was
+SIGNOFF FAIL: 25 checks passed, crossings and electrical failed, and slack is open. The RTL is frozen at commit 1b5bbe7 (doc/plan.rst, RTL freeze).
+Layout figures are from the flow of commit b715fab run to GDS (with the ECO
+stage off, as the default of commit 767c869 now has it), sign-off figures
+from the whole run on that layout, and bench figures from the same run.
 
 Closed: the specification and interface, the bit-exact reference model, the
-RTL of all six units with the clock mux, the twelve-run testbench (passes),
-mutants and coverage above their bars, the flow through detailed placement,
-the floorplan check, early sign-off of the constraints.
+RTL of all six units with the clock mux, the twelve-run testbench, mutants and
+coverage (in CI), the flow from synthesis to GDS with scan stitching, clock
+tree, repair in every mode, routing without router violations and fill, the
+floorplan check, crossings and structure entries, and the own checks for
+scan shift, four-state reset, port-flop skew and the cell mix, which pass.
+In that run sign-off passed design, bench, coverage, mutants, structure,
+equivalence and RTL comparison, gate-level simulation, placement, grid,
+macros, routing, parasitics, corners, power, static IR drop (2.0%), DRC, LVS,
+clocks, SDC, constraints and exceptions, and the three bench figures.
 
-Open: routing, GDS, IR drop, DRC and LVS, gate-level simulation, the
-insertion-delay target (450.5 ps at SS against 350), the clock mux's duty
-cycle on the netlist (a 440.6 ps low phase at SS against 444), RTL freeze,
-and the cell count, which is 1.8 times the planned 50,000. The pending list
-is signoff/pending.
+Open, each with its figure in signoff/pending:
+
+- Setup at SS in full mode misses by 103.9 ps on two paths, scan_in into
+  the SI pins of the two chain heads in the clk_fe domain, and hold misses by
+  up to 4.0 ps (full and half, FF) and 13.1 ps (shift, FF) on a few
+  endpoints. No ECO has run after routing (sign-off check slack).
+- The scan-enable tree reaches 2,756 SE pins at up to 642 ps of slew against
+  320 ps (electrical).
+- One crossing, the functional use of scan_out[0] from a clk_fe flop, had no
+  entry in that run (crossings). The configuration now lists it, and a
+  crossings-only run on the same layout passes (12 of 12 items).
+- Insertion delay from the clock pin: core_clk 359.6 ps at SS against 350 ps,
+  without the planned M7 trunk and H-tree (finding B1).
+- The clock mux's low phase on the routed netlist is 439.62 ps at SS and
+  443.23 ps at FF against 444 ps (findings L5 and S4).
+- The cell count, 96,452 routed against a plan of 50,000.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | function, 9f4b2f6 |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (half rate), 23.56 (full) | function, 9f4b2f6 |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | function, 9f4b2f6 |
-| Mutants caught, general and control | 85%, 70% | 93.3%, 95.0% | mutants, 9f4b2f6 |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | mutants, 9f4b2f6 |
-| Setup WNS core_clk at SS, placed, ideal clocks | at least 0 (5% of the period at placement) | +4.7 ps full, +137.1 ps half | placement-9f4b2f6 |
-| Hold WNS at FF, placed, ideal clocks | at least 0 | -14.5 ps (no hold repair yet; repaired after the tree, see below) | placement-9f4b2f6 |
-| Starting utilization over the core less the keep-out | 53% | 50.6% | placement, floorplan check |
-| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | placement |
-| SLVT share of cells | at most 25% | 0.04% | placement, floorplan check |
-| Cells | about 50,000 (sign-off allows 150,000) | 89,049 (82,037 without buffers) | placement-9f4b2f6 |
-| Insertion delay core_clk at SS, full | at most 350 ps | 450.5 ps (FF passes) | clock-report after the tree, flow in progress |
-| Skew within core_clk | at most 80 ps | 69.5 ps | clock-report after the tree |
-| Port-flop skew, full mode | at most 80 ps | 8.5 ps at SS, 19.2 ps at FF | port-skew after the tree |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 440.6 ps at SS on the netlist with SDF delays | switch-sim-rtl, switch-sim-netlist |
-| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | xcheck, 1b5bbe7 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | not run whole yet | |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | routed-b715fab (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (half rate), 23.56 (full) | routed-b715fab (bench) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | routed-b715fab (bench) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | routed-b715fab (mutants) |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | routed-b715fab (coverage) |
+| Setup WNS at SS, extracted | at least 0 | -103.9 ps in full (two scan_in paths; every other path met), met in half | routed-b715fab (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | -4.0 ps at FF in full and half (9 endpoints), -13.1 ps at FF in shift (18 endpoints) | routed-b715fab (slack) |
+| Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | routed-b715fab (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 DRC violations on the 80 windows drawn; LVS passes (macros as black boxes) | routed-b715fab (drc, lvs) |
+| Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | routed-b715fab (cell-mix) |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | routed-b715fab |
+| SLVT share of cells | at most 25% | 1.5% | routed-b715fab (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 96,452 routed (89,107 synthesized, 82,090 without buffers) | routed-b715fab |
+| Insertion delay from the clock pin | at most 350 ps | core_clk 359.6 ps at SS (245.2 at FF); pclk 393.8 ps, port flops 371.2 ps at SS | routed-b715fab (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 51.2 ps at SS, 39.8 ps at FF | routed-b715fab (clock-report) |
+| Port-flop skew against the core mean, full mode | at most 80 ps | 35.5 ps at SS, 18.9 ps at FF | routed-b715fab (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.62 ps at SS and 443.23 ps at FF on the routed netlist | routed-b715fab (switch-sim-rtl, switch-sim-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | routed-b715fab (scan-shift) |
+| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | routed-b715fab (xcheck) |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF FAIL (crossings, electrical; slack open) | routed-b715fab |
 
 ## Building and testing
 
 The tools are the machine's: Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command,
-which is the project's sign-off and is needed for every check below. The
+which is the project's sign-off and is needed for every check below. Only
+its SIGNOFF PASS signs the design off. The
 ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
@@ -79,7 +97,8 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
-| `make route`, `make gds` | the back-end stages after placement (work in progress, see Status) |
+| `make gds` | the back end after placement: scan stitching, clock tree, repair in every mode, routing, fill, final views and GDS into `build/flow/` (the ECO after routing runs only with `ECO_MODES="full half shift"`) |
+| `make signoff` | the flow to GDS, then `signoff run` in every mode on this build's views, then every own check; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `scan-shift` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
 
 The test command is `make ci`. `build/` is a working folder and is never
@@ -93,12 +112,23 @@ committed.
 - ABC's `dc2` step folds Yosys's parallel-prefix adders back into carry
   chains; the RTL keeps some adder signals to stop it, and small unrelated
   edits moved the detector's unit slack between +109 and +194 ps.
-- The power-grid pitch is a hand estimate for 50,000 cells, and the grid's
-  drop has not been analysed.
+- The power grid's core pitch is a hand estimate for 50,000 cells. Sign-off's
+  static drop analysis, with typical-only SRAM power, is the only check of it.
 - The netlist switch simulation annotates delays as cell parameters (worst
   arc at SS, best at FF, conditional arcs dropped), not by `$sdf_annotate`.
-- The rate-switch bench run sweeps `rpt_ready` in steps of three `clk_fast`
-  cycles, not every cycle from four before to eight after the switch.
+- In the rate-switch run the second waiting report always reaches the port
+  two `clk_fast` cycles after the first, because it already waits in the
+  core-side buffer, so the sweep of `rpt_ready` around the stopped clock
+  exercises the port stage's own hand-over only.
+- The bench check that catches control mutant 104 (one cycle of extra offset
+  latency at half rate) has a margin of 0.28 cycles in the workload run.
+- The port budget of scan_in and scan_out in the functional modes (0.4 ns
+  against core_clk) is the project's own choice; the tester holds them there,
+  and the hold buffers added for mode shift make the two chain heads in the
+  clk_fe domain miss it (see the pending rows).
+- The clock tree below the mux root is the tree builder's, without the
+  planned M7 trunk and H-tree to four taps, and the fe and APB branches are
+  delayed to the core's mean for scan, which takes pclk's insertion to 394 ps.
 - Two general mutants survive as equivalent (a NAND input behind a tied-low
   enable and a lane clock gate held open); the second was reasoned from the
   RTL, not proved.
