@@ -137,6 +137,8 @@ Records
   correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24
   lanes) and the report latency of run function at 12 lanes; O5 on RTL by
   every bench run; B2 and B3 by run placement-9f4b2f6 and its floorplan
-  check. The clock figures in the review's open rows come from the own checks
-  (make clock-report, port-skew, switch-sim-netlist) on this session's tree,
-  whose flow is committed as work in progress.
+  check. L1 by the rate-switch run at commit b6c4a5b (every position from -4
+  to +8, all twelve runs pass). B4, B5, O5 (netlists) and S6 by run
+  routed-b715fab, whose own checks (make clock-report, port-skew,
+  switch-sim-netlist) also give the figures of the rows still open (B1, L5,
+  S4).
