@@ -135,12 +135,13 @@ Ports
      - in
      - 1
      - ``scan_clk``
-     - shift enable, 0 in functional use
+     - shift enable of every scan flop and lane clock gate, 0 in functional
+       use
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
      - ``scan_clk``
-     - the sixteen scan chains
+     - the sixteen scan chains (see Scan port)
 
 Front-end stream
 ----------------
@@ -150,7 +151,8 @@ both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted, from the
 fourth ``clk_fe`` edge after ``core_rst_n`` is sampled low (two ``clk_fast``
 flops at the pin, two synchronizer flops and the ``fe_tready`` flop, 7.1 ns at
 most in the testbench), and while the 16-entry FIFO is full. A beat offered
-while ``fe_tready`` is still high in that window is accepted and kept. It rises in the first cycle after ``fe_rst_n`` is released if the
+while ``fe_tready`` is still high in that window is accepted and kept.
+``fe_tready`` rises in the first cycle after ``fe_rst_n`` is released if the
 core is out of reset and the FIFO has room, so a beat offered in that cycle is
 accepted. The front end must keep to the frame contract of the specification
 (Streams and frames). A beat with an inactive stream index is accepted and
@@ -167,13 +169,39 @@ ports run on ``clk_fast`` in both rates and keep working while ``core_clk``
 is stopped by a rate switch. A core reset clears both, and a report waiting
 at the port is lost.
 
+``rpt_ready`` is ignored while ``rpt_valid`` is low, so it may be held high.
+While ``rpt_valid`` is low, ``rpt_data`` keeps the last report. It has no
+reset, so it is unknown until the first report. A core reset sets
+``ofs_word`` to 0. The report and offset ports are independent of each
+other.
+
+Scan port
+---------
+
+The chains are stitched by the flow after placement. In RTL simulation
+``scan_in`` is therefore unconnected and ``scan_out`` is 0. In the netlist
+each ``scan_in`` drives the scan input of the first flop of its chain through
+a buffer, and each ``scan_out`` follows the last flop of its chain in every
+mode. ``scan_mode`` selects the clocks only and gates neither port.
+
+In functional use ``scan_mode``, ``scan_en`` and ``scan_clk`` are 0,
+``scan_in`` is held constant and ``scan_out`` must be ignored. The flops
+ignore ``scan_in`` only because ``scan_en`` is 0. With ``scan_en`` at 1 every
+scan flop shifts on its functional clock and every lane clock gate is open,
+whatever ``scan_mode`` is. In mode ``shift`` both are 1 and ``scan_clk``
+reaches every scan flop.
+
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore
-writes. The configuration registers (0x004 to 0x024) are read and written
-without wait states. The status registers (0x040 to 0x054) live in the core
-and are reached through a handshake of about four ``pclk`` cycles.
+writes. ``ID`` and the configuration registers (0x000 to 0x024) are read
+without wait states, and the configuration registers are written without
+them unless a configuration copy is in flight. A read of a configuration
+register returns the value held on the APB side, which the core takes with
+the next copy, and ``STATUS.HALF`` shows the rate that the core holds. The
+status registers (0x040 to 0x054) live in the core and are reached through a
+handshake of about four ``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +316,13 @@ The status registers and their counters are reset by the core reset, and the
 configuration registers by ``apb_presetn``. ``STATUS.READY`` is set once the
 core is out of reset, has swept its memories and holds the configuration.
 
+A write to ``STATUS`` clears ``PROTO`` and ``RDROP`` where data bits 0 and 1
+are 1, ignores every other bit and completes with ``apb_prdata`` at 0.
+``OCCUPY.MINCH``, ``OCCUPY.HOLD``, ``WINDOW.ESTF``, ``WINDOW.CAPDLY``,
+``REARM.QFRAMES`` and ``REARM.HOLDOFF`` written as 0 act as 1, and
+``OCCUPY.GROW`` at 0 freezes the mask at the declaration (specification,
+Burst states).
+
 An access to an address outside the map, and a write to ``ID`` or to a status
 register other than ``STATUS``, ends with ``apb_pslverr`` high and changes
 nothing. A read of such an address returns 0.
@@ -295,46 +330,116 @@ nothing. A read of such an address returns 0.
 Where requests meet
 -------------------
 
+Each case below is what the RTL does. Where two events meet in one cycle and
+either order gives the same result, the order is free.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Case
      - Outcome
-   * - A write of 1 to ``STATUS.PROTO`` or ``RDROP`` in the core cycle in
-       which the core sets that bit
-     - The bit stays set: the new event is not lost.
    * - A configuration write while the core is using the old values
      - All fields change together in one core cycle, a few cycles after the
        access ends. A change in mid-burst applies from that cycle, so the
-       burst's result is then undefined.
+       burst's result is then undefined. Two fields are exceptions.
+       ``CTRL.ENABLE`` gates declarations only, so a burst in progress
+       completes. ``CTRL.HALF`` reaches the clock mux and the front-end
+       frame tracking straight from the APB side, about one ``pclk`` cycle
+       before the core's copy.
    * - A configuration write while the previous copy to the core is in flight
      - The access waits (``apb_pready`` low) until the copy ends, then
        completes and starts a new copy.
-   * - A status access while the core is in reset
-     - The access waits and completes after the reset, with the values after
-       reset.
+   * - A configuration write while the core is in reset
+     - The access completes without waiting, unless a copy was in flight
+       when the reset began. It can then wait until the core leaves reset.
+       The core takes the configuration after the reset.
+   * - A status access while the core is in reset, or while ``core_clk`` is
+       stopped by a rate switch
+     - The access waits and completes once the core runs again. After a
+       reset it returns the values after reset.
    * - A status read of a counter that the core increments in that cycle
      - The read returns the value before or after the increment, as one
        value, never a mix.
-   * - ``CTRL.HALF`` written while beats flow
-     - ``core_clk`` switches without a pulse narrower than 444 ps. Beats
-       queued in the FIFO wait and are not lost. The front end must change
-       its stream set with the rate; a frame left open closes early.
-   * - A report taken (``rpt_ready``) during a rate switch
-     - It is taken exactly once. The next report is offered once
-       ``core_clk`` has restarted and the handshake completes.
-   * - A third report complete while two wait
-     - It is dropped, ``RPT_DROPS`` counts it and ``STATUS.RDROP`` is set.
-   * - A full FIFO when the core reset is asserted
-     - ``fe_tready`` stays low. The queued beats are kept and processed after
-       the reset and the sweep.
-   * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
-       rises
-     - Accepted if the core is out of reset and the FIFO has room.
+   * - A write of 1 to ``STATUS.PROTO`` or ``RDROP`` in the core cycle in
+       which the core sets that bit
+     - The bit stays set: the new event is not lost.
    * - An APB access in the first ``pclk`` cycle after ``apb_presetn`` rises
      - Served normally. A configuration write then waits for the copy of the
        reset values that the reset started.
+   * - ``CTRL.HALF`` written while beats flow
+     - ``core_clk`` switches without a pulse narrower than 444 ps. Beats
+       queued in the FIFO wait and are not lost. The front end must change
+       its stream set with the rate; a frame left open closes early. The
+       CORDIC's half-rate select follows the core's copy of the bit, so after
+       a switch to full rate its half-rate paths run at full rate for about
+       one ``pclk`` cycle. A switch must therefore not happen while an offset
+       is being computed (integration notes, Rate switch).
+   * - ``CTRL.HALF`` written again before the first switch has ended
+     - The second write waits until the configuration copy started by the
+       first has ended, several ``pclk`` cycles after the first write, while
+       the mux finishes a switch within a few ``clk_slow`` cycles. The mux
+       therefore never holds two switches, and the last value written wins.
+   * - A report taken (``rpt_ready``) during a rate switch
+     - It is taken exactly once. The next report is offered once
+       ``core_clk`` has restarted and the handshake completes.
+   * - A report and an offset word ready in the same ``clk_fast`` cycle
+     - The two ports do not share anything. ``rpt_valid`` and ``ofs_valid``
+       rise in the same cycle and neither waits for the other, so the order
+       is free.
+   * - A third report complete while two wait
+     - It is dropped, ``RPT_DROPS`` counts it and ``STATUS.RDROP`` is set.
+   * - A report that completes in the cycle in which the port stage moves
+       the waiting report from the core to the port, one ``clk_fast`` cycle
+       after the report at the port was taken
+     - It is dropped and counted as above, although only one report waits
+       from that cycle on. The core tests the buffer as it was before the
+       edge on which the port stage empties it.
+   * - ``rpt_ready`` high at the edge on which a core reset reaches the port
+       stage (the third ``clk_fast`` edge, counting the one that first
+       samples ``core_rst_n`` low)
+     - The report at the port is taken on that edge, and ``rpt_valid``
+       falls with it. A report not taken by then, and one waiting in the
+       core, are lost.
+   * - A core reset during a configuration copy
+     - The copy is completed after the reset or made again, so the core
+       always holds the configuration of the APB side before
+       ``STATUS.READY`` rises.
+   * - A core reset during a status access
+     - If the core had answered before the reset, the access completes with
+       the value read then, and a ``STATUS`` write has cleared its bits.
+       Otherwise the access waits and completes after the reset, with the
+       values after reset.
+   * - A core reset during a rate switch
+     - The mux flops take no reset, so the switch completes. The core stays
+       in reset until it has seen four ``core_clk`` edges.
+   * - ``apb_presetn`` during an APB access
+     - The access ends without ``apb_pready``. The configuration returns to
+       its reset values and is copied to the core, and ``CTRL.HALF`` at 0
+       switches the core to full rate at once. A ``STATUS`` write has
+       cleared its bits if the core had taken the request, and not
+       otherwise.
+   * - A full FIFO when the core reset is asserted
+     - ``fe_tready`` stays low. The queued beats are kept and processed after
+       the reset and the sweep.
+   * - A beat accepted at the ``clk_fe`` edge that first samples ``fe_rst_n``
+       low
+     - The beat is queued and processed, with its frame flags from the
+       frame tracking before the reset, which restarts after it. If the core
+       reset is asserted as well, the FIFO pointers clear and the beat is
+       lost.
+   * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
+       rises
+     - Accepted if the core is out of reset and the FIFO has room.
+   * - ``fe_rst_n`` and the core reset asserted together
+     - The FIFO pointers are cleared and the queued beats are lost. A short
+       pulse of either reset inside the other (for example one ``clk_fe``
+       cycle of ``fe_rst_n`` in a long core reset, or a short ``core_rst_n``
+       pulse at half rate in a long front-end reset) can end before the read
+       side has copied the cleared write pointer. The core then reads
+       entries that hold no new beat until the pointers meet again. Both
+       resets must stay asserted together for many cycles of the slower
+       clock, as at power-up.
    * - A repeated stream within a frame
      - The frame closes early before the repeated beat, which starts the next
        frame, and ``STATUS.PROTO`` is set.
