@@ -426,8 +426,8 @@ either order gives the same result, the order is free.
        low
      - The beat is queued and processed, with its frame flags from the
        frame tracking before the reset, which restarts after it. If the core
-       reset is asserted as well, the FIFO pointers clear and the beat is
-       lost.
+       reset reaches the front-end side on the same edge, the FIFO pointers
+       clear and the beat is lost.
    * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
        rises
      - Accepted if the core is out of reset and the FIFO has room.
