@@ -39,7 +39,7 @@ define views_session
 	echo "$(2): $$((SECONDS - start)) s" | tee $(BUILD)/logs/$(2).time
 endef
 
-.PHONY: views views-check FORCE
+.PHONY: views views-check
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -75,7 +75,7 @@ $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call ti
 # Each view loaded once, as an integrator would, in a session of its own; every check
 # runs, whatever the others give, then one line each
 VIEWS_CHECK_LOGS := $(BUILD)/logs/views_check
-# Nets that the SPEF leaves out: the ones without wires, whose pins abut
+# Drivers that have loads but no parasitics in the SPEF
 VIEWS_UNANNOTATED_LIMIT ?= 0
 # A mode at each corner, so that the SDC is read with either corner's libraries
 VIEWS_CHECK_RUNS := full_ss half_ff shift_ff
@@ -83,10 +83,11 @@ VIEWS_CHECK_RUNS := full_ss half_ff shift_ff
 define views_check_run
 	@mkdir -p $(VIEWS_CHECK_LOGS)
 	@start=$$SECONDS; \
-	if $(2) > $(VIEWS_CHECK_LOGS)/$(1).log 2>&1 && ! grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(VIEWS_CHECK_LOGS)/$(1).log; then \
+	if $(2) > $(VIEWS_CHECK_LOGS)/$(1).log 2>&1 && ! grep -m 5 -E '^(Warning|Error|\[WARNING|\[ERROR)' $(VIEWS_CHECK_LOGS)/$(1).log; then \
 	  echo "PASS $(1) ($$((SECONDS - start)) s)"; \
 	else \
-	  tail -8 $(VIEWS_CHECK_LOGS)/$(1).log; echo "FAIL $(1), log in $(VIEWS_CHECK_LOGS)/$(1).log"; exit 1; \
+	  grep -m 10 -E '^(Error|\[ERROR)' $(VIEWS_CHECK_LOGS)/$(1).log || tail -8 $(VIEWS_CHECK_LOGS)/$(1).log; \
+	  echo "FAIL $(1), log in $(VIEWS_CHECK_LOGS)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -110,7 +111,7 @@ views-check-physical:
 views-check-lib:
 	$(call views_check_run,lib,for lib in $(VIEW_LIB); do VIEWS_CHECK=lib VIEWS_LIB=$$lib sta -no_init -exit scripts/views_check.tcl || exit 1; done)
 
-views-check-%:
+$(addprefix views-check-,$(VIEWS_CHECK_RUNS)): views-check-%:
 	$(call views_check_run,$*,VIEWS_CHECK=netlist VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_NETLIST=$(VIEW_NETLIST) VIEWS_SPEF=$(VIEW_SPEF) \
 	  VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc VIEWS_UNANNOTATED_LIMIT=$(VIEWS_UNANNOTATED_LIMIT) \
 	  sta -no_init -exit scripts/views_check.tcl)

@@ -3,13 +3,18 @@ set platform [file join $::env(FLOW_HOME) platforms asap7]
 set design marsabit_sync
 set macros {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
 
+# The flow's set: every group in LVT and SLVT, and the RVT buffers that drive the ports in the SDC
 proc kit_libraries {corner} {
   global platform macros
   set tag [string toupper $corner]
   set files {}
-  foreach vt {LVT SLVT RVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+  foreach {vt groups} {LVT {AO INVBUF OA SEQ SIMPLE} SLVT {AO INVBUF OA SEQ SIMPLE} RVT INVBUF} {
+    foreach group $groups {
+      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+      if {[llength $found] != 1} {
+        error "expected one $group $vt $tag library, found [llength $found]"
+      }
+      lappend files [lindex $found 0]
     }
   }
   foreach macro $macros {
@@ -40,18 +45,41 @@ proc check_netlist {} {
   link_design $design
   puts "instances [llength [get_cells *]], nets [llength [get_nets *]]"
 
+  # A driver without parasitics is allowed only where its net has no load: the kept adder
+  # signals, the tree builder's dummy loads, unused SRAM outputs and unread inputs
   read_spef $::env(VIEWS_SPEF)
   set text [said {report_parasitic_annotation -report_unannotated}]
-  set unannotated 0
+  set unannotated {}
+  set listing 0
   foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
-      set unannotated [expr {$unannotated + $count}]
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[regexp {^Found} $line]} {
+      set listing 0
+    } elseif {$listing && [string trim $line] ne ""} {
+      lappend unannotated [string trim $line]
+    }
+  }
+  set loaded {}
+  foreach name $unannotated {
+    # An input port's net takes the port's name
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
+    if {$net in {"" NULL}} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] > 0} {
+      lappend loaded $name
     }
   }
   set limit $::env(VIEWS_UNANNOTATED_LIMIT)
-  puts "unannotated drivers: $unannotated (at most $limit)"
-  if {$unannotated > $limit} {
-    error "$unannotated drivers without parasitics"
+  puts "drivers without parasitics: [llength $unannotated], [llength $loaded] of them with loads (at most $limit)"
+  if {[llength $loaded] > $limit} {
+    error "[llength $loaded] loaded drivers without parasitics: [lrange $loaded 0 9]"
   }
 
   set sdc $::env(VIEWS_SDC)
@@ -64,10 +92,11 @@ proc check_netlist {} {
     }
   }
   read_sdc $sdc
-  puts "clocks: [lsort [get_full_name [all_clocks]]]"
+  puts "clocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
   report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 1 -format end
-  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
   report_tns
 }
 
@@ -120,7 +149,7 @@ proc check_model {} {
     create_clock -name $name -period 1000 [get_ports $name]
   }
   set_propagated_clock [all_clocks]
-  set_input_delay 0 -clock clk_fast [delete_from_list [all_inputs] [all_clocks]]
+  set_input_delay 0 -clock clk_fast [all_inputs -no_clocks]
   set_output_delay 0 -clock clk_fast [all_outputs]
   set text [said {report_checks -path_delay min_max -format end -group_path_count 1000}]
   set timed [regexp -all -line {\((MET|VIOLATED)\)$} $text]
@@ -133,6 +162,8 @@ proc check_model {} {
 # The netlist with fill, taps and decaps, linked against the kit's LEF
 proc check_physical {} {
   global platform design macros
+  # Read without Liberty, since this netlist serves placement and LVS, not timing
+  suppress_message ORD 2011
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor {L SL R} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
