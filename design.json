@@ -9,6 +9,7 @@
     "rtl/clock_control.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_test_mux.sv",
+    "rtl/config_bit.sv",
     "rtl/cordic.sv",
     "rtl/cordic_stage.sv",
     "rtl/core_clock_mux.sv",

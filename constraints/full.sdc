@@ -21,4 +21,4 @@ set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 # CORDIC
 # Case analysis: the rate bit held in the core is 0 in this mode, so no CORDIC register is
 # bypassed; the bypass paths are timed in mode half only.
-set_case_analysis 1 [get_pins {u_regs.cfg\[122\]_reg/QN}]
+set_case_analysis 1 [get_pins {u_regs.u_rate_bit.data_out_reg/QN}]

@@ -21,4 +21,4 @@ set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 # CORDIC
 # Case analysis: the rate bit held in the core is 1 in this mode and changes only across a
 # rate switch, so paths through the CORDIC bypass select are not timed as single-cycle paths.
-set_case_analysis 0 [get_pins {u_regs.cfg\[122\]_reg/QN}]
+set_case_analysis 0 [get_pins {u_regs.u_rate_bit.data_out_reg/QN}]

@@ -53,6 +53,9 @@ puts "top-level unit modules: $units"
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
+# The rate bit's wrapper keeps its boundary too, so that its flop is named after the
+# wrapper's instance, which the constraints use
+setattr -mod -set keep_hierarchy 1 config_bit*
 
 # Booth multipliers and parallel-prefix carries; state registers keep their names
 synth -top $design -flatten -nofsm -booth -run :fine

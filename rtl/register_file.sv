@@ -78,6 +78,8 @@ module register_file
 
   // Core side, core_clk
   logic        copy_request_core;
+  config_t     cfg_core;
+  logic        rate_half;
   logic        copy_acknowledge;
   logic        core_running;
   logic        status_request_core;
@@ -306,20 +308,37 @@ module register_file
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      cfg <= CONFIG_RESET;
+      cfg_core <= CONFIG_RESET;
       cfg_loaded <= 1'b0;
       copy_acknowledge <= 1'b0;
       core_running <= 1'b0;
     end else begin
       core_running <= 1'b1;
       if (copy_request_core && !copy_acknowledge) begin
-        cfg <= config_held;
+        cfg_core <= config_held;
         cfg_loaded <= 1'b1;
         copy_acknowledge <= 1'b1;
       end else if (!copy_request_core) begin
         copy_acknowledge <= 1'b0;
       end
     end
+  end
+
+  // The rate bit has a flop of its own, because the CORDIC constraints set case
+  // analysis on its output pin by name.
+  config_bit #(
+    .RESET (CONFIG_RESET.half)
+  ) u_rate_bit (
+    .clock    (core_clk),
+    .reset_n  (core_reset_n),
+    .load     (copy_request_core && !copy_acknowledge),
+    .data_in  (config_held.half),
+    .data_out (rate_half)
+  );
+
+  always_comb begin
+    cfg = cfg_core;
+    cfg.half = rate_half;
   end
 
   // Status access, core side
