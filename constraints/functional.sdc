@@ -75,18 +75,10 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# Scan ports, south. In functional use the tester holds scan_in, and scan_out only shows the
-# last flop of each chain. Most chains start and end on core flops, so the ports are timed
-# against core_clk, with the budget of the sign-off configuration's functional scan entry.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
-set_load 10 $scan_outputs
-set scan_port_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_port_clock -max 400 $scan_inputs
-set_input_delay {*}$scan_port_clock -min 0 $scan_inputs
-set_output_delay {*}$scan_port_clock -max 400 $scan_outputs
-set_output_delay {*}$scan_port_clock -min 0 $scan_outputs
+# Scan ports, south. Each scan_in and scan_out is gated with scan_mode where the chains are
+# stitched, so the case analysis of scan_mode above leaves them no path in functional use.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
+set_load 10 [get_ports {scan_out[*]}]
 
 # Crossings between asynchronous clocks, each bounded to the shorter period of the pair
 # Ingress FIFO words and Gray write pointer into the core, read behind a two-flop synchronizer.

@@ -20,6 +20,7 @@ set scan_chains 16
 set scan_band 4.32
 set scan_lockup_master DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_port_gate AND2x2_ASAP7_75t_L
 set scan_tree_order {u_clocks.u_fe_mux.* u_clocks.u_core_mux.* u_clocks.u_apb_mux.* u_clocks.u_port_mux.* u_xcorr.g_lane*.u_clock_gate.*}
 
 # Repair
@@ -306,6 +307,125 @@ proc buffer_clock_ports {ports} {
     incr added
   }
   return $added
+}
+
+# Nets that case analysis holds constant get no slew from the timer, so repair_design
+# leaves them as one wide net. They are buffered here by location instead: the sinks are
+# split in halves across the longer side until a group is small enough for one buffer,
+# and then the buffers are grouped the same way until one buffer is left for the driver.
+set constant_tree_leaf BUFx4_ASAP7_75t_L
+set constant_tree_branch BUFx8_ASAP7_75t_L
+set constant_tree_leaf_sinks 24
+set constant_tree_branch_sinks 8
+set constant_pins {scan_en scan_mode u_regs.u_rate_bit.data_out_reg/QN}
+
+proc location_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [location_groups [lrange $sorted $half end] $size]]
+}
+
+proc buffer_by_location {net prefix} {
+  global constant_tree_leaf constant_tree_branch constant_tree_leaf_sinks constant_tree_branch_sinks
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  set level 0
+  set added 0
+  set size $constant_tree_leaf_sinks
+  set master [[ord::get_db] findMaster $constant_tree_leaf]
+  while {[llength $items] > 1} {
+    set next {}
+    set index 0
+    foreach group [location_groups $items $size] {
+      set x 0
+      set y 0
+      foreach item $group {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      set name ${prefix}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $branch
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+      incr added
+    }
+    set items $next
+    set size $constant_tree_branch_sinks
+    set master [[ord::get_db] findMaster $constant_tree_branch]
+    incr level
+  }
+  return $added
+}
+
+# Every net that a mode's case analysis holds constant and that fans out widely: the scan
+# enable, scan mode and the core's rate bit
+proc buffer_constant_nets {} {
+  global constant_pins
+  set block [ord::get_db_block]
+  set lines {}
+  foreach name $constant_pins {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      set net [$port getNet]
+    } else {
+      lassign [split $name /] inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "constant net driver $inst_name is missing"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+    }
+    if {$net eq "NULL"} {
+      error "$name drives no net"
+    }
+    # Past a lone buffer, such as a port's input buffer
+    while {[llength [$net getITerms]] - ([llength [$net getBTerms]] ? 0 : 1) == 1} {
+      set sink ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set sink $iterm
+        }
+      }
+      if {![string match BUF* [[[$sink getInst] getMaster] getName]]} break
+      set net [[[$sink getInst] findITerm Y] getNet]
+    }
+    set sinks [expr {[llength [$net getITerms]] - ([llength [$net getBTerms]] ? 0 : 1)}]
+    set added 0
+    if {$sinks > $::constant_tree_leaf_sinks} {
+      set added [buffer_by_location $net [string map {. _ / _ [ _ ] _} $name]]
+    }
+    lappend lines [format "  %-32s %6d sinks %4d buffers" $name $sinks $added]
+  }
+  return [join $lines \n]
 }
 
 # Scan enable and scan mode are constants in every mode, so the timer puts no slew on their

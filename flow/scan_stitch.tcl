@@ -98,7 +98,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $members
 }
 
-# Ports: scan_in gets an input buffer; scan_out keeps its output buffer, which the tie fed
+# Ports: scan_in gets its gate; scan_out gets its gate ahead of the output buffer, which the tie fed
 proc port_location {name} {
   global block
   set box [[$block findBTerm $name] getBBox]
@@ -143,25 +143,43 @@ proc remove_if_unloaded {net} {
 }
 
 proc scan_input {chain} {
-  global block scan_port_buffer
+  global block scan_port_gate
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL"} {
     error "port scan_in\[$chain\] is missing"
   }
   lassign [port_location [$port getName]] x y
-  set buffer [new_cell $scan_port_buffer scan_in_buffer_$chain $x $y]
-  [$buffer findITerm A] connect [$port getNet]
-  set net [odb::dbNet_create $block scan_in_buffered_$chain]
-  [$buffer findITerm Y] connect $net
+  set gate [new_cell $scan_port_gate scan_in_gate_$chain $x $y]
+  [$gate findITerm A] connect [$port getNet]
+  [$gate findITerm B] connect [scan_mode_net]
+  set net [odb::dbNet_create $block scan_in_gated_$chain]
+  [$gate findITerm Y] connect $net
   return $net
 }
 
-proc scan_output {chain net} {
-  global block scan_port_buffer
+# Scan ports are gated with scan_mode, so that in functional use the chains' ends carry
+# nothing to or from the pads and case analysis leaves them no timing path.
+proc scan_mode_net {} {
+  global block
+  set port [$block findBTerm scan_mode]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "port scan_mode is missing or unconnected"
+  }
+  return [$port getNet]
+}
+
+proc scan_output {chain last_net} {
+  global block scan_port_buffer scan_port_gate
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL"} {
     error "port scan_out\[$chain\] is missing"
   }
+  lassign [port_location [$port getName]] x y
+  set gate [new_cell $scan_port_gate scan_out_gate_$chain $x $y]
+  [$gate findITerm A] connect $last_net
+  [$gate findITerm B] connect [scan_mode_net]
+  set net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $net
   set port_net [$port getNet]
   set driver [$port_net getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -234,9 +252,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [expr {$length % 2 ? "odd" : "even"}] [string map {\\ ""} [[lindex $members 0] getName]] [string map {\\ ""} [[lindex $members end] getName]]]
 }
 
-# The scan enable is a constant in every mode, so the timer sees no load on it:
-# it is buffered here with its case analysis lifted.
-unset_case_analysis [get_ports scan_en]
+# Constant nets: trees by location, then the rest of the design with their case analysis lifted
+set constant_lines [buffer_constant_nets]
+puts $constant_lines
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -246,7 +265,9 @@ check_supply 0
 
 set text "Scan chains stitched by flow/scan_stitch.tcl\n"
 append text "Every SDFH flop inverts (only QN), so a chain inverts once for each flop; lockup latches and port buffers do not invert.\n"
-append text "$flop_count scan flops, $lockups lockup latches ($scan_lockup_master, named scan_lockup_*)\n\n"
+append text "$flop_count scan flops, $lockups lockup latches ($scan_lockup_master, named scan_lockup_*)\n"
+append text "scan_in and scan_out gated with scan_mode ($scan_port_gate, named scan_in_gate_* and scan_out_gate_*)\n\n"
+append text "Constant nets buffered by location\n$constant_lines\n\n"
 append text [report_table $report_lines] \n
 append text "Clock trees, in stitching order (sinks)\n" [report_table $tree_lines]
 write_report scan_chains.txt $text

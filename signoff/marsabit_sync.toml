@@ -68,22 +68,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Scan ports in functional use: the tester holds scan_in and ignores scan_out, so they
-# carry a budget against core_clk, which clocks most chain ends
-[[timing.port]]
-name = "scan_in*"
-modes = ["full", "half"]
-input_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["full", "half"]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
 # SRAM macros with the project's own simulation models
 [[macro]]
 name = "fakeregfile_128x64"
@@ -147,7 +131,7 @@ reason = "ingress FIFO words, read only at addresses behind the synchronized Gra
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.config_held[*]_reg", "u_regs.half_select_reg"]
-to = ["u_regs.cfg[*]_reg"]
+to = ["u_regs.cfg[*]_reg", "u_regs.u_rate_bit.data_out_reg"]
 reason = "configuration words held on the APB side while the copy request crosses; the core loads them when its synchronized request changes"
 
 [[crossing]]
@@ -160,9 +144,3 @@ scheme = "qualified"
 from = ["u_regs.status_read_data[*]_reg"]
 to = ["u_regs.apb_prdata[*]_reg"]
 reason = "status word held in the core while the acknowledge crosses; the APB side loads it when its synchronized acknowledge changes"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "in functional use scan_out shows the last flop of its chain, which may sit in any domain; the tester observes scan_out only in mode shift"
