@@ -638,24 +638,33 @@ utilization over the core less the keep-out::
 
   W^2 x 15/16 = (cell area + SRAM hold buffers + macro area) / 0.53
 
-The plan's first estimate was 50,000 cells at about 0.14 um^2 each
-(7,000 um^2), about 300 um^2 of hold buffers on the 1,014 SRAM inputs, and
-4,170 um^2 of macros (four 8.36 x 33.6 um, one 8.36 x 28 um and four
-16.72 x 42 um), which gives W near 152 um. The floorplan script computes W
-from the synthesized area. The figures of each synthesis are in runs/.
+The statement of work estimated the block at about 50,000 cells. At about
+0.14 um^2 a cell (7,000 um^2), with about 300 um^2 of hold buffers on the
+1,014 SRAM inputs and 4,170 um^2 of macros (four 8.36 x 33.6 um, one
+8.36 x 28 um and four 16.72 x 42 um), that estimate gave W near 152 um.
+
+The outline was fixed at RTL freeze from the frozen netlist: its cell area at
+53% over the core less the keep-out gives a core of 187.92 um (87 pitches of
+the 2.16 um M5 grid) and, with the 2.16 um margin on each side, a die of
+192.24 um square (36,957 um^2). The floorplan uses this figure as it stands
+and stops if a netlist would start above 56% utilization in it.
 
 Lane count and cell count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis of the complete RTL gave 88,962 cells at ``LANES`` = 12
-and 89,661 at 16 (run synth-lanes in runs/), so ``LANES`` is 12, the count
-nearest the planned 50,000. The block is still about 39,000 cells (78%) over
-that plan. The largest overshoots are the CORDIC, which carries 34-bit x and
-y through twelve registered iterations, and the capture's 2,048 staging flops
-with their read mux, which the single-port macro without a write mask
-requires. The design was neither padded nor cut. The repipelined RTL of
-commit 9f4b2f6 places at 89,049 cells, and the die computed from it is
-192.24 um square.
+The planned size of the block is the measured one: 89,126 cells synthesized
+at ``LANES`` = 12 (82,107 without buffers), from the synthesis of the frozen
+RTL with the rate-bit wrapper (run routed-e2, see runs/). That is about 39,000
+cells (78%) more than the statement's estimate of 50,000. Sign-off holds the
+synthesized count to its ceiling of 100,000.
+
+``LANES`` is 12, the count nearest the estimate: the first synthesis of the
+complete RTL gave 88,962 cells at 12 lanes and 89,661 at 16 (run synth-lanes
+in runs/), so the lanes are not what makes the block large. The largest
+overshoots are the CORDIC, which carries 34-bit x and y through twelve
+registered iterations, and the capture's 2,048 staging flops with their read
+mux, which the single-port macro without a write mask requires. The design
+was neither padded nor cut.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,7 +21,10 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 set scan_exempt {u_clocks.u_core_mux.*}
 
 # Floorplan
-set target_utilization 0.53
+# The outline was fixed at RTL freeze: 53% starting utilization of the frozen netlist over
+# the core less the keep-out gave a 187.92 um core (87 M5 pitches) and a 192.24 um die.
+set die_side 192.24
+set max_starting_utilization 0.56
 set sram_hold_buffer_area 300.0
 set core_margin 2.16
 set keepout_fraction 0.25

@@ -24,7 +24,8 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-# Die from the synthesized area
+# Die: the outline fixed at RTL freeze. The starting utilization is reported, and a netlist
+# that no longer fits the outline stops here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,12 +37,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set needed [expr {($cell_area + $sram_hold_buffer_area + $macro_area) / $target_utilization}]
-set core_side [snap [expr {sqrt($needed * 16.0 / 15.0)}] 2.16]
-set die_side [expr {$core_side + 2 * $core_margin}]
+set core_side [expr {$die_side - 2 * $core_margin}]
+set utilization [expr {($cell_area + $sram_hold_buffer_area + $macro_area) / ($core_side * $core_side * 15.0 / 16.0)}]
 puts [format "cell area %.1f um2, macro area %.1f um2, hold buffers %.1f um2" $cell_area $macro_area $sram_hold_buffer_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um, at %.2f over the core less the keep-out" \
-  $core_side $core_side $die_side $die_side $target_utilization]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, %.3f of the core less the keep-out" \
+  $core_side $core_side $die_side $die_side $utilization]
+if {$utilization > $max_starting_utilization} {
+  error [format "starting utilization %.3f is above %.2f: the netlist outgrew the outline" $utilization $max_starting_utilization]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_side $die_side] \

@@ -2,7 +2,6 @@
 source flow/config.tcl
 
 set slvt_limit_pct [expr {100.0 * $slvt_limit}]
-set target_pct [expr {100.0 * $target_utilization}]
 # The given database, else the latest of the flow
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set database ""
@@ -75,8 +74,8 @@ set share [expr {100.0 * $slvt / $cells}]
 
 puts "cell_mix: [file tail $database]"
 puts [format "  SLVT cells     %6d of %6d, %5.1f%% by count, %5.1f%% by area" $slvt $cells $share [expr {100.0 * $slvt_area / $cell_area}]]
-puts [format "  utilization    %5.1f%% of %.0f um2 (core %.0f um2 less keep-out %.0f um2), start target %.0f%%" \
-  $utilization $free $core_area $keepout_area $target_pct]
+puts [format "  utilization    %5.1f%% of %.0f um2 (core %.0f um2 less keep-out %.0f um2), die %.2f um square" \
+  $utilization $free $core_area $keepout_area $die_side]
 puts [format "  area           cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 if {$share > $slvt_limit_pct} {
   puts [format "FAIL cell_mix: SLVT share %.1f%% over %.0f%%" $share $slvt_limit_pct]

@@ -143,3 +143,8 @@ max = 27
 [[goal]]
 figure = "bench_report_latency_ns"
 max = 4000
+
+# outline at RTL freeze: 192.24 um square, from 53% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 36957
