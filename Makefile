@@ -129,6 +129,7 @@ clean-flow:
 # ---------------------------------------------------------------- back end
 
 include flow/back_end.mk
+include flow/views.mk
 
 # ---------------------------------------------------------------- own checks
 
@@ -137,16 +138,22 @@ include flow/own_checks.mk
 # ---------------------------------------------------------------- sign-off
 
 # The whole sign-off: the flow to GDS, the machine's signoff command in every mode on this
-# build's views, then the project's own checks. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# build's views, with the project's own checks and the hand-off views beside it. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/marsabit_sync
 SIGNOFF_ARGS ?=
 OWN_CHECKS := xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist scan-shift
 
 .PHONY: signoff signoff-run own-checks
 
+# The own checks and the hand-off views run beside the signoff command, and print after it.
 signoff: gds
-	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(OWN_BUILD)
+	@$(MAKE) --no-print-directory own-checks > $(OWN_BUILD)/own_checks.txt 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory views views-check > $(OWN_BUILD)/views.txt 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory signoff-run; status=$$?; \
+	wait $$own || status=1; \
+	wait $$views || { status=1; echo "views or their smoke test failed"; }; \
+	cat $(OWN_BUILD)/views.txt $(OWN_BUILD)/own_checks.txt; \
 	exit $$status
 
 signoff-run:

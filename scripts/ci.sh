@@ -30,7 +30,7 @@ verdict_ok() {
 }
 
 signoff_function() {
-  signoff run signoff/marsabit_sync.toml -j 8 --only lock,design,bench,coverage,mutants \
+  signoff run signoff/marsabit_sync.toml -j 6 --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_function | tee build/ci/signoff_function.txt
   verdict_ok build/ci/signoff_function.txt
 }
@@ -41,9 +41,20 @@ signoff_early() {
   verdict_ok build/ci/signoff_early.txt
 }
 
+# The function checks and the flow through placement run side by side: the flow keeps its
+# pinned 8 threads, sign-off's function checks take 6.
 step model_selftest python3 model/selftest.py
-step signoff_function signoff_function
+step signoff_function signoff_function > build/ci/signoff_function.step 2>&1 &
+function_pid=$!
 step flow_place_and_floorplan_check make ci-place
+wait $function_pid
+cat build/ci/signoff_function.step
+if ! grep -q "^ok signoff_function" build/ci/signoff_function.step; then
+  failed=$((failed + 1))
+  failures="$failures signoff_function"
+else
+  passed=$((passed + 1))
+fi
 step signoff_early signoff_early
 
 echo "failed steps:${failures:- none}"
