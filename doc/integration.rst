@@ -271,16 +271,6 @@ and that outputs hold until it.
      - full, half
      -
      - 0 and 4,000 ps
-   * - ``scan_in``
-     - ``core_clk``
-     - full, half
-     - 0 and 400 ps
-     -
-   * - ``scan_out``
-     - ``core_clk``
-     - full, half
-     -
-     - 0 and 400 ps
    * - ``scan_in``, ``scan_out`` and every functional input and output
      - ``scan_clk``
      - shift
@@ -293,10 +283,9 @@ east outputs the block keeps 417 ps of the 888.9 ps cycle, after the 445 ps
 output delay and the 27 ps uncertainty, for its clock-to-output, output
 buffer and wire.
 
-The budget of ``scan_in`` and ``scan_out`` in full and half is the project's
-own. It only gives the timer a bound, because in functional use the SoC holds
-``scan_in`` constant and ignores ``scan_out`` (see Scan). ``scan_mode``,
-``scan_en`` and ``scan_clk`` are constant 0 in full and half. In shift
+``scan_in`` and ``scan_out`` have no budget in full and half, because
+``scan_mode`` gates both (see Scan) and the timer finds no path through them.
+``scan_mode``, ``scan_en`` and ``scan_clk`` are constant 0 in full and half. In shift
 ``scan_mode`` and ``scan_en`` are 1 and ``clk_fast``, ``clk_slow``,
 ``clk_fe`` and ``pclk`` are held low.
 
@@ -451,7 +440,7 @@ written by the stitching step into the reports of the build.
    * - Functional
      - 0
      - 0
-     - ``scan_clk`` low, ``scan_in`` held constant, ``scan_out`` ignored
+     - ``scan_clk`` low, ``scan_in`` ignored, ``scan_out`` reads 0
    * - Shift
      - 1
      - 1
@@ -468,12 +457,12 @@ goes straight to the SE pin of every scan flop and to the test enable of the
 lane clock gates, so it must be 0 in functional use. With it at 1 the flops
 shift on their functional clocks.
 
-In functional use the chains stay connected. ``scan_in`` reaches the scan
-input of its chain's first flop through a buffer, and the flop ignores it only
-because ``scan_en`` is 0. ``scan_out`` is driven by the last flop of its chain
-through a buffer, so it toggles with that flop in every mode. It is 0 only in
-RTL simulation, where the chains are not stitched yet. ``scan_mode`` does not
-gate either port.
+Each ``scan_in`` enters its chain through an AND gate with ``scan_mode``, and
+each ``scan_out`` leaves through another, ahead of its output buffer. The
+gates are added where the chains are stitched, so they are in the netlist and
+not in the RTL. In functional use ``scan_out`` therefore reads 0, as in the
+RTL, and ``scan_in`` is ignored, so the pads stay quiet and no functional
+path runs through them.
 
 Timing views and corners
 ------------------------

@@ -180,15 +180,15 @@ Scan port
 
 The chains are stitched by the flow after placement. In RTL simulation
 ``scan_in`` is therefore unconnected and ``scan_out`` is 0. In the netlist
-each ``scan_in`` drives the scan input of the first flop of its chain through
-a buffer, and each ``scan_out`` follows the last flop of its chain in every
-mode. ``scan_mode`` selects the clocks only and gates neither port.
+each ``scan_in`` reaches the scan input of the first flop of its chain through
+an AND gate with ``scan_mode``, and each ``scan_out`` follows the last flop of
+its chain through another such gate. With ``scan_mode`` at 0, ``scan_out``
+reads 0 as in the RTL and ``scan_in`` is ignored.
 
-In functional use ``scan_mode``, ``scan_en`` and ``scan_clk`` are 0,
-``scan_in`` is held constant and ``scan_out`` must be ignored. The flops
-ignore ``scan_in`` only because ``scan_en`` is 0. With ``scan_en`` at 1 every
-scan flop shifts on its functional clock and every lane clock gate is open,
-whatever ``scan_mode`` is. In mode ``shift`` both are 1 and ``scan_clk``
+In functional use ``scan_mode``, ``scan_en`` and ``scan_clk`` are 0. With
+``scan_en`` at 1 every scan flop shifts on its functional clock and every lane
+clock gate is open, whatever ``scan_mode`` is, but the chains then start from 0
+and end on 0 at the ports. In mode ``shift`` both are 1 and ``scan_clk``
 reaches every scan flop.
 
 Registers

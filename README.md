@@ -106,9 +106,23 @@ committed.
 
 ## Known weaknesses
 
-- The half-rate case analysis of the CORDIC bypass names the core's copy of
-  `CTRL.HALF` by its flop name (`u_regs.cfg[122]_reg`), so a reordered
-  configuration struct would move it silently.
+- Overlapping short resets can leave the ingress FIFO's pointers apart. In a
+  zero-delay simulation of the FIFO, reset control and synchronizers alone
+  (not the bench), a one-cycle `fe_rst_n` pulse inside a long `core_rst_n`
+  left the pointers apart at 16 of 16 phases at full rate, and one- or
+  two-cycle `core_rst_n` pulses inside a long `fe_rst_n` did so at half rate.
+  Pulses of three `clk_fe` or four `clk_fast` cycles and more came out clean.
+  The bench tests each reset alone. The integration notes give the rule.
+- A report can be dropped while only one waits: the drop decision reads the
+  core-side buffer as it was before the edge on which the port stage empties
+  it, so a report ready exactly one `clk_fast` cycle after the port took the
+  previous one is dropped (seen in a simulation of the report unit alone).
+  The specification drops a report only while two wait.
+- After a switch to full rate the CORDIC's bypass select is the core's copy of
+  `CTRL.HALF`, which follows the clock mux by about one `pclk` cycle, so
+  paths timed only in mode half could run at full rate for that time. This
+  is safe only while no offset is being computed; the integration notes ask
+  for a switch only while `STATUS.STATE` is ARMED or QUIET.
 - ABC's `dc2` step folds Yosys's parallel-prefix adders back into carry
   chains; the RTL keeps some adder signals to stop it, and small unrelated
   edits moved the detector's unit slack between +109 and +194 ps.
