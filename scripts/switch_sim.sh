@@ -95,8 +95,50 @@ for corner in ss ff; do
   verdict "$build/run_$corner.log" "${corner^^}" $status || failed=1
 done
 
+# core_clk phases again from the routed SDF through $sdf_annotate, on the clock path alone.
+# Icarus takes the SDF values in the time unit of each cell, not the SDF's TIMESCALE,
+# so the models are compiled in picoseconds here.
+models=$build/cells_ps
+mkdir -p "$models"
+for model in "$build"/cells/*.v; do
+  sed 's#`timescale 1ns/1fs#`timescale 1ps/1fs#' "$model" > "$models/$(basename "$model")"
+done
+for corner in ss ff; do
+  folder=$build/clock_path_$corner
+  selection=$([ $corner = ss ] && echo max || echo min)
+  log=$folder/run.log
+  mkdir -p "$folder"
+  if ! python3 tests/switch/clock_path.py "$build/$stage.v" "$build/$stage.$corner.sdf" "$folder" > "$folder/extract.log" 2>&1; then
+    echo "  ${corner^^} clock path: $(tail -1 "$folder/extract.log")"
+    failed=1
+    continue
+  fi
+  if ! iverilog -g2012 -gspecify -ginterconnect -T$selection -DSDF -s clock_path_tb -o "$folder/clock_path.vvp" \
+      "$models"/*.v "$folder/clock_path.v" tests/switch/clock_path_tb.sv > "$folder/build.log" 2>&1; then
+    echo "  ${corner^^} clock path: bench not built, see $folder/build.log"
+    failed=1
+    continue
+  fi
+  timeout -k 5 300 vvp -n "$folder/clock_path.vvp" +sdf="$folder/clock_path.sdf" > "$log" 2>&1
+  status=$?
+  sed "s/^CLOCKPATH /  ${corner^^} clock path with SDF: /" < <(grep '^CLOCKPATH' "$log" | grep -v -e 'PASS$' -e 'FAIL$')
+  if [ $status -ne 0 ]; then
+    echo "  ${corner^^} clock path: simulation ended with status $status, see $log"
+    failed=1
+  elif grep -q '^SDF \(ERROR\|WARNING\)' "$log"; then
+    echo "  ${corner^^} clock path: SDF not fully annotated, see $log"
+    failed=1
+  elif grep -q '^CLOCKPATH FAIL' "$log"; then
+    echo "  ${corner^^} clock path: a core_clk phase under 444 ps"
+    failed=1
+  elif ! grep -q '^CLOCKPATH PASS' "$log"; then
+    echo "  ${corner^^} clock path: no verdict in $log"
+    failed=1
+  fi
+done
+
 case $stage in
   place*|scan) fail "clock tree not built in $stage" ;;
 esac
-[ $failed -eq 0 ] || fail "see $build/run_ss.log and $build/run_ff.log"
-echo "PASS switch-sim netlist: $stage at SS and FF, no core_clk phase under 444 ps, no beat lost"
+[ $failed -eq 0 ] || fail "see the logs in $build"
+echo "PASS switch-sim netlist: $stage at SS and FF, no core_clk phase under 444 ps with per-cell delays or with the SDF, no beat lost"
