@@ -54,6 +54,9 @@ set place_density 0.62
 set place_pad 1
 set max_placed_utilization 0.70
 
+# Clock tree
+set clock_htree_buffer BUFx24_ASAP7_75t_SL
+
 # Timing
 set flow_mode full
 set slvt_limit 0.25

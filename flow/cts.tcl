@@ -1,4 +1,4 @@
-# Clock tree: mux beside the clock pins, SRAM clocks hung on the register tree, port branch balanced
+# Clock tree: mux beside the clock pins, trunk and H-tree to four taps, SRAM clocks on the register tree
 source [file join [file dirname [info script]] back_end.tcl]
 
 load_back_end $build/scan.odb ss full 0
@@ -64,16 +64,127 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
-# Trees only below the root buffers and the lane clock gates. Left to itself
-# the tree builder also treats the short PLL nets as trees and balances them against
-# everything below the mux, with over 400 ps of delay buffers ahead of the gates.
-set tree_names {}
+# Core trunk and H-tree
+# The core's sinks are split into quadrants about their mean, and each quadrant hangs on a
+# tap buffer. The taps sit at the same offsets from the centre, so the H-tree above them is
+# balanced whatever the sinks' count in each quadrant.
+set core_net [[[$block findInst clock_root_core] findITerm Y] getNet]
+set core_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lappend core_sinks [list $iterm $x $y]
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {$sum_x / [llength $core_sinks]}]
+set centre_y [expr {$sum_y / [llength $core_sinks]}]
+set arm_x 0.0
+set arm_y 0.0
+foreach sink $core_sinks {
+  lassign $sink iterm x y
+  set arm_x [expr {$arm_x + abs($x - $centre_x) / [llength $core_sinks]}]
+  set arm_y [expr {$arm_y + abs($y - $centre_y) / [llength $core_sinks]}]
+}
+puts [format "core sinks %d, centre %.1f %.1f um, H-tree arms %.1f by %.1f um" [llength $core_sinks] \
+  [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] [expr {$arm_x / $micron}] [expr {$arm_y / $micron}]]
+
+proc clock_buffer {name x y input output {master ""}} {
+  global block clock_root_buffer
+  if {$master eq ""} {
+    set master $clock_root_buffer
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk_nets [list $core_net]
+set trunk_buffers {}
+set htree_net [clock_net clock_htree]
+lappend trunk_nets $htree_net
+lappend trunk_buffers [clock_buffer clock_htree $centre_x $centre_y $core_net $htree_net $clock_htree_buffer]
+set tap_nets {}
+foreach side {west east} horizontal {-1 1} {
+  foreach half {south north} vertical {-1 1} {
+    set tap [string index $half 0][string index $side 0]
+    set tap_net [clock_net clock_tap_$tap]
+    dict set tap_nets $tap $tap_net
+    set x [expr {$centre_x + $horizontal * $arm_x}]
+    set y [expr {$centre_y + $vertical * $arm_y}]
+    lappend trunk_buffers [clock_buffer clock_tap_$tap $x $y $htree_net $tap_net]
+  }
+}
+
+# The lane clock gates of a quadrant move beside its tap and hang on a buffer of their own
+# there, level with the tap buffer. On a tap net, the tree builder gives the gates a tree
+# of their own and puts an extra root buffer ahead of the registers' tree. Directly on the
+# H-tree, a dozen gate pins slowed it by 30 ps.
+set gate_nets {}
+foreach sink $core_sinks {
+  lassign $sink iterm x y
+  set tap [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
+  $iterm disconnect
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect [dict get $tap_nets $tap]
+    continue
+  }
+  lassign [[$block findInst clock_tap_$tap] getLocation] tap_x tap_y
+  if {![dict exists $gate_nets $tap]} {
+    dict set gate_nets $tap [clock_net clock_gates_$tap]
+    lappend trunk_buffers [clock_buffer clock_gates_$tap [expr {$tap_x + 2 * $micron}] $tap_y $htree_net [dict get $gate_nets $tap]]
+  }
+  $iterm connect [dict get $gate_nets $tap]
+  $inst setLocation [expr {$tap_x + 4 * $micron}] $tap_y
+}
+foreach tap [dict keys $tap_nets] {
+  puts "tap $tap: [expr {[llength [[dict get $tap_nets $tap] getITerms]] - 1}] sinks"
+}
+
+# Trunk and H-tree at double width and spacing
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+}
+
+# Trees below the taps, the other roots and the lane clock gates. Left to itself the tree
+# builder also treats the short PLL nets as trees and balances them against everything
+# below the mux, with over 400 ps of delay buffers ahead of the gates. Every gated net must
+# be listed too, or it gets no tree.
+set root_names {}
 foreach inst $root_buffers {
-  lappend tree_names [[[$inst findITerm Y] getNet] getName]
+  lappend root_names [[[$inst findITerm Y] getNet] getName]
+}
+set tree_names {}
+foreach tap [dict keys $tap_nets] {
+  lappend tree_names [[dict get $tap_nets $tap] getName]
+}
+foreach net [lrange $root_names 1 end] {
+  lappend tree_names $net
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_names [[[$inst findITerm GCLK] getNet] getName]
+    set gated [[[$inst findITerm GCLK] getNet] getName]
+    lappend tree_names $gated
+    lappend root_names $gated
   }
 }
 puts "clock nets given trees: [llength $tree_names]"
@@ -85,12 +196,12 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] -buf_list $clock_buffers -
 # Each SRAM clock pin joins the nearest leaf buffer of its own tree, which also clocks the
 # registers around it
 proc tree_root {net} {
-  global root_of tree_names
+  global root_of root_names
   set name [$net getName]
   if {[info exists root_of($name)]} {
     return $root_of($name)
   }
-  if {$name in $tree_names} {
+  if {$name in $root_names} {
     set root_of($name) $name
     return $name
   }
@@ -166,21 +277,6 @@ foreach item $macro_clocks {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Branches that arrive early against the core's mean: the port flops' tree, far smaller than
-# the core's, the lane trees below their clock gates, and the clk_fe and pclk trees, which
-# scan_clk drives together with the core in mode shift. A chain of buffers at each branch's
-# root delays it to within half a buffer of the mean.
-set branch_roots {}
-set branch_clocks {port clk_fast fe clk_fe apb pclk}
-foreach mux {port fe apb} {
-  lappend branch_roots $mux [[$block findInst u_clocks.u_${mux}_mux.u_combine] findITerm Y]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend branch_roots [string map {\\ ""} [$inst getName]] [$inst findITerm GCLK]
-  }
-}
-
 # {branch gap}: how far each branch's mean arrives ahead of the core's
 proc branch_gaps {} {
   global branch_roots branch_clocks
@@ -219,47 +315,91 @@ proc delay_branch {driver count} {
   }
 }
 
-# One buffer each to learn its delay, then batches short of the gap by half a buffer
-set gaps [branch_gaps]
-set balance_lines [list [format "%-48s %9s %8s %9s" branch before_ps buffers after_ps]]
-set added {}
-set steps {}
-foreach {branch driver} $branch_roots {
-  dict set added $branch 0
-  if {[dict exists $gaps $branch] && [dict get $gaps $branch] > 10} {
-    delay_branch $driver 1
-    dict set added $branch 1
-  }
-}
-estimate_parasitics -placement
-set first $gaps
-set settled {}
-for {set round 0} {$round < 4} {incr round} {
-  set next [branch_gaps]
-  set batch 0
-  foreach {branch driver} $branch_roots {
-    if {![dict exists $next $branch] || [dict get $added $branch] == 0 || $branch in $settled} continue
-    set previous [expr {[dict exists $steps $branch] ? [lindex [dict get $steps $branch] 0] : [dict get $first $branch]}]
-    set count [expr {[dict exists $steps $branch] ? [lindex [dict get $steps $branch] 1] : 1}]
-    set step_delay [expr {max(2.0, ($previous - [dict get $next $branch]) / max($count, 1))}]
-    set more [expr {int(floor([dict get $next $branch] / $step_delay - 0.5))}]
-    dict set steps $branch [list [dict get $next $branch] $more]
-    if {$more > 0} {
-      delay_branch $driver $more
-      dict incr added $branch $more
-      incr batch
-    } else {
-      lappend settled $branch
+proc undelay_branch {driver} {
+  set feed [$driver getNet]
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
     }
   }
-  if {$batch == 0} break
+  set tree_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  $driver disconnect
+  $driver connect $tree_net
+  odb::dbNet_destroy $feed
+}
+
+# One buffer each to learn its delay, then batches that stop short of the gap. A branch
+# is left up to a buffer early rather than late, since a late branch sets the insertion.
+proc balance_branches {} {
+  global branch_roots balance_lines
+  set gaps [branch_gaps]
+  set added {}
+  set steps {}
+  foreach {branch driver} $branch_roots {
+    dict set added $branch 0
+    if {[dict exists $gaps $branch] && [dict get $gaps $branch] > 10} {
+      delay_branch $driver 1
+      dict set added $branch 1
+    }
+  }
   estimate_parasitics -placement
+  set first $gaps
+  set settled {}
+  for {set round 0} {$round < 4} {incr round} {
+    set next [branch_gaps]
+    set batch 0
+    foreach {branch driver} $branch_roots {
+      if {![dict exists $next $branch] || [dict get $added $branch] == 0 || $branch in $settled} continue
+      set previous [expr {[dict exists $steps $branch] ? [lindex [dict get $steps $branch] 0] : [dict get $first $branch]}]
+      set count [expr {[dict exists $steps $branch] ? [lindex [dict get $steps $branch] 1] : 1}]
+      set step_delay [expr {max(2.0, ($previous - [dict get $next $branch]) / max($count, 1))}]
+      set more [expr {int(floor([dict get $next $branch] / $step_delay))}]
+      dict set steps $branch [list [dict get $next $branch] $more]
+      if {$more > 0} {
+        delay_branch $driver $more
+        dict incr added $branch $more
+        incr batch
+      } elseif {[dict get $next $branch] < -0.5 * $step_delay && [dict get $added $branch] > 0} {
+        # The first buffer also takes the tree's load off the driver, so it reads
+        # faster than the rest and the next batch can overshoot by one.
+        undelay_branch $driver
+        dict incr added $branch -1
+        lappend settled $branch
+        incr batch
+      } else {
+        lappend settled $branch
+      }
+    }
+    if {$batch == 0} break
+    estimate_parasitics -placement
+  }
+  set last [branch_gaps]
+  foreach {branch driver} $branch_roots {
+    if {![dict exists $first $branch]} continue
+    lappend balance_lines [format "%-48s %9.1f %8d %9.1f" $branch [dict get $first $branch] [dict get $added $branch] [dict get $last $branch]]
+  }
 }
-set last [branch_gaps]
-foreach {branch driver} $branch_roots {
-  if {![dict exists $first $branch]} continue
-  lappend balance_lines [format "%-48s %9.1f %8d %9.1f" $branch [dict get $first $branch] [dict get $added $branch] [dict get $last $branch]]
+
+# Branches that arrive early against the core's mean, by a chain of buffers at each
+# branch's root. The quadrants go first, so that the port flops and the lanes below their
+# clock gates are then held to the core's final mean. The clk_fe and pclk trees are left
+# as built: in mode shift their scan inputs are delayed instead.
+set balance_lines [list [format "%-48s %9s %8s %9s" branch before_ps buffers after_ps]]
+set branch_clocks {port clk_fast}
+set branch_roots {}
+foreach tap [dict keys $tap_nets] {
+  lappend branch_roots tap_$tap [[$block findInst clock_tap_$tap] findITerm Y]
 }
+balance_branches
+
+set branch_roots [list port [[$block findInst u_clocks.u_port_mux.u_combine] findITerm Y]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_roots [string map {\\ ""} [$inst getName]] [$inst findITerm GCLK]
+  }
+}
+balance_branches
 puts [report_table $balance_lines]
 
 detailed_placement
