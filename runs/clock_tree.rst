@@ -143,9 +143,15 @@ the check does.
 
 With the 51 ohm/um value, the latest core sinks are in the gated lanes
 (``u_xcorr.g_lane[0]`` at SS, ``g_lane[8]`` at FF, 84.2 ps of skew at FF in
-full and half). The gates now sit at their taps, so each gated tree starts
-some way from its lane, and the lanes were balanced with the M5 model.
-Under that model the same lanes are within the core's 25 to 29 ps spread.
+full and half). Under the M5 model, with which the lanes were balanced, the
+same lanes are within the core's 25 to 29 ps spread. The gates did not stay
+where cts.tcl put them. In cts.odb the five gates of the north-east quadrant
+stand 70 to 95 um south-east of their tap, at x 170 to 178 um and y 62 to
+83 um, and those of the south-east quadrant 12 to 24 um from theirs, so the
+nets from the gate buffers are long. The detailed placements of that step moved
+no cell more than 11.1 um, and what moved the gates was not traced. The
+north-east tap itself lies at the corner of the PLL keep-out, and the gates
+were first set 4 um east of it, inside the keep-out.
 
 The port flops stay close to the core's mean in full mode (scripts/port_skew.tcl,
 51 ohm/um): 8.9 ps at SS and 12.6 ps at FF, against 35.5 and 18.9 ps after
@@ -204,6 +210,20 @@ about 60 to 85 s.
 Routing and the wire model
 --------------------------
 
+Global routing of this repair.odb (flow/route_global.tcl, no overflow,
+230 s) gives the flow's derated summary below, against 388.4 ps for core_clk,
+433.3 ps for clk_fast, 403.9 ps for clk_fe and 445.7 ps for pclk at the same
+stage of run routed-b715fab. Setup in full at SS was -82.0 ps on 5
+endpoints there (-143.5 ps on 4 in run routed-b715fab).
+
+.. code-block:: text
+
+   clock           sinks   min_ps  mean_ps   max_ps spread_ps
+   core_clk        12273    293.7    310.0    346.3      52.6
+   pclk              176    140.7    142.4    152.8      12.1
+   clk_fast           98     30.9    312.2    364.4     333.5
+   clk_fe           1257    208.3    211.5    233.3      25.0
+
 For the stock tree the three estimates can be set against the routed run.
 With the flow's M5 model the repair stage read 373.7 ps at SS and 254.5 ps
 at FF for core_clk, and routing gave 359.6 and 245.2 ps, so routing did not
@@ -219,15 +239,16 @@ the leaves, which set the insertion, lie on M4 and M5 (5,500 of 5,840 um).
 ``set_wire_rc -clock`` therefore stays on M5. The non-default rule sets the
 width and spacing of the trunk and H-tree, not their layer, and the global
 router in this OpenROAD has no layer range for single nets, so the M6 and M7
-trunk of the plan is not enforced. Its placement estimate uses M5 like the
+trunk of the plan is not enforced. The global router's guides put the trunk
+net on M4 and M5 and the H-tree net on M4 to M6. Its placement estimate uses M5 like the
 rest of the tree. On M7 at double width the trunk's 117 um would have about a
 third of the resistance assumed here.
 
 Not run
 -------
 
-Routing, extraction and the own checks on a routed database were not run on
-this tree, so every figure for it above is an estimate from placement, and
+Detailed routing, extraction and the own checks on a routed database were
+not run on this tree, so every figure for it above is an estimate from placement, and
 the clock report on this database fails (core_clk 393.4 ps, clk_fast 352.3 ps
 at SS and 84.2 ps of skew at FF, with 51 ohm/um). The half-mode clock report
 gave the same picture as full (396.2 ps at SS, 84.2 ps of skew at FF). The M5
