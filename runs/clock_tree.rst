@@ -146,9 +146,9 @@ With the 51 ohm/um value, the latest core sinks are in the gated lanes
 full and half). Under the M5 model, with which the lanes were balanced, the
 same lanes are within the core's 25 to 29 ps spread. The gates did not stay
 where cts.tcl put them. In cts.odb the five gates of the north-east quadrant
-stand 70 to 95 um south-east of their tap, at x 170 to 178 um and y 62 to
-83 um, and those of the south-east quadrant 12 to 24 um from theirs, so the
-nets from the gate buffers are long. The detailed placements of that step moved
+stand 100 to 125 um (x plus y) south-east of their tap, at x 170 to 178 um
+and y 62 to 83 um, and those of the south-east quadrant 12 to 36 um from
+theirs, so the nets from the gate buffers are long. The detailed placements of that step moved
 no cell more than 11.1 um, and what moved the gates was not traced. The
 north-east tap itself lies at the corner of the PLL keep-out, and the gates
 were first set 4 um east of it, inside the keep-out.
