@@ -73,8 +73,8 @@ positions are in the DEF of the release run.
      - y from 0 to 143.29 um, south of the keep-out
    * - North
      - M5
-     - ``clk_fast``, ``clk_slow``
-     - 2
+     - ``clk_fast``, ``clk_slow``, ``scan_clk``
+     - 3
      - x from 138.29 to 143.79 um, within 6 um west of the keep-out
    * - North
      - M5
@@ -83,13 +83,17 @@ positions are in the DEF of the release run.
      - x from 0 to 136.29 um
    * - South
      - M5
-     - ``pclk``, ``apb_*`` (82 pins), ``scan_clk``, ``scan_mode``,
-       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 118
+     - ``pclk``, ``apb_*`` (82 pins), ``scan_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 117
      - whole edge
 
-The block has 288 signal pins. ``clk_fast`` and ``clk_slow`` enter right next
-to the PLL keep-out, and the core clock mux sits just inside them.
+The block has 288 signal pins. ``clk_fast``, ``clk_slow`` and ``scan_clk``
+enter right next to the PLL keep-out, and the core clock mux sits just inside
+them. ``scan_clk`` is there rather than with the other scan pins because it
+reaches the flops through the same mux, and the 350 ps insertion limit counts
+from its pin as well. From the south edge it would cross the die first, about
+270 ps at SS.
 
 The keep-out contains no cell of the block and no metal below M6, so the PLL
 can use M1 to M5 there. M6 and M7 are not kept free, and the block's M6 and M7

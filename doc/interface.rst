@@ -3,7 +3,8 @@ Marsabit-SYNC interface
 
 The block has five interfaces: the front-end sample stream on the west edge,
 the report and offset ports on the east edge, the APB register port and the
-scan port on the south edge, and the clock and reset pins. Every input is
+scan port on the south edge, and the clock and reset pins. ``scan_clk``
+enters on the north edge beside ``clk_fast`` and ``clk_slow``. Every input is
 sampled on the rising edge of its clock, every reset is synchronous and active
 low, and every output comes from a flop.
 

@@ -710,11 +710,13 @@ their wrappers and read mux. The lanes fill the centre and east, with the
 shifted sample words and the reference tap entering from the west side of the
 array. The report and offset port flops sit against the east edge, south of
 the PLL keep-out. The APB register file sits at the south edge near its pins,
-and the scan pins share that edge.
+and the scan data pins share that edge.
 
 The PLL keep-out is a square at the northeast corner, a quarter of the die
-width on a side, with no cells and no metal below M6. ``clk_fast`` and
-``clk_slow`` enter on the north edge just west of it, next to the clock mux.
+width on a side, with no cells and no metal below M6. ``clk_fast``,
+``clk_slow`` and ``scan_clk`` enter on the north edge just west of it, next to
+the clock mux. ``scan_clk`` joins them because it reaches the flops through
+the same mux and the insertion limit counts from its pin too.
 Signals route on M2 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps and M7 straps as the block's supply pins, and stops short of the
 keep-out below M6. The macros' M4 supply rails run across them, and a

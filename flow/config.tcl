@@ -33,15 +33,17 @@ set capture_channel 15.0
 set autocorr_channel 20.0
 set max_aspect 1.3
 
-# Pins by side; the PLL clocks enter just west of the keep-out
+# Pins by side; the PLL clocks and scan_clk enter just west of the keep-out
 set pin_layers {M4 M5}
 set pin_sides {
   west  {fe_* clk_fe}
   east  {rpt_* ofs_*}
-  north {core_rst_n clk_fast clk_slow}
-  south {apb_* pclk scan_*}
+  north {core_rst_n clk_fast clk_slow scan_clk}
+  south {apb_* pclk scan_in* scan_out* scan_mode scan_en}
 }
-set keepout_clock_pins {clk_fast clk_slow}
+# scan_clk enters beside the PLL clocks, because it reaches the flops through the same mux
+# and the insertion limit counts from its pin too
+set keepout_clock_pins {clk_fast clk_slow scan_clk}
 set clock_pin_span 6.0
 
 # Routing

@@ -144,12 +144,14 @@ foreach sink $core_sinks {
     continue
   }
   lassign [[$block findInst clock_tap_$tap] getLocation] tap_x tap_y
+  # Toward the centre: the north-east tap stands at the corner of the PLL keep-out
+  set inward [expr {$tap_x > $centre_x ? -1 : 1}]
   if {![dict exists $gate_nets $tap]} {
     dict set gate_nets $tap [clock_net clock_gates_$tap]
-    lappend trunk_buffers [clock_buffer clock_gates_$tap [expr {$tap_x + 2 * $micron}] $tap_y $htree_net [dict get $gate_nets $tap]]
+    lappend trunk_buffers [clock_buffer clock_gates_$tap [expr {$tap_x + $inward * 2 * $micron}] $tap_y $htree_net [dict get $gate_nets $tap]]
   }
   $iterm connect [dict get $gate_nets $tap]
-  $inst setLocation [expr {$tap_x + 4 * $micron}] $tap_y
+  $inst setLocation [expr {$tap_x + $inward * 4 * $micron}] $tap_y
 }
 foreach tap [dict keys $tap_nets] {
   puts "tap $tap: [expr {[llength [[dict get $tap_nets $tap] getITerms]] - 1}] sinks"
