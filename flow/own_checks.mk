@@ -48,7 +48,7 @@ define own_sessions
 endef
 
 clock-report:
-	$(call own_sessions,clock-report,clock_report.tcl,full_ss full_ff half_ss half_ff)
+	$(call own_sessions,clock-report,clock_report.tcl,full_ss full_ff half_ss half_ff shift_ss shift_ff)
 
 port-skew:
 	$(call own_sessions,port-skew,port_skew.tcl,full_ss full_ff)
