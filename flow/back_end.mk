@@ -14,10 +14,9 @@ BACK_END_SDC := $(wildcard constraints/*.sdc)
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-# Modes that the ECO repairs, one session each; the design is routed again only if one needed it.
-# Empty by default: a repair there reroutes the whole block (about 50 minutes on 8 threads),
-# and no ECO run has completed yet. ECO_MODES="full half shift" turns it on.
-ECO_MODES ?=
+# Modes that the ECO repairs, one session each, the main mode last as in the repair steps.
+# Only the nets that a repair changed are routed again, and only if a mode needed one.
+ECO_MODES ?= shift half full
 # One for each entry of repair_steps in flow/back_end.tcl
 REPAIR_STEPS := 0 1 2 3 4
 BACK_END_SETTINGS := threads=$(THREADS)

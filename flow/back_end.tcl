@@ -36,8 +36,11 @@ set setup_margin 35
 set hold_margins {full 10 half 10 shift 10}
 set macro_hold_margin 25
 set shift_port_hold_margin 60
-# After routing the parasitics are extracted, so the ECO keeps a small margin only
-set eco_hold_margin 10
+# ECO margins, over the placement estimates of the nets that it changes
+set eco_setup_margin 10
+set eco_hold_margin 5
+# An ECO pass that leaves a miss below -eco_slack_bound stops the flow
+set eco_slack_bound 0
 proc hold_margin {mode} {
   return [dict get $::hold_margins $mode]
 }

@@ -1,8 +1,41 @@
-# ECO after routing: repair what extraction still shows, one mode a session, then route again
+# ECO after routing: timing repair on extracted parasitics, one mode a session, then routing of the changed nets
 source [file join [file dirname [info script]] back_end.tcl]
 
 set step $::env(FLOW_ECO_STEP)
 set corners {ss ff}
+run_hook eco
+
+proc log_line {line} {
+  global build
+  set fresh [expr {![file exists $build/reports/eco.txt]}]
+  set file [open $build/reports/eco.txt a]
+  if {$fresh} {
+    puts $file "ECO by flow/eco.tcl, corners SS and FF together, in ps"
+    puts $file [slack_header]
+  }
+  puts $file $line
+  close $file
+  puts $line
+}
+
+# Endpoints below a slack, worst first: {endpoint slack} pairs
+proc misses {kind bound} {
+  tee -variable said -quiet [list report_checks -path_delay $kind -format end -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $bound]
+  set found {}
+  foreach line [split $said \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 4 || [lindex $fields end] ni {(MET) (VIOLATED)}} continue
+    lassign [list [lindex $fields 0] [lindex $fields end-1]] name slack
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  set pairs {}
+  dict for {name slack} $found {
+    lappend pairs [list $name $slack]
+  }
+  return [lsort -real -index 1 $pairs]
+}
 
 proc worst {kind} {
   set worst 1e9
@@ -12,20 +45,47 @@ proc worst {kind} {
   return $worst
 }
 
-proc log_line {line} {
-  global build
-  set fresh [expr {![file exists $build/reports/eco.txt]}]
-  set file [open $build/reports/eco.txt a]
-  if {$fresh} {
-    puts $file "ECO by flow/eco.tcl, corners SS and FF together, extracted after routing, in ps"
-    puts $file [slack_header]
+proc named {endpoints} {
+  set names {}
+  foreach endpoint [lrange $endpoints 0 9] {
+    lassign $endpoint name slack
+    lappend names "$name $slack"
   }
-  puts $file $line
-  close $file
-  puts $line
+  if {[llength $endpoints] > 10} {
+    lappend names "and [expr {[llength $endpoints] - 10}] more"
+  }
+  return [join $names ", "]
 }
 
-# Routing again: the repaired placement, or the routed database untouched when no mode needed a repair
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Pins of every signal net, and master and location of every instance
+proc netlist_snapshot {block} {
+  set pins {}
+  foreach net [signal_nets $block] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [list $pins $cells]
+}
+
+# ---------------------------------------------------------------- routing and extraction
+
 if {$step eq "route"} {
   if {![file exists $build/eco_placed.odb]} {
     file copy -force $build/route.odb $build/eco.odb
@@ -34,15 +94,10 @@ if {$step eq "route"} {
     exit
   }
   load_back_end_corners $build/eco_placed.odb $corners full
-  dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 100 -congestion_report_file $build/reports/eco_congestion.rpt
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
   }
-  global_connect
   set markers 0
   if {[file exists $build/reports/eco_drc.rpt]} {
     set file [open $build/reports/eco_drc.rpt]
@@ -54,58 +109,80 @@ if {$step eq "route"} {
   foreach corner $corners {
     read_spef -corner $corner $build/eco.spef
   }
-  log_line [slack_line "full after, routed"]
+  log_line [slack_line "full after, extracted"]
   log_line "router violations: $markers"
   log_line [cell_area_line]
+  if {$markers > 0} {
+    error "the ECO's routing left $markers violations"
+  }
   exit
 }
 
-# A repair round in one mode. The first starts from the routed database without its wires and
-# guides: a repair on routed nets crashes in the global router's callbacks in this release.
-# Nets that the repair touches are estimated from placement, all others keep their
-# extracted parasitics.
+# ---------------------------------------------------------------- repair in one mode
+
 set mode $step
-set first [expr {![file exists $build/eco_placed.odb]}]
-load_back_end_corners [expr {$first ? "$build/route.odb" : "$build/eco_placed.odb"}] $corners $mode
+set input [expr {[file exists $build/eco_placed.odb] ? "$build/eco_placed.odb" : "$build/route.odb"}]
+load_back_end_corners $input $corners $mode
 apply_dont_use
 set block [ord::get_db_block]
-if {$first} {
-  foreach net [$block getNets] {
-    $net clearGuides
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+
+# Nets that an earlier mode changed have no wires until the final routing, so they keep
+# the placement estimate over their stale extraction.
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
-log_line [slack_line "$mode before"]
-
-# Cells before the repair, which stay where they are in legalization
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set kept [$inst getName] [[$inst getMaster] getName]
+foreach net [signal_nets $block] {
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
 }
+log_line [slack_line "$mode before"]
 
-# The clock ports' buffers and the scan enable's tree come from the tree and repair stages.
-# Adding cells here, after the extracted parasitics are read, stops the estimator (EST-0104).
-if {[worst max] >= 0 && [worst min] >= 0} {
+# In full and half the scan_in ports carry the tester's budget against core_clk. Their paths
+# to the chains' first flops are left out of the setup repair, so that it does not spend its
+# passes on them, and they stay in the timing reports.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+set setup_before [worst max]
+set hold_before [worst min]
+if {$setup_before >= 0 && $hold_before >= 0} {
   log_line "$mode meets timing: no repair"
   exit
 }
 
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -max_iterations 1000
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+global_route -start_incremental
+lassign [netlist_snapshot $block] pins_before cells_before
 
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -max_passes 10
+}
+if {$hold_before < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+
+  # The hold repair can give up on a few endpoints (RSZ-0064): a buffer right at each load mends them
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set left [misses min 0]
+    if {![llength $left]} break
+    foreach endpoint $left {
+      set pin [lindex $endpoint 0]
+      if {[get_pins -quiet $pin] eq ""} continue
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_${mode}_hold_$added -net_name eco_${mode}_hold_${added}_net
+      incr added
+    }
+  }
+  if {$added} {
+    log_line "$mode: $added hold buffers at single loads"
+  }
+}
+
+# Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -118,5 +195,52 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-log_line [slack_line "$mode after, placement estimates"]
+# Wires go from every net whose pins changed or moved; the others keep theirs
+lassign [netlist_snapshot $block] pins_after cells_after
+set changed {}
+dict for {name list} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $list} {
+    dict set changed $name 1
+  }
+}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+global_route -end_incremental
+
+set setup_after [worst max]
+set hold_after [worst min]
+log_line [slack_line "$mode after, estimates"]
+log_line "$mode: [dict size $changed] nets changed, $destroyed wires removed, [cell_area_line]"
+
+# A pass that leaves misses beyond the bound, or makes the worst slack worse, stops the flow
+set left {}
+if {$setup_after < -$eco_slack_bound || ($setup_before < 0 && $setup_after < $setup_before)} {
+  lappend left "setup: [named [misses max [expr {-$eco_slack_bound}]]]"
+}
+if {$hold_after < -$eco_slack_bound || ($hold_before < 0 && $hold_after < $hold_before)} {
+  lappend left "hold: [named [misses min [expr {-$eco_slack_bound}]]]"
+}
+if {[llength $left]} {
+  set line "ECO in mode $mode did not converge, left below [expr {-$eco_slack_bound}] ps: [join $left {; }]"
+  log_line $line
+  error $line
+}
+
 write_db $build/eco_placed.odb
