@@ -1,0 +1,158 @@
+ECO after routing
+=================
+
+The ECO repairs what extraction still shows after detailed routing of
+marsabit_sync: setup at SS and hold at SS and FF, in each of the modes
+shift, half and full. It is now a default stage of make, between routing and
+fill. Run eco-5ed3ae3 ran it on the routed database of run routed-b715fab
+(96,452 cells) with the flow of commit 5ed3ae3, on 4 threads, with
+``make -f flow/back_end.mk BUILD=build/flow THREADS=4 -o build/flow/route.odb eco``,
+which keeps the routed database as it is.
+
+Cause
+-----
+
+The earlier ECO removed every wire and guide in its first session and then
+routed the whole block again, global and detailed, which costs about as much
+as the routing stage itself (52 minutes on 8 threads). Its one attempt
+stopped with ``EST-0104 inconsistent parasitics state``, and run routed-b715fab
+left it off. A repair with the global router's incremental mode on routed
+nets had also crashed in the router's callbacks, which is why the wires were
+removed in the first place.
+
+Fix
+---
+
+Each mode gets one session. It reads the routed database, the libraries of
+both corners and the route stage's SPEF for each corner with
+``read_spef -corner``, starts ``global_route -start_incremental`` and runs
+``repair_timing`` for setup (only if setup misses) and for hold (only if hold
+misses). Cells that the repair did not add or resize are set LOCKED around
+``detailed_placement``. Wires are removed only from nets whose pins changed or
+moved, and ``global_route -end_incremental`` gives those nets new guides. The
+last session runs one ``detailed_route``, extracts again and writes a timing
+line. No crash in the global router's callbacks was seen: the hold repair ran
+on the routed database with the router in incremental mode in both modes that
+needed it.
+
+A net that an earlier mode changed has no wire until the final routing.
+The next mode uses the placement estimate for that net, because its
+extraction is out of date. In full and half the two scan_in paths (about
+-104 ps at SS, gone in the next netlist, where scan_mode gates the scan ports)
+are taken out of the setup repair by a false path in the ECO session only, so
+that the repair does not spend its passes on them. They stay in every timing
+report.
+
+A pass stops with an error that names the endpoints left when a miss remains
+below ``eco_slack_bound`` (0 ps) on the ECO's estimates, or when the worst
+slack got worse. The hold margin, 5 ps, is derived in ``flow/back_end.tcl``
+from the measured gap. Whole paths on placement estimates read hold up to
+18 ps better than extraction, but the ECO estimates only its own nets, and its
+5.0 ps came out at 2.7 ps once routed. Hold endpoints that ``repair_timing``
+gives up on (RSZ-0064) get the repair's hold buffer (BUFx2) at the load pin
+with ``insert_buffer -load_pins``. Nothing was left for that step in this run.
+
+The kit's extraction rules for ASAP7 hold exactly one model, with no
+corner variants. One SPEF therefore serves both corners, and every session
+reads it once for each corner. The route stage was left as it was.
+
+.. code-block:: text
+
+   ECO by flow/eco.tcl, corners SS and FF together, in ps
+                                setup_wns   setup_tns  fails  hold_wns    hold_tns  fails
+   shift before                    4350.2         0.0      0     -13.1       -71.5     16
+   shift after, estimates          4350.2         0.0      0       5.0         0.0      0
+   shift: 98 nets changed, 0 wires removed, cells 96501, cell area 13412.7 um2
+   half before                       22.8         0.0      0      -4.0        -6.2      2
+   half after, estimates             22.8         0.0      0       5.1         0.0      0
+   half: 40 nets changed, 20 wires removed, cells 96521, cell area 13414.1 um2
+   full before                     -104.2      -192.2      2       4.0         0.0      0
+   full meets timing: no repair
+   full after, extracted           -104.2      -192.2      2       4.1         0.0      0
+   router violations: 0
+
+The repair added 69 buffers (49 in shift, 20 in half), with no resizing. In
+shift the changed nets had already lost their wires when the script came to
+remove them, so its count is 0, while 20 of the 40 in half still had theirs.
+
+Result
+------
+
+Slack was measured with ``flow/timing_report.tcl`` on each stage's
+extraction, one mode and one corner per session, before (stage route) and
+after (stage eco). The values are WNS in ps, with failing endpoints in
+parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - full, SS
+     - -104.2 (2, scan_in)
+     - -104.2 (2, scan_in)
+     - 20.2
+     - 25.8
+   * - full, FF
+     - 111.5
+     - 111.5
+     - -4.0 (9)
+     - 5.1
+   * - half, SS
+     - 22.8
+     - 22.8
+     - 20.2
+     - 25.6
+   * - half, FF
+     - 151.1
+     - 151.1
+     - -4.0 (9)
+     - 5.1
+   * - shift, SS
+     - 4350.2
+     - 4350.2
+     - -6.2 (2)
+     - 21.7
+   * - shift, FF
+     - 4510.0
+     - 4510.0
+     - -13.1 (16)
+     - 2.7
+
+Detailed routing left 0 violations, and every net is routed. Cells went from
+96,452 to 96,521, and cell area from 13,409.1 to 13,414.1 um2.
+
+Run time
+--------
+
+On 4 threads, while two other flow runs shared the machine, the stage took
+60 minutes. The repair sessions took 253 s (shift), 290 s (half) and 207 s
+(full), and the routing session took 2,873 s. Most of that is detailed
+routing, which went over the whole block although only 138 nets had
+changed. Pin access over all 63,549 instance groups took 15.7 minutes, and
+the first two passes took 14.1 and 13.4 minutes (66 and then 4 violations).
+The remaining passes took seconds. The time on 8 threads was not measured.
+The aim of 25 minutes on 8 threads is probably not met as long as the router
+visits every instance and every region.
+
+Stop on non-convergence
+-----------------------
+
+A scratch session in mode shift with a bound of -50 ps, set by a hook and
+not part of the flow, stopped as it should, with exit code 1:
+
+.. code-block:: text
+
+   ECO in mode shift did not converge, left below 50 ps: hold: u_regs.apb_prdata[22]_reg/D 5.02, ...
+
+Not run
+-------
+
+- The 8-thread timing of the stage.
+- The setup repair and the single-load hold buffers, since no setup miss
+  remained outside the scan_in paths, and ``repair_timing`` left no hold
+  endpoint behind.
+- A second ECO round or an ECO on a database with a setup miss.
