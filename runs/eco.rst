@@ -23,7 +23,9 @@ removed in the first place.
 Fix
 ---
 
-Each mode gets one session. It reads the routed database, the libraries of
+Each mode gets one session, in the order shift, half, full, so that the main
+mode comes last as in the repair steps and sees the other modes' hold buffers.
+A session reads the routed database, the libraries of
 both corners and the route stage's SPEF for each corner with
 ``read_spef -corner``, starts ``global_route -start_incremental`` and runs
 ``repair_timing`` for setup (only if setup misses) and for hold (only if hold
@@ -124,6 +126,25 @@ parentheses.
 
 Detailed routing left 0 violations, and every net is routed. Cells went from
 96,452 to 96,521, and cell area from 13,409.1 to 13,414.1 um2.
+
+Sign-off's timing checks were run on the final views of the ECO'd database
+(fill, final views and GDS made by ``make ... gds`` after the ECO), with
+``signoff run signoff/marsabit_sync.toml --only timing``. Its slack check
+passed 53 of 54 items, and every hold item passed. The one left is the scan_in
+setup path in full:
+
+.. code-block:: text
+
+   OPEN  slack        53 of 54 items passed
+         fail setup/full/SS: -0.10387 ns (at least 0), scan_in[0] to u_ingress.entry[11][35]_reg/SI;
+         2 of 28530 endpoints miss
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      14 of 14 items passed
+   OPEN  electrical   10 of 19 items passed
+
+The electrical misses (slew on the scan-enable tree) are already on record for
+run routed-b715fab.
+Sign-off also reads the kit's single RC rule set for both corners.
 
 Run time
 --------
