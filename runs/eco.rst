@@ -149,7 +149,7 @@ Sign-off also reads the kit's single RC rule set for both corners.
 Run time
 --------
 
-On 4 threads, while two other flow runs shared the machine, the stage took
+On 4 threads, while two other flow runs used the machine, the stage took
 60 minutes. The repair sessions took 253 s (shift), 290 s (half) and 207 s
 (full), and the routing session took 2,873 s. Most of that is detailed
 routing, which went over the whole block although only 138 nets had
