@@ -130,8 +130,8 @@ Detailed routing left 0 violations, and every net is routed. Cells went from
 Sign-off's timing checks were run on the final views of the ECO'd database
 (fill, final views and GDS made by ``make ... gds`` after the ECO), with
 ``signoff run signoff/marsabit_sync.toml --only timing``. Its slack check
-passed 53 of 54 items, and every hold item passed. The one left is the scan_in
-setup path in full:
+passed 53 of 54 items, and every hold item passed, the worst at 2.722 ps, as
+in the flow's own report. The one left is the scan_in setup path in full:
 
 .. code-block:: text
 
@@ -141,6 +141,7 @@ setup path in full:
    PASS  parasitics   3 of 3 items passed
    PASS  corners      14 of 14 items passed
    OPEN  electrical   10 of 19 items passed
+   SIGNOFF PARTIAL marsabit_sync (not signed off): 6 passed; open: slack, electrical
 
 The electrical misses (slew on the scan-enable tree) are already on record for
 run routed-b715fab.
