@@ -139,12 +139,6 @@ foreach net [signal_nets $block] {
 }
 log_line [slack_line "$mode before"]
 
-# In full and half the scan_in ports carry the tester's budget against core_clk. Their paths
-# to the chains' first flops are left out of the setup repair, so that it does not spend its
-# passes on them, and they stay in the timing reports.
-if {$mode ne "shift"} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
-}
 set setup_before [worst max]
 set hold_before [worst min]
 if {$setup_before >= 0 && $hold_before >= 0} {
