@@ -250,3 +250,83 @@ Second reading
        SS and FF
      - closed: no ``rpt_`` or ``ofs_`` path misses in sign-off's slack
        check of run routed-b715fab
+
+Closure review
+--------------
+
+The first whole sign-off of the frozen RTL (run routed-b715fab) was read
+class by class, and each miss was traced to its cause. These rows keep the
+cases and their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - C1
+     - high
+     - Setup missed by 103.9 ps at SS in full on ``scan_in[0]`` and
+       ``scan_in[1]`` into the scan inputs of the ``clk_fe`` chain heads,
+       against a functional scan port budget of the project's own, through
+       the hold buffers of mode shift. A crossing entry let every flop reach
+       ``scan_out``.
+     - Each ``scan_in`` and ``scan_out`` passes an AND gate with
+       ``scan_mode`` where the chains are stitched, so the case analysis of
+       ``scan_mode`` removes the paths in full and half. The functional scan
+       port budgets and the crossing entry were dropped.
+     - sign-off's slack and crossings checks in full and half, scan-shift,
+       equivalence
+     - RESULT_C1
+   * - C2
+     - medium
+     - The case analysis of the CORDIC bypass named ``u_regs.cfg[122]_reg``,
+       a synthesized name that moves with the configuration struct.
+     - ``CTRL.HALF``'s core copy is the flop of its own wrapper
+       (``u_regs.u_rate_bit``), and the constraints name that instance's pin.
+     - sign-off's sdc and constrained checks (every named object exists)
+     - RESULT_C2
+   * - C3
+     - high
+     - ``scan_en`` reached 2,756 SE pins at up to 642 ps of slew at SS
+       against 320 ps, because case analysis hid the net from the repair,
+       which saw placement parasitics only.
+     - Before the clock tree, every net that a mode holds constant and that
+       fans out widely (``scan_en``, ``scan_mode``, the rate bit) is buffered
+       by location, at most 24 sinks a leaf buffer and 8 a branch.
+     - sign-off's electrical check on extracted parasitics in every mode
+     - RESULT_C3
+   * - C4
+     - high
+     - Insertion delay from the clock pin was 359.6 ps (core), 371.2 ps
+       (port flops) and 393.8 ps (``pclk``) at SS against 350 ps, with the
+       tree builder's tree below the mux and the ``clk_fe`` and ``pclk``
+       branches delayed to the core's mean for mode shift.
+     - The planned trunk with a non-default rule and an H-tree to four taps,
+       the tree builder below the taps, and shift-mode hold left to the
+       lockup latches and hold repair instead of delaying whole branches.
+     - make clock-report and port-skew at SS and FF
+     - RESULT_C4
+   * - C5
+     - high
+     - The routed mux's narrowest low phase is 439.62 ps at SS and
+       443.23 ps at FF (finding L5).
+     - Three matched designs timed (runs/mux_duty.rst). None meets 444 ps at
+       SS, and the best adds 26.5 ps of insertion delay, so the mux was kept.
+     - make switch-sim-netlist, with the routed SDF on the clock path
+     - open: best design 440.94 ps at SS, 444.41 ps at FF (run mux-duty);
+       the ``clk_fast`` port buffer alone costs 2.66 ps at SS
+   * - C6
+     - medium
+     - Hold missed by up to 4.0 ps at FF in full and half and 13.1 ps at FF
+       in shift, and no repair had seen extracted parasitics.
+     - The ECO on the routed database is a default stage: setup at SS and
+       hold at SS and FF in every mode on the extracted parasitics, then
+       incremental routing of the changed nets and extraction again. It
+       stops with an error when a pass does not converge.
+     - sign-off's slack check
+     - RESULT_C6

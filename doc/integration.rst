@@ -474,10 +474,13 @@ Timing views and corners
 The block is timed in modes ``full``, ``half`` and ``shift`` at the SS
 (0.63 V, 100 C) and FF corners. Setup is judged at SS, and hold in every mode
 and corner, where FF is the worst. On-chip variation is 5% on cells and nets,
-early and late. The final views of the flow are the netlist, the DEF, one set
-of extracted parasitics (SPEF) and the GDS. The flow writes no Liberty model
-of the block, so SoC timing reads the netlist and parasitics with the ASAP7
-libraries of the corner and the constraints of the mode.
+early and late. The hand-off views (doc/views.rst) include Liberty timing
+models of the block at SS and FF for modes ``full`` and ``half``, each
+written with one corner loaded, and the netlist with one SPEF and a
+standalone SDC for each of the three modes, for flat timing at the top. The
+kit has one set of extraction rules, so the one SPEF serves both corners.
+The models keep the block's on-chip variation, so the top adds no further
+derate on them.
 
 The SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
 ``fakeregfile_64x64``) have one typical Liberty view, which is read at SS and

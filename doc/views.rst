@@ -68,10 +68,11 @@ the file would be about twenty times larger.
      - ``rpt_*``, ``ofs_*`` (91)
    * - north
      - M5
-     - ``core_rst_n``, ``clk_fast``, ``clk_slow`` (3)
+     - ``core_rst_n``, ``clk_fast``, ``clk_slow``, ``scan_clk`` (4)
    * - south
      - M5
-     - ``apb_*``, ``pclk``, ``scan_*`` (118)
+     - ``apb_*``, ``pclk``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]`` (117)
    * - over the core
      - M7
      - ``VDD``, ``VSS``, nine straps each, 21.6 um apart
@@ -113,9 +114,8 @@ Every functional port is timed against ``clk_fe``, ``clk_fast`` or
 ``pclk``, and the modes differ only in ``core_clk`` and the constraints
 that name it, so the ``full`` and ``half`` models have the same arcs. The
 ``write_timing_model`` command leaves out the registers behind the
-generated clock ``core_clk``. As a result, 14 of the 16 ``scan_in`` and 15
-of the 16 ``scan_out`` pins have no arc, which is acceptable because the
-tester holds them in functional use. Note that ``apb_paddr[1:0]`` (unread),
+generated clock ``core_clk``. The ``scan_in`` and ``scan_out`` pins have
+no arc in these modes in any case, because ``scan_mode`` gates them. Note that ``apb_paddr[1:0]`` (unread),
 ``rpt_data[23:22]`` (constant) and ``scan_clk``, ``scan_en`` and
 ``scan_mode`` (held by case analysis) have no arcs either.
 

@@ -130,8 +130,15 @@ Records
   fixes it led to.
 * signoff_routed.rst: the first whole sign-off of the frozen RTL (run
   routed-b715fab), with the own checks.
-* signoff.csv: the figures of run routed-b715fab, written by ``signoff run
-  --record``.
+* signoff.csv: the figures of the last recorded whole sign-off, written by
+  ``signoff run --record``.
+* mux_duty.rst: three matched designs of the core clock mux timed against the
+  444 ps pulse limit (run mux-duty), and the netlist switch simulation with
+  the routed SDF.
+* clock_tree.rst: the trunk and H-tree to four taps (run cts-2e7f7e9), with
+  insertion and skew by domain before and after.
+* eco.rst: the ECO on the routed database as a default stage (run
+  eco-5ed3ae3 on the routed database of routed-b715fab).
 * Review rows: O1, O2, O4, L2, L3, L4, S1, S2, S3 and S5 were closed by the
   bench runs of run function (9f4b2f6, all twelve pass); O3 by the
   correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24

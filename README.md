@@ -97,8 +97,9 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
-| `make gds` | the back end after placement: scan stitching, clock tree, repair in every mode, routing, fill, final views and GDS into `build/flow/` (the ECO after routing runs only with `ECO_MODES="full half shift"`) |
-| `make signoff` | the flow to GDS, then `signoff run` in every mode on this build's views, then every own check; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
+| `make gds` | the back end after placement: scan stitching with the scan ports gated by `scan_mode`, buffering of the constant nets, clock tree with trunk and H-tree, repair in every mode, routing, the ECO on the extracted parasitics in every mode, fill, final views and GDS into `build/flow/` |
+| `make views`, `make views-check` | the hand-off views (GDS, abstract LEF, netlists with and without physical cells, SPEF, one standalone SDC per mode, Liberty models at SS and FF for full and half) into `build/flow/views/`, and a smoke test that loads each of them once |
+| `make signoff` | the flow to GDS, then `signoff run` in every mode on this build's views, with the views, their smoke test and every own check beside it; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `scan-shift` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
 
 The test command is `make ci`. `build/` is a working folder and is never
