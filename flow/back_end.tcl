@@ -374,7 +374,7 @@ proc buffer_by_location {net prefix} {
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm Y] connect $branch
       foreach item $group {
         set iterm [lindex $item 2]

@@ -114,14 +114,14 @@ proc clock_net {name} {
 
 set trunk_nets [list $core_net]
 set trunk_buffers {}
-set htree_net [clock_net clock_htree]
+set htree_net [clock_net clock_htree_net]
 lappend trunk_nets $htree_net
 lappend trunk_buffers [clock_buffer clock_htree $centre_x $centre_y $core_net $htree_net $clock_htree_buffer]
 set tap_nets {}
 foreach side {west east} horizontal {-1 1} {
   foreach half {south north} vertical {-1 1} {
     set tap [string index $half 0][string index $side 0]
-    set tap_net [clock_net clock_tap_$tap]
+    set tap_net [clock_net clock_tap_${tap}_net]
     dict set tap_nets $tap $tap_net
     set x [expr {$centre_x + $horizontal * $arm_x}]
     set y [expr {$centre_y + $vertical * $arm_y}]
@@ -147,7 +147,7 @@ foreach sink $core_sinks {
   # Toward the centre: the north-east tap stands at the corner of the PLL keep-out
   set inward [expr {$tap_x > $centre_x ? -1 : 1}]
   if {![dict exists $gate_nets $tap]} {
-    dict set gate_nets $tap [clock_net clock_gates_$tap]
+    dict set gate_nets $tap [clock_net clock_gates_${tap}_net]
     lappend trunk_buffers [clock_buffer clock_gates_$tap [expr {$tap_x + $inward * 2 * $micron}] $tap_y $htree_net [dict get $gate_nets $tap]]
   }
   $iterm connect [dict get $gate_nets $tap]

@@ -15,6 +15,21 @@ foreach inst [$block getInsts] {
 }
 set physical [lsort -unique $physical]
 
+# A cell and a net of one name stop Yosys from reading the netlist
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share a name with a cell: [lrange $clashes 0 9]"
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $physical $build/final.v
