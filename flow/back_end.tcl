@@ -34,6 +34,9 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # (by hold uncertainty) and the input ports in shift (by a lower minimum input delay)
 # get more, in the repair sessions only. The ECO mends what extraction still shows.
 set setup_margin 35
+# The closure run's extraction put one FF driver 2.8% over its load limit, which the repair
+# at SS with placement parasitics had not seen: the repair now loads both corners, with margin.
+set design_cap_margin 10
 set hold_margins {full 10 half 10 shift 10}
 set macro_hold_margin 25
 set shift_port_hold_margin 60
@@ -53,7 +56,7 @@ proc hold_margin {mode} {
 # The main mode comes last, since the other modes' hold buffers can cost it setup. Hold at FF
 # is repaired with SS loaded too, so that its buffers keep the slow corner's setup.
 set repair_steps {
-  full ss {design}
+  full {ss ff} {design}
   shift {ss ff} {scan_clock hold}
   half {ss ff} {setup hold}
   full {ss ff} {setup hold}
@@ -441,7 +444,7 @@ proc buffer_constant_nets {} {
 # repaired, then set again to the mode's values.
 proc repair_scan_enable {mode} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
+  repair_design -cap_margin $::design_cap_margin
   set value [expr {$mode eq "shift" ? 1 : 0}]
   set_case_analysis $value [get_ports {scan_en scan_mode}]
 }

@@ -98,7 +98,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $members
 }
 
-# Ports: scan_in gets its gate; scan_out gets its gate ahead of the output buffer, which the tie fed
+# Ports: scan_in gets an input buffer and its gate; scan_out gets its gate ahead of the output
+# buffer, which the tie fed
 proc port_location {name} {
   global block
   set box [[$block findBTerm $name] getBBox]
@@ -143,14 +144,18 @@ proc remove_if_unloaded {net} {
 }
 
 proc scan_input {chain} {
-  global block scan_port_gate
+  global block scan_port_buffer scan_port_gate
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL"} {
     error "port scan_in\[$chain\] is missing"
   }
   lassign [port_location [$port getName]] x y
+  set buffer [new_cell $scan_port_buffer scan_in_buffer_$chain $x $y]
+  [$buffer findITerm A] connect [$port getNet]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm Y] connect $buffered
   set gate [new_cell $scan_port_gate scan_in_gate_$chain $x $y]
-  [$gate findITerm A] connect [$port getNet]
+  [$gate findITerm A] connect $buffered
   [$gate findITerm B] connect [scan_mode_net]
   set net [odb::dbNet_create $block scan_in_gated_$chain]
   [$gate findITerm Y] connect $net
