@@ -677,9 +677,17 @@ four taps and 150 ps for the trees that the tree builder makes below each tap,
 mode the ``clk_fast`` port flops within 80 ps of the core flops. The SRAM
 clock pins are cut from the tree before the tree is built and hung on the
 register tree after it, because the tree builder otherwise puts them on a
-macro tree that runs early. Every lane clock gate sits at its tap and is
-listed to the tree builder, and gated branches are balanced against free ones
-afterwards.
+macro tree that runs early. The lane clock gates of each quadrant hang on a
+buffer of their own beside its tap, every gated net is listed to the tree
+builder, and gated branches are balanced against free ones afterwards.
+
+In mode shift ``scan_clk`` reaches every root through its mux. The
+``clk_fe`` and ``pclk`` branches are not delayed to the core's mean in the
+functional modes, because that took ``pclk`` to 394 ps. Instead the
+scan-clock inputs of their test muxes are delayed in mode shift only, so
+that the trees line up for the scan port budgets, and lockup latches cover
+the hops between trees inside the chains. ``scan_clk`` enters beside
+``clk_fast`` so that its insertion is the core's.
 
 The output budgets of the report and offset ports count from the mean clock
 arrival at the port registers, so the 417 ps left after the 445 ps output
