@@ -157,8 +157,11 @@ foreach tap [dict keys $tap_nets] {
   puts "tap $tap: [expr {[llength [[dict get $tap_nets $tap] getITerms]] - 1}] sinks"
 }
 
-# Trunk and H-tree at double width and spacing
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Trunk and H-tree at double spacing on every layer and double width on M6 and M7. M2 to M5
+# keep the minimum width: the release run of 61ee839, with double width on every layer, left
+# 9 Rect Only markers on M5 (RECTONLY) where the H-tree's wide wire met the vias down to the
+# tap and gate buffer pins, which the router could not clear in 30 iterations.
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
