@@ -43,11 +43,14 @@ set shift_port_hold_margin 60
 # ECO margins, over the placement estimates of the nets that it changes. On the routed
 # database of run routed-b715fab, whole paths on placement estimates, clock tree included,
 # read hold up to 18 ps better than extraction (FF, full) and setup up to 46 ps better (SS, full).
-# The ECO keeps the extraction of every net it leaves alone: in run eco-5ed3ae3 its hold repair
-# to 5.0 ps came out at 2.7 ps once routed and extracted (FF, shift), a gap of 2.3 ps. Setup
-# repair did not run there, so the setup margin is not yet checked against a measured gap.
+# The ECO's repair keeps the extraction of every net it leaves alone: in run eco-5ed3ae3 its
+# hold repair to 5.0 ps came out at 2.7 ps once routed and extracted (FF, shift), a gap of
+# 2.3 ps, with only the changed nets routed again. The ECO now routes every net again on its
+# global route, where the sign-off command's closing notes give slack within 7 ps, so hold
+# keeps 8 ps.
+# Setup repair first ran in run release-67ead8c (-18.7 to +23.9 ps on estimates, full, SS).
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 8
 # An ECO pass that leaves a miss below -eco_slack_bound stops the flow
 set eco_slack_bound 0
 proc hold_margin {mode} {

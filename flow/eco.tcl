@@ -94,6 +94,22 @@ if {$step eq "route"} {
     exit
   }
   load_back_end_corners $build/eco_placed.odb $corners full
+  # Every signal wire goes, and the router starts again from the global routes that the
+  # repair steps kept up to date, with the route stage's layers. Routing only the changed
+  # nets stopped in run release-67ead8c after 25 minutes with DRT-1231
+  # (u_capture.staged[435]_reg/SE has no access point). The sign-off command's closing notes (asap7, at 20,000 cells and more) give the
+  # same stop and, after routing every net again on its guides, slack within 7 ps.
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  log_line "route: $destroyed wires removed, every signal net routed again on its global route"
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
