@@ -15,7 +15,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
 # Modes that the ECO repairs, one session each, the main mode last as in the repair steps.
-# Only the nets that a repair changed are routed again, and only if a mode needed one.
+# If a mode needed a repair, the last session routes every signal net again on its global route.
 ECO_MODES ?= shift half full
 # One for each entry of repair_steps in flow/back_end.tcl
 REPAIR_STEPS := 0 1 2 3 4

@@ -119,6 +119,36 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations, DRC 0
      - 96,452 cells, 13,409 um2; SIGNOFF FAIL (crossings, electrical), slack open
+   * - closure-ffb72ab
+     - ffb72ab
+     - GDS, sign-off's electrical, crossings and equivalence checks
+     - -6.8 (global route, 2 endpoints)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 router violations
+     - no slew miss; one FF load miss (23.68 against 23.04 fF) and one scan_in without a port buffer, fixed in f4642a0
+   * - ci-61ee839
+     - 61ee839
+     - make ci from a clean checkout, empty HOME
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 of 4 steps pass in 23 minutes (1,382 s), beside a release run
+   * - release-61ee839
+     - 61ee839
+     - make signoff from a clean checkout, stopped in the ECO's routing
+     - -13.6 (extracted, before the ECO)
+     - -20.4
+     - +17.1 (extracted)
+     - -5.8 half, -37.4 shift (extracted, before the ECO)
+     - 0
+     - 9 Rect Only markers on M5 (clock_htree_net)
+     - 96,951 cells at global route
 
 Records
 -------

@@ -8,8 +8,10 @@ H-shaped net feeds four tap buffers, one in each quadrant, at 44.2 um east or
 west and 45.6 um north or south of the centre (the mean distance of the sinks
 from it). Every core register goes to the tap of its quadrant (1,854 to 3,684
 sinks), and the tree builder makes the tree below each tap. The trunk and the
-H-tree carry a non-default rule of double width and spacing (``create_ndr``,
-``assign_ndr``). The twelve lane clock gates sit beside the taps of their
+H-tree carry a non-default rule (``create_ndr``, ``assign_ndr``) of double
+spacing on every layer and, since commit 67ead8c, double width on M6 and M7
+only (runs/closure.rst, Trunk rule: double width on M5 left Rect Only markers
+at the tap pins). The twelve lane clock gates sit beside the taps of their
 quadrants, on a buffer of their own fed from the H-tree, and each gated net is
 listed to the tree builder with the tap nets and the port, fe and APB roots.
 After the trees are built, the quadrants are balanced against each other,

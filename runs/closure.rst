@@ -6,9 +6,11 @@ crossings and electrical and left slack open, and the own checks
 clock-report and switch-sim-netlist failed. Each class was traced to its
 cause and fixed there. Two runs carry the figures: run closure-ffb72ab, a
 development run of the netlist changes through routing with the earlier
-clock tree and without the ECO, and run release-f4642a0, one
-``make signoff`` of a clean checkout of commit f4642a0, which the README's
-table comes from.
+clock tree and without the ECO, and run release-67ead8c, one
+``make signoff`` of a clean checkout of commit 67ead8c, which the README's
+table comes from. Two earlier clean-checkout runs did not reach sign-off:
+release-f4642a0 ended with the session that started it, in the repair, and
+release-61ee839 stopped in the ECO's routing (see Trunk rule below).
 
 Netlist changes
 ---------------
@@ -50,6 +52,31 @@ The first netlist of run closure-ffb72ab could not be read by sign-off's
 crossings check, because the trees' buffers and nets shared names, which
 Yosys refuses. The nets now carry a suffix, and the final views stop on any
 such clash (1,174 on that database).
+
+Trunk rule
+----------
+
+Run release-61ee839 was the first to route the trunk and H-tree of
+runs/clock_tree.rst. Its non-default rule doubled width and spacing on every
+layer, and the detailed router left 9 markers from iteration 20 on, all
+``Rect Only`` on M5 and all on ``clock_htree_net``:
+
+.. code-block:: text
+
+   violation type: Rect Only
+           srcs: net:clock_htree_net
+           bbox = (53.0880, 62.2880) - (53.1120, 62.3150) on Layer M5
+
+They stand in three places, where the wide wire meets the vias down to the
+tap and gate buffer pins. M2 to M7 are all RECTONLY in the kit's technology
+LEF, and the wide wire's via landing is not a rectangle there. The trunk, a
+two-pin net, had none. The rule now keeps double spacing on every layer and
+doubles the width on M6 and M7 only, so that the wires at the pins have the
+minimum width. That run's ECO read setup at -13.6 ps on 3 endpoints in full
+on the extracted parasitics (the global route estimate had read -31.9 ps on
+12, on paths from lane 0's tap register into the products of lanes 3 and
+4), hold -5.8 ps on 3 endpoints in half and -37.4 ps in shift, and repaired
+all of them on its estimates before routing.
 
 Release run
 -----------

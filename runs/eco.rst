@@ -160,6 +160,28 @@ The remaining passes took seconds. The time on 8 threads was not measured.
 The aim of 25 minutes on 8 threads is probably not met as long as the router
 visits every instance and every region.
 
+Routing every net again
+-----------------------
+
+In run release-67ead8c, the first with a setup miss left after routing
+(-18.7 ps on 7 endpoints in full at SS, extracted), the repair sessions
+converged (full to +23.9 ps, shift hold from -28.5 ps on 177 endpoints to
++5.0 ps, on their estimates). The routing session, with only the changed
+nets' wires removed, stopped after 25 minutes in its third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_capture.staged\[435\]_reg/SE does not have access point
+   Error: eco.tcl, 119 DRT-1231
+
+The sign-off command's closing notes (asap7, at 20,000 cells and more) give
+the same stop on a routed block, and a clean route with slack within 7 ps
+once every wire was removed and the guides were kept. Since commit 34a1c06
+the routing session removes every signal wire and runs ``detailed_route`` on
+the global routes that the repair sessions kept up to date, as the route
+stage does, and the hold margin is 8 ps to cover those 7 ps. The figures of
+that stage are in runs/closure.rst (run release-34a1c06).
+
 Stop on non-convergence
 -----------------------
 
@@ -177,4 +199,4 @@ Not run
 - The setup repair and the single-load hold buffers, since no setup miss
   remained outside the scan_in paths, and ``repair_timing`` left no hold
   endpoint behind.
-- A second ECO round or an ECO on a database with a setup miss.
+- A second ECO round.

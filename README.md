@@ -93,7 +93,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, sign-off's lock, design, bench and mutant checks, the flow through global placement, early sign-off on the placed database, and the floorplan check |
+| `make ci` | the landing checks: model self-test, sign-off's lock, design, bench, coverage and mutant checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (23 minutes from a clean checkout, run ci-61ee839) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
@@ -129,21 +129,23 @@ committed.
   edits moved the detector's unit slack between +109 and +194 ps.
 - The power grid's core pitch is a hand estimate for 50,000 cells. Sign-off's
   static drop analysis, with typical-only SRAM power, is the only check of it.
-- The netlist switch simulation annotates delays as cell parameters (worst
-  arc at SS, best at FF, conditional arcs dropped), not by `$sdf_annotate`.
+- The netlist switch simulation runs the whole routed netlist with delays as
+  cell parameters (worst arc at SS, best at FF, conditional arcs dropped) and
+  checks beats and clock phases, not each report and offset word against the
+  reference model; only the bench and sign-off's zero-delay gate-level
+  simulation compare those words. The routed SDF is annotated by
+  `$sdf_annotate` on the clock path alone, since Icarus with the SDF of the
+  whole netlist did not finish in the time a check may take.
 - In the rate-switch run the second waiting report always reaches the port
   two `clk_fast` cycles after the first, because it already waits in the
   core-side buffer, so the sweep of `rpt_ready` around the stopped clock
   exercises the port stage's own hand-over only.
 - The bench check that catches control mutant 104 (one cycle of extra offset
   latency at half rate) has a margin of 0.28 cycles in the workload run.
-- The port budget of scan_in and scan_out in the functional modes (0.4 ns
-  against core_clk) is the project's own choice; the tester holds them there,
-  and the hold buffers added for mode shift make the two chain heads in the
-  clk_fe domain miss it (see the pending rows).
-- The clock tree below the mux root is the tree builder's, without the
-  planned M7 trunk and H-tree to four taps, and the fe and APB branches are
-  delayed to the core's mean for scan, which takes pclk's insertion to 394 ps.
+- The scan_in and scan_out gates are added where the chains are stitched, so
+  they are in the netlist and not in the RTL. Sign-off's configuration lists
+  the scan ports as inserted at layout, with `scan_en` and `scan_mode` held
+  at 0, so its comparisons with the RTL see functional use only.
 - Two general mutants survive as equivalent (a NAND input behind a tied-low
   enable and a lane clock gate held open); the second was reasoned from the
   RTL, not proved.
