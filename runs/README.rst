@@ -149,6 +149,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 9 Rect Only markers on M5 (clock_htree_net)
      - 96,951 cells at global route
+   * - release-67ead8c
+     - 67ead8c
+     - make signoff from a clean checkout, stopped in the ECO's routing (DRT-1231)
+     - -18.7 (extracted, before the ECO; -34.7 at global route)
+     - -46.7
+     - +26.4 (extracted)
+     - +5.9 full and half, -28.5 shift (extracted, before the ECO)
+     - 0
+     - 0 router violations at the route stage
+     - core_clk insertion 319.9 ps at SS, 216.1 ps at FF on the routed database (clock_report.tcl)
 
 Records
 -------
