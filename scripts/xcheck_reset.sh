@@ -26,6 +26,15 @@ rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json
       file=$XCHECK_RTL_DIR/$(basename "$file")
     fi
     [ -f "$file" ] || fail "missing RTL file $file"
+    # Icarus takes no struct member in a parameter value, so its copy of the file names the
+    # rate bit's reset by its position: half is the second field of config_t, bit width - 2
+    if grep -q 'CONFIG_RESET\.half' "$file"; then
+      awk '/typedef struct packed \{/ && !seen {n = 0; inside = 1; seen = 1; next} inside && /;/ {n++; if (n == 2 && $NF != "half;") bad = 1; if (n == 2) inside = 0} END {exit bad}' rtl/marsabit_pkg.sv \
+        || fail "half is not the second field of config_t, so the Icarus copy of $file would be wrong"
+      mkdir -p "$build/rtl"
+      sed 's/CONFIG_RESET\.half/CONFIG_RESET[$bits(config_t) - 2]/g' "$file" > "$build/rtl/$(basename "$file")"
+      file=$build/rtl/$(basename "$file")
+    fi
     echo "$file"
   done
   echo "tests/xcheck/xcheck_tb.sv"

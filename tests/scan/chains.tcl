@@ -4,7 +4,8 @@ set output $::env(SCAN_ARGS)
 read_db $database
 set block [ord::get_db_block]
 
-# Pins that carry a chain: a scan flop's SI, a lockup latch's D, a buffer's or inverter's A
+# Pins that carry a chain: a scan flop's SI, a lockup latch's D, a buffer's or inverter's A,
+# an input of a scan port's AND gate
 proc chain_sinks {net finish} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -14,8 +15,9 @@ proc chain_sinks {net finish} {
     set cell [$master getName]
     if {([regexp {^SDF[HL]x} $cell] && $pin eq "SI") || ([regexp {^DHL|^DLL} $cell] && $pin eq "D")} {
       lappend sinks $iterm
-    } elseif {[regexp {^(BUF|INV|HB)} $cell] && $pin eq "A"} {
-      # A buffer counts only if the chain goes on behind it
+    } elseif {([regexp {^(BUF|INV|HB)} $cell] && $pin eq "A") || ([regexp {^AND2} $cell] && $pin in {A B})} {
+      # A buffer counts only if the chain goes on behind it. The AND gates with scan_mode that
+      # the stitching puts after each scan_in and before each scan_out pass the chain in shift.
       set out [[$iterm getInst] findITerm Y]
       if {[$out getNet] ne "NULL" && ([llength [chain_sinks [$out getNet] $finish]] || [lsearch -exact [[$out getNet] getBTerms] $finish] >= 0)} {
         lappend sinks $iterm
