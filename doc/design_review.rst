@@ -118,10 +118,11 @@ Findings
        equal loads, both phases measured at the mux output.
      - mode-switch simulation on the routed netlist with delays, sign-off's
        pulse-width check
-     - open: the low phase at the mux output is 439.62 ps at SS and
-       443.23 ps at FF on the routed netlist with its delays (run
-       routed-b715fab, make switch-sim-netlist); sign-off's pulse-width
-       check passes
+     - open: the low phase at the mux output is 439.73 ps at SS and
+       443.34 ps at FF on the routed netlist with its delays, 439.746 and
+       443.356 ps with the routed SDF (run release-34a1c06, make
+       switch-sim-netlist); three matched designs missed too (see C5);
+       sign-off's pulse-width check passes
    * - B1
      - high
      - A mux chain of three non-inverting stages, a trunk and a stock tree
@@ -131,9 +132,11 @@ Findings
        340 ps, the port branch through a copy of the mux stage.
      - insertion and skew per domain after the clock tree and after routing,
        SS and FF, full and half
-     - open: core_clk insertion 359.6 ps at SS after routing (245.2 ps at
-       FF), skew 51.2 ps (run routed-b715fab, make clock-report); the M7
-       trunk and H-tree are not built
+     - closed for full and half: core_clk insertion 320.5 ps at SS and
+       216.5 ps at FF after routing, skew 47.8 and 31.1 ps, the other
+       domains within 350 ps and 80 ps (run release-34a1c06, make
+       clock-report); scan_clk in shift stays open at 386.5 ps with 153.6 ps
+       of skew at SS (signoff/pending)
    * - B2
      - medium
      - The per-cycle budget used an SLVT flop's clock-to-output, and two
@@ -281,7 +284,9 @@ cases and their fixes.
        port budgets and the crossing entry were dropped.
      - sign-off's slack and crossings checks in full and half, scan-shift,
        equivalence
-     - RESULT_C1
+     - closed: in run release-34a1c06 no scan port path is timed in full or
+       half, crossings passes 11 of 11 items and equivalence 6 of 6, and
+       scan-shift passes on its database (check of commit e63ab3b)
    * - C2
      - medium
      - The case analysis of the CORDIC bypass named ``u_regs.cfg[122]_reg``,
@@ -289,7 +294,9 @@ cases and their fixes.
      - ``CTRL.HALF``'s core copy is the flop of its own wrapper
        (``u_regs.u_rate_bit``), and the constraints name that instance's pin.
      - sign-off's sdc and constrained checks (every named object exists)
-     - RESULT_C2
+     - closed: in run release-34a1c06 sign-off's constrained check passes
+       and its sdc check finds every named object; its two failing sdc
+       items are the scan inputs' driver (C9)
    * - C3
      - high
      - ``scan_en`` reached 2,756 SE pins at up to 642 ps of slew at SS
@@ -299,7 +306,10 @@ cases and their fixes.
        fans out widely (``scan_en``, ``scan_mode``, the rate bit) is buffered
        by location, at most 24 sinks a leaf buffer and 8 a branch.
      - sign-off's electrical check on extracted parasitics in every mode
-     - RESULT_C3
+     - closed for the constant nets: none of the 49 slew misses of run
+       release-34a1c06 is on ``scan_en``, ``scan_mode`` or the rate bit;
+       electrical stays open on two data nets of the correlator
+       (signoff/pending)
    * - C4
      - high
      - Insertion delay from the clock pin was 359.6 ps (core), 371.2 ps
@@ -310,7 +320,11 @@ cases and their fixes.
        the tree builder below the taps, and shift-mode hold left to the
        lockup latches and hold repair instead of delaying whole branches.
      - make clock-report and port-skew at SS and FF
-     - RESULT_C4
+     - closed for full and half: core_clk 320.5 ps at SS and 216.5 ps at
+       FF, skew 47.8 and 31.1 ps, clk_fast 337.9 ps, clk_fe 201.3 ps, pclk
+       143.4 ps, port flops within 22.9 ps of the core mean (run
+       release-34a1c06); open in shift: scan_clk 386.5 ps at SS with
+       153.6 ps of skew
    * - C5
      - high
      - The routed mux's narrowest low phase is 439.62 ps at SS and
@@ -318,8 +332,9 @@ cases and their fixes.
      - Three matched designs timed (runs/mux_duty.rst). None meets 444 ps at
        SS, and the best adds 26.5 ps of insertion delay, so the mux was kept.
      - make switch-sim-netlist, with the routed SDF on the clock path
-     - open: best design 440.94 ps at SS, 444.41 ps at FF (run mux-duty);
-       the ``clk_fast`` port buffer alone costs 2.66 ps at SS
+     - open: 439.73 ps at SS and 443.34 ps at FF in run release-34a1c06;
+       best design 440.94 ps at SS, 444.41 ps at FF (run mux-duty); the
+       ``clk_fast`` port buffer alone costs 2.66 ps at SS
    * - C6
      - medium
      - Hold missed by up to 4.0 ps at FF in full and half and 13.1 ps at FF
@@ -329,4 +344,42 @@ cases and their fixes.
        incremental routing of the changed nets and extraction again. It
        stops with an error when a pass does not converge.
      - sign-off's slack check
-     - RESULT_C6
+     - closed for hold: every hold item passes in every mode and corner in
+       run release-34a1c06; setup open at -13.0 ps at SS on 7 endpoints
+       after the ECO's routing (signoff/pending)
+   * - C7
+     - medium
+     - The trunk's non-default rule doubled the width on every layer, and
+       the detailed router left 9 Rect Only markers on M5 where the wide
+       H-tree met the vias down to the tap pins (run release-61ee839).
+     - Double spacing on every layer, double width on M6 and M7 only.
+     - detailed routing's marker count, sign-off's routing and drc checks
+     - closed: 0 router violations and routing and drc pass in run
+       release-34a1c06; core_clk insertion after routing 320.5 ps at SS,
+       against 321.4 ps with the wide rule on every layer
+   * - C8
+     - medium
+     - The ECO's routing of the changed nets alone stopped with DRT-1231
+       (a pin without access point) after 25 minutes (run release-67ead8c).
+     - The ECO's routing session removes every signal wire and routes again
+       on the global routes, and the ECO's hold margin rose from 5 to 8 ps.
+     - the ECO's marker count, sign-off's slack check
+     - open: routing passes with 0 markers and every hold item passes, but
+       setup read 25 ps worse after the reroute than on the ECO's estimates
+       (-13.0 ps, run release-34a1c06)
+   * - C9
+     - low
+     - With the functional scan port entries dropped (C1), no port entry
+       gave the driver that the constraints still set on ``scan_in`` in full
+       and half, and sign-off's sdc check failed there (run
+       release-34a1c06).
+     - A driver-only ``scan_in*`` entry for full and half, without a budget.
+     - ``signoff run --only sdc`` on the database of run release-34a1c06
+     - open: the sdc-only run on that database had not ended at this commit
+   * - C10
+     - low
+     - Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 of 13,806
+       pins, the lockup latches of scan chain 15 (run release-34a1c06).
+     - not traced yet
+     - sign-off's clocks check
+     - open

@@ -10,19 +10,21 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-Figures in this document are from run routed-b715fab.
+Figures in this document are from run release-34a1c06, the clean-checkout
+``make signoff`` of release 1.0.
 
-That run is the first whole sign-off of the frozen RTL, and it did not pass
-(see Open items). Every figure below names its source, and figures that rest
+That run did not sign the block off (see Open items). Every figure below names its source, and figures that rest
 on the SRAM macros' typical-only views are estimates (see Timing views and
 corners).
 
 Outline and pins
 ----------------
 
-The outline is fixed. The floorplan script derives the die from the
-synthesized area at 53% utilization over the core less the keep-out, and
-places the core with a 2.16 um margin.
+The outline is fixed at 192.24 um square, the size that gave the frozen
+netlist 53% starting utilization over the core less the keep-out (the
+specification, Die and utilization). The floorplan takes it as a fixed figure, places
+the core with a 2.16 um margin, and stops if the netlist would start above
+56%.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,7 @@ places the core with a 2.16 um margin.
    * - Pin spacing
      - at least 0.192 um apart, none within 2 um of a corner
 
-The die and core figures are sign-off's die and core areas of the run. The
+The die and core figures are sign-off's die and core areas. The
 keep-out is a quarter of the die side, rounded to the 0.432 um grid, and the
 pin ranges below are where the pin script allows each group on this die. The
 pin placer picks the position of each pin within its range, so the exact
@@ -124,7 +126,7 @@ extra M5 straps every 2.16 um over each macro.
      - 2.00%
      - sign-off check ir, limit 3%
    * - Power
-     - 73.4 mW
+     - 73.5 mW
      - sign-off's recorded figure
 
 The drop is judged at the typical corner (0.7 V) from the M7 straps down,
@@ -190,13 +192,15 @@ mux stage, so the demodulator side sees only ``clk_fast``.
 
 The mux's narrowest phase leaves almost nothing for duty-cycle error. The
 half period of ``clk_fast`` is 444.45 ps against a 444 ps minimum pulse, and
-on the routed netlist the low phase at the mux output is already 439.62 ps at
-SS and 443.23 ps at FF (switch simulation of the run, open). The SoC must
+on the routed netlist the low phase at the mux output is already 439.73 ps at
+SS and 443.34 ps at FF (switch simulation of the run, open). The SoC must
 deliver ``clk_fast`` at 50% duty cycle with as little distortion as its tree
 allows.
 
-Clock insertion from the pin, in mode ``full``, from the clock report and
-port-skew checks of the run:
+Clock insertion from the pin, from the clock report and port-skew checks of
+the run (nominal arrivals at the registers and SRAM clock pins, SPEF of the
+final database), in mode ``full``; mode ``half`` differs only in
+``core_clk``, by up to 3.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -206,20 +210,35 @@ port-skew checks of the run:
      - SS
      - FF
    * - ``core_clk`` insertion
-     - 359.6 ps
-     - 245.2 ps
-   * - ``clk_fast`` port flops insertion
-     - 371.2 ps
-     - within 350 ps
+     - 320.5 ps
+     - 216.5 ps
+   * - ``clk_fast`` insertion (port flops up to 327.9 and 215.3 ps)
+     - 337.9 ps
+     - 225.2 ps
+   * - ``clk_fe`` insertion
+     - 201.3 ps
+     - 128.3 ps
    * - ``pclk`` insertion
-     - 393.8 ps
-     - within 350 ps
+     - 143.4 ps
+     - 89.9 ps
    * - Skew within ``core_clk``
-     - 51.2 ps
-     - 39.8 ps
+     - 47.8 ps
+     - 31.1 ps
    * - Port flops against the core's mean arrival
-     - 35.5 ps
-     - 18.9 ps
+     - 22.9 ps
+     - 10.6 ps
+   * - ``scan_clk`` insertion in mode ``shift`` (open)
+     - 386.5 ps
+     - 246.0 ps
+   * - Skew within ``scan_clk`` in mode ``shift`` (open)
+     - 153.6 ps
+     - 94.5 ps
+
+The latest ``clk_fast`` sink is a lockup latch of scan chain 15. In mode
+``shift`` every tree hangs from ``scan_clk``, and the trees are aligned only
+at the ``clk_fe`` and ``pclk`` scan inputs, so its spread is that of all the
+trees together. Shift timing itself passes (sign-off's slack check in mode
+``shift``).
 
 Port budgets
 ------------
@@ -420,8 +439,8 @@ Scan
 ----
 
 The block has 16 scan chains of 861 or 862 flops with 15 lockup latches
-(scan-shift check of the run, which shifts a marker through every chain at SS
-and FF). The chains are stitched by location after placement. They take the
+(scan-shift check of commit e63ab3b on the run's database, which shifts a
+marker through every chain at SS and FF). The chains are stitched by location after placement. They take the
 clock trees in the order ``clk_fe``, ``core_clk``, ``pclk``, ``clk_fast`` port
 flops and the gated lane clocks, and a lockup latch (``DLLx1_ASAP7_75t_L`` on
 the launching tree, named ``scan_lockup_*``) sits at each change of tree. No
@@ -504,32 +523,32 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - -103.9 ps on two ``scan_in`` paths, every other path met
+     - -13.0 ps on 7 correlator paths (open), every other path met
    * - Setup WNS at SS, half
      - at least 0
-     - met
+     - +29.0 ps
    * - Hold WNS at FF, full and half
      - at least 0
-     - -4.0 ps (9 endpoints)
+     - +6.7 ps
    * - Hold WNS at FF, shift
      - at least 0
-     - -13.1 ps (18 endpoints)
+     - +3.9 ps
+
+The figures are the worst paths of sign-off's timing reports in the run.
 
 Open items
 ----------
 
-The run ended SIGNOFF FAIL. What is still open that matters to the SoC:
+The run ended with the checks below open, each a row of the pending list.
+What matters to the SoC:
 
-* Setup at SS in full misses by 103.9 ps from ``scan_in[0]`` and
-  ``scan_in[1]`` into the two chain heads in the ``clk_fe`` domain, against
-  the project's own 400 ps functional budget. Hold misses by up to 4.0 ps at
-  FF in full and half and 13.1 ps in shift. No ECO has run after routing.
-* ``scan_en`` reaches 2,756 SE pins with up to 642 ps of slew at SS against
-  320 ps (electrical check).
-* The ``core_clk`` insertion is 359.6 ps at SS against 350 ps, and ``pclk``
-  reaches 393.8 ps.
-* The clock mux's low phase on the routed netlist is 439.62 ps at SS against
+* Setup at SS in full misses by 13.0 ps on 7 paths inside the correlator
+  (lane 0's tap register into the products of lanes 3 and 4). The block is
+  not yet timed at 1.125 GHz at SS on those paths; no port path is involved.
+* Slew reaches 374 ps at SS against 320 ps on 49 pins of two data nets of
+  the correlator. No clock or port net is among them.
+* In mode ``shift``, ``scan_clk`` reaches the registers at up to 386.5 ps at
+  SS with 153.6 ps of skew. Shift timing passes in sign-off's slack check
+  (hold +2.8 ps at SS and +3.9 ps at FF).
+* The clock mux's low phase on the routed netlist is 439.73 ps at SS against
   444 ps (see Clocks).
-* The functional use of ``scan_out[0]`` from a ``clk_fe`` flop had no
-  crossing entry in that run. The entry has been added since, and a
-  crossings-only run on the same layout passes.

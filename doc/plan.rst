@@ -654,7 +654,7 @@ Lane count and cell count
 
 The planned size of the block is the measured one: 89,126 cells synthesized
 at ``LANES`` = 12 (82,107 without buffers), from the synthesis of the frozen
-RTL with the rate-bit wrapper (run routed-e2, see runs/). That is about 39,000
+RTL with the rate-bit wrapper (run release-34a1c06, see runs/). That is about 39,000
 cells (78%) more than the statement's estimate of 50,000. Sign-off holds the
 synthesized count to its ceiling of 100,000.
 

@@ -103,12 +103,13 @@ timer would count the driving cell into every arc of the model.
    * - Arc
      - SS
      - FF
-   * - ``clk_fast`` to ``rpt_valid``, 1.44 fF load
-     - 534.5 ps
-     - 323.4 ps
-   * - ``clk_fast`` insertion, ``max_clock_tree_path``
-     - 366.6 ps
-     - 240.4 ps
+   * - ``clk_fast`` to ``rpt_valid``, 1.44 fF load, later of rise and fall
+     - 466.9 ps
+     - 280.8 ps
+   * - ``clk_fast`` insertion, ``max_clock_tree_path``, later of rise and
+       fall
+     - 366.2 ps
+     - 226.1 ps
 
 Every functional port is timed against ``clk_fe``, ``clk_fast`` or
 ``pclk``, and the modes differ only in ``core_clk`` and the constraints
@@ -175,15 +176,17 @@ or warning fails it.
        parasitics, no reference to the sign-off tool, no warning while the
        SDC is read
 
-The SPEF leaves out 1,433 drivers, and every one of them drives a net
-without a load. These are the adder signals that the RTL keeps (1,318), the
-dummy loads of the clock tree (107), four buffers from placement repair whose
-loads later stages removed, two unused SRAM outputs and ``apb_paddr[1:0]``. The check fails on any driver without parasitics
-whose net has a load.
+The SPEF of run release-34a1c06 leaves out 1,446 drivers, and every one of
+them drives a net without a load. In run routed-b715fab, where they were
+sorted (1,433 then), these were the adder signals that the RTL keeps (1,318),
+the dummy loads of the clock tree (107), four buffers from placement repair
+whose loads later stages removed, two unused SRAM outputs and
+``apb_paddr[1:0]``; the 1,446 were not sorted again. The check fails on any
+driver without parasitics whose net has a load.
 
 The netlist sessions also report the worst slack, which matches sign-off's
-figures for the same layout (-103.9 ps of setup in ``full`` at SS, -4.0 and
--13.1 ps of hold at FF).
+figures for the same layout (-13.0 ps of setup in ``full`` at SS, TNS
+-33.0 ps; every hold item met).
 
 .. list-table::
    :header-rows: 1
@@ -194,17 +197,18 @@ figures for the same layout (-103.9 ps of setup in ``full`` at SS, -4.0 and
      - Hold WNS
      - Setup TNS
    * - ``full_ss``
-     - -103.94 ps
-     - 20.25 ps
-     - -191.63 ps
+     - -13.03 ps
+     - 29.41 ps
+     - -32.95 ps
    * - ``half_ff``
-     - 151.08 ps
-     - -4.05 ps
+     - 217.93 ps
+     - 6.70 ps
      - 0
    * - ``shift_ff``
-     - 4,509.99 ps
-     - -13.11 ps
+     - 4,461.00 ps
+     - 3.92 ps
      - 0
 
-These figures and the arcs above come from the views of the routed-b715fab
-layout, which passed every check.
+These figures and the arcs above come from the views of run
+release-34a1c06, built by its ``make views``, which passed every check of
+``make views-check`` (lef, physical, lib, full_ss, half_ff, shift_ff).

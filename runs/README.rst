@@ -159,6 +159,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations at the route stage
      - core_clk insertion 319.9 ps at SS, 216.1 ps at FF on the routed database (clock_report.tcl)
+   * - release-34a1c06
+     - 34a1c06
+     - make signoff from a clean checkout (release 1.0), whole sign-off, views and own checks
+     - -13.0 (extracted, 7 endpoints)
+     - -33.0
+     - +29.0
+     - +6.7 (shift +3.9)
+     - 0
+     - 0 router violations, DRC passes
+     - 97,492 cells, 13,480.4 um2; SIGNOFF FAIL (clocks, sdc failed; electrical, slack open)
 
 Records
 -------
@@ -179,6 +189,9 @@ Records
   insertion and skew by domain before and after.
 * eco.rst: the ECO on the routed database as a default stage (run
   eco-5ed3ae3 on the routed database of routed-b715fab).
+* closure.rst: the closure of run routed-b715fab's misses, the trunk rule
+  and ECO routing findings of runs release-61ee839 and release-67ead8c, and
+  the release run release-34a1c06 with its sign-off and own checks.
 * Review rows: O1, O2, O4, L2, L3, L4, S1, S2, S3 and S5 were closed by the
   bench runs of run function (9f4b2f6, all twelve pass); O3 by the
   correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24

@@ -81,6 +81,239 @@ all of them on its estimates before routing.
 Release run
 -----------
 
-The clean-checkout ``make signoff`` at the final commit has not yet been
-recorded here; its verdict and figures go in this section when it ends.
+Run release-34a1c06 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+checkout of commit 34a1c06, with an empty build folder and 8 threads. The
+flow took 2 hours to GDS (place_global 846 s, route_detail 2,239 s, the ECO's
+routing 2,274 s), and ``signoff run -j 8`` ran beside the views and the own
+checks. It wrote runs/signoff.csv, which the signoff command generates with
+``--record``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 89,126 cells, 82,107 without buffers, 13,791 flops, 9 macros
+   * - Repair after the tree (placement parasitics)
+     - setup +35.1 ps at SS in full, +37.8 ps in half; hold met with 10 ps
+       in every mode
+   * - Global route
+     - no overflow; setup -34.7 ps on 13 endpoints on the routed estimate
+   * - Detailed route
+     - 0 router violations
+   * - ECO (extracted before, estimates after)
+     - shift hold -28.5 ps on 177 endpoints to +8.0 ps; half met; full
+       setup -18.7 ps on 7 endpoints to +11.9 ps
+   * - ECO routing, every signal net again
+     - 0 router violations; full setup -13.0 ps on 7 endpoints extracted,
+       hold +6.7 ps
+   * - Final
+     - 97,492 cells, 13,480.4 um2 of cells, 53.5% utilization over the core
+       less the keep-out
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, bench, coverage, lvs, equiv, grid,
+         power, crossings, parasitics, corners, ir, macros, gatesim, exceptions,
+         constrained, routing, drc, rtl, mutants, goals
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults,
+         record (16 figures were written to runs/signoff.csv, not compared)
+   FAIL  clocks       24 of 27 items passed
+         fail slew/full/TT: 61.482 ps (at most 60), scan_lockup_15_2/CLK; 6 of 13806 pins over
+         (and alike in half and shift)
+   FAIL  sdc          31 of 33 items passed
+         fail driver/full: scan_in[0], scan_in[10], scan_in[11] and 13 more: driven by
+         BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver (and alike in half)
+   OPEN  electrical   10 of 19 items passed
+         fail slew/full/SS: 49 pins over; worst _152774_/A2 0.3736 ns (at most 0.32)
+         (and alike at TT and FF and in half and shift; FF 0.3927 ns)
+   OPEN  slack        53 of 54 items passed
+         fail setup/full/SS: -0.013034 ns (at least 0),
+         u_xcorr.g_lane[0].u_lane.tap_q[1]_reg/QN to u_xcorr.g_lane[3].u_lane.product_qq[10]_reg/D;
+         7 of 28514 endpoints miss, by 0.03295 ns in all
+   SIGNOFF FAIL marsabit_sync (not signed off): 24 passed; failed: clocks, sdc; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two checks on the pending list were open under the rows of run
+routed-b715fab, whose reasons no longer described the misses; the rows now
+give this run's figures. Worst slack by mode and corner, in ps: setup
+-13.0 (full SS), +29.0 (half SS), +217.3 (full and half FF); hold +29.4
+(full and half SS), +6.7 (full and half FF), +28.2 (shift SS), +3.9
+(shift FF). The static drop is 1.84% on VDD and 2.00% on VSS, power
+73.5 mW, DRC found no violation on the 80 windows drawn (19,778 markers in
+the 15 rules that stock blocks break too), and LVS passes with the macros as
+black boxes. Mutants: 28 of 30 and 20 of 20 caught; coverage 99.8% of
+lines and 99.7% of branches.
+
+The sdc miss came from the closure's own change: the functional scan port
+entries were dropped from the configuration, but the constraints still give
+``scan_in`` the tester's driver in full and half. The configuration now
+has a driver-only ``scan_in*`` entry for those modes (no budget), and
+``signoff run --only sdc`` on this run's database had not ended at this
+commit.
+The clock slew miss, by 1.5 ps at TT on the lockup latches of chain 15,
+was not traced further in this session.
+
+
+Own checks
+~~~~~~~~~~
+
+As ``make signoff`` ran them, in short:
+
+.. code-block:: text
+
+   FAIL xcheck: Icarus cannot build the RTL (rtl/register_file.sv:330: a hierarchical
+        reference (CONFIG_RESET.half) is not allowed in a constant expression)
+   PASS clock_report full SS, full FF, half SS, half FF
+   FAIL clock_report shift SS: scan_clk insertion 386.5 ps over the specification's 350 ps;
+        scan_clk skew 153.6 ps over the specification's 80 ps
+   FAIL clock_report shift FF: scan_clk skew 94.5 ps over the specification's 80 ps
+   PASS port_skew full SS: port flops within 22.9 ps of the core mean (at most 80 ps)
+   PASS port_skew full FF: port flops within 10.6 ps of the core mean (at most 80 ps)
+   PASS cell_mix: SLVT share 1.2% within 25%, utilization 53.5%
+   PASS switch-sim rtl: eight switches, no core_clk phase under 444 ps, no beat lost
+   FAIL switch-sim netlist: narrowest low 439.73 ps at SS, 443.34 ps at FF
+        (439.746 and 443.356 ps with the routed SDF on the clock path)
+   FAIL scan-shift: chains not stitched in final (0 chain loads on scan_in[0])
+   views: make views and views-check pass (lef, physical, lib, full_ss, half_ff, shift_ff)
+
+Two of these failures were faults of the checks, not of the design. Icarus
+refuses the rate bit's parameter ``CONFIG_RESET.half``, and the xcheck bench
+had not been built since the wrapper came in; it now builds an Icarus copy
+of the register file that names the bit by its position, with a guard that
+fails if ``half`` is no longer the second field. The chain trace stopped at
+the AND gates that the stitching now puts after each ``scan_in``; it now
+passes them. With both mended (commit e63ab3b), on the run's database and
+RTL:
+
+.. code-block:: text
+
+   PASS xcheck: control outputs known after reset (9,537 samples, 0 unknown)
+   PASS scan-shift: every chain of final shifts its marker through at SS and FF
+        (16 chains of 861 or 862 flops, 15 lockup latches)
+
+Clock insertion and skew after routing, nominal arrivals from the final
+SPEF (make clock-report, port-skew), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Insertion SS
+     - Insertion FF
+     - Skew SS
+     - Skew FF
+   * - core_clk, full
+     - 320.5
+     - 216.5
+     - 47.8
+     - 31.1
+   * - core_clk, half
+     - 323.6
+     - 218.7
+     - 47.8
+     - 31.1
+   * - clk_fast
+     - 337.9
+     - 225.2
+     - 21.5
+     - 20.0
+   * - clk_fe
+     - 201.3
+     - 128.3
+     - 9.0
+     - 8.9
+   * - pclk
+     - 143.4
+     - 89.9
+     - 3.1
+     - 3.4
+   * - scan_clk, shift
+     - 386.5
+     - 246.0
+     - 153.6
+     - 94.5
+
+Port flops against the core mean, full mode, by port path (worst, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Port flops
+     - Core flops
+     - SS
+     - FF
+   * - report handshake
+     - 2
+     - 1
+     - +17.0
+     - +5.0
+   * - report data
+     - 62
+     - 63
+     - +27.3
+     - +13.7
+   * - offset handshake
+     - 2
+     - 1
+     - +24.5
+     - +11.1
+   * - offset word
+     - 24
+     - 21
+     - +27.1
+     - +13.4
+   * - acknowledge to core
+     - 1
+     - 64
+     - +18.9
+     - +6.8
+
+Mode switch on the routed netlist with delays (make switch-sim-netlist), two
+switches under traffic at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Narrowest high
+     - Narrowest low
+     - Narrowest low, routed SDF
+     - Beats sent and counted
+   * - SS
+     - 449.16 ps
+     - 439.73 ps
+     - 439.746 ps
+     - 829 and 829
+   * - FF
+     - 445.56 ps
+     - 443.34 ps
+     - 443.356 ps
+     - 829 and 829
+
+The RTL run (eight switches) gave 444.45 ps for both phases and 2,739 beats
+sent and counted.
+
+What is left
+~~~~~~~~~~~~
+
+* Setup in full at SS, -13.0 ps on 7 endpoints, from lane 0's tap register
+  into the product registers of lanes 3 and 4. The ECO repaired them on its
+  estimates to +11.9 ps, and the routing session then routed every signal
+  net again, clock nets included. How much of the 25 ps the clock nets'
+  new routes account for and how much the placement estimates of the
+  repaired nets do was not measured.
+* Slew on two wide data nets of the correlator, up to 374 ps at SS and
+  393 ps at FF on 49 pins (``net5188``, a placement buffer BUFx6f driving 58
+  loads spread over 74 um, and one other). The design repair before the
+  tree passed them on placement parasitics, and the ECO repairs only timing.
+* scan_clk in mode shift: 386.5 ps of insertion and 153.6 ps of skew at SS.
+  The shift alignment added one buffer each at the fe and APB scan inputs
+  (means 370.3 and 316.2 ps against the core's 390.0 ps, placement
+  estimates), so the trees still spread in shift. Shift timing passes.
+* The mux's low phase (findings L5 and S4), as before.

@@ -2,16 +2,16 @@ name,figure,value
 marsabit_sync,bench_offset_latency_cycles,24.28
 marsabit_sync,bench_pairs_per_us,640
 marsabit_sync,bench_report_latency_ns,3762.4
-marsabit_sync,cell_area_um2,13409.1
+marsabit_sync,cell_area_um2,13480.4
 marsabit_sync,core_area_um2,35313.9
 marsabit_sync,die_area_um2,36956.2
-marsabit_sync,excepted_endpoints,2178
+marsabit_sync,excepted_endpoints,2166
 marsabit_sync,exceptions,30
-marsabit_sync,hold_slack_ns,-0.013112
+marsabit_sync,hold_slack_ns,0.00392
 marsabit_sync,max_delays_ns,4.2292
 marsabit_sync,period_ns,0.8889
-marsabit_sync,power_mw,73.4491
-marsabit_sync,setup_slack_ns,-0.103871
-marsabit_sync,synth_cells,89098
-marsabit_sync,timed_endpoints,85996
-marsabit_sync,wire_length_um,504300
+marsabit_sync,power_mw,73.483
+marsabit_sync,setup_slack_ns,-0.013034
+marsabit_sync,synth_cells,89117
+marsabit_sync,timed_endpoints,85932
+marsabit_sync,wire_length_um,512192

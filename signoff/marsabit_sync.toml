@@ -68,6 +68,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan inputs in full and half: scan_mode gates them, so they have no path and no budget
+# there, and the SDC gives them only the tester's driver. Without this entry sign-off's sdc
+# check failed in run release-34a1c06 (driver/full, driver/half: no [[timing.port]] gives it).
+[[timing.port]]
+name = "scan_in*"
+modes = ["full", "half"]
+driver = "BUFx2_ASAP7_75t_R"
+
 # SRAM macros with the project's own simulation models
 [[macro]]
 name = "fakeregfile_128x64"

@@ -12,10 +12,12 @@ flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 
 ![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Routed layout of run routed-b715fab (192.24 x 192.24 um), M4 red, M5 green,
-M6 blue, M7 yellow; the PLL keep-out is the empty square at the northeast
-corner and the nine macros show as the dense M4 and M5 areas in the west
-and centre. The placement by unit is in doc/images/placed.png.*
+*Routed layout of run release-34a1c06 (192.24 x 192.24 um), drawn from its
+GDS by scripts/routed_picture.py: M4 red, M5 green, M6 blue, M7 yellow. The
+PLL keep-out is the square at the northeast corner that only the M6 and M7
+straps cross, and the nine macros show as the dense M5 and M6 areas in the
+west and centre. The placement by unit (an earlier run) is in
+doc/images/placed.png.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review findings with
@@ -24,64 +26,106 @@ their records are in [runs/](runs/).
 
 ## Status
 
-**Not signed off.** The full-size design is routed and streamed to GDS from
-the frozen RTL, and the first whole `signoff` run in the three modes is
-recorded (run routed-b715fab, runs/signoff_routed.rst). Its verdict was
-SIGNOFF FAIL: 25 checks passed, crossings and electrical failed, and slack is open. The RTL is frozen at commit 1b5bbe7 (doc/plan.rst, RTL freeze).
-Layout figures are from the flow of commit b715fab run to GDS (with the ECO
-stage off, as the default of commit 767c869 now has it), sign-off figures
-from the whole run on that layout, and bench figures from the same run.
+**Not signed off.** Release 1.0 is routed, streamed to GDS and run through
+the whole `signoff` in the three modes from a clean checkout. The verdict was
+SIGNOFF FAIL: 24 checks passed; clocks (clock-pin slew at TT, 61.5 ps
+against 60 ps on 6 pins) and sdc (no port entry giving the scan inputs'
+driver in full and half) failed; electrical (slew on two wide data nets of
+the correlator) and slack (setup by 13.0 ps at SS on 7 endpoints) were open
+on the pending list. Of the project's own checks, clock-report (scan_clk in
+mode shift) and switch-sim-netlist (the clock mux's low phase, findings L5
+and S4) fail. The sdc miss is mended in the configuration since (see Open).
+
+Release 1.0 is this commit. Its figures come from run release-34a1c06: one
+`make signoff SIGNOFF_ARGS=--record` of a clean checkout of commit 34a1c06
+(empty build folder, 8 threads), recorded in runs/closure.rst and
+runs/signoff.csv. The RTL, constraints and flow of this commit are those of
+34a1c06; the commits after it change documents, records and comments, two
+own checks (xcheck and the scan chain trace, commit e63ab3b) and the
+sign-off configuration's driver entry for `scan_in` in full and half. The
+hand-off views (doc/views.rst) are built by that run's `make views` and are
+not committed.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants and
-coverage (in CI), the flow from synthesis to GDS with scan stitching, clock
-tree, repair in every mode, routing without router violations and fill, the
-floorplan check, crossings and structure entries, and the own checks for
-scan shift, four-state reset, port-flop skew and the cell mix, which pass.
-In that run sign-off passed design, bench, coverage, mutants, structure,
-equivalence and RTL comparison, gate-level simulation, placement, grid,
-macros, routing, parasitics, corners, power, static IR drop (2.0%), DRC, LVS,
-clocks, SDC, constraints and exceptions, and the three bench figures.
+coverage (in CI), the flow from synthesis to GDS with scan stitching (scan
+ports gated by `scan_mode`), the constant nets buffered by location, the
+clock trunk and H-tree, repair in every mode, routing, the ECO on the
+extracted parasitics in every mode, fill, final views and GDS, the hand-off
+views and their smoke test, and the own checks listed in the table below.
+In run release-34a1c06 sign-off passed lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, power, ir, drc, lvs, corners, parasitics, constrained,
+exceptions and goals. Antenna (the kit has no antenna rules), frozen,
+rebuilt, levels and faults had nothing to judge, and record wrote its 16
+figures to runs/signoff.csv without comparing them. The own
+checks port-skew, cell-mix, switch-sim-rtl, xcheck and scan-shift pass;
+xcheck and scan-shift failed in that run on faults of the checks themselves
+(Icarus refused the rate bit's parameter; the chain trace stopped at the
+scan ports' new AND gates), were mended in commit e63ab3b and pass when run
+again on that run's database.
 
 Open, each with its figure in signoff/pending:
 
-- Setup at SS in full mode misses by 103.9 ps on two paths, scan_in into
-  the SI pins of the two chain heads in the clk_fe domain, and hold misses by
-  up to 4.0 ps (full and half, FF) and 13.1 ps (shift, FF) on a few
-  endpoints. No ECO has run after routing (sign-off check slack).
-- The scan-enable tree reaches 2,756 SE pins at up to 642 ps of slew against
-  320 ps (electrical).
-- One crossing, the functional use of scan_out[0] from a clk_fe flop, had no
-  entry in that run (crossings). The configuration now lists it, and a
-  crossings-only run on the same layout passes (12 of 12 items).
-- Insertion delay from the clock pin: core_clk 359.6 ps at SS against 350 ps,
-  without the planned M7 trunk and H-tree (finding B1).
-- The clock mux's low phase on the routed netlist is 439.62 ps at SS and
-  443.23 ps at FF against 444 ps (findings L5 and S4).
-- The cell count, 96,452 routed against a plan of 50,000.
+- Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 of 13,806 clock
+  pins in every mode (sign-off check clocks), the worst on
+  `scan_lockup_15_2`, a lockup latch of scan chain 15 and the latest
+  `clk_fast` sink. Not yet traced to its driver.
+- Sign-off's sdc check failed in full and half because no port entry gave
+  the driver that the constraints set on `scan_in` once the functional scan
+  port entries had gone. The configuration now has a driver-only entry for
+  `scan_in*` in full and half; `signoff run --only sdc` on the database of
+  run release-34a1c06 has not ended at this commit. A whole run with it is
+  open.
+- Setup at SS in mode full misses by 13.0 ps on 7 endpoints (TNS -33.0 ps),
+  from lane 0's tap register into the products of lanes 3 and 4 of the
+  correlator (sign-off check slack). The ECO took them to +11.9 ps on its
+  estimates and then routed every net again, clock nets included; extracted,
+  they read 25 ps worse. How much of that the rerouted clock nets and how
+  much the estimates of the repaired nets account for was not measured. Hold
+  passes in every mode and corner.
+- Slew reaches 374 ps at SS and 393 ps at FF against 320 ps on 49 pins of two
+  wide data nets of the correlator, in every mode (electrical). The design
+  repair saw them within the limit on placement parasitics, and the ECO
+  repairs timing only.
+- In mode shift, scan_clk reaches the registers at up to 386.5 ps at SS with
+  153.6 ps of skew (94.5 ps of skew at FF), against 350 ps and 80 ps
+  (clock-report). The trees are aligned only at the fe and APB scan inputs.
+  Every functional domain meets both limits (finding B1 closed).
+- The clock mux's narrowest low phase on the routed netlist is 439.73 ps at SS
+  and 443.34 ps at FF against 444 ps (switch-sim-netlist, findings L5 and
+  S4). Three matched mux designs were timed (runs/mux_duty.rst); the best,
+  440.94 ps at SS, also misses, and the port buffer of `clk_fast` alone
+  costs 2.66 ps.
+- The netlist switch simulation with delays compares beats and clock phases,
+  not each report and offset word against the reference model (see Known
+  weaknesses).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | routed-b715fab (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (half rate), 23.56 (full) | routed-b715fab (bench) |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | routed-b715fab (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | routed-b715fab (mutants) |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | routed-b715fab (coverage) |
-| Setup WNS at SS, extracted | at least 0 | -103.9 ps in full (two scan_in paths; every other path met), met in half | routed-b715fab (slack) |
-| Hold WNS, extracted, every mode and corner | at least 0 | -4.0 ps at FF in full and half (9 endpoints), -13.1 ps at FF in shift (18 endpoints) | routed-b715fab (slack) |
-| Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | routed-b715fab (ir) |
-| DRC and LVS | no error beyond a stock block's | 0 DRC violations on the 80 windows drawn; LVS passes (macros as black boxes) | routed-b715fab (drc, lvs) |
-| Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | routed-b715fab (cell-mix) |
-| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | routed-b715fab |
-| SLVT share of cells | at most 25% | 1.5% | routed-b715fab (cell-mix) |
-| Cells | about 50,000 (sign-off allows 100,000) | 96,452 routed (89,107 synthesized, 82,090 without buffers) | routed-b715fab |
-| Insertion delay from the clock pin | at most 350 ps | core_clk 359.6 ps at SS (245.2 at FF); pclk 393.8 ps, port flops 371.2 ps at SS | routed-b715fab (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 51.2 ps at SS, 39.8 ps at FF | routed-b715fab (clock-report) |
-| Port-flop skew against the core mean, full mode | at most 80 ps | 35.5 ps at SS, 18.9 ps at FF | routed-b715fab (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.62 ps at SS and 443.23 ps at FF on the routed netlist | routed-b715fab (switch-sim-rtl, switch-sim-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | routed-b715fab (scan-shift) |
-| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | routed-b715fab (xcheck) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF FAIL (crossings, electrical; slack open) | routed-b715fab |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-34a1c06 (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (half rate), 23.56 (full) | release-34a1c06 (bench) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-34a1c06 (bench) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | release-34a1c06 (mutants) |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-34a1c06 (coverage) |
+| Setup WNS at SS, extracted | at least 0 | -13.0 ps in full (7 endpoints, TNS -33.0 ps); +29.0 ps in half | release-34a1c06 (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | met in every mode and corner, worst +3.9 ps (shift, FF) | release-34a1c06 (slack) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | slew up to 374 ps at SS against 320 ps on 49 pins of two data nets; load and fanout met | release-34a1c06 (electrical) |
+| Clock-pin slew at TT | at most 60 ps | 61.5 ps on 6 of 13,806 pins (scan_lockup_15_2) | release-34a1c06 (clocks) |
+| Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | release-34a1c06 (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the 80 of 400 windows that the deck drew (19,778 markers in the 15 rules that stock blocks break too, not judged); LVS passes (macros as black boxes) | release-34a1c06 (drc, lvs) |
+| Utilization over the core less the keep-out | 53% at the start | 53.5% after routing | release-34a1c06 (cell-mix) |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-34a1c06 |
+| SLVT share of cells | at most 25% | 1.2% | release-34a1c06 (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 97,492 routed (89,126 synthesized, 82,107 without buffers) | release-34a1c06 |
+| Insertion delay from the clock pin, full and half | at most 350 ps | core_clk 320.5 ps at SS (216.5 at FF); clk_fast 337.9 ps (port flops up to 327.9), clk_fe 201.3, pclk 143.4 ps at SS | release-34a1c06 (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 386.5 ps at SS, 246.0 ps at FF | release-34a1c06 (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 47.8 ps at SS, 31.1 ps at FF; scan_clk in shift 153.6 ps at SS, 94.5 ps at FF | release-34a1c06 (clock-report) |
+| Port-flop skew against the core mean, full mode | at most 80 ps | 22.9 ps at SS, 10.6 ps at FF | release-34a1c06 (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.73 ps at SS and 443.34 ps at FF on the routed netlist | release-34a1c06 (switch-sim-rtl, switch-sim-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | scan-shift of commit e63ab3b on the database of release-34a1c06 |
+| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | xcheck of commit e63ab3b on the RTL of release-34a1c06 |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF FAIL (clocks, sdc failed; electrical, slack open) | release-34a1c06 |
 
 ## Building and testing
 
@@ -146,6 +190,14 @@ committed.
   they are in the netlist and not in the RTL. Sign-off's configuration lists
   the scan ports as inserted at layout, with `scan_en` and `scan_mode` held
   at 0, so its comparisons with the RTL see functional use only.
+- The ECO's routing session removes every signal wire and routes the whole
+  block again (2,274 s on 8 threads in run release-34a1c06), because routing
+  only the changed nets stopped on a pin without access point (DRT-1231) in
+  run release-67ead8c. The reroute also moved the setup slack of 7 paths by
+  25 ps against the ECO's estimates.
+- The netlist of run release-34a1c06 was not re-timed after the sign-off
+  configuration's `scan_in*` driver entry was added; the entry changes only
+  what sign-off's sdc check reads, not the constraints or the flow.
 - Two general mutants survive as equivalent (a NAND input behind a tied-low
   enable and a lane clock gate held open); the second was reasoned from the
   RTL, not proved.
