@@ -375,7 +375,8 @@ cases and their fixes.
        release-34a1c06).
      - A driver-only ``scan_in*`` entry for full and half, without a budget.
      - ``signoff run --only sdc`` on the database of run release-34a1c06
-     - open: the sdc-only run on that database had not ended at this commit
+     - closed: sdc passes 33 of 33 items on that database (run
+       sdc-only-34a1c06); a whole run with the entry is open
    * - C10
      - low
      - Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 of 13,806

@@ -153,8 +153,8 @@ The sdc miss came from the closure's own change: the functional scan port
 entries were dropped from the configuration, but the constraints still give
 ``scan_in`` the tester's driver in full and half. The configuration now
 has a driver-only ``scan_in*`` entry for those modes (no budget), and
-``signoff run --only sdc`` on this run's database had not ended at this
-commit.
+``signoff run --only sdc`` on this run's database passes (33 of 33 items,
+run sdc-only-34a1c06).
 The clock slew miss, by 1.5 ps at TT on the lockup latches of chain 15,
 was not traced further in this session.
 
