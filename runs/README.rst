@@ -169,6 +169,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations, DRC passes
      - 97,492 cells, 13,480.4 um2; SIGNOFF FAIL (clocks, sdc failed; electrical, slack open)
+   * - sdc-only-34a1c06
+     - be3360e (configuration), database of release-34a1c06
+     - signoff run --only sdc
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - sdc 33 of 33 items with the scan_in driver entry for full and half
 
 Records
 -------

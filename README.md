@@ -75,9 +75,8 @@ Open, each with its figure in signoff/pending:
   the driver that the constraints set on `scan_in` once the functional scan
   port entries had gone. The configuration now has a driver-only entry for
   `scan_in*` in full and half; `signoff run --only sdc` on the database of
-  run release-34a1c06 passes (33 of 33 items, run sdc-only-34a1c06). A whole
-  run with it is
-  open.
+  run release-34a1c06 passes (33 of 33 items, run sdc-only-34a1c06). A
+  whole run with it is open.
 - Setup at SS in mode full misses by 13.0 ps on 7 endpoints (TNS -33.0 ps),
   from lane 0's tap register into the products of lanes 3 and 4 of the
   correlator (sign-off check slack). The ECO took them to +11.9 ps on its
