@@ -381,6 +381,9 @@ cases and their fixes.
      - low
      - Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 of 13,806
        pins, the lockup latches of scan chain 15 (run release-34a1c06).
-     - not traced yet
+       One leaf net of the port clock tree reaches both report flops on the
+       east edge and the reset capture flops at the north edge, about 90 um
+       apart.
+     - not tried yet (a leaf of their own for the reset capture flops)
      - sign-off's clocks check
      - open

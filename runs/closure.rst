@@ -155,8 +155,12 @@ entries were dropped from the configuration, but the constraints still give
 has a driver-only ``scan_in*`` entry for those modes (no budget), and
 ``signoff run --only sdc`` on this run's database passes (33 of 33 items,
 run sdc-only-34a1c06).
-The clock slew miss, by 1.5 ps at TT on the lockup latches of chain 15,
-was not traced further in this session.
+The clock slew miss, by 1.5 ps at TT, is on one leaf net of the port clock
+tree, ``clknet_3_5__leaf_port_clk``: its BUFx12 at (169.0, 127.4) um drives
+three report flops on the east edge and, about 90 um away at the north edge,
+the reset capture flops (``u_resets``) and ``scan_lockup_15_2``. The tree
+builder's clustering (40 um diameter) put the two groups on one leaf; a fix
+was not tried in this session.
 
 
 Own checks

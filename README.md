@@ -70,7 +70,9 @@ Open, each with its figure in signoff/pending:
 - Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 of 13,806 clock
   pins in every mode (sign-off check clocks), the worst on
   `scan_lockup_15_2`, a lockup latch of scan chain 15 and the latest
-  `clk_fast` sink. Not yet traced to its driver.
+  `clk_fast` sink. One leaf net of the port clock tree reaches both three
+  report flops on the east edge and the reset capture flops with that latch
+  at the north edge, about 90 um apart.
 - Sign-off's sdc check failed in full and half because no port entry gave
   the driver that the constraints set on `scan_in` once the functional scan
   port entries had gone. The configuration now has a driver-only entry for
