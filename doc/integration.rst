@@ -331,7 +331,7 @@ bench figures of the run (workload run on RTL) are:
    * - Offset word at ``ofs_valid``, in core cycles from the ``clk_fe`` edge
        that accepts the last beat of the last estimate frame
      - at most 27
-     - 23.56 at full rate, 24.28 at half rate
+     - 24.28 (sign-off's bench figure in the run)
    * - Report at ``rpt_valid``, from the ``clk_fe`` edge that accepts the
        last beat of capture frame 31
      - at most 4,000 ns

@@ -36,7 +36,7 @@ on the pending list. Of the project's own checks, clock-report (scan_clk in
 mode shift) and switch-sim-netlist (the clock mux's low phase, findings L5
 and S4) fail. The sdc miss is mended in the configuration since (see Open).
 
-Release 1.0 is this commit. Its figures come from run release-34a1c06: one
+Release 1.0 is the commit tagged v1.0, on main. Its figures come from run release-34a1c06: one
 `make signoff SIGNOFF_ARGS=--record` of a clean checkout of commit 34a1c06
 (empty build folder, 8 threads), recorded in runs/closure.rst and
 runs/signoff.csv. The RTL, constraints and flow of this commit are those of
@@ -106,7 +106,7 @@ Open, each with its figure in signoff/pending:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-34a1c06 (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (half rate), 23.56 (full) | release-34a1c06 (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (the bench's workload run) | release-34a1c06 (bench) |
 | Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-34a1c06 (bench) |
 | Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | release-34a1c06 (mutants) |
 | Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-34a1c06 (coverage) |
