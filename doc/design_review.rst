@@ -308,8 +308,9 @@ cases and their fixes.
      - sign-off's electrical check on extracted parasitics in every mode
      - closed for the constant nets: none of the 49 slew misses of run
        release-34a1c06 is on ``scan_en``, ``scan_mode`` or the rate bit;
-       electrical stays open on two data nets of the correlator
-       (signoff/pending)
+       the two data nets of the correlator over the limit there are mended
+       by the ECO's slew repair (sign-off's electrical check passes in run
+       eco2-34a1c06 on the same routed database)
    * - C4
      - high
      - Insertion delay from the clock pin was 359.6 ps (core), 371.2 ps
@@ -345,8 +346,9 @@ cases and their fixes.
        stops with an error when a pass does not converge.
      - sign-off's slack check
      - closed for hold: every hold item passes in every mode and corner in
-       run release-34a1c06; setup open at -13.0 ps at SS on 7 endpoints
-       after the ECO's routing (signoff/pending)
+       run release-34a1c06; setup -13.0 ps there after the ECO's routing,
+       and +4.4 ps with the clock wires kept (run eco2-34a1c06, on the same
+       routed database; a clean-checkout run is open)
    * - C7
      - medium
      - The trunk's non-default rule doubled the width on every layer, and
@@ -364,9 +366,11 @@ cases and their fixes.
      - The ECO's routing session removes every signal wire and routes again
        on the global routes, and the ECO's hold margin rose from 5 to 8 ps.
      - the ECO's marker count, sign-off's slack check
-     - open: routing passes with 0 markers and every hold item passes, but
-       setup read 25 ps worse after the reroute than on the ECO's estimates
-       (-13.0 ps, run release-34a1c06)
+     - closed on the release database: with every wire removed, setup read
+       25 ps worse than on the ECO's estimates (-13.0 ps, run
+       release-34a1c06); with the clock nets' wires kept, 0 markers and
+       sign-off's slack check passes everywhere (+4.4 ps, run
+       eco2-34a1c06); a clean-checkout run is open
    * - C9
      - low
      - With the functional scan port entries dropped (C1), no port entry

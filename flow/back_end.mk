@@ -15,7 +15,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
 # Modes that the ECO repairs, one session each, the main mode last as in the repair steps.
-# If a mode needed a repair, the last session routes every signal net again on its global route.
+# If a mode needed a repair, the last session routes every signal net but the clock nets again on its global route.
 ECO_MODES ?= shift half full
 # One for each entry of repair_steps in flow/back_end.tcl
 REPAIR_STEPS := 0 1 2 3 4

@@ -102,13 +102,18 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   set destroyed 0
   foreach net [signal_nets $block] {
+    # Clock nets keep their wires, so that the clock arrivals that the repair timed stay as
+    # they were: in run release-34a1c06, with the clock nets routed again too, setup read
+    # 25 ps worse once extracted than on the repair's estimates; with them kept (run
+    # eco2-34a1c06, same database) it read +4.4 ps against +11.9 ps estimated.
+    if {[$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  log_line "route: $destroyed wires removed, every signal net routed again on its global route"
+  log_line "route: $destroyed wires removed, the signal nets but the clock nets routed again on their global routes"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   if {![design_is_routed]} {
@@ -157,13 +162,20 @@ log_line [slack_line "$mode before"]
 
 set setup_before [worst max]
 set hold_before [worst min]
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Mode full also mends slew and load on the extracted parasitics: in run release-34a1c06,
+# 49 pins of two wide data nets that the design repair had passed on placement parasitics
+# read up to 374 ps of slew at SS against 320 ps.
+if {$setup_before >= 0 && $hold_before >= 0 && $mode ne "full"} {
   log_line "$mode meets timing: no repair"
   exit
 }
 
 global_route -start_incremental
 lassign [netlist_snapshot $block] pins_before cells_before
+
+if {$mode eq "full"} {
+  repair_design -cap_margin $design_cap_margin
+}
 
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -max_passes 10

@@ -179,6 +179,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - sdc 33 of 33 items with the scan_in driver entry for full and half
+   * - eco2-34a1c06
+     - the ECO after tag v1.0, on the routed database of release-34a1c06
+     - ECO, fill, final views; sign-off's slack, electrical, clocks, routing and parasitics
+     - +4.4 (extracted)
+     - 0
+     - +30.7
+     - +7.9 (shift +2.6)
+     - \-
+     - 0 router violations
+     - slack and electrical pass; clocks fails (clock-pin slew 62.2 ps at TT)
 
 Records
 -------

@@ -182,6 +182,57 @@ the global routes that the repair sessions kept up to date, as the route
 stage does, and the hold margin is 8 ps to cover those 7 ps. The figures of
 that stage are in runs/closure.rst (run release-34a1c06).
 
+Clock wires kept, slew mended (run eco2-34a1c06)
+------------------------------------------------
+
+Run release-34a1c06 routed every signal net again after the repair, the
+clock nets included, and its setup in full at SS read -13.0 ps on 7
+endpoints once extracted, against +11.9 ps on the ECO's estimates. It also
+left slew up to 374 ps at SS on 49 pins of two wide data nets, which the ECO
+did not look at. Since the commit after tag v1.0 the routing session keeps
+the wires of the 689 clock nets, so that the clock arrivals stay those that
+the repair timed, and the full-mode session runs ``repair_design`` on the
+extracted parasitics before the timing repair.
+
+Run eco2-34a1c06 is that ECO on the routed database of run release-34a1c06
+(its route.odb and route.spef, copied into a folder of their own), with the
+ECO sessions, fill and final views run one after another by hand as make
+runs them, on 8 threads, and then ``signoff run --only
+slack,electrical,clocks,routing,parasitics`` on the result:
+
+.. code-block:: text
+
+   shift before                    4297.6         0.0      0     -28.5     -2427.9    177
+   shift after, estimates          4297.6         0.0      0       8.0         0.0      0
+   half meets timing: no repair
+   full before                      -18.7       -46.7      7       8.0         0.0      0
+   full after, estimates             11.9         0.0      0       8.0         0.0      0
+   full: 9 nets changed, 7 wires removed, cells 97494, cell area 13481.3 um2
+   route: 95026 wires removed, every signal net routed again on its global route
+   full after, extracted              4.4         0.0      0       7.9         0.0      0
+   router violations: 0
+
+(The route line is the text of the script as run; the script now says that
+the clock nets are kept.) ``repair_design`` found the 2 nets and put one
+buffer on each. Sign-off's slack check passed every mode and corner, and its
+electrical check every item; each of the two also failed one item, which
+only says that its pending row must go:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row marsabit_sync:electrical: remove the row
+   FAIL  slack        54 of 55 items passed
+         fail pending/*: nothing fails under the pending row marsabit_sync:slack: remove the row
+
+Worst slack of sign-off's timing reports, in ps: setup +4.4 (full SS),
++30.7 (half SS), +218.2 (full and half FF); hold +29.0 (full and half SS),
++7.9 (full and half FF), +25.9 (shift SS), +2.6 (shift FF). The two rows
+were removed. The clocks check still failed on the clock-pin slew at TT,
+62.174 ps on the same 6 pins (61.482 ps in run release-34a1c06), and
+parasitics passed; the routing check had not ended at this commit. A whole ``make signoff`` of a clean checkout with this ECO has
+not been run.
+
 Stop on non-convergence
 -----------------------
 

@@ -39,12 +39,22 @@ and S4) fail. The sdc miss is mended in the configuration since (see Open).
 Release 1.0 is the commit tagged v1.0, on main. Its figures come from run release-34a1c06: one
 `make signoff SIGNOFF_ARGS=--record` of a clean checkout of commit 34a1c06
 (empty build folder, 8 threads), recorded in runs/closure.rst and
-runs/signoff.csv. The RTL, constraints and flow of this commit are those of
-34a1c06; the commits after it change documents, records and comments, two
-own checks (xcheck and the scan chain trace, commit e63ab3b) and the
+runs/signoff.csv. At tag v1.0 the RTL, constraints and flow are those of
+34a1c06; the commits between them change documents, records and comments,
+two own checks (xcheck and the scan chain trace, commit e63ab3b) and the
 sign-off configuration's driver entry for `scan_in` in full and half. The
 hand-off views (doc/views.rst) are built by that run's `make views` and are
 not committed.
+
+Since release 1.0, main's ECO keeps the clock nets' wires when it routes the
+block again and mends slew and load in mode full on the extracted
+parasitics. Run eco2-34a1c06 ran that ECO on the routed database of run
+release-34a1c06, then sign-off's slack, electrical, clocks, routing and
+parasitics checks: slack passes in every mode and corner (setup +4.4 ps at
+SS in full, hold +2.6 ps at FF in shift) and electrical passes, so their
+pending rows are gone (runs/eco.rst). Its clocks check still fails on the
+clock-pin slew at TT (62.2 ps on the same 6 pins). A clean-checkout
+`make signoff` of main has not been run.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants and
@@ -79,17 +89,19 @@ Open, each with its figure in signoff/pending:
   `scan_in*` in full and half; `signoff run --only sdc` on the database of
   run release-34a1c06 passes (33 of 33 items, run sdc-only-34a1c06). A
   whole run with it is open.
-- Setup at SS in mode full misses by 13.0 ps on 7 endpoints (TNS -33.0 ps),
-  from lane 0's tap register into the products of lanes 3 and 4 of the
-  correlator (sign-off check slack). The ECO took them to +11.9 ps on its
-  estimates and then routed every net again, clock nets included; extracted,
-  they read 25 ps worse. How much of that the rerouted clock nets and how
-  much the estimates of the repaired nets account for was not measured. Hold
-  passes in every mode and corner.
-- Slew reaches 374 ps at SS and 393 ps at FF against 320 ps on 49 pins of two
-  wide data nets of the correlator, in every mode (electrical). The design
-  repair saw them within the limit on placement parasitics, and the ECO
-  repairs timing only.
+- Mended since release 1.0 on the same routed database (run eco2-34a1c06),
+  open until a clean-checkout run: setup at SS in mode full missed by
+  13.0 ps on 7 endpoints (TNS -33.0 ps), from lane 0's tap register into
+  the products of lanes 3 and 4 of the correlator (sign-off check slack).
+  The ECO took them to +11.9 ps on its estimates and then routed every net
+  again, clock nets included; extracted, they read 25 ps worse. With the
+  clock wires kept they read +4.4 ps. Hold passes in every mode and corner
+  in both runs.
+- Mended the same way: slew reached 374 ps at SS and 393 ps at FF against
+  320 ps on 49 pins of two wide data nets of the correlator, in every mode
+  (electrical). The design repair saw them within the limit on placement
+  parasitics, and the ECO then repaired timing only; its slew repair put one
+  buffer on each net in run eco2-34a1c06.
 - In mode shift, scan_clk reaches the registers at up to 386.5 ps at SS with
   153.6 ps of skew (94.5 ps of skew at FF), against 350 ps and 80 ps
   (clock-report). The trees are aligned only at the fe and APB scan inputs.
@@ -111,8 +123,10 @@ Open, each with its figure in signoff/pending:
 | Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | release-34a1c06 (mutants) |
 | Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-34a1c06 (coverage) |
 | Setup WNS at SS, extracted | at least 0 | -13.0 ps in full (7 endpoints, TNS -33.0 ps); +29.0 ps in half | release-34a1c06 (slack) |
+| Setup WNS at SS, extracted, with main's ECO | at least 0 | +4.4 ps in full, +30.7 ps in half; hold +2.6 ps at worst | eco2-34a1c06 (slack), on the routed database of release-34a1c06 |
 | Hold WNS, extracted, every mode and corner | at least 0 | met in every mode and corner, worst +3.9 ps (shift, FF) | release-34a1c06 (slack) |
 | Slew, load and fanout | within Liberty's and the SDC's limits | slew up to 374 ps at SS against 320 ps on 49 pins of two data nets; load and fanout met | release-34a1c06 (electrical) |
+| Slew, load and fanout, with main's ECO | within Liberty's and the SDC's limits | met | eco2-34a1c06 (electrical) |
 | Clock-pin slew at TT | at most 60 ps | 61.5 ps on 6 of 13,806 pins (scan_lockup_15_2) | release-34a1c06 (clocks) |
 | Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | release-34a1c06 (ir) |
 | DRC and LVS | no error beyond a stock block's | 0 violations on the 80 of 400 windows that the deck drew (19,778 markers in the 15 rules that stock blocks break too, not judged); LVS passes (macros as black boxes) | release-34a1c06 (drc, lvs) |
