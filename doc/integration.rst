@@ -547,6 +547,12 @@ What matters to the SoC:
   not yet timed at 1.125 GHz at SS on those paths; no port path is involved.
 * Slew reaches 374 ps at SS against 320 ps on 49 pins of two data nets of
   the correlator. No clock or port net is among them.
+* The ECO on main after release 1.0 mends both of the above on the same
+  routed database (run eco2-34a1c06: setup +4.4 ps at SS, electrical
+  passes); a clean-checkout run with it has not been made.
+* Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 clock pins, the
+  reset capture flops and a lockup latch on one wide leaf of the port clock
+  tree.
 * In mode ``shift``, ``scan_clk`` reaches the registers at up to 386.5 ps at
   SS with 153.6 ps of skew. Shift timing passes in sign-off's slack check
   (hold +2.8 ps at SS and +3.9 ps at FF).
