@@ -230,7 +230,8 @@ Worst slack of sign-off's timing reports, in ps: setup +4.4 (full SS),
 +7.9 (full and half FF), +25.9 (shift SS), +2.6 (shift FF). The two rows
 were removed. The clocks check still failed on the clock-pin slew at TT,
 62.174 ps on the same 6 pins (61.482 ps in run release-34a1c06), and
-parasitics passed; the routing check had not ended at this commit. A whole ``make signoff`` of a clean checkout with this ECO has
+parasitics and routing (5 of 5 items) passed. That partial run's verdict line read
+SIGNOFF FAIL: slack and electrical for their rows only, clocks for the slew. A whole ``make signoff`` of a clean checkout with this ECO has
 not been run.
 
 Stop on non-convergence
