@@ -13,7 +13,12 @@ set clock_wire_layer M5
 set clock_mux_cells {u_clocks.u_core_mux.* u_clocks.u_port_mux.*}
 set clock_mux_offset 4.0
 set balance_buffer BUFx4_ASAP7_75t_SL
-set scan_clock_spacing 40.0
+# Leaf split distance, um
+set clock_leaf_reach 60.0
+# scan_clk repeaters to the fe and APB muxes. BUFx4 every 40 um put fe's registers 17 ps
+# after the core's in shift (placement estimate), so its delay buffers could not balance it.
+set scan_clock_repeater BUFx12_ASAP7_75t_SL
+set scan_clock_spacing 80.0
 
 # Scan
 set scan_chains 16
@@ -188,27 +193,15 @@ proc scan_means {pins} {
   return $means
 }
 
-# In mode shift scan_clk reaches each clock mux over its own wire, the core's across the die.
-# That wire gets repeaters, and buffers at the scan inputs of the earlier muxes bring their
-# registers' mean latency to within half a buffer of the latest.
-proc balance_scan_clock {} {
-  global balance_buffer scan_clock_spacing
+# Repeaters from (x0, y0) to (x1, y1), vertical first; returns the last net
+proc scan_clock_chain {name net x0 y0 x1 y1 master spacing} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-
-  # Repeaters from the scan_clk pin on the south edge to the core and port muxes on the north
-  set port_box [[$block findBTerm scan_clk] getBBox]
-  set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  set north [[$block findInst u_clocks.u_core_mux.u_gate_scan] getLocation]
-  lassign $north x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set repeaters [expr {max(1, int(ceil($length / ($scan_clock_spacing * $micron))))}]
-  set net [[$block findBTerm scan_clk] getNet]
+  set repeaters [expr {max(1, int(ceil($length / ($spacing * $micron))))}]
+  set rise [expr {abs($y1 - $y0)}]
   for {set i 0} {$i < $repeaters} {incr i} {
-    # Along the vertical first, then the horizontal
-    set along [expr {($i + 0.5) * $length / $repeaters}]
-    set rise [expr {abs($y1 - $y0)}]
+    set along [expr {$i * $length / double($repeaters)}]
     if {$along <= $rise} {
       set x $x0
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
@@ -216,17 +209,50 @@ proc balance_scan_clock {} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
       set y $y1
     }
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] scan_clock_repeater_$i]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_clock_${name}_$i]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create $block scan_clock_repeater_${i}_out]
+    set net [odb::dbNet_create $block scan_clock_${name}_${i}_out]
+    $net setSigType CLOCK
     [$repeater findITerm Y] connect $net
     $repeater setLocation [expr {round($x)}] [expr {round($y)}]
     $repeater setPlacementStatus PLACED
   }
-  foreach mux {core port} {
-    set pin [[$block findInst u_clocks.u_${mux}_mux.u_gate_scan] findITerm A]
+  return $net
+}
+
+# scan_clk in mode shift. The port drives two buffers beside its pin, one for the core and
+# port muxes beside it and one heading the repeaters to the fe and APB muxes, and delay
+# buffers at the earlier muxes' scan inputs bring their registers to within a buffer of the
+# latest mean. Driving all four muxes from the port cost 44 ps at the core (release-34a1c06).
+proc balance_scan_clock {} {
+  global balance_buffer scan_clock_repeater scan_clock_spacing
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+
+  set port_box [[$block findBTerm scan_clk] getBBox]
+  set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set net [[$block findBTerm scan_clk] getNet]
+  set scan_pins {}
+  foreach mux {core port fe apb} {
+    dict set scan_pins $mux [[$block findInst u_clocks.u_${mux}_mux.u_gate_scan] findITerm A]
+  }
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact [dict values $scan_pins] $iterm] < 0} {
+      error "scan_clk also drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [[$block findInst u_clocks.u_core_mux.u_gate_scan] getLocation] north_x north_y
+  lassign [[$block findInst u_clocks.u_fe_mux.u_gate_scan] getLocation] fe_x fe_y
+  lassign [[$block findInst u_clocks.u_apb_mux.u_gate_scan] getLocation] apb_x apb_y
+  set south_x [expr {($fe_x + $apb_x) / 2}]
+  set south_y [expr {($fe_y + $apb_y) / 2}]
+  set north_net [scan_clock_chain north $net $x0 $y0 $north_x $north_y $balance_buffer $scan_clock_spacing]
+  set south_net [scan_clock_chain south $net $x0 $y0 $south_x $south_y $scan_clock_repeater $scan_clock_spacing]
+  foreach mux {core port fe apb} target [list $north_net $north_net $south_net $south_net] {
+    set pin [dict get $scan_pins $mux]
     $pin disconnect
-    $pin connect $net
+    $pin connect $target
   }
   estimate_parasitics -placement
 
@@ -243,17 +269,18 @@ proc balance_scan_clock {} {
   set means [scan_means $pins]
   set first $means
   set step_delay 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set batch 0
     dict for {mux mean} $means {
       set gap [expr {$latest - $mean}]
-      set more [expr {$step_delay == 0 ? ($gap > 10 ? 1 : 0) : int(floor($gap / $step_delay - 0.5))}]
+      set more [expr {$step_delay == 0 ? ($gap > 10 ? 1 : 0) : int(floor($gap / $step_delay))}]
       if {$more <= 0} continue
       set pin [[$block findInst u_clocks.u_${mux}_mux.u_gate_scan] findITerm A]
       for {set i 0} {$i < $more} {incr i} {
         set net [$pin getNet]
         set next [odb::dbNet_create $block scan_clock_delay_${count}_out]
+        $next setSigType CLOCK
         $pin disconnect
         $pin connect $next
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] scan_clock_delay_$count]

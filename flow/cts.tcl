@@ -198,6 +198,110 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] -buf_list $clock_buffers -
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
+# Far leaves get a second buffer. On the sparse port tree one leaf reached from the east
+# report flops to the reset flops at the north edge, 92.5 um, and broke the clock-pin slew
+# limit at TT (61.5 ps, release-34a1c06).
+proc split_far_leaves {} {
+  global block micron clock_buffers clock_leaf_reach
+  set lines {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    lassign [$inst getLocation] bx by
+    set sinks {}
+    set registers 0
+    set farthest 0
+    set far_point {}
+    set near_point {}
+    set nearest 1e18
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master] || [string match BUF* $master]} {
+        set registers -1
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      lappend sinks [list $iterm $x $y]
+      if {[regexp {^(SDF|DFF|DLL)} $master]} {
+        incr registers
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set far_point [list $x $y]
+        }
+        if {$distance < $nearest} {
+          set nearest $distance
+          set near_point [list $x $y]
+        }
+      }
+    }
+    if {$registers < 2 || $farthest <= $clock_leaf_reach * $micron} continue
+    # Two groups about the nearest and the farthest register, refined from their centres
+    set centres [list $near_point $far_point]
+    for {set round 0} {$round < 8} {incr round} {
+      set groups {{} {}}
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        set best 0
+        set best_distance 1e18
+        foreach centre $centres index {0 1} {
+          lassign $centre cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $sink]]
+      }
+      set moved {}
+      foreach group $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach sink $group {
+          set sx [expr {$sx + [lindex $sink 1]}]
+          set sy [expr {$sy + [lindex $sink 2]}]
+        }
+        lappend moved [list [expr {$sx / max(1, [llength $group])}] [expr {$sy / max(1, [llength $group])}]]
+      }
+      set centres $moved
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
+    set net [odb::dbNet_create $block clock_split_[incr count]]
+    $net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$count]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach sink [lindex $groups 1] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach buffer [list $inst $copy] centre $centres {
+      lassign $centre cx cy
+      $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+      $buffer setPlacementStatus PLACED
+    }
+    lappend lines [format "leaf %s split: farthest register %.1f um from its buffer, %d and %d sinks" \
+      [$output getName] [expr {$farthest / double($micron)}] [llength [lindex $groups 0]] [llength [lindex $groups 1]]]
+  }
+  if {$count} {
+    detailed_placement
+  }
+  return $lines
+}
+set split_lines [split_far_leaves]
+puts "far leaves split: [llength $split_lines]"
+foreach line $split_lines {
+  puts $line
+}
+
 # Each SRAM clock pin joins the nearest leaf buffer of its own tree, which also clocks the
 # registers around it
 proc tree_root {net} {
@@ -416,6 +520,10 @@ estimate_parasitics -placement
 
 set text "Clock tree after flow/cts.tcl, mode full, SS, placement parasitics, clock wires on $clock_wire_layer\n"
 append text [clock_latency_summary "Latency at the registers, from the clock ports"] \n
+append text "Leaf nets split (farthest register beyond $clock_leaf_reach um): [llength $split_lines]\n"
+foreach line $split_lines {
+  append text "  $line\n"
+}
 append text "Branches delayed toward the core's mean (gap: core mean minus branch mean)\n" [report_table $balance_lines]
 append text "Budget: 340 ps of insertion and 80 ps of skew within each domain\n\n"
 tee -variable skew -quiet {report_clock_skew -setup}
