@@ -200,7 +200,7 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] -buf_list $clock_buffers -
 
 # Far leaves get a second buffer. On the sparse port tree one leaf reached from the east
 # report flops to the reset flops at the north edge, 92.5 um, and broke the clock-pin slew
-# limit at TT (61.5 ps, release-34a1c06).
+# limit at TT (61.5 ps, release-34a1c06). Those flops stand beside the port tree's root.
 proc split_far_leaves {} {
   global block micron clock_buffers clock_leaf_reach
   set lines {}
@@ -273,11 +273,31 @@ proc split_far_leaves {} {
       set centres $moved
     }
     if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} continue
+
+    # On the port tree a far group near the root hangs on the root, delayed later to the core's mean
+    set feed $input
+    set root [$block findInst clock_root_port]
+    set above $inst
+    while {$above ne $root && [string match BUF* [[$above getMaster] getName]]} {
+      set driver [[[$above findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set above [$driver getInst]
+    }
+    lassign [lindex $centres 1] fx fy
+    lassign [$root getLocation] rx ry
+    set from_root [expr {$above eq $root && abs($fx - $rx) + abs($fy - $ry) <= $clock_leaf_reach * $micron}]
+    if {$from_root} {
+      set feed [[$root findITerm Y] getNet]
+    }
+
     set net [odb::dbNet_create $block clock_split_[incr count]]
     $net setSigType CLOCK
     set copy [odb::dbInst_create $block [$inst getMaster] clock_split_buffer_$count]
-    [$copy findITerm A] connect $input
+    [$copy findITerm A] connect $feed
     [$copy findITerm Y] connect $net
+    if {$from_root} {
+      lappend ::split_branches clock_split_$count [$copy findITerm Y]
+    }
     foreach sink [lindex $groups 1] {
       set iterm [lindex $sink 0]
       $iterm disconnect
@@ -288,14 +308,15 @@ proc split_far_leaves {} {
       $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
       $buffer setPlacementStatus PLACED
     }
-    lappend lines [format "leaf %s split: farthest register %.1f um from its buffer, %d and %d sinks" \
-      [$output getName] [expr {$farthest / double($micron)}] [llength [lindex $groups 0]] [llength [lindex $groups 1]]]
+    lappend lines [format "leaf %s split: farthest register %.1f um from its buffer, %d and %d sinks, the second fed from %s" \
+      [$output getName] [expr {$farthest / double($micron)}] [llength [lindex $groups 0]] [llength [lindex $groups 1]] [$feed getName]]
   }
   if {$count} {
     detailed_placement
   }
   return $lines
 }
+set split_branches {}
 set split_lines [split_far_leaves]
 puts "far leaves split: [llength $split_lines]"
 foreach line $split_lines {
@@ -509,6 +530,15 @@ foreach inst [$block getInsts] {
   }
 }
 balance_branches
+
+# Split groups hung on the port root, after the port branch above them
+if {[llength $split_branches]} {
+  set branch_roots $split_branches
+  foreach {branch driver} $split_branches {
+    dict set branch_clocks $branch clk_fast
+  }
+  balance_branches
+}
 puts [report_table $balance_lines]
 
 detailed_placement
