@@ -189,6 +189,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - 0 router violations
      - slack and electrical pass; clocks fails (clock-pin slew 62.2 ps at TT)
+   * - tree-62efc9f
+     - 62efc9f, on the placed database of release-34a1c06
+     - clock tree, repair, global route
+     - -36.1 (global route)
+     - -236.1
+     - \-
+     - +29.7 (global route, full)
+     - 0
+     - \-
+     - 96,629 cells, 13,417.5 um2; reset flops' TT clock slew 13.6 ps (82.7 before), scan_clk 433.2 ps in shift on the 51 ohm/um estimate (489.1 before)
 
 Records
 -------
@@ -206,7 +216,8 @@ Records
   444 ps pulse limit (run mux-duty), and the netlist switch simulation with
   the routed SDF.
 * clock_tree.rst: the trunk and H-tree to four taps (run cts-2e7f7e9), with
-  insertion and skew by domain before and after.
+  insertion and skew by domain before and after, and the split port leaf and
+  scan_clk feed (run tree-62efc9f).
 * eco.rst: the ECO on the routed database as a default stage (run
   eco-5ed3ae3 on the routed database of routed-b715fab).
 * closure.rst: the closure of run routed-b715fab's misses, the trunk rule

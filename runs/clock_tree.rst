@@ -259,3 +259,146 @@ after the database is read, which the committed check does not do. Sign-off,
 the scan-shift and switch simulations, the crossings check after the new
 ICG placement, and the ECO were not run. scan_clk misses 350 ps in every
 estimate, and the plan's trunk layer is not enforced, as described above.
+
+Port leaf and scan_clk feed (run tree-62efc9f)
+==============================================
+
+Run release-34a1c06 left two clock misses after routing. The clock-pin slew
+at TT was 61.5 ps against 60 ps on six pins, and in mode shift scan_clk
+reached the registers at up to 386.5 ps with 153.6 ps of skew at SS. We took
+both apart on its final database (nominal rise arrivals, routed SPEF, SS),
+grouping every sink by the clock that reaches it in mode full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks (clock in full)
+     - Count
+     - Shift min / mean / max
+     - Full mean
+     - Shift minus full
+   * - core_clk
+     - 12,287
+     - 317.1 / 349.4 / 364.9
+     - 305.0
+     - +44.4
+   * - clk_fast (port flops)
+     - 96
+     - 365.0 / 372.1 / 386.5
+     - 323.4
+     - +48.6
+   * - clk_fe
+     - 1,257
+     - 278.5 / 281.7 / 287.5
+     - 195.5
+     - +86.2
+   * - pclk
+     - 176
+     - 232.9 / 234.6 / 236.0
+     - 142.0
+     - +92.7
+
+Cause
+-----
+
+The scan_clk port drove the whole feed to the four clock muxes itself: one
+repeater beside the pin for the core and port muxes and two long wires to the
+fe and APB muxes near the south edge. The repeater's input saw 116.3 ps of
+slew, and scan_clk reached the core mux's scan gate at 67.6 ps, where
+clk_fast reaches its own gate at 27.6 ps in mode full. That 40 ps, with 4.4
+ps more through the NAND3's third input, is the whole gap between the two
+modes at the core and port flops. The fe and APB muxes were then delayed
+toward the core by one buffer each, and each buffer added 53 to 64 ps behind
+the slow wire, so the balance stopped with the APB registers 74 ps before the
+core's (derated, placement).
+
+The slew miss is one leaf of the port tree. ``clknet_3_5__leaf_port_clk``
+(a BUFx12 at 169.0, 127.4 um) fed three report flops on the east edge and the
+five reset flops with lockup latch ``scan_lockup_15_2`` at the north edge,
+92.5 um from the buffer. No other register leaf reaches past 42 um.
+
+Fix
+---
+
+``balance_scan_clock`` (flow/back_end.tcl) now puts two buffers beside the
+scan_clk pin. A BUFx4 drives the scan gates of the core and port muxes, as
+clk_fast's port buffer drives theirs, and a chain of BUFx12 every 80 um runs
+to the fe and APB muxes. The delay buffers at those muxes now stop within one
+buffer of the latest mean instead of one and a half. We timed the chain at
+the tree in mode shift (placement estimate, derated, before the delay
+buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - fe mean
+     - APB mean
+     - Core mean
+   * - BUFx4 every 40 um
+     - 357.2
+     - 301.2
+     - 339.8
+   * - BUFx12 every 40 um
+     - 313.5
+     - 258.4
+     - 341.4
+   * - BUFx12 every 60 um
+     - 279.2
+     - 224.2
+     - 341.4
+   * - BUFx12 every 80 um
+     - 266.9
+     - 210.4
+     - 341.4
+
+With BUFx4 repeaters fe arrived after the core, and the balance then delayed
+the core instead, so the chain must be fast enough to leave fe and APB early.
+
+``split_far_leaves`` (flow/cts.tcl) splits any register leaf whose farthest
+register lies more than 60 um from its buffer into two groups. On the port
+tree the far group stands beside the tree's root buffer at the north edge, so
+its new buffer is fed from the root net and then delayed to the core's mean
+like the other branches (three BUFx4, 12.1 ps early at the tree). Fed from
+the leaf's own input instead, the group kept its latency and the port tree's
+latest sink stayed at 395.0 ps (derated, placement).
+
+Results
+-------
+
+Run tree-62efc9f ran the tree, the five repair steps and global routing of
+commit 62efc9f on the placed database of run release-34a1c06. Figures from
+scripts/clock_report.tcl on each global-routed database (placement
+parasitics, 51 ohm/um, which read about 100 ps above the routed SPEF in run
+release-34a1c06), and the reset flops' TT slew with the flow's M5 clock wire
+model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-34a1c06
+     - tree-62efc9f
+   * - scan_clk insertion, shift, SS
+     - 489.1
+     - 433.2
+   * - scan_clk skew, shift, SS
+     - 165.2
+     - 98.2
+   * - clk_fast latest sink, full, SS
+     - 387.9
+     - 368.2
+   * - core_clk latest sink, full, SS
+     - 426.6
+     - 426.6
+   * - Slew at u_resets.core_reset_n_reg/CLK, TT
+     - 82.7
+     - 13.6
+   * - Setup WNS full SS at global route
+     - -34.7
+     - -36.1
+
+The shift skew in this estimate comes from the reset group, 34 ps under the
+port mean with 51 ohm/um, where the M5 model put it 12 ps under the core's
+mean. Routing and extraction of this tree are in the release run of commit
+62efc9f, not here.
