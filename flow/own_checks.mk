@@ -4,7 +4,7 @@ OWN_BUILD := build/own
 OWN_OPENROAD := openroad -exit -no_init -threads 1
 OWN_LINES := -e '^[a-z_]* [a-z]* [SF][SF]:' -e '^[a-z_]*: ' -e '^  ' -e '^PASS ' -e '^FAIL '
 
-.PHONY: xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist scan-shift
+.PHONY: xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist switch-words-rtl switch-words-netlist scan-shift
 
 xcheck:
 	@scripts/xcheck_reset.sh
@@ -14,6 +14,14 @@ switch-sim-rtl:
 
 switch-sim-netlist:
 	@scripts/switch_sim.sh netlist
+
+# A model case across rate switches, every report and offset word against its .expect. The
+# netlist runs the short round_trip case: resume took 77 to 81 minutes a corner there.
+switch-words-rtl:
+	@scripts/switch_words.sh rtl resume
+
+switch-words-netlist:
+	@scripts/switch_words.sh netlist round_trip
 
 scan-shift:
 	@scripts/scan_shift.sh

@@ -692,6 +692,49 @@ def case_resume():
     return stim, "half rate, back to full rate, weak burst on subchannels 8 to 15"
 
 
+def case_round_trip():
+    """Resume in short: eight frames at each rate, then the weak burst. The stimulus
+    stops a few frames after the capture, so the correlation finishes on idle input
+    and the case stays short enough for gate-level runs."""
+    stim = Stim("round_trip")
+    stim.apb_write(mm.ADDRESS_WINDOW, WINDOW_TIMED)
+    high = [s for s in range(mm.STREAMS) if mm.subchannel(s) >= 8]
+
+    stim.comment("full rate, strong noise on subchannels 8 to 15")
+    before = signals.Scene(8, seed=821)
+    background(before)
+    before.add_noise(20 * 256, high)
+    stim.frames(before, 0, before.frames, lambda f: ascending(False), full_rate, "before")
+
+    stim.set_rate(True)
+    stim.comment("half rate, subchannels 8 to 15 stopped")
+    middle = signals.Scene(8, seed=822)
+    background(middle)
+    stim.frames(middle, 0, middle.frames, lambda f: ascending(True), spread, "half")
+
+    stim.set_rate(False)
+    stim.comment("full rate again, weak burst on subchannels 8 to 15 until the capture")
+    after = signals.Scene(125, seed=823)
+    record = after.add_ppdu(0, range(8, 16), "non_ht", WEAK, 44e3, length=SHORT_PPDU)
+    background(after)
+    stim.frames(after, 0, after.frames, lambda f: ascending(False), full_rate, "after")
+    stim.finish()
+
+    declared = events_of(stim, "declare")
+    closed = events_of(stim, "capture_close")
+    require(len(declared) == 1, stim, "weak burst not detected")
+    require(stim.beat_frame(declared[0][1])[0] == "after", stim,
+            "burst declared before the switches")
+    require(stim.beat_frame(declared[0][1])[1] < 16, stim,
+            "declaration after the stale history has left the window")
+    require(len(closed) == 1 and stim.beat_frame(closed[0][1])[0] == "after", stim,
+            "capture not closed inside the stimulus")
+    check_one_per_ppdu(stim, [("after", record)])
+    check_offsets(stim, [44e3], tolerance_hz=15e3)
+    return stim, ("eight frames at full and half rate, back to full rate, "
+                  "weak burst on subchannels 8 to 15")
+
+
 # Stimuli written at the quantizer's output
 
 ZERO_PAIR = (0, 0, 0, 0)
@@ -1229,6 +1272,7 @@ CASES = {
     "wideband": case_wideband,
     "protocol": case_protocol,
     "resume": case_resume,
+    "round_trip": case_round_trip,
     "edges": case_edges,
     "threshold": case_threshold,
     "repeats": case_repeats,
