@@ -92,8 +92,22 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 eco-step:
 	$(call back_end_session,eco,eco_$(STEP),FLOW_ECO_STEP=$(STEP))
 
-$(BUILD)/stamps/fill: $(BUILD)/eco.odb FORCE
-	$(BACK_END_STAMP) $(BUILD)/eco.odb flow/fill.tcl $(BACK_END_TCL)
+# Flavor swaps for what the ECO's routing left, one mode a session, the main mode first
+SWAP_MODES ?= full half shift
+$(BUILD)/stamps/swap: $(BUILD)/eco.odb FORCE
+	$(BACK_END_STAMP) $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_swap.tcl $(BACK_END_TCL) $(BACK_END_SDC)
+$(BUILD)/swap.odb: $(BUILD)/stamps/swap
+	@rm -f $(BUILD)/swap.odb $(BUILD)/reports/swap.txt
+	@for step in $(SWAP_MODES); do \
+	  $(MAKE) --no-print-directory -f flow/back_end.mk swap-step STEP=$$step || exit 1; \
+	done
+
+.PHONY: swap-step
+swap-step:
+	$(call back_end_session,eco_swap,swap_$(STEP),FLOW_SWAP_STEP=$(STEP))
+
+$(BUILD)/stamps/fill: $(BUILD)/swap.odb FORCE
+	$(BACK_END_STAMP) $(BUILD)/swap.odb flow/fill.tcl $(BACK_END_TCL)
 $(BUILD)/fill.odb: $(BUILD)/stamps/fill
 	$(call back_end_session,fill,fill)
 

@@ -56,6 +56,9 @@ set shift_port_hold_margin 60
 # Setup repair first ran in run release-67ead8c (-18.7 to +23.9 ps on estimates, full, SS).
 set eco_setup_margin 10
 set eco_hold_margin 8
+# Flavor swaps after the ECO's routing are timed on the final wires' extraction, so they need
+# only the few ps between the flow's extraction and sign-off's
+set eco_swap_margin 3
 # An ECO pass that leaves a miss below -eco_slack_bound stops the flow
 set eco_slack_bound 0
 proc hold_margin {mode} {
