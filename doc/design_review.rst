@@ -118,9 +118,9 @@ Findings
        equal loads, both phases measured at the mux output.
      - mode-switch simulation on the routed netlist with delays, sign-off's
        pulse-width check
-     - open: the low phase at the mux output is 439.73 ps at SS and
-       443.34 ps at FF on the routed netlist with its delays, 439.746 and
-       443.356 ps with the routed SDF (run release-34a1c06, make
+     - open: the low phase at the mux output is 439.77 ps at SS and
+       443.38 ps at FF on the routed netlist with its delays, 439.766 and
+       443.398 ps with the routed SDF (run release-62efc9f, make
        switch-sim-netlist); three matched designs missed too (see C5);
        sign-off's pulse-width check passes
    * - B1
@@ -132,11 +132,10 @@ Findings
        340 ps, the port branch through a copy of the mux stage.
      - insertion and skew per domain after the clock tree and after routing,
        SS and FF, full and half
-     - closed for full and half: core_clk insertion 320.5 ps at SS and
-       216.5 ps at FF after routing, skew 47.8 and 31.1 ps, the other
-       domains within 350 ps and 80 ps (run release-34a1c06, make
-       clock-report); scan_clk in shift stays open at 386.5 ps with 153.6 ps
-       of skew at SS (signoff/pending)
+     - closed: core_clk insertion 321.1 ps at SS and 217.0 ps at FF after
+       routing, skew 48.4 and 31.6 ps, the other domains within 350 ps and
+       80 ps, and scan_clk in shift 340.3 ps at SS with 61.8 ps of skew
+       (run release-62efc9f, make clock-report)
    * - B2
      - medium
      - The per-cycle budget used an SLVT flop's clock-to-output, and two
@@ -306,11 +305,10 @@ cases and their fixes.
        fans out widely (``scan_en``, ``scan_mode``, the rate bit) is buffered
        by location, at most 24 sinks a leaf buffer and 8 a branch.
      - sign-off's electrical check on extracted parasitics in every mode
-     - closed for the constant nets: none of the 49 slew misses of run
-       release-34a1c06 is on ``scan_en``, ``scan_mode`` or the rate bit;
-       the two data nets of the correlator over the limit there are mended
-       by the ECO's slew repair (sign-off's electrical check passes in run
-       eco2-34a1c06 on the same routed database)
+     - closed: none of the 49 slew misses of run release-34a1c06 was on
+       ``scan_en``, ``scan_mode`` or the rate bit, and with the ECO's slew
+       repair for the two data nets over the limit there, sign-off's
+       electrical check passes 19 of 19 items (run release-62efc9f)
    * - C4
      - high
      - Insertion delay from the clock pin was 359.6 ps (core), 371.2 ps
@@ -320,12 +318,15 @@ cases and their fixes.
      - The planned trunk with a non-default rule and an H-tree to four taps,
        the tree builder below the taps, and shift-mode hold left to the
        lockup latches and hold repair instead of delaying whole branches.
+       In shift, scan_clk reaches the muxes through buffers beside its pin
+       (runs/clock_tree.rst, run tree-62efc9f), since the port driving all
+       four muxes cost 44 ps at the core and left the APB tree 74 ps early.
      - make clock-report and port-skew at SS and FF
-     - closed for full and half: core_clk 320.5 ps at SS and 216.5 ps at
-       FF, skew 47.8 and 31.1 ps, clk_fast 337.9 ps, clk_fe 201.3 ps, pclk
-       143.4 ps, port flops within 22.9 ps of the core mean (run
-       release-34a1c06); open in shift: scan_clk 386.5 ps at SS with
-       153.6 ps of skew
+     - closed: core_clk 321.1 ps at SS and 217.0 ps at FF, skew 48.4 and
+       31.6 ps, clk_fast 330.3 ps, clk_fe 202.6 ps, pclk 144.9 ps, port
+       flops within 24.8 ps of the core mean, scan_clk in shift 340.3 ps
+       with 61.8 ps of skew (run release-62efc9f); 386.5 ps and 153.6 ps in
+       shift before the feed changed (run release-34a1c06)
    * - C5
      - high
      - The routed mux's narrowest low phase is 439.62 ps at SS and
@@ -333,7 +334,7 @@ cases and their fixes.
      - Three matched designs timed (runs/mux_duty.rst). None meets 444 ps at
        SS, and the best adds 26.5 ps of insertion delay, so the mux was kept.
      - make switch-sim-netlist, with the routed SDF on the clock path
-     - open: 439.73 ps at SS and 443.34 ps at FF in run release-34a1c06;
+     - open: 439.77 ps at SS and 443.38 ps at FF in run release-62efc9f;
        best design 440.94 ps at SS, 444.41 ps at FF (run mux-duty); the
        ``clk_fast`` port buffer alone costs 2.66 ps at SS
    * - C6
@@ -346,9 +347,9 @@ cases and their fixes.
        stops with an error when a pass does not converge.
      - sign-off's slack check
      - closed for hold: every hold item passes in every mode and corner in
-       run release-34a1c06; setup -13.0 ps there after the ECO's routing,
-       and +4.4 ps with the clock wires kept (run eco2-34a1c06, on the same
-       routed database; a clean-checkout run is open)
+       runs release-34a1c06 and release-62efc9f (+7.2 ps at worst); open for
+       setup, -0.681 ps on one path after the ECO's routing in run
+       release-62efc9f, mended there by the flavor swaps (C11)
    * - C7
      - medium
      - The trunk's non-default rule doubled the width on every layer, and
@@ -366,11 +367,11 @@ cases and their fixes.
      - The ECO's routing session removes every signal wire and routes again
        on the global routes, and the ECO's hold margin rose from 5 to 8 ps.
      - the ECO's marker count, sign-off's slack check
-     - closed on the release database: with every wire removed, setup read
-       25 ps worse than on the ECO's estimates (-13.0 ps, run
-       release-34a1c06); with the clock nets' wires kept, 0 markers and
-       sign-off's slack check passes everywhere (+4.4 ps, run
-       eco2-34a1c06); a clean-checkout run is open
+     - closed for routing: 0 markers with the clock nets' wires kept, in run
+       eco2-34a1c06 and in the clean-checkout run release-62efc9f; the
+       reroute's cost in setup slack against the ECO's estimates was 25 ps
+       with every wire removed (release-34a1c06), 7.5 ps (eco2-34a1c06) and
+       33 ps (release-62efc9f) with the clock wires kept, see C11
    * - C9
      - low
      - With the functional scan port entries dropped (C1), no port entry
@@ -378,9 +379,10 @@ cases and their fixes.
        and half, and sign-off's sdc check failed there (run
        release-34a1c06).
      - A driver-only ``scan_in*`` entry for full and half, without a budget.
-     - ``signoff run --only sdc`` on the database of run release-34a1c06
+     - ``signoff run --only sdc`` on the database of run release-34a1c06,
+       then the whole sign-off
      - closed: sdc passes 33 of 33 items on that database (run
-       sdc-only-34a1c06); a whole run with the entry is open
+       sdc-only-34a1c06) and in the whole run release-62efc9f
    * - C10
      - low
      - Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 of 13,806
@@ -388,6 +390,21 @@ cases and their fixes.
        One leaf net of the port clock tree reaches both report flops on the
        east edge and the reset capture flops at the north edge, about 90 um
        apart.
-     - not tried yet (a leaf of their own for the reset capture flops)
+     - A leaf whose farthest register lies beyond 60 um of its buffer is
+       split in two; the far group here stands beside the port tree's root,
+       hangs on it and is delayed to the core's mean (run tree-62efc9f).
      - sign-off's clocks check
-     - open
+     - closed: clock-pin slew at TT 46.75 ps at worst, every item of the
+       clocks check passes (run release-62efc9f)
+   * - C11
+     - medium
+     - The ECO's reroute cost 33 ps of worst setup slack against its
+       estimates and left -0.681 ps on one correlator path (run
+       release-62efc9f).
+     - A stage after the ECO swaps cells on setup misses to a faster flavor
+       of the same footprint, timed on the ECO's extraction, so no wire
+       changes; it stops with an error on any miss left.
+     - the stage's report, sign-off's slack check
+     - open: on the ECO database of release-62efc9f one BUFx10 from L to SL
+       gives +8.7 ps with hold unchanged (run swap-62efc9f); no
+       clean-checkout run with the stage has been recorded

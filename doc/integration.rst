@@ -10,8 +10,8 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-Figures in this document are from run release-34a1c06, the clean-checkout
-``make signoff`` of release 1.0.
+Figures in this document are from run release-62efc9f, a clean-checkout
+``make signoff`` of commit 62efc9f, unless a figure names another run.
 
 That run did not sign the block off (see Open items). Every figure below names its source, and figures that rest
 on the SRAM macros' typical-only views are estimates (see Timing views and
@@ -192,15 +192,15 @@ mux stage, so the demodulator side sees only ``clk_fast``.
 
 The mux's narrowest phase leaves almost nothing for duty-cycle error. The
 half period of ``clk_fast`` is 444.45 ps against a 444 ps minimum pulse, and
-on the routed netlist the low phase at the mux output is already 439.73 ps at
-SS and 443.34 ps at FF (switch simulation of the run, open). The SoC must
+on the routed netlist the low phase at the mux output is already 439.77 ps at
+SS and 443.38 ps at FF (switch simulation of the run, open). The SoC must
 deliver ``clk_fast`` at 50% duty cycle with as little distortion as its tree
 allows.
 
 Clock insertion from the pin, from the clock report and port-skew checks of
 the run (nominal arrivals at the registers and SRAM clock pins, SPEF of the
 final database), in mode ``full``; mode ``half`` differs only in
-``core_clk``, by up to 3.1 ps:
+``core_clk``, by up to 3.2 ps:
 
 .. list-table::
    :header-rows: 1
@@ -210,35 +210,34 @@ final database), in mode ``full``; mode ``half`` differs only in
      - SS
      - FF
    * - ``core_clk`` insertion
-     - 320.5 ps
-     - 216.5 ps
-   * - ``clk_fast`` insertion (port flops up to 327.9 and 215.3 ps)
-     - 337.9 ps
-     - 225.2 ps
+     - 321.1 ps
+     - 217.0 ps
+   * - ``clk_fast`` insertion (port flops)
+     - 330.3 ps
+     - 217.0 ps
    * - ``clk_fe`` insertion
-     - 201.3 ps
-     - 128.3 ps
+     - 202.6 ps
+     - 129.1 ps
    * - ``pclk`` insertion
-     - 143.4 ps
-     - 89.9 ps
+     - 144.9 ps
+     - 91.3 ps
    * - Skew within ``core_clk``
-     - 47.8 ps
-     - 31.1 ps
+     - 48.4 ps
+     - 31.6 ps
    * - Port flops against the core's mean arrival
-     - 22.9 ps
-     - 10.6 ps
-   * - ``scan_clk`` insertion in mode ``shift`` (open)
-     - 386.5 ps
-     - 246.0 ps
-   * - Skew within ``scan_clk`` in mode ``shift`` (open)
-     - 153.6 ps
-     - 94.5 ps
+     - 24.8 ps
+     - 11.8 ps
+   * - ``scan_clk`` insertion in mode ``shift``
+     - 340.3 ps
+     - 224.8 ps
+   * - Skew within ``scan_clk`` in mode ``shift``
+     - 61.8 ps
+     - 33.3 ps
 
-The latest ``clk_fast`` sink is a lockup latch of scan chain 15. In mode
-``shift`` every tree hangs from ``scan_clk``, and the trees are aligned only
-at the ``clk_fe`` and ``pclk`` scan inputs, so its spread is that of all the
-trees together. Shift timing itself passes (sign-off's slack check in mode
-``shift``).
+In mode ``shift`` every tree hangs from ``scan_clk``. Its pin drives two
+buffers beside it, one for the core and port muxes and one heading a chain of
+repeaters to the ``clk_fe`` and ``pclk`` muxes, whose scan inputs are delayed
+to within a buffer of the core's mean arrival.
 
 Port budgets
 ------------
@@ -439,8 +438,8 @@ Scan
 ----
 
 The block has 16 scan chains of 861 or 862 flops with 15 lockup latches
-(scan-shift check of commit e63ab3b on the run's database, which shifts a
-marker through every chain at SS and FF). The chains are stitched by location after placement. They take the
+(scan-shift check of the run, which shifts a marker through every chain at
+SS and FF). The chains are stitched by location after placement. They take the
 clock trees in the order ``clk_fe``, ``core_clk``, ``pclk``, ``clk_fast`` port
 flops and the gated lane clocks, and a lockup latch (``DLLx1_ASAP7_75t_L`` on
 the launching tree, named ``scan_lockup_*``) sits at each change of tree. No
@@ -523,38 +522,28 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - -13.0 ps on 7 correlator paths (open), every other path met
+     - -0.681 ps on 1 correlator path (open), every other path met
    * - Setup WNS at SS, half
      - at least 0
-     - +29.0 ps
+     - +39.2 ps
    * - Hold WNS at FF, full and half
      - at least 0
-     - +6.7 ps
+     - +8.1 ps
    * - Hold WNS at FF, shift
      - at least 0
-     - +3.9 ps
+     - +7.2 ps
 
 The figures are the worst paths of sign-off's timing reports in the run.
 
 Open items
 ----------
 
-The run ended with the checks below open, each a row of the pending list.
-What matters to the SoC:
+The run ended with the checks below open. What matters to the SoC:
 
-* Setup at SS in full misses by 13.0 ps on 7 paths inside the correlator
-  (lane 0's tap register into the products of lanes 3 and 4). The block is
-  not yet timed at 1.125 GHz at SS on those paths; no port path is involved.
-* Slew reaches 374 ps at SS against 320 ps on 49 pins of two data nets of
-  the correlator. No clock or port net is among them.
-* The ECO on main after release 1.0 mends both of the above on the same
-  routed database (run eco2-34a1c06: setup +4.4 ps at SS, electrical
-  passes); a clean-checkout run with it has not been made.
-* Clock-pin slew at TT reaches 61.5 ps against 60 ps on 6 clock pins, the
-  reset capture flops and a lockup latch on one wide leaf of the port clock
-  tree.
-* In mode ``shift``, ``scan_clk`` reaches the registers at up to 386.5 ps at
-  SS with 153.6 ps of skew. Shift timing passes in sign-off's slack check
-  (hold +2.8 ps at SS and +3.9 ps at FF).
-* The clock mux's low phase on the routed netlist is 439.73 ps at SS against
+* Setup at SS in full misses by 0.681 ps on one path inside the correlator
+  (lane 0's tap register into a product register of lane 3); no port path
+  is involved. On the run's database the flow's flavor swaps after the ECO
+  mend it (+8.7 ps, run swap-62efc9f), and a clean-checkout run with them
+  has not been recorded.
+* The clock mux's low phase on the routed netlist is 439.77 ps at SS against
   444 ps (see Clocks).

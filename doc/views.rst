@@ -176,8 +176,8 @@ or warning fails it.
        parasitics, no reference to the sign-off tool, no warning while the
        SDC is read
 
-The SPEF of run release-34a1c06 leaves out 1,446 drivers, and every one of
-them drives a net without a load. In run routed-b715fab, where they were
+The SPEF of runs release-34a1c06 and release-62efc9f leaves out 1,446
+drivers, and every one of them drives a net without a load. In run routed-b715fab, where they were
 sorted (1,433 then), these were the adder signals that the RTL keeps (1,318),
 the dummy loads of the clock tree (107), four buffers from placement repair
 whose loads later stages removed, two unused SRAM outputs and
@@ -185,8 +185,8 @@ whose loads later stages removed, two unused SRAM outputs and
 driver without parasitics whose net has a load.
 
 The netlist sessions also report the worst slack, which matches sign-off's
-figures for the same layout (-13.0 ps of setup in ``full`` at SS, TNS
--33.0 ps; every hold item met).
+figures for the same layout (run release-62efc9f: -0.681 ps of setup in
+``full`` at SS on one endpoint; every hold item met).
 
 .. list-table::
    :header-rows: 1
@@ -197,18 +197,20 @@ figures for the same layout (-13.0 ps of setup in ``full`` at SS, TNS
      - Hold WNS
      - Setup TNS
    * - ``full_ss``
-     - -13.03 ps
-     - 29.41 ps
-     - -32.95 ps
+     - -0.68 ps
+     - 28.78 ps
+     - -0.68 ps
    * - ``half_ff``
-     - 217.93 ps
-     - 6.70 ps
+     - 226.81 ps
+     - 8.06 ps
      - 0
    * - ``shift_ff``
-     - 4,461.00 ps
-     - 3.92 ps
+     - 4,512.16 ps
+     - 7.17 ps
      - 0
 
-These figures and the arcs above come from the views of run
-release-34a1c06, built by its ``make views``, which passed every check of
-``make views-check`` (lef, physical, lib, full_ss, half_ff, shift_ff).
+These figures come from the views of run release-62efc9f, built by its
+``make views``, which passed every check of ``make views-check`` (lef,
+physical, lib, full_ss, half_ff, shift_ff), as the views of run
+release-34a1c06 did. The arcs in the table above were read from the models
+of release-34a1c06 and were not read again from the later run's.

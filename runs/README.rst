@@ -199,6 +199,36 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - \-
      - 96,629 cells, 13,417.5 um2; reset flops' TT clock slew 13.6 ps (82.7 before), scan_clk 433.2 ps in shift on the 51 ohm/um estimate (489.1 before)
+   * - release-62efc9f
+     - 62efc9f
+     - make signoff from a clean checkout, whole sign-off, views and own checks
+     - -0.681 (extracted, 1 endpoint; +32.3 on the ECO's estimates)
+     - -0.7
+     - +39.2
+     - +8.1 (shift +7.2)
+     - 0
+     - 0 router violations, DRC passes
+     - 96,712 cells, 13,424.3 um2; SIGNOFF FAIL (slack; clocks on its stale pending row); scan_clk 340.3 ps in shift
+   * - swap-62efc9f
+     - e5df368 (flow/eco_swap.tcl), ECO database of release-62efc9f
+     - flavor swaps in full, half and shift on the ECO's extraction
+     - +8.7 (flow's extraction)
+     - 0
+     - +19.7 (flow's extraction)
+     - +8.1 (shift +7.2)
+     - \-
+     - no wire changed
+     - one BUFx10 from L to SL
+   * - words-62efc9f
+     - d2f11ed (words bench), RTL and database of release-62efc9f
+     - make switch-words-rtl (resume) and switch-words-netlist (round_trip, SS and FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - resume on RTL and round_trip on the netlist at SS and FF: 2 of 2 words and the counters as the model's (2,940 and 2,914 s a corner)
 
 Records
 -------
@@ -221,8 +251,9 @@ Records
 * eco.rst: the ECO on the routed database as a default stage (run
   eco-5ed3ae3 on the routed database of routed-b715fab).
 * closure.rst: the closure of run routed-b715fab's misses, the trunk rule
-  and ECO routing findings of runs release-61ee839 and release-67ead8c, and
-  the release run release-34a1c06 with its sign-off and own checks.
+  and ECO routing findings of runs release-61ee839 and release-67ead8c, the
+  release run release-34a1c06 with its sign-off and own checks, and the
+  clean-checkout run release-62efc9f with the flavor swaps after it.
 * Review rows: O1, O2, O4, L2, L3, L4, S1, S2, S3 and S5 were closed by the
   bench runs of run function (9f4b2f6, all twelve pass); O3 by the
   correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24

@@ -321,3 +321,151 @@ What is left
   (means 370.3 and 316.2 ps against the core's 390.0 ps, placement
   estimates), so the trees still spread in shift. Shift timing passes.
 * The mux's low phase (findings L5 and S4), as before.
+
+Release run of 62efc9f
+----------------------
+
+Run release-62efc9f is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+checkout of commit 62efc9f (empty build folder, 8 threads), with the ECO
+that keeps the clock nets' wires, the split port leaf and the new scan_clk
+feed (runs/clock_tree.rst). The flow took 2 h 5 min to GDS and sign-off 26
+minutes:
+
+.. code-block:: text
+
+   FAIL  slack        53 of 54 items passed, 893 s
+         fail setup/full/SS: -0.000681 ns (at least 0), u_xcorr.g_lane[0].u_lane.tap_q[1]_reg/QN
+              to u_xcorr.g_lane[3].u_lane.product_qq[10]_reg/D; 1 of 28514 endpoints miss
+   FAIL  clocks       27 of 28 items passed, 1335 s
+         fail pending/*: nothing fails under the pending row marsabit_sync:clocks: remove the row
+   SIGNOFF FAIL marsabit_sync (not signed off): 26 passed; failed: slack, clocks
+
+Every real item of the clocks check passed: the clock-pin slew at TT is
+46.75 ps at worst (``u_autocorr.read_beat[31]_reg/CLK``), and the port
+registers of ``clk_fast`` sit within 11.6 ps of their mean at SS. Electrical
+passed 19 of 19 items and sdc 33 of 33. Hold is met in every mode and corner,
++7.2 ps at worst (shift, FF).
+
+The ECO's own lines (flow/eco.tcl, reports/eco.txt):
+
+.. code-block:: text
+
+                                setup_wns   setup_tns  fails  hold_wns    hold_tns  fails
+   shift before                    4395.4         0.0      0      -6.1       -57.0     19
+   shift after, estimates          4395.4         0.0      0       8.1         0.0      0
+   full before                      -10.1       -10.4      2       8.1         0.0      0
+   full after, estimates             32.3         0.0      0       8.1         0.0      0
+   route: 95119 wires removed, the signal nets but the clock nets routed again on their global routes
+   full after, extracted             -0.7        -0.7      1       8.1         0.0      0
+
+The reroute cost 33 ps of worst setup slack against the estimates, where the
+same ECO on the database of release-34a1c06 lost 7.5 ps. Another ECO
+round with its own reroute could move it again by as much, so the last miss
+is mended without new wires: commit e5df368 adds a stage after the ECO that
+swaps cells to a faster flavor of the same footprint, timed on the ECO's
+extraction. On this run's eco.odb (run swap-62efc9f) it changed one cell and
+left hold where it was:
+
+.. code-block:: text
+
+                                setup_wns   setup_tns  fails  hold_wns    hold_tns  fails
+   full before                       -0.7        -0.7      1       8.1         0.0      0
+   full after                         8.7         0.0      0       8.1         0.0      0
+     place4039 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+   half before                       19.7         0.0      0       8.1         0.0      0
+   shift before                    4396.1         0.0      0       7.2         0.0      0
+
+Own checks and views
+~~~~~~~~~~~~~~~~~~~~
+
+xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl and scan-shift
+passed, switch-sim-netlist failed on the mux's low phase, and make views and
+views-check passed. Clock insertion and skew from clock-report (nominal
+arrivals, final SPEF), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - release-34a1c06, SS / FF
+     - release-62efc9f, SS / FF
+   * - core_clk insertion, full
+     - 320.5 / 216.5
+     - 321.1 / 217.0
+   * - core_clk skew, full
+     - 47.8 / 31.1
+     - 48.4 / 31.6
+   * - clk_fast insertion, full
+     - 337.9 / 225.2
+     - 330.3 / 217.0
+   * - clk_fe insertion, full
+     - 201.3 / 128.3
+     - 202.6 / 129.1
+   * - pclk insertion, full
+     - 143.4 / 89.9
+     - 144.9 / 91.3
+   * - scan_clk insertion, shift
+     - 386.5 / 246.0
+     - 340.3 / 224.8
+   * - scan_clk skew, shift
+     - 153.6 / 94.5
+     - 61.8 / 33.3
+   * - Port flops against the core mean, full
+     - 22.9 / 10.6
+     - 24.8 / 11.8
+
+Rate switches on this run's RTL and routed netlist: make switch-sim-rtl and
+switch-sim-netlist in the release run (two switches a corner on the
+netlist, eight on RTL), and make switch-words-rtl (case resume) and
+switch-words-netlist (case round_trip, one switch each way before a weak
+burst) from commit d2f11ed on the same RTL and database after it (run
+words-62efc9f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Narrowest high / low at the mux
+     - Low with the routed SDF
+     - Beats sent and counted
+     - Words against the model
+   * - RTL
+     - 444.45 / 444.45 ps
+     - \-
+     - 2,739 and 2,739
+     - 2 of 2 and the counters (resume)
+   * - Netlist, SS
+     - 449.13 / 439.77 ps
+     - 439.766 ps
+     - 829 and 829
+     - 2 of 2 and the counters (round_trip)
+   * - Netlist, FF
+     - 445.52 / 443.38 ps
+     - 443.398 ps
+     - 829 and 829
+     - 2 of 2 and the counters (round_trip)
+
+.. code-block:: text
+
+   SS: round_trip: offset 0 0x009165 at 7926.8 ns, 19.7 ns after beat 2175
+   SS: round_trip: report 0 0x01000100000ff00e at 21526.9 ns, 3719.9 ns after beat 8511
+   SS: round_trip: 2 words expected, 2 seen, 0 mismatches, 2 rate switches, 24.0 us simulated
+   PASS switch-words netlist round_trip: final at SS and FF, every report and offset word
+        and the counters as in tests/cases/round_trip.expect (SS 2940 s, FF 2914 s)
+
+The words bench was seen to fail on a copy of resume.expect with the report
+word changed (``report 0 is 0x01000100000b7003, expected
+0x01000100000b7013``, exit 1).
+
+Figures: 96,712 cells, 13,424.3 um2 of cells, 511,574 um of wire, 73.4 mW,
+static drop 1.84% on VDD and 2.00% on VSS, DRC 0 on the 80 windows drawn
+(19,602 markers in the stock-block rules), 89,117 synthesized cells as
+sign-off counts them, 53.3% utilization and 1.2% SLVT cells (cell-mix).
+
+What is left
+~~~~~~~~~~~~
+
+* The setup miss of -0.681 ps, mended by the swap stage on this run's
+  database. A clean-checkout run with the stage (release-b1541c4, commit
+  b1541c4) had not ended when this record was written.
+* The mux's low phase (findings L5 and S4), as before.
