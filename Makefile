@@ -141,7 +141,7 @@ include flow/own_checks.mk
 # build's views, with the project's own checks and the hand-off views beside it. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/marsabit_sync
 SIGNOFF_ARGS ?=
-OWN_CHECKS := xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist switch-words-rtl switch-words-netlist scan-shift
+OWN_CHECKS := xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist switch-words-rtl switch-words-netlist scan-shift mutant-proof
 
 .PHONY: signoff signoff-run own-checks
 

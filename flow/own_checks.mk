@@ -4,7 +4,7 @@ OWN_BUILD := build/own
 OWN_OPENROAD := openroad -exit -no_init -threads 1
 OWN_LINES := -e '^[a-z_]* [a-z]* [SF][SF]:' -e '^[a-z_]*: ' -e '^  ' -e '^PASS ' -e '^FAIL '
 
-.PHONY: xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist switch-words-rtl switch-words-netlist scan-shift
+.PHONY: xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist switch-words-rtl switch-words-netlist scan-shift mutant-proof
 
 xcheck:
 	@scripts/xcheck_reset.sh
@@ -25,6 +25,17 @@ switch-words-netlist:
 
 scan-shift:
 	@scripts/scan_shift.sh
+
+# General mutant 17 (the slow gate of the port clock stage, whose B pin is tied low) proved
+# equivalent, and the same proof on the live fast gate, which must find a counterexample
+mutant-proof:
+	@tests/mutants/prove_port_gate.sh clk_slow; slow=$$?; \
+	tests/mutants/prove_port_gate.sh clk_fast; fast=$$?; \
+	if [ $$slow -eq 0 ] && [ $$fast -eq 1 ]; then \
+	  echo "PASS mutant_proof: clk_slow mutant proved equivalent, clk_fast mutant refuted"; \
+	else \
+	  echo "FAIL mutant_proof: clk_slow proof exit $$slow (0 wanted), clk_fast exit $$fast (1 wanted)"; exit 1; \
+	fi
 
 cell-mix:
 	@mkdir -p $(OWN_BUILD)

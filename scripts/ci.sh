@@ -44,6 +44,7 @@ signoff_early() {
 # The function checks and the flow through placement run side by side: the flow keeps its
 # pinned 8 threads, sign-off's function checks take 6.
 step model_selftest python3 model/selftest.py
+step mutant_proof make --no-print-directory mutant-proof
 step signoff_function signoff_function > build/ci/signoff_function.step 2>&1 &
 function_pid=$!
 step flow_place_and_floorplan_check make ci-place

@@ -152,3 +152,18 @@ scheme = "qualified"
 from = ["u_regs.status_read_data[*]_reg"]
 to = ["u_regs.apb_prdata[*]_reg"]
 reason = "status word held in the core while the acknowledge crosses; the APB side loads it when its synchronized acknowledge changes"
+
+# The main bench with a watch on the lane clock gates (specification, Cross-correlation and
+# fine timing: the gates are open only during a correlation). Its probes bind to the clock
+# gate cell by name, so it runs on the RTL for coverage and mutants only.
+[[extra_bench]]
+top = "marsabit_tb"
+files = [
+  "tests/lane_gates/lane_gate_watch.sv",
+  "tb/marsabit_tb_pkg.sv",
+  "tb/marsabit_bench_if.sv",
+  "tb/marsabit_agents_pkg.sv",
+  "tb/marsabit_bench_pkg.sv",
+  "tb/marsabit_tb.sv"
+]
+plusargs = ["+test=wideband"]
