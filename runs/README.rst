@@ -229,6 +229,26 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - resume on RTL and round_trip on the netlist at SS and FF: 2 of 2 words and the counters as the model's (2,940 and 2,914 s a corner)
+   * - ci-e161380
+     - e161380
+     - .ci/run from a clean checkout (make ci)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 of 4 steps passed in 20 minutes beside a flow run; mutants 28 of 30 and 20 of 20, survivors 17 and 29
+   * - mutants-5a83d03
+     - 5a83d03 (lane gate watch, mutant proof)
+     - signoff run --only lock,design,bench,coverage,mutants; make mutant-proof
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 of 5 checks passed; mutant 29 caught by the lane gate watch, mutant 17 proved equivalent by the own proof
 
 Records
 -------

@@ -60,3 +60,52 @@ half-rate budget in that run.
 Note that the RTL was being changed for timing while these last runs were
 made, so the mutant draw differed from the first run's. The runs after the
 timing change are in the table.
+
+The two general survivors answered (run mutants-5a83d03)
+--------------------------------------------------------
+
+The release runs' mutant draw (the frozen RTL's) left the same two general
+survivors, 17 and 29, as ``note:`` lines of the mutants check (run ci-e161380,
+a clean-checkout ``.ci/run`` of commit e161380, 20 minutes):
+
+.. code-block:: text
+
+   note: survivor 17 (all): rtl/port_clock_stage.sv:32: u_clocks.u_core_mux.u_sync_slow.clock stuck at 0 at pin A of u_clocks.u_port_mux.u_gate_slow
+   note: survivor 29 (all): rtl/clock_gate.sv:9: u_xcorr.g_lane[10].u_lane.gate_enable stuck at 1 at pin ENA of u_xcorr.g_lane[10].u_lane.u_clock_gate.u_cell
+
+Mutant 29 got a better test. The specification (Cross-correlation and fine
+timing) opens the lane clock gates only during a correlation, which no output
+shows. tests/lane_gates/lane_gate_watch.sv binds a watch into every
+integrated clock gate cell and into the top level, so that it finds the lane
+gates by instance name in the RTL and in sign-off's flattened mutant netlist
+alike. From 64 clk_fast edges after ``core_rst_n`` rises to the first beat
+offered on ``fe_tvalid`` (1,228 cycles in ``test=wideband``), a rising edge
+on a lane's gated clock is an ``$error``. It runs as an extra bench of the
+sign-off configuration (the main bench with the watch, ``test=wideband``), so
+it counts for coverage and mutants but not at a release, where the design's
+own bench binds. With every lane's enable tied high in a copy of
+rtl/correlator_lane.sv, the run stopped at the first lane edge in the window;
+on the RTL as it stands it passes.
+
+Mutant 17 cannot be caught by any test: the slow gate's B pin is driven by a
+TIELO cell, so its A pin is never seen. make ``mutant-proof``
+(tests/mutants/prove_port_gate.sh) proves it: Yosys reads the port clock
+stage as written and with that A pin tied to 0, both with the kit's Liberty
+functions, and its SAT solver finds no input that makes the two differ. The
+same proof on the fast gate's A pin, which is live, finds a counterexample
+(exit 1); the make target requires both outcomes, and CI runs it.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 6`` on the tree
+committed as 5a83d03 (run mutants-5a83d03):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 59 s
+   PASS  mutants      2 of 2 items passed, 189 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 17 (all): rtl/port_clock_stage.sv:32: u_clocks.u_core_mux.u_sync_slow.clock stuck at 0 at pin A of u_clocks.u_port_mux.u_gate_slow
+   29,all,caught,marsabit_tb.test=wideband,rtl/clock_gate.sv:9: u_xcorr.g_lane[10].u_lane.gate_enable stuck at 1 ...
+
+So the general draw is 29 of 30 caught with the extra bench (28 of 30 by the
+design's own bench), and the one survivor is proved equivalent by the
+project's own proof, not by sign-off, which leaves it a survivor.

@@ -125,14 +125,14 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, sign-off's lock, design, bench, coverage and mutant checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (23 minutes from a clean checkout, run ci-61ee839) |
+| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (20 minutes from a clean checkout, run ci-e161380) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 | `make gds` | the back end after placement: scan stitching with the scan ports gated by `scan_mode`, buffering of the constant nets, clock tree with trunk and H-tree, repair in every mode, routing, the ECO on the extracted parasitics in every mode, flavor swaps on the ECO's extraction, fill, final views and GDS into `build/flow/` |
 | `make views`, `make views-check` | the hand-off views (GDS, abstract LEF, netlists with and without physical cells, SPEF, one standalone SDC per mode, Liberty models at SS and FF for full and half) into `build/flow/views/`, and a smoke test that loads each of them once |
 | `make signoff` | the flow to GDS, then `signoff run` in every mode on this build's views, with the views, their smoke test and every own check beside it; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
-| `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
+| `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
 
 The test command is `make ci`. `build/` is a working folder and is never
 committed.
@@ -193,6 +193,10 @@ committed.
   it. The swaps are timed on the flow's extraction; in run release-62efc9f
   that extraction and sign-off's gave the same worst setup slack (-0.7 and
   -0.681 ps).
-- Two general mutants survive as equivalent (a NAND input behind a tied-low
-  enable and a lane clock gate held open); the second was reasoned from the
-  RTL, not proved.
+- General mutant 17 survives sign-off's draw: a NAND input behind a
+  tied-low enable in the port clock stage. No test can catch it; make
+  mutant-proof proves it equivalent with a Yosys SAT miter (run
+  mutants-5a83d03), which is the project's proof, not sign-off's. Mutant 29
+  (a lane clock gate held open) is caught by an extra bench that watches the
+  lane gates; at a release only the design's own bench counts, which
+  catches 28 of 30.
