@@ -96,15 +96,17 @@ eco-step:
 SWAP_MODES ?= full half shift
 $(BUILD)/stamps/swap: $(BUILD)/eco.odb FORCE
 	$(BACK_END_STAMP) $(BUILD)/eco.odb $(BUILD)/eco.spef flow/eco_swap.tcl $(BACK_END_TCL) $(BACK_END_SDC)
+# Each mode: a session that decides the swaps, then one that applies them to the database
 $(BUILD)/swap.odb: $(BUILD)/stamps/swap
-	@rm -f $(BUILD)/swap.odb $(BUILD)/reports/swap.txt
+	@rm -f $(BUILD)/swap.odb $(BUILD)/reports/swap.txt $(BUILD)/reports/swap_*.list
 	@for step in $(SWAP_MODES); do \
 	  $(MAKE) --no-print-directory -f flow/back_end.mk swap-step STEP=$$step || exit 1; \
 	done
 
 .PHONY: swap-step
 swap-step:
-	$(call back_end_session,eco_swap,swap_$(STEP),FLOW_SWAP_STEP=$(STEP))
+	$(call back_end_session,eco_swap,swap_$(STEP),FLOW_SWAP_STEP=$(STEP) FLOW_SWAP_PHASE=decide)
+	$(call back_end_session,eco_swap,swap_apply_$(STEP),FLOW_SWAP_STEP=$(STEP) FLOW_SWAP_PHASE=apply)
 
 $(BUILD)/stamps/fill: $(BUILD)/swap.odb FORCE
 	$(BACK_END_STAMP) $(BUILD)/swap.odb flow/fill.tcl $(BACK_END_TCL)
