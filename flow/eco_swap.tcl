@@ -59,7 +59,7 @@ if {$phase eq "apply"} {
   }
   puts "$applied swaps applied in mode $mode"
   write_db $build/swap.odb
-  return
+  exit
 }
 if {$phase ne "decide"} {
   error "FLOW_SWAP_PHASE is $phase, not decide or apply"
