@@ -405,6 +405,23 @@ cases and their fixes.
        of the same footprint, timed on the ECO's extraction, so no wire
        changes; it stops with an error on any miss left.
      - the stage's report, sign-off's slack check
-     - open: on the ECO database of release-62efc9f one BUFx10 from L to SL
-       gives +8.7 ps with hold unchanged (run swap-62efc9f); no
-       clean-checkout run with the stage has been recorded
+     - closed: on the ECO database of release-62efc9f one BUFx10 from L to
+       SL gives +8.7 ps with hold unchanged (run swap-62efc9f); sign-off's
+       slack check passes with +8.709 ps of setup and +7.172 ps of hold once
+       the swap keeps its wires (run swapfix-3d762e4, C12)
+   * - C12
+     - high
+     - The swap stage's first form left two nets open: ending the
+       incremental global route around the swap drops the detailed wires of
+       the nets on a swapped cell, and sign-off's routing, lvs and
+       parasitics checks failed on the swapped buffer's input and output
+       (run release-5a83d03).
+     - The stage decides the swaps in one session and writes their list; a
+       second session reads the database alone, swaps the masters with
+       ``swapMaster`` and fails if a wire of a net on a swapped cell
+       changes.
+     - the stage's wire check, sign-off's routing, lvs and parasitics
+       checks, the views' smoke test
+     - closed: routing 5 of 5, lvs 7 of 7 and parasitics 3 of 3 items pass
+       and the whole sign-off passes on the build of release-5a83d03 with
+       the two-session stage (run swapfix-3d762e4)

@@ -249,6 +249,26 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 5 of 5 checks passed; mutant 29 caught by the lane gate watch, mutant 17 proved equivalent by the own proof
+   * - release-5a83d03
+     - 5a83d03
+     - make signoff from a clean checkout (own checks stopped in switch-words-netlist)
+     - +34.2 (two nets without parasitics)
+     - 0
+     - +39.2
+     - +7.2 (shift)
+     - 0
+     - 0 router violations; routing, lvs and parasitics fail on 2 open nets
+     - 96,712 cells; SIGNOFF FAIL (routing, lvs, parasitics): the swap stage dropped the wires of the swapped buffer's nets
+   * - swapfix-3d762e4
+     - 3d762e4, build of release-5a83d03 from the swap stage on
+     - make gds (swap, fill, final, GDS redone from their stamps), make signoff-run
+     - +8.709
+     - 0
+     - +39.2
+     - +7.2 (shift)
+     - 0
+     - 0 router violations, routing, lvs and drc pass
+     - 96,712 cells, 13,424 um2; SIGNOFF PASS, 29 passed
 
 Records
 -------

@@ -466,6 +466,61 @@ What is left
 ~~~~~~~~~~~~
 
 * The setup miss of -0.681 ps, mended by the swap stage on this run's
-  database. A clean-checkout run with the stage (release-b1541c4, commit
-  b1541c4) had not ended when this record was written.
+  database; the clean-checkout runs with the stage follow below.
 * The mux's low phase (findings L5 and S4), as before.
+
+Release run of 5a83d03: the swap stage opened two nets
+------------------------------------------------------
+
+Run release-5a83d03 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+checkout of commit 5a83d03 (empty build folder, 8 threads), the first with
+the swap stage. A clean-checkout run of b1541c4 had been started in an
+earlier session and was ended with it; no figure of it exists. Every stage
+up to the ECO repeated release-62efc9f exactly, and the swap stage's report
+was that of run swap-62efc9f to the digit. Sign-off failed three checks on
+the same two nets:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 285 s
+   FAIL  parasitics   0 of 3 items passed, 524 s
+   FAIL  routing      4 of 5 items passed, 1268 s
+         fail opens: 2 of 97325 signal nets open: _077823_ (place4040/A on M1 at 147.339 66.015 um
+              does not reach place4038/A), net4039 (_138124_/B1 on M1 at 160.893 49.833 um does not
+              reach _137193_/B1)
+   SIGNOFF FAIL marsabit_sync (not signed off): 25 passed; failed: routing, lvs, parasitics
+
+The two nets are the input and output of ``place4039``, the one buffer that
+the stage took from L to SL. The two LEF macros have the same pins and
+obstructions (they differ only in their threshold-implant layers), and in a
+session that only reads eco.odb and calls ``swapMaster``, both nets keep
+their wires (255 and 1,199 wire items). In swap.odb both nets had no wire at
+all: ending the incremental global route around ``repair_timing`` drops the
+detailed wires of the nets on a changed cell, for a detailed route that this
+stage never runs. The views' smoke test found the same two nets (``2 loaded
+drivers without parasitics: _137089_/Y place4039/Y``), and slack passed only
+because those nets had no parasitics. The own checks of that run were
+stopped during switch-words-netlist; those that had ended passed but for
+switch-sim-netlist, as before.
+
+Commits 23971df and 3d762e4 split the stage into two sessions a mode: the
+first decides the swaps as before and writes only their list
+(reports/swap_MODE.list); the second reads the database alone, applies the
+list with ``swapMaster`` and fails if any net on a swapped cell has another
+wire count afterwards. On the build of release-5a83d03, make redid the swap
+stage and everything after it from its content stamps, and
+``make signoff-run`` judged the result (run swapfix-3d762e4):
+
+.. code-block:: text
+
+   swapped place4039 to BUFx10_ASAP7_75t_SL, 2 nets keep their wires
+   PASS  lvs          7 of 7 items passed, 390 s
+   PASS  parasitics   3 of 3 items passed, 657 s
+   PASS  slack        54 of 54 items passed, 661 s
+   PASS  routing      5 of 5 items passed
+   SIGNOFF PASS marsabit_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Worst setup is +8.709 ps (setup/full/SS, the same correlator path, as the
+stage's own +8.7 ps on the ECO's extraction), worst hold +7.172 ps (shift,
+FF). That run reused a build folder, so it is not the release record; the
+clean-checkout run of 3d762e4 follows.
