@@ -269,6 +269,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations, routing, lvs and drc pass
      - 96,712 cells, 13,424 um2; SIGNOFF PASS, 29 passed
+   * - ci-486bdef
+     - 486bdef
+     - .ci/run from a clean checkout with an empty HOME (make ci), at low priority beside a flow run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 of 5 steps passed in 25 minutes; mutants 29 of 30 with the lane gate watch (survivor 17), mutant proof passed
 
 Records
 -------
