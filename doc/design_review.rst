@@ -334,7 +334,8 @@ cases and their fixes.
      - Three matched designs timed (runs/mux_duty.rst). None meets 444 ps at
        SS, and the best adds 26.5 ps of insertion delay, so the mux was kept.
      - make switch-sim-netlist, with the routed SDF on the clock path
-     - open: 439.77 ps at SS and 443.38 ps at FF in run release-62efc9f;
+     - open: 439.77 ps at SS and 443.38 ps at FF in runs release-62efc9f
+       and release-3d762e4;
        best design 440.94 ps at SS, 444.41 ps at FF (run mux-duty); the
        ``clk_fast`` port buffer alone costs 2.66 ps at SS
    * - C6
@@ -346,10 +347,11 @@ cases and their fixes.
        incremental routing of the changed nets and extraction again. It
        stops with an error when a pass does not converge.
      - sign-off's slack check
-     - closed for hold: every hold item passes in every mode and corner in
-       runs release-34a1c06 and release-62efc9f (+7.2 ps at worst); open for
-       setup, -0.681 ps on one path after the ECO's routing in run
-       release-62efc9f, mended there by the flavor swaps (C11)
+     - closed: every hold item passes in every mode and corner in runs
+       release-34a1c06, release-62efc9f and release-3d762e4 (+7.2 ps at
+       worst); setup, -0.681 ps on one path after the ECO's routing in run
+       release-62efc9f, is +8.709 ps with the flavor swaps (C11) in the
+       clean-checkout run release-3d762e4, which signs off
    * - C7
      - medium
      - The trunk's non-default rule doubled the width on every layer, and
@@ -408,7 +410,8 @@ cases and their fixes.
      - closed: on the ECO database of release-62efc9f one BUFx10 from L to
        SL gives +8.7 ps with hold unchanged (run swap-62efc9f); sign-off's
        slack check passes with +8.709 ps of setup and +7.172 ps of hold once
-       the swap keeps its wires (run swapfix-3d762e4, C12)
+       the swap keeps its wires (run swapfix-3d762e4, C12), and again in the
+       clean-checkout run release-3d762e4
    * - C12
      - high
      - The swap stage's first form left two nets open: ending the
@@ -424,4 +427,5 @@ cases and their fixes.
        checks, the views' smoke test
      - closed: routing 5 of 5, lvs 7 of 7 and parasitics 3 of 3 items pass
        and the whole sign-off passes on the build of release-5a83d03 with
-       the two-session stage (run swapfix-3d762e4)
+       the two-session stage (run swapfix-3d762e4) and from a clean
+       checkout (run release-3d762e4)

@@ -10,10 +10,14 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-Figures in this document are from run release-62efc9f, a clean-checkout
-``make signoff`` of commit 62efc9f, unless a figure names another run.
+Figures in this document are from run release-3d762e4, a clean-checkout
+``make signoff`` of commit 3d762e4 that ended with SIGNOFF PASS, unless a
+figure names another run. The slack, IR drop, power, clock insertion and
+skew and port-flop skew figures below were read from that run's sign-off
+report and own checks.
 
-That run did not sign the block off (see Open items). Every figure below names its source, and figures that rest
+That run signed the block off; what stays open is under Open items. Every
+figure below names its source, and figures that rest
 on the SRAM macros' typical-only views are estimates (see Timing views and
 corners).
 
@@ -126,7 +130,7 @@ extra M5 straps every 2.16 um over each macro.
      - 2.00%
      - sign-off check ir, limit 3%
    * - Power
-     - 73.5 mW
+     - 73.4 mW
      - sign-off's recorded figure
 
 The drop is judged at the typical corner (0.7 V) from the M7 straps down,
@@ -522,7 +526,8 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - -0.681 ps on 1 correlator path (open), every other path met
+     - +8.709 ps (a correlator path, lane 0's tap register into a product
+       register of lane 3, after one flavor swap)
    * - Setup WNS at SS, half
      - at least 0
      - +39.2 ps
@@ -538,12 +543,8 @@ The figures are the worst paths of sign-off's timing reports in the run.
 Open items
 ----------
 
-The run ended with the checks below open. What matters to the SoC:
+Sign-off passed every check in the run. The project's own checks leave one
+item open. What matters to the SoC:
 
-* Setup at SS in full misses by 0.681 ps on one path inside the correlator
-  (lane 0's tap register into a product register of lane 3); no port path
-  is involved. On the run's database the flow's flavor swaps after the ECO
-  mend it (+8.7 ps, run swap-62efc9f), and a clean-checkout run with them
-  has not been recorded.
 * The clock mux's low phase on the routed netlist is 439.77 ps at SS against
   444 ps (see Clocks).

@@ -176,7 +176,7 @@ or warning fails it.
        parasitics, no reference to the sign-off tool, no warning while the
        SDC is read
 
-The SPEF of runs release-34a1c06 and release-62efc9f leaves out 1,446
+The SPEF of runs release-34a1c06, release-62efc9f and release-3d762e4 leaves out 1,446
 drivers, and every one of them drives a net without a load. In run routed-b715fab, where they were
 sorted (1,433 then), these were the adder signals that the RTL keeps (1,318),
 the dummy loads of the clock tree (107), four buffers from placement repair
@@ -185,8 +185,8 @@ whose loads later stages removed, two unused SRAM outputs and
 driver without parasitics whose net has a load.
 
 The netlist sessions also report the worst slack, which matches sign-off's
-figures for the same layout (run release-62efc9f: -0.681 ps of setup in
-``full`` at SS on one endpoint; every hold item met).
+figures for the same layout (run release-3d762e4: +8.709 ps of setup in
+``full`` at SS and +7.172 ps of hold in ``shift`` at FF; every item met).
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +197,9 @@ figures for the same layout (run release-62efc9f: -0.681 ps of setup in
      - Hold WNS
      - Setup TNS
    * - ``full_ss``
-     - -0.68 ps
+     - 8.71 ps
      - 28.78 ps
-     - -0.68 ps
+     - 0
    * - ``half_ff``
      - 226.81 ps
      - 8.06 ps
@@ -209,8 +209,10 @@ figures for the same layout (run release-62efc9f: -0.681 ps of setup in
      - 7.17 ps
      - 0
 
-These figures come from the views of run release-62efc9f, built by its
+These figures come from the views of run release-3d762e4, built by its
 ``make views``, which passed every check of ``make views-check`` (lef,
-physical, lib, full_ss, half_ff, shift_ff), as the views of run
-release-34a1c06 did. The arcs in the table above were read from the models
+physical, lib, full_ss, half_ff, shift_ff), as the views of runs
+release-34a1c06 and release-62efc9f did. In run release-5a83d03 the same
+smoke test failed full_ss, half_ff and shift_ff on the two nets that its
+swap stage had left without wires (``2 loaded drivers without parasitics``). The arcs in the table above were read from the models
 of release-34a1c06 and were not read again from the later run's.

@@ -279,6 +279,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 5 of 5 steps passed in 25 minutes; mutants 29 of 30 with the lane gate watch (survivor 17), mutant proof passed
+   * - release-3d762e4
+     - 3d762e4
+     - make signoff from a clean checkout, whole sign-off, views and own checks
+     - +8.709 (extracted)
+     - 0
+     - +39.2
+     - +8.1 (shift +7.2)
+     - 0
+     - 0 router violations, routing, lvs and drc pass
+     - 96,712 cells, 13,424 um2; SIGNOFF PASS, 28 passed; own checks pass but switch-sim-netlist (439.77 ps low phase at SS)
 
 Records
 -------
@@ -302,8 +312,10 @@ Records
   eco-5ed3ae3 on the routed database of routed-b715fab).
 * closure.rst: the closure of run routed-b715fab's misses, the trunk rule
   and ECO routing findings of runs release-61ee839 and release-67ead8c, the
-  release run release-34a1c06 with its sign-off and own checks, and the
-  clean-checkout run release-62efc9f with the flavor swaps after it.
+  release run release-34a1c06 with its sign-off and own checks, the
+  clean-checkout run release-62efc9f with the flavor swaps after it, run
+  release-5a83d03 whose swap stage opened two nets, and the signed-off run
+  release-3d762e4.
 * Review rows: O1, O2, O4, L2, L3, L4, S1, S2, S3 and S5 were closed by the
   bench runs of run function (9f4b2f6, all twelve pass); O3 by the
   correlator's unit bench (tests/unit/run_correlator.sh at 12, 16, 20 and 24

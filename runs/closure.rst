@@ -524,3 +524,52 @@ Worst setup is +8.709 ps (setup/full/SS, the same correlator path, as the
 stage's own +8.7 ps on the ECO's extraction), worst hold +7.172 ps (shift,
 FF). That run reused a build folder, so it is not the release record; the
 clean-checkout run of 3d762e4 follows.
+
+Release run of 3d762e4: SIGNOFF PASS
+------------------------------------
+
+Run release-3d762e4 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+checkout of commit 3d762e4 (empty build folder, 8 threads); its first half
+hour ran beside the sign-off of run swapfix-3d762e4. Every stage to the
+ECO repeated release-5a83d03 exactly; the swap stage took the same buffer
+from L to SL and applied it with its wires kept:
+
+.. code-block:: text
+
+                                setup_wns   setup_tns  fails  hold_wns    hold_tns  fails
+   full before                       -0.7        -0.7      1       8.1         0.0      0
+   full after                         8.7         0.0      0       8.1         0.0      0
+     place4039 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+   half before                       19.7         0.0      0       8.1         0.0      0
+   shift before                    4396.1         0.0      0       7.2         0.0      0
+
+Sign-off:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+         setup/full/SS 0.008709 ns, u_xcorr.g_lane[0].u_lane.tap_q[1]_reg/QN to
+              u_xcorr.g_lane[3].u_lane.product_qq[10]_reg/D
+         setup/half/SS 0.039154 ns; hold/full/FF 0.008056 ns; hold/shift/FF 0.007172 ns
+   PASS  routing      5 of 5 items passed, 1318 s
+   PASS  clocks       27 of 27 items passed (clock-pin slew at TT 46.75 ps)
+   PASS  ir           2 of 2 items passed (1.8387% VDD, 2.0041% VSS)
+   PASS  drc          3 of 3 items passed (80 of 400 windows; 19,602 markers in stock-block rules)
+   SIGNOFF PASS marsabit_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv is that run's ``--record`` output. The own checks xcheck,
+clock-report, port-skew, cell-mix, switch-sim-rtl and switch-words-rtl
+passed, with the figures of release-62efc9f to the digit (core_clk 321.1 ps
+at SS and 217.0 ps at FF with 48.4 and 31.6 ps of skew, scan_clk in shift
+340.3 and 224.8 ps, port flops within 24.8 and 11.8 ps of the core mean,
+SLVT 1.2%, utilization 53.3%). switch-sim-netlist failed as before: low
+phase 439.77 ps at SS and 443.38 ps at FF (439.766 and 443.398 ps with the
+routed SDF). make views and views-check passed every check (full_ss setup
++8.71 ps, hold +28.78 ps). switch-words-netlist, scan-shift and
+mutant-proof were still running when this record was written.
+
+What is left
+~~~~~~~~~~~~
+
+* The mux's low phase (findings L5 and S4), the one row of signoff/pending,
+  after three matched designs (runs/mux_duty.rst).

@@ -11,7 +11,7 @@ marsabit_sync,hold_slack_ns,0.007172
 marsabit_sync,max_delays_ns,4.2292
 marsabit_sync,period_ns,0.8889
 marsabit_sync,power_mw,73.4376
-marsabit_sync,setup_slack_ns,-0.000681
+marsabit_sync,setup_slack_ns,0.008709
 marsabit_sync,synth_cells,89117
 marsabit_sync,timed_endpoints,85932
 marsabit_sync,wire_length_um,511574

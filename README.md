@@ -12,7 +12,7 @@ flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 
 ![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Routed layout of run release-62efc9f (192.24 x 192.24 um), drawn from its
+*Routed layout of run release-3d762e4 (192.24 x 192.24 um), drawn from its
 GDS by scripts/routed_picture.py: M4 red, M5 green, M6 blue, M7 yellow. The
 PLL keep-out is the square at the northeast corner that only the M6 and M7
 straps cross, and the nine macros show as the dense M5 and M6 areas in the
@@ -26,36 +26,25 @@ their records are in [runs/](runs/).
 
 ## Status
 
-**Not signed off.** The last recorded clean-checkout run is
-release-62efc9f: one `make signoff SIGNOFF_ARGS=--record` of commit 62efc9f
-(empty build folder, 8 threads), recorded in runs/closure.rst and
-runs/signoff.csv. Its verdict was SIGNOFF FAIL with 26 checks passed. Two
-checks failed:
+**Signed off.** Run release-3d762e4, one `make signoff SIGNOFF_ARGS=--record`
+of a clean checkout of commit 3d762e4 (empty build folder, 8 threads),
+ended with SIGNOFF PASS: 28 checks passed, frozen, antenna, rebuilt, levels
+and faults had nothing to judge, and record wrote its 16 figures to
+runs/signoff.csv. It is recorded in runs/closure.rst. Release 1.1 is the commit tagged v1.1, whose figures
+come from that run; the commits after 3d762e4 up to it change documents
+only.
 
-- slack, by 0.681 ps of setup at SS in mode full on one correlator path
-  (lane 0's tap register into a product register of lane 3), which the
-  ECO's reroute left after its repair had estimated +32.3 ps;
-- clocks, only because its pending row for the clock-pin slew had nothing
-  left to hold. Every item of the check passed (clock-pin slew 46.75 ps at
-  TT against 60 ps).
+Of the project's own checks, switch-sim-netlist fails, as in every run
+before: the clock mux's narrowest low phase on the routed netlist is below
+444 ps (findings L5 and S4). It stays open as the one row of
+signoff/pending after three matched designs missed too. The other own
+checks passed in that run: xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl and
+switch-words-rtl; switch-words-netlist, scan-shift and mutant-proof still ran
+when this README was written (mutant-proof passed in run ci-486bdef).
 
-Of the project's own checks only switch-sim-netlist fails (the clock mux's
-low phase, findings L5 and S4).
-
-Main carries two changes after that run. A stage after the ECO swaps cells
-to a faster flavor of the same footprint where setup still misses, timed on
-the ECO's extraction, so no wire changes (commit e5df368). On the ECO
-database of release-62efc9f it swapped one buffer and took setup to +8.7 ps
-with hold unchanged (run swap-62efc9f). The stale pending rows are gone
-(commit b1541c4). A clean-checkout `make signoff` of b1541c4 (run
-release-b1541c4) had not ended when this README was written, so no run has
-yet shown SIGNOFF PASS.
-
-Release 1.0 is the commit tagged v1.0. Its figures come from run
-release-34a1c06, whose verdict was SIGNOFF FAIL (clocks and sdc failed,
-electrical and slack open); runs/closure.rst keeps that record. The hand-off
-views (doc/views.rst) are built by each run's `make views` and are not
-committed.
+Release 1.0 (tag v1.0) came from run release-34a1c06, whose verdict was
+SIGNOFF FAIL; runs/closure.rst keeps that record. The hand-off views
+(doc/views.rst) are built by each run's `make views` and are not committed.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants
@@ -63,24 +52,16 @@ and coverage (in CI), the flow from synthesis to GDS with scan stitching
 (scan ports gated by `scan_mode`), the constant nets buffered by location,
 the clock trunk and H-tree with the far port leaf split, scan_clk's own
 buffered feed to the clock muxes, repair in every mode, routing, the ECO on
-the extracted parasitics in every mode, fill,
-final views and GDS, the hand-off views and their smoke test, and the own
-checks listed below. In run release-62efc9f sign-off passed lock, design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
-electrical, constrained, exceptions, sdc and goals. Antenna (the kit has no
-antenna rules), frozen, rebuilt, levels and faults had nothing to judge,
-and record wrote its 16 figures to runs/signoff.csv without comparing them.
-The own checks xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl and
-scan-shift passed in that run, and switch-words-rtl and switch-words-netlist
-(a model case across rate switches, every report and offset word against
-the reference model) passed on its RTL and database (run words-62efc9f).
+the extracted parasitics in every mode, the flavor swaps after it, fill,
+final views and GDS, the hand-off views and their smoke test, and every
+check of sign-off: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
+ir, drc, lvs, corners, parasitics, slack, clocks, electrical, constrained,
+exceptions, sdc and goals (run release-3d762e4). Antenna (the kit has no
+antenna rules), frozen, rebuilt, levels and faults had nothing to judge.
 
 Open:
 
-- Setup at SS in mode full missed by 0.681 ps in run release-62efc9f. The
-  swap stage mends it on that run's database (+8.7 ps); a clean-checkout run
-  with the stage has not been recorded.
 - The clock mux's narrowest low phase on the routed netlist is 439.77 ps at
   SS and 443.38 ps at FF against 444 ps (switch-sim-netlist, findings L5 and
   S4), the one row left in signoff/pending. Three matched mux designs were
@@ -89,31 +70,30 @@ Open:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-62efc9f (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (the bench's workload run) | release-62efc9f (bench) |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-62efc9f (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | release-62efc9f (mutants) |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-62efc9f (coverage) |
-| Setup WNS at SS, extracted | at least 0 | -0.681 ps in full (1 endpoint); +39.2 ps in half | release-62efc9f (slack) |
-| Setup WNS at SS after the flavor swaps | at least 0 | +8.7 ps in full on the flow's extraction, hold unchanged | swap-62efc9f, on the ECO database of release-62efc9f |
-| Hold WNS, extracted, every mode and corner | at least 0 | met in every mode and corner, worst +7.2 ps (shift, FF) | release-62efc9f (slack) |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-62efc9f (electrical) |
-| Clock-pin slew at TT | at most 60 ps | 46.75 ps (u_autocorr.read_beat[31]_reg) | release-62efc9f (clocks) |
-| Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | release-62efc9f (ir) |
-| DRC and LVS | no error beyond a stock block's | 0 violations on the 80 of 400 windows that the deck drew (19,602 markers in the 15 rules that stock blocks break too, not judged); LVS passes (macros as black boxes) | release-62efc9f (drc, lvs) |
-| Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | release-62efc9f (cell-mix) |
-| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-62efc9f |
-| SLVT share of cells | at most 25% | 1.2% | release-62efc9f (cell-mix) |
-| Cells | about 50,000 (sign-off allows 100,000) | 96,712 routed (89,117 synthesized as sign-off counts them, 82,091 logic cells) | release-62efc9f |
-| Insertion delay from the clock pin, full and half | at most 350 ps | core_clk 321.1 ps at SS (217.0 at FF); clk_fast 330.3, clk_fe 202.6, pclk 144.9 ps at SS | release-62efc9f (clock-report) |
-| Insertion delay, scan_clk in shift | at most 350 ps | 340.3 ps at SS, 224.8 ps at FF | release-62efc9f (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 48.4 ps at SS, 31.6 ps at FF; scan_clk in shift 61.8 ps at SS, 33.3 ps at FF | release-62efc9f (clock-report) |
-| Port-flop skew against the core mean, full mode | at most 80 ps | 24.8 ps at SS, 11.8 ps at FF | release-62efc9f (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.77 ps at SS and 443.38 ps at FF on the routed netlist | release-62efc9f (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | every word and counter as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | words-62efc9f (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | release-62efc9f (scan-shift) |
-| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | release-62efc9f (xcheck) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF FAIL (slack by 0.681 ps; clocks on its stale pending row) | release-62efc9f |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-3d762e4 (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (the bench's workload run) | release-3d762e4 (bench) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-3d762e4 (bench) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 29 of 30 with the lane gate watch; 100% (20 of 20); survivor 17 proved equivalent by make mutant-proof | release-3d762e4 (mutants) |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-3d762e4 (coverage) |
+| Setup WNS at SS, extracted | at least 0 | +8.709 ps in full (u_xcorr.g_lane[0] tap into a lane 3 product register, after one flavor swap); +39.2 ps in half | release-3d762e4 (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | met in every mode and corner, worst +7.2 ps (shift, FF) | release-3d762e4 (slack) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-3d762e4 (electrical) |
+| Clock-pin slew at TT | at most 60 ps | 46.75 ps (u_autocorr.read_beat[31]_reg) | release-3d762e4 (clocks) |
+| Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | release-3d762e4 (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the 80 of 400 windows that the deck drew (19,602 markers in the 15 rules that stock blocks break too, not judged); LVS passes (macros as black boxes) | release-3d762e4 (drc, lvs) |
+| Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | release-3d762e4 (cell-mix) |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-3d762e4 |
+| SLVT share of cells | at most 25% | 1.2% | release-3d762e4 (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 96,712 routed (89,117 synthesized as sign-off counts them, 82,091 logic cells) | release-3d762e4 |
+| Insertion delay from the clock pin, full and half | at most 350 ps | core_clk 321.1 ps at SS (217.0 at FF); clk_fast 330.3, clk_fe 202.6, pclk 144.9 ps at SS | release-3d762e4 (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 340.3 ps at SS, 224.8 ps at FF | release-3d762e4 (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 48.4 ps at SS, 31.6 ps at FF; scan_clk in shift 61.8 ps at SS, 33.3 ps at FF | release-3d762e4 (clock-report) |
+| Port-flop skew against the core mean, full mode | at most 80 ps | 24.8 ps at SS, 11.8 ps at FF | release-3d762e4 (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.77 ps at SS and 443.38 ps at FF on the routed netlist | release-3d762e4 (switch-sim-rtl, switch-sim-netlist) |
+| Report and offset words across rate switches | as the reference model | every word and counter as the model's on RTL (resume, run release-3d762e4) and on the routed netlist at SS and FF (round_trip, run words-62efc9f on the same layout but for one buffer's flavor) | release-3d762e4, words-62efc9f (switch-words-rtl, switch-words-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | release-62efc9f (scan-shift); the scan-shift of release-3d762e4 had not ended when this was written |
+| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | release-3d762e4 (xcheck) |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 5 with nothing to judge, record written | release-3d762e4 |
 
 ## Building and testing
 
