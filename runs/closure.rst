@@ -565,8 +565,12 @@ at SS and 217.0 ps at FF with 48.4 and 31.6 ps of skew, scan_clk in shift
 SLVT 1.2%, utilization 53.3%). switch-sim-netlist failed as before: low
 phase 439.77 ps at SS and 443.38 ps at FF (439.766 and 443.398 ps with the
 routed SDF). make views and views-check passed every check (full_ss setup
-+8.71 ps, hold +28.78 ps). switch-words-netlist, scan-shift and
-mutant-proof were still running when this record was written.
++8.71 ps, hold +28.78 ps). switch-words-netlist (round_trip: offset
+0x009165 and report 0x01000100000ff00e with every counter as the model's,
+at SS in 3,046 s and at FF in 3,011 s), scan-shift (16 chains of 861 or 862
+flops, 15 lockup latches, at SS and FF) and mutant-proof passed. The own
+checks' last line was ``own checks failed: switch-sim-netlist``, so make
+signoff ended with exit status 1 after the SIGNOFF PASS line.
 
 What is left
 ~~~~~~~~~~~~

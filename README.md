@@ -38,9 +38,10 @@ Of the project's own checks, switch-sim-netlist fails, as in every run
 before: the clock mux's narrowest low phase on the routed netlist is below
 444 ps (findings L5 and S4). It stays open as the one row of
 signoff/pending after three matched designs missed too. The other own
-checks passed in that run: xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl and
-switch-words-rtl; switch-words-netlist, scan-shift and mutant-proof still ran
-when this README was written (mutant-proof passed in run ci-486bdef).
+checks passed in that run: xcheck, clock-report, port-skew, cell-mix,
+switch-sim-rtl, switch-words-rtl, switch-words-netlist, scan-shift and
+mutant-proof. Because one own check fails, that `make signoff` ended with
+exit status 1 after the SIGNOFF PASS line.
 
 Release 1.0 (tag v1.0) came from run release-34a1c06, whose verdict was
 SIGNOFF FAIL; runs/closure.rst keeps that record. The hand-off views
@@ -90,8 +91,8 @@ Open:
 | Skew within each domain | at most 80 ps | core_clk 48.4 ps at SS, 31.6 ps at FF; scan_clk in shift 61.8 ps at SS, 33.3 ps at FF | release-3d762e4 (clock-report) |
 | Port-flop skew against the core mean, full mode | at most 80 ps | 24.8 ps at SS, 11.8 ps at FF | release-3d762e4 (port-skew) |
 | Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.77 ps at SS and 443.38 ps at FF on the routed netlist | release-3d762e4 (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | every word and counter as the model's on RTL (resume, run release-3d762e4) and on the routed netlist at SS and FF (round_trip, run words-62efc9f on the same layout but for one buffer's flavor) | release-3d762e4, words-62efc9f (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | release-62efc9f (scan-shift); the scan-shift of release-3d762e4 had not ended when this was written |
+| Report and offset words across rate switches | as the reference model | every word and counter as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip, 3,046 and 3,011 s) | release-3d762e4 (switch-words-rtl, switch-words-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | release-3d762e4 (scan-shift) |
 | Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | release-3d762e4 (xcheck) |
 | Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 5 with nothing to judge, record written | release-3d762e4 |
 
