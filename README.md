@@ -30,9 +30,10 @@ their records are in [runs/](runs/).
 of a clean checkout of commit 3d762e4 (empty build folder, 8 threads),
 ended with SIGNOFF PASS: 28 checks passed, frozen, antenna, rebuilt, levels
 and faults had nothing to judge, and record wrote its 16 figures to
-runs/signoff.csv. It is recorded in runs/closure.rst. Release 1.1 is the commit tagged v1.1, whose figures
-come from that run; the commits after 3d762e4 up to it change documents
-only.
+runs/signoff.csv. It is recorded in runs/closure.rst. Release 1.1 is the
+commit tagged v1.1, whose figures come from that run; the commits after
+3d762e4 up to it change only documents, the run's record in
+runs/signoff.csv and the text of the pending row.
 
 Of the project's own checks, switch-sim-netlist fails, as in every run
 before: the clock mux's narrowest low phase on the routed netlist is below
