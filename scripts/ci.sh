@@ -35,6 +35,14 @@ signoff_function() {
   verdict_ok build/ci/signoff_function.txt
 }
 
+# The functional ECO's patched copy: lock, design and bench
+signoff_eco() {
+  make --no-print-directory eco-source || return 1
+  signoff run signoff/marsabit_sync_eco.toml -j 6 --only lock,design,bench \
+    --out build/ci/signoff_eco | tee build/ci/signoff_eco.txt
+  verdict_ok build/ci/signoff_eco.txt
+}
+
 signoff_early() {
   signoff run signoff/marsabit_sync.toml -j 8 --early build/flow/place_global.odb \
     --out build/ci/signoff_early | tee build/ci/signoff_early.txt
@@ -45,17 +53,22 @@ signoff_early() {
 # pinned 8 threads, sign-off's function checks take 6.
 step model_selftest python3 model/selftest.py
 step mutant_proof make --no-print-directory mutant-proof
-step signoff_function signoff_function > build/ci/signoff_function.step 2>&1 &
+{
+  step signoff_function signoff_function
+  step signoff_eco signoff_eco
+} > build/ci/signoff_function.step 2>&1 &
 function_pid=$!
 step flow_place_and_floorplan_check make ci-place
 wait $function_pid
 cat build/ci/signoff_function.step
-if ! grep -q "^ok signoff_function" build/ci/signoff_function.step; then
-  failed=$((failed + 1))
-  failures="$failures signoff_function"
-else
-  passed=$((passed + 1))
-fi
+for name in signoff_function signoff_eco; do
+  if ! grep -q "^ok $name" build/ci/signoff_function.step; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+  else
+    passed=$((passed + 1))
+  fi
+done
 step signoff_early signoff_early
 
 echo "failed steps:${failures:- none}"
