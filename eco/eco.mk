@@ -133,6 +133,7 @@ ECO_RELEASED_UNIT ?= rtl/report_unit.sv
 eco-bench-released:
 	@eco/make_source.sh build/eco_released > /dev/null
 	@cp $(ECO_RELEASED_UNIT) build/eco_released/src/rtl/report_unit.sv
+	@mkdir -p build/signoff
 	@signoff run signoff/$(DESIGN)_eco.toml -j 4 --only bench -D eco=build/eco_released \
 	  --out build/signoff/eco_bench_released > build/signoff/eco_bench_released.txt 2>&1; \
 	grep -h '^SWEEP\|^ERROR' build/signoff/eco_bench_released/bench/*protocol*.log 2>/dev/null; \

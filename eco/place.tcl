@@ -1,5 +1,5 @@
-# Functional ECO, placement: new cells in free sites beside their loads, buffers where the
-# new nets need them, every other cell where it was, and global routes for the changed nets
+# Functional ECO, placement: new cells in free sites beside their loads, every other cell
+# where it was, and global routes for the changed nets
 source [file join [file dirname [info script]] .. flow back_end.tcl]
 
 set corners {ss ff}
@@ -15,11 +15,6 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
-
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Each new cell starts at the mean of the placed pins on its nets
 set eco_cells {}
@@ -49,15 +44,10 @@ foreach inst $eco_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Nets the ECO leaves alone keep the frozen layout's extraction
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $env(ECO_START_SPEF)
-}
-foreach name $eco_touched_nets {
-  est::estimate_parasitic_net [sta::find_net $name]
-}
-repair_design -cap_margin $design_cap_margin
+# No repair here: the netlist patch clones the buffers of every copy of a signal whose loads
+# it moves, so the new nets carry the loads that the frozen layout's buffers did, and
+# eco/check.tcl judges slew, load and timing on the extraction after routing. A whole-design
+# repair_design would also buffer nets that the ECO does not touch, on placement estimates.
 
 # Fill cells near each new or resized cell make room for it; every other cell stays
 set new_cells {}
@@ -82,7 +72,7 @@ foreach inst $free_cells {
     set box [$other getBBox]
     if {[$box xMax] < $x - $reach || [$box xMin] > $x + $width + $reach} continue
     if {[$box yMax] < $y - $height || [$box yMin] > $y + 2 * $height} continue
-    lappend removed_fill "[$other getName] [[$other getMaster] getName] [$other getLocation]"
+    lappend removed_fill [list [$other getName] [[$other getMaster] getName] [$other getLocation] [$other getOrient] [$other getPlacementStatus]]
     odb::dbInst_destroy $other
   }
 }
@@ -98,6 +88,35 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The fill cells that the new cells do not cover come back as they were, name and place
+set restored 0
+set lost_fill {}
+set db [ord::get_db]
+foreach fill $removed_fill {
+  lassign $fill name master location orient status
+  lassign $location x y
+  set width [[$db findMaster $master] getWidth]
+  set height [[$db findMaster $master] getHeight]
+  set covered 0
+  foreach inst $free_cells {
+    set box [$inst getBBox]
+    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    lappend lost_fill $fill
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+set removed_fill $lost_fill
 check_placement -verbose
 global_connect
 
@@ -114,7 +133,7 @@ if {[llength $moved]} {
   error "[llength $moved] cells moved: [lrange $moved 0 9]"
 }
 
-# Wires go from every net whose pins changed, and the changed nets get global routes
+# Wires go from every net whose pins changed
 set changed [dict create]
 foreach name $eco_touched_nets {
   dict set changed $name 1
@@ -127,7 +146,6 @@ foreach inst $free_cells {
     }
   }
 }
-global_route -end_incremental
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -139,8 +157,28 @@ foreach name [dict keys $changed] {
   }
 }
 
+# Global routes for every net, from the placement as it now is. The incremental mode
+# (global_route -start_incremental and -end_incremental around the edits) left two of the
+# new nets without a global route on the routed database of the frozen flow's route
+# stage, so the whole block is routed globally; only the nets without wires use it.
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose
+
+set unrouted {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getGuides]]} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "changed nets without a global route: $unrouted"
+}
+
 set text "Functional ECO placement by eco/place.tcl\n"
-append text "new cells [llength $new_cells] (netlist patch [llength $eco_cells], buffers [expr {[llength $new_cells] - [llength $eco_cells]}]), fill cells removed [llength $removed_fill], nets changed [dict size $changed], wires removed $destroyed\n"
+append text "new cells [llength $new_cells] (netlist patch [llength $eco_cells], buffers [expr {[llength $new_cells] - [llength $eco_cells]}]), fill cells removed [llength $removed_fill] ($restored more put back as they were), nets changed [dict size $changed], wires removed $destroyed\n"
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
   append text [format "  %s %s at %.3f %.3f\n" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
@@ -151,8 +189,9 @@ foreach inst $resized {
 }
 append text "nets changed: [lsort [dict keys $changed]]\n"
 append text "fill cells removed:\n"
-foreach line $removed_fill {
-  append text "  $line\n"
+foreach fill $removed_fill {
+  lassign $fill name master location
+  append text [format "  %s %s at %.3f %.3f\n" $name $master [expr {[lindex $location 0] / double($micron)}] [expr {[lindex $location 1] / double($micron)}]]
 }
 write_report eco_place.txt $text
 set file [open $build/eco_changed_nets.txt w]

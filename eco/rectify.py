@@ -497,49 +497,6 @@ def words_of(simulators, side, net):
     return tuple(pair[side].value(net) for pair in simulators)
 
 
-def cone_cells(netlist, net):
-    """Combinational cells behind a net up to its sources, in evaluation order."""
-    order = []
-    seen = set()
-    stack = [(net, False)]
-    while stack:
-        current, expanded = stack.pop()
-        if source_key(netlist, current) is not None:
-            continue
-        cell, _ = netlist.driver[current]
-        if expanded:
-            if cell not in seen:
-                seen.add(cell)
-                order.append(cell)
-            continue
-        if cell in seen:
-            continue
-        stack.append((current, True))
-        master, pins = netlist.cells[cell]
-        for pin, other in pins.items():
-            if pin in netlist.library.inputs[master]:
-                stack.append((other, False))
-    return order
-
-
-def evaluate_forced(netlist, base, cells, forced):
-    """Net values with some nets forced, reusing a simulator's values outside the forced fanout."""
-    values = dict(forced)
-    dirty = set(forced)
-    for cell in cells:
-        master, pins = netlist.cells[cell]
-        inputs = {pin: other for pin, other in pins.items() if pin in netlist.library.inputs[master]}
-        if not any(other in dirty for other in inputs.values()):
-            continue
-        arguments = {pin: values[other] if other in values else base.value(other) for pin, other in inputs.items()}
-        for output_pin, output_net in pins.items():
-            function = netlist.library.outputs[master].get(output_pin)
-            if function is not None and output_net not in forced:
-                values[output_net] = eval(function, {"MASK": MASK}, {"v": arguments}) & MASK
-                dirty.add(output_net)
-    return values
-
-
 def transitive_fanout_states(netlist, net):
     """State-element input pins reached from a net through combinational cells."""
     reached = set()
@@ -635,7 +592,7 @@ def evaluate_pins(netlist, base, loads, word, watched):
             cells.append(cell)
     for cell, _ in loads:
         for output_pin in netlist.output_pins(cell):
-            for following in fanout_cells_from(netlist, netlist.cells[cell][1][output_pin]):
+            for following in fanout_cells(netlist, netlist.cells[cell][1][output_pin]):
                 if following not in seen:
                     seen.add(following)
                     cells.append(following)
@@ -656,10 +613,6 @@ def evaluate_pins(netlist, base, loads, word, watched):
             if function is not None:
                 values[output_net] = eval(function, {"MASK": MASK}, {"v": arguments}) & MASK
     return {net: values.get(net, base.value(net)) for net in watched}
-
-
-def fanout_cells_from(netlist, net):
-    return fanout_cells(netlist, net)
 
 
 def topological(netlist, cells):
@@ -740,9 +693,7 @@ def check_point(database, patched, simulators, loads, words, reached):
 def rectify(database, patched, differing, simulators, arguments):
     """Rectification points: (database net, its loads that move, patched net, registers mended)."""
     pending = dict(differing)
-    database_index = {}
-    for net in database.driver:
-        database_index.setdefault(words_of(simulators, 0, net), net)
+    database_index = signal_roots(database, simulators)
     patched_words = {net: words_of(simulators, 1, net) for net in patched.driver}
     classes = defaultdict(list)
     for net in database.driver:
@@ -824,11 +775,42 @@ def rectify(database, patched, differing, simulators, arguments):
     return points, []
 
 
+def signal_roots(netlist, simulators):
+    """For each simulated signal, the net that a copied gate reads: the root of its buffered
+    copies, and a net without a port load before one with (a port's buffer output)."""
+    classes = defaultdict(list)
+    for net in netlist.driver:
+        classes[words_of(simulators, 0, net)].append(net)
+    roots = {}
+    for words, nets in classes.items():
+        if len(nets) == 1:
+            roots[words] = nets[0]
+            continue
+        members = set(nets)
+        roots[words] = min(nets, key=lambda net: (
+            any(load[0] == "port" for load in netlist.loads.get(net, ())),
+            depth_of(netlist, net, members), net))
+    return roots
+
+
+def plain_buffer(netlist, cell):
+    """The input pin of a one-input, non-inverting cell, else None."""
+    master, pins = netlist.cells[cell]
+    inputs = [pin for pin in pins if pin in netlist.library.inputs[master]]
+    outputs = netlist.output_pins(cell)
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    function = netlist.library.outputs[master].get(outputs[0])
+    if function is None:
+        return None
+    low = eval(function, {"MASK": MASK}, {"v": {inputs[0]: 0}}) & MASK
+    high = eval(function, {"MASK": MASK}, {"v": {inputs[0]: MASK}}) & MASK
+    return inputs[0] if (low, high) == (0, MASK) else None
+
+
 def patch(database, patched, simulators, points, prefix):
     """Applies the points to the database's netlist and returns the OpenROAD edits."""
-    database_index = {}
-    for net in database.driver:
-        database_index.setdefault(words_of(simulators, 0, net), net)
+    database_index = signal_roots(database, simulators)
     copied = {}
     added = []
     new_nets = []
@@ -863,16 +845,49 @@ def patch(database, patched, simulators, points, prefix):
         return output
 
     rewired = []
+    clones = []
     for candidate, loads, patched_net, covered in points:
+        class_words = words_of(simulators, 0, database.cells[loads[0][0]][1][loads[0][1]])
+        members = {net for net in database.driver if words_of(simulators, 0, net) == class_words}
         target = copy(patched_net)
+        cloned = {}
+
+        def follow(old):
+            # The new net for loads that were on old: the target for the signal's root, a
+            # clone of old's buffer for a buffered copy of it
+            if old in cloned:
+                return cloned[old]
+            driver = database.driver.get(old)
+            pin_in = None
+            if driver is not None and driver[0] != "port" and not database.is_state(driver[0]):
+                pin_in = plain_buffer(database, driver[0])
+            parent = database.cells[driver[0]][1][pin_in] if pin_in else None
+            if parent is None or parent not in members:
+                cloned[old] = target
+                return target
+            source = follow(parent)
+            master = database.cells[driver[0]][0]
+            name = f"{prefix}_{len(added)}"
+            output = f"{prefix}_net_{len(new_nets)}"
+            new_nets.append(output)
+            connections = {pin_in: source, driver[1]: output}
+            added.append((name, master, connections, f"clone of {driver[0]}"))
+            clones.append(name)
+            database.cells[name] = [master, connections]
+            database.driver[output] = (name, driver[1])
+            database.loads[source].append((name, pin_in))
+            cloned[old] = output
+            return output
+
         for cell, pin in loads:
             if cell == "port":
                 raise SystemExit(f"rectify: port {pin} would move to a new net")
             old = database.cells[cell][1][pin]
-            database.cells[cell][1][pin] = target
+            new = follow(old) if old in members else target
+            database.cells[cell][1][pin] = new
             database.loads[old].remove((cell, pin))
-            database.loads[target].append((cell, pin))
-            rewired.append((cell, pin, old, target))
+            database.loads[new].append((cell, pin))
+            rewired.append((cell, pin, old, new))
 
     # Dead gates: the combinational cells that the moved loads leave driving nothing
     removed = []
@@ -928,7 +943,7 @@ def patch(database, patched, simulators, points, prefix):
                        f"for {len(covered)} state-element inputs")
     summary.append(f"cells added: {len(added)}")
     for name, master, connections, source in added:
-        summary.append(f"  {name} {master} (patched cell {source})")
+        summary.append(f"  {name} {master} ({source if source.startswith('clone') else 'patched cell ' + source})")
     summary.append(f"load pins moved: {len(rewired)}")
     for cell, pin, old, target in rewired:
         summary.append(f"  {cell}/{pin}: {old} -> {target}")

@@ -1,5 +1,8 @@
 include = ["signoff/marsabit_sync_eco.limits.toml", "signoff/marsabit_sync_shared.toml"]
 design = "$eco/src/design.json"
+# A large design: every tool's time-out times 8. The rtl check failed in the clean-checkout
+# run release-6fc33db (patience 4, own checks beside it) and passed alone on its build
+# (runs/functional_eco.rst, Repeatability)
 patience = 8
 
 # clk_slow is the radio PLL's clock divided by two, its edges aligned with clk_fast's
