@@ -130,12 +130,6 @@ clean-flow:
 
 include flow/back_end.mk
 
-# Hand-off views from the database that ships, the ECO's; VIEWS_FROM=build/flow gives the
-# frozen design's
-VIEWS_FROM ?= $(ECO_FLOW)
-.PHONY: views views-check
-views views-check: $(VIEWS_FROM)/final.gds
-	@$(MAKE) --no-print-directory -f flow/views.mk BUILD=$(VIEWS_FROM) THREADS=$(THREADS) $@
 
 # ---------------------------------------------------------------- own checks
 
@@ -144,6 +138,13 @@ include flow/own_checks.mk
 # ---------------------------------------------------------------- functional ECO
 
 include eco/eco.mk
+
+# Hand-off views from the database that ships, the ECO's (after eco/eco.mk, which names
+# it); VIEWS_FROM=build/flow gives the frozen design's
+VIEWS_FROM ?= $(ECO_FLOW)
+.PHONY: views views-check
+views views-check: $(VIEWS_FROM)/final.gds
+	@$(MAKE) --no-print-directory -f flow/views.mk BUILD=$(VIEWS_FROM) THREADS=$(THREADS) $@
 
 # ---------------------------------------------------------------- sign-off
 

@@ -429,3 +429,48 @@ cases and their fixes.
        and the whole sign-off passes on the build of release-5a83d03 with
        the two-session stage (run swapfix-3d762e4) and from a clean
        checkout (run release-3d762e4)
+   * - C13
+     - high
+     - Release 1.1 drops a report that completes in the cycle in which the
+       port stage moves the waiting report to the port, one ``clk_fast``
+       cycle after the report at the port was taken, although only one
+       report waits from that edge on (specification, Data path, Report).
+       The bench's sweep of the ``rpt_ready`` release from -3 to +1 cycles
+       around the report's completion drops it at offset -1 in full and in
+       half rate on the released RTL (run eco-bench-released-6d27a6a:
+       bursts 5 and 14, ``RPT_DROPS`` and ``STATUS.RDROP`` set).
+     - The core counts the buffer as free on the edge on which the port
+       stage moves its report (``report_blocked = buffer_waiting &&
+       rpt_valid``), as a functional ECO on the routed database of the
+       frozen build: the RTL, bench and model patch in eco/, a netlist
+       patch of 8 cells, placement without moving any cell, routing of the
+       changed nets, the ECO's own sign-off configuration
+       (runs/functional_eco.rst).
+     - the sweep in the bench's protocol run on the patched and on the
+       released RTL (make eco-bench-released), sign-off of the ECO
+       configuration
+     - closed: on the patched RTL every offset to -1 keeps its report and 0
+       and +1 drop as the rule says, bench 19 of 19 (run
+       eco-bench-6d27a6a); the ECO's database passes sign-off
+       (SIGNOFF PASS, 29 checks passed, run
+       signoff-eco-record-d3cf1c2). A report completing on
+       the edge on which ``rpt_ready`` takes the report at the port, while
+       another waits in the core, is still dropped in both releases (README,
+       Known weaknesses)
+   * - C14
+     - medium
+     - A clean-checkout ``make signoff`` of release 1.1's commit (run
+       release-6fc33db) failed sign-off's rtl check (700 RTL registers
+       without a partner, 2,396 of 13,957 next states differing), and
+       ``signoff run --only rtl`` on the same build passed alone in 296 s.
+     - ``make signoff`` runs each sign-off configuration alone, with the own
+       checks and views only after both, and both configurations take
+       patience 8 (from 4), the command's setting for a large design.
+     - the rtl check under load, at patience 1 and 4, and in whole runs
+     - open: the failure was not reproduced, so its cause is not found. The
+       rtl check passed in every run of this session: beside the ECO's
+       placement (patience 4, 379 s, run rtl-load-6d27a6a) and at patience
+       1 (353 s, run rtl-patience1-6d27a6a), and in the whole frozen
+       sign-off with the ECO's detailed routing beside it (1,163 s, run
+       signoff-frozen-d3cf1c2). Two clean-checkout runs with the same
+       verdict were not made (runs/functional_eco.rst, Repeatability)

@@ -4,8 +4,11 @@ Hand-off views
 Marsabit-SYNC goes to the chip top as a hard block, a square of 192.24 um
 with its signal pins on M4 and M5 at the edges and its supplies on M7
 straps. The top sees it through the views below, which ``make views``
-writes into ``build/flow/views/`` from the final database of the layout
-flow (``BUILD=`` picks another build folder).
+writes into ``build/eco/flow/views/`` from the final database of the
+functional ECO, the layout that ships since release 1.2
+(runs/functional_eco.rst). ``make views VIEWS_FROM=build/flow`` builds
+the frozen design's views, the layout of release 1.1, into
+``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +35,8 @@ flow (``BUILD=`` picks another build folder).
 Building
 --------
 
-Each view is built by make from ``$(BUILD)/final.odb``, ``final.spef`` and
-``final.gds``, so a new run of the flow brings new views with it. The rules
+Each view is built by make from ``final.odb``, ``final.spef`` and
+``final.gds`` of the chosen build folder, so a new run of the flow brings new views with it. The rules
 are in ``flow/views.mk``, which also runs alone on a finished build folder::
 
   make -f flow/views.mk BUILD=build/flow THREADS=1 -j2 views views-check
@@ -185,8 +188,9 @@ whose loads later stages removed, two unused SRAM outputs and
 driver without parasitics whose net has a load.
 
 The netlist sessions also report the worst slack, which matches sign-off's
-figures for the same layout (run release-3d762e4: +8.709 ps of setup in
-``full`` at SS and +7.172 ps of hold in ``shift`` at FF; every item met).
+figures for the same layout. On the functional ECO's layout (views of run
+own-eco-d3cf1c2, sign-off run signoff-eco-d3cf1c2: +8.635 ps of setup in
+``full`` at SS and +7.212 ps of hold in ``shift`` at FF; every item met):
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +201,26 @@ figures for the same layout (run release-3d762e4: +8.709 ps of setup in
      - Hold WNS
      - Setup TNS
    * - ``full_ss``
-     - 8.71 ps
+     - 8.64 ps
      - 28.78 ps
      - 0
    * - ``half_ff``
-     - 226.81 ps
+     - 226.59 ps
      - 8.06 ps
      - 0
    * - ``shift_ff``
-     - 4,512.16 ps
-     - 7.17 ps
+     - 4,511.85 ps
+     - 7.21 ps
      - 0
 
-These figures come from the views of run release-3d762e4, built by its
+The views of the ECO's layout were built with ``make -f flow/views.mk
+BUILD=build/eco/flow THREADS=2 views views-check``, and every check of
+the smoke test passed (lef, physical, lib, full_ss, half_ff, shift_ff),
+with the same 1,446 drivers without parasitics, none with a load. The
+frozen layout's views (release 1.1, run release-3d762e4) gave 8.71, 226.81
+and 4,512.16 ps of setup and 28.78, 8.06 and 7.17 ps of hold.
+
+The release 1.1 figures come from the views of run release-3d762e4, built by its
 ``make views``, which passed every check of ``make views-check`` (lef,
 physical, lib, full_ss, half_ff, shift_ff), as the views of runs
 release-34a1c06 and release-62efc9f did. In run release-5a83d03 the same

@@ -290,6 +290,87 @@ tree. A dash means the figure does not exist for that stage.
      - 0 router violations, routing, lvs and drc pass
      - 96,712 cells, 13,424 um2; SIGNOFF PASS, 28 passed; own checks pass but switch-sim-netlist (439.77 ps low phase at SS)
 
+   * - eco-bench-released-6d27a6a
+     - 6d27a6a (working tree)
+     - bench of the ECO's patch on the released report unit
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench 18 of 19: the report at offset -1 dropped in full (burst 5) and half rate (burst 14), as release 1.1 does
+   * - eco-bench-6d27a6a
+     - 6d27a6a (working tree)
+     - lock, design and bench of the ECO configuration on the patched copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock 2, design 14, bench 19 of 19; offsets -3 to -1 keep their report in both rates
+   * - rtl-load-6d27a6a, rtl-patience1-6d27a6a
+     - 6d27a6a (working tree)
+     - ``signoff run --only rtl`` of the frozen build beside the ECO's placement (patience 4), and at patience 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rtl passes 6 of 6 in 379 s and 353 s; the failure of release-6fc33db not reproduced
+   * - signoff-frozen-d3cf1c2
+     - d3cf1c2 (build from an empty folder)
+     - whole sign-off of the frozen configuration, the ECO's detailed routing beside it
+     - +8.709 (extracted)
+     - 0
+     - +39.2
+     - +8.1 (shift +7.2)
+     - 0
+     - routing killed for memory; passes alone (frozen-routing-d3cf1c2, 5 of 5)
+     - 96,712 cells; 28 passed, record 18 of 18 (the release 1.1 figures again); SIGNOFF FAIL on routing alone
+   * - eco-d3cf1c2
+     - d3cf1c2
+     - ``make eco-gds``: the functional ECO on the frozen build's final database
+     - +8.6 (ECO's extraction)
+     - 0
+     - +39.1
+     - +8.1 (shift +7.2)
+     - 0
+     - 0 router violations (1,153 s)
+     - 8 cells added, 65 pins moved, 16 nets changed and 1 rerouted for pin access
+   * - signoff-eco-d3cf1c2
+     - d3cf1c2
+     - whole sign-off of the ECO configuration
+     - +8.635 (extracted)
+     - 0
+     - +39.1
+     - +8.1 (shift +7.2)
+     - 0
+     - routing, lvs and drc pass
+     - 96,720 cells, 13,425 um2; 29 passed, record failed (no row yet); cells_added 8, nets_rerouted 19
+   * - signoff-eco-record-d3cf1c2
+     - d3cf1c2
+     - whole sign-off of the ECO configuration with ``--record``
+     - +8.635 (extracted)
+     - 0
+     - +39.1
+     - +8.1 (shift +7.2)
+     - 0
+     - routing, lvs and drc pass
+     - SIGNOFF PASS, 29 passed, 16 figures written to runs/signoff.csv
+   * - own-eco-d3cf1c2
+     - d3cf1c2
+     - the own checks on the ECO's database and patched RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row); switch-words-netlist had not ended when this was written
+
 Records
 -------
 
@@ -310,6 +391,11 @@ Records
   scan_clk feed (run tree-62efc9f).
 * eco.rst: the ECO on the routed database as a default stage (run
   eco-5ed3ae3 on the routed database of routed-b715fab).
+* functional_eco.rst: the functional ECO of release 1.2 (a report kept when
+  the port stage empties the buffer): the failing and passing bench runs,
+  the ECO's stages and the cells and nets it changed, sign-off before and
+  after, and the repeatability of the clean-checkout verdict.
+* releases.rst: each release by its commit, with its run and verdict.
 * closure.rst: the closure of run routed-b715fab's misses, the trunk rule
   and ECO routing findings of runs release-61ee839 and release-67ead8c, the
   release run release-34a1c06 with its sign-off and own checks, the

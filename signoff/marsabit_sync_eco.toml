@@ -21,12 +21,12 @@ gds = "$eco/flow/final.gds"
 
 # The frozen build's signed-off layout is the start. The netlist patch moves load pins of
 # the report unit to new nets, the legalizer places the new cells in sites that fill cells
-# gave up, and the fill is placed again in those gaps.
+# gave up, and the fill is placed again in the gaps beside them. The frozen check leaves
+# fill cells out: with the 30 covered fill cells listed as exceptions it failed on names
+# that match no change (run eco-frozen-d3cf1c2), so nothing is excepted.
 [frozen]
 start = "$frozen/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fill cells beside the new cells are removed to free their sites and the gaps are filled again; no other cell moves"
 
 # The main bench with a watch on the lane clock gates, on the patched copy
 [[extra_bench]]

@@ -1,0 +1,299 @@
+Functional ECO: a report kept when the port stage empties the buffer
+====================================================================
+
+Release 1.1 drops a report that completes in the ``core_clk`` cycle in which
+the port stage moves the waiting report from the core-side buffer to the
+port, one ``clk_fast`` cycle after the report at the port was taken. Only
+one report waits from that edge on, so the specification (Data path, Report:
+at most two wait, the one at the port and one in the core) keeps it. The core decided the drop from ``buffer_waiting`` as it
+was before the edge on which the port stage clears it.
+
+The fix is a functional ECO on the routed, signed-off database of the frozen
+build, which stays as released: ``make`` still rebuilds it from the frozen
+RTL, tests and flow scripts. The RTL, bench and model change is the patch
+eco/report_keep.patch, which make applies to a copy under the build folder
+(eco/make_source.sh).
+
+The change
+----------
+
+In ``report_unit`` the core counts the buffer as blocked only while a
+report also waits at the port::
+
+    report_blocked = buffer_waiting && rpt_valid
+    rdrop_pulse   <= correlation_done && report_blocked
+    request toggle and buffer write when correlation_done && !report_blocked
+
+``rpt_valid`` low before the edge means that the port stage moves the
+buffer's report to the port on that edge, so the buffer is free for the new
+report on the same edge. ``report_blocked`` carries a keep attribute so that
+it stays one net for the rectification. doc/interface.rst (the colliding
+requests table) gives what the ECO'd block does and what release 1.1 did.
+
+A report that completes on the edge on which ``rpt_ready`` takes the report
+at the port while another waits in the core is still dropped in both
+releases: ``rpt_ready`` reaches only the port stage. That case is listed in
+the README's Known weaknesses.
+
+The test, first
+---------------
+
+The patch adds a sweep to run ``test=protocol`` of the bench: after a
+calibration burst that finds when a report becomes visible, ``rpt_ready`` is
+released at offsets -3 to +1 ``clk_fast`` cycles around the next report's
+completion, in full and half rate. At each offset the bench checks every
+report once and in order, and ``RPT_DROPS`` and ``STATUS.RDROP`` against the
+rule (kept while at most one waits after the edge). The existing case of a
+third report while two wait still drops and counts. The reference model gets
+``take_report`` for the same rule, and its self-test checks it. The bench
+stays at twelve runs.
+
+Run eco-bench-released-6d27a6a (``make eco-bench-released``: the patched
+bench and model with the released ``report_unit``) fails the bench check, 18
+of 19 items, in run ``test=protocol``::
+
+    SWEEP full rate, rpt_ready at -3: burst 3 kept, RPT_DROPS 0, RDROP 0, rule keeps
+    SWEEP full rate, rpt_ready at -2: burst 4 kept, RPT_DROPS 0, RDROP 0, rule keeps
+    SWEEP full rate, rpt_ready at -1: burst 5 dropped, RPT_DROPS 1, RDROP 1, rule keeps
+    SWEEP full rate, rpt_ready at 0: burst 7 dropped, RPT_DROPS 2, RDROP 1, rule drops
+    SWEEP full rate, rpt_ready at 1: burst 9 dropped, RPT_DROPS 3, RDROP 1, rule drops
+    SWEEP half rate, rpt_ready at -1: burst 14 dropped, RPT_DROPS 4, RDROP 1, rule keeps
+    ERROR: half rate, rpt_ready at -1: burst 14 RPT_DROPS 4 and RDROP 1, expected 3 and 0 (at 212596.7 ns)
+
+(half rate -3 and -2 keep, 0 and +1 drop, as the rule says). The target
+passes only when the released RTL drops at offset -1 in both rates, so it
+is the failing half of the test kept as a check; with the patched unit in
+its place (``ECO_RELEASED_UNIT=build/eco/src/rtl/report_unit.sv``) it
+fails, as it should.
+
+Run eco-bench-6d27a6a (``signoff run signoff/marsabit_sync_eco.toml --only
+lock,design,bench`` on the patched copy) passes: lock 2 of 2, design 14 of
+14, bench 19 of 19 in 42 s, and in both rates offsets -3 to -1 keep their
+report with ``RPT_DROPS`` and ``RDROP`` unchanged while 0 and +1 drop and
+count. The bench figures are unchanged: 640 pairs per us, 24.28 cycles of
+offset latency, 3,762.4 ns of report latency.
+
+The ECO on the database
+-----------------------
+
+``make eco-gds`` runs one script per stage on the frozen build's
+``final.odb`` and ``final.spef`` and saves a database after each, in
+``build/eco/flow``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - eco-source, eco-synth
+     - the patched copy (eco/make_source.sh) and its synthesis with the
+       frozen flow's flow/synth.tcl: 89,030 cells against the frozen
+       89,126 (the report unit 604 against 672; ABC orders the
+       autocorrelator's adders differently, 23 cells, with the same
+       function)
+   * - start_netlist.tsv, eco_edits.tcl
+     - the database's netlist (eco/dump_netlist.tcl) and the netlist patch
+       (eco/rectify.py): a bit-parallel random simulation of both netlists
+       from their Liberty functions finds the state-element inputs whose
+       function changed, picks the rectification points, copies the
+       patched cone cut at nets the database already has, and simulates
+       again from other seeds (0 inputs differ after the patch)
+   * - eco_netlist.odb
+     - the edits applied (eco/netlist.tcl)
+   * - eco_placed.odb
+     - new cells at the mean of their pins, the fill cells around them
+       lifted, every other cell locked through detailed_placement, the
+       lifted fill cells that no new cell covers put back as they were; a
+       moved cell stops the stage; wires of the changed nets removed and a
+       global route of the block (eco/place.tcl)
+   * - eco_routed.odb
+     - detailed_route of the nets without wires, then extraction
+       (eco/route.tcl)
+   * - eco_check_MODE_CORNER.txt
+     - setup at SS, hold, slew, load and fanout in each mode at SS and FF
+       on the extraction; a miss stops the ECO (eco/check.tcl)
+   * - fill.odb, final.odb, final.gds
+     - fill in the gaps (eco/fill.tcl), then the frozen flow's final.tcl
+       and gds.py
+
+Run eco-d3cf1c2 (``make eco-gds`` at commit d3cf1c2, 8 threads) on the
+frozen database of the same build:
+
+- Netlist patch: 2 rectification points, 65 load pins moved, 8 cells added
+  (AND2x2, AOI21x1, BUFx2 and XNOR2x2 from the patched cone; BUFx3, BUFx3
+  and BUFx5 as clones of the three buffers that carried the old enable to
+  the report buffer's multiplexers, and a BUFx2 clone of the hold buffer
+  on ``report_request``), 0 removed, 0 resized. The new gates read
+  ``rpt_valid`` from its register, not from the port net.
+- Placement: the 8 cells stand on the east edge beside the report unit
+  (x 186.0 to 188.0 um); 30 fill cells under them removed (554 lifted,
+  524 put back), no other cell moved (the stage checks it), 5
+  ``ECO_FILLER_`` cells fill the gaps.
+- Routing: 16 changed nets and the scan-enable leaf
+  ``scan_en_tree_0_812_out`` (below) routed again, 0 router violations,
+  1,153 s. Sign-off counts 19 nets rerouted, 8 cells added and none
+  removed, resized or moved (the frozen check's figures).
+- Timing on the ECO's extraction (eco/check.tcl), setup WNS / hold WNS in
+  ps: full SS +8.6 / +28.8, full FF +228.0 / +8.1, half SS +39.1 /
+  +28.8, half FF +228.0 / +8.1, shift SS +4,395.7 / +25.8, shift FF
+  +4,511.9 / +7.2; no slew, load or fanout miss. No repair was needed.
+
+The goals in signoff/marsabit_sync_eco.toml (at most 12 cells added, 0
+removed, 0 moved, 24 nets rerouted) were set from the first form of the
+patch (4 cells and up to 8 repair buffers, 12 nets) before any ECO ran on
+the database.
+
+What went wrong first, each on the route stage's database of the frozen
+build or on its final database, working tree of 6d27a6a:
+
+- ``global_route -start_incremental`` before the new cells had places
+  stopped with GRT-0010.
+- The first patch moved all 65 loads onto one new net; repair_design then
+  buffered it and also two untouched nets on placement estimates. The
+  patch now clones the buffers of the old signal's copies, so the new
+  nets carry the loads that the frozen layout's buffers did, and the
+  placement stage runs no repair.
+- The first patch read ``rpt_valid`` from the port net, after the output
+  buffer; the patch now prefers the root of a signal's buffered copies and
+  a net without a port load.
+- The incremental global route left two new nets without a global route;
+  the stage now routes the block globally (46 to 76 s) and fails if a
+  changed net has no guide.
+- Removing the fill cells within 2 um of each new cell lifted 554; the
+  stage now puts back those that no new cell covers.
+- ``detailed_route`` stopped after 25 minutes with DRT-1231 on
+  ``u_capture.staged[435]_reg/SE``, a pin that the ECO does not touch, the
+  same pin as in the frozen flow's run release-67ead8c. As the sign-off
+  command's closing notes advise, the route stage now removes that pin's
+  net's wire too and routes it again; the next run routed clean.
+- The frozen check leaves fill cells out: with the 30 covered fill cells
+  as exceptions it failed on names that match no change (run
+  eco-frozen-d3cf1c2), so the configuration excepts nothing.
+
+Sign-off before and after
+-------------------------
+
+Both configurations were signed on one build folder, made from empty in
+this checkout by ``make gds`` (frozen) and ``make eco-gds`` (ECO) with the
+scripts of commit d3cf1c2; the ECO's sign-off runs used
+signoff/marsabit_sync_eco.toml as committed after d3cf1c2 (the frozen
+exception list removed, above). Main figures, frozen (run
+signoff-frozen-d3cf1c2) against ECO (run signoff-eco-record-d3cf1c2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Verdict
+     - 28 passed, routing killed for memory (passes alone, run
+       frozen-routing-d3cf1c2)
+     - SIGNOFF PASS, 29 passed
+   * - Setup WNS, full SS / half SS
+     - +8.709 / +39.154 ps
+     - +8.635 / +39.145 ps
+   * - Hold WNS, worst (shift FF)
+     - +7.172 ps
+     - +7.212 ps
+   * - Cells synthesized as sign-off counts them, placed
+     - 89,117, 96,712
+     - 89,021, 96,720
+   * - Cell area
+     - 13,424.26 um2
+     - 13,425.06 um2
+   * - Wire length
+     - 511,574 um
+     - 511,716 um
+   * - Power on the workload
+     - 73.438 mW
+     - 73.438 mW
+   * - Static IR drop, worst
+     - 2.00%
+     - 2.00%
+   * - Clock-pin slew at TT
+     - 46.75 ps
+     - 46.75 ps
+   * - DRC violations (stock-block markers not judged)
+     - 0 (19,602)
+     - 0 (19,602)
+   * - Bench figures
+     - 640 pairs per us, 24.28 cycles, 3,762.4 ns
+     - the same, on the patched RTL
+   * - cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted
+     - \-
+     - 8, 0, 0, 0, 19 (goals at most 12, 0, -, 0, 24)
+
+The frozen run's record check found every figure within 2% of
+runs/signoff.csv (18 of 18 items), so the frozen build is release 1.1's
+layout again. The ECO's equiv check proves the ECO's netlist equal to the
+resynthesized patched RTL (6 of 6 items) and its rtl check matches it with
+the patched RTL; its bench and gatesim checks run the patched bench with the
+sweep on the patched RTL and on the ECO's netlist (19 and 24 items).
+
+Own checks on the ECO's database and patched RTL (run own-eco-d3cf1c2, each
+target run alone with ``BUILD=build/eco/flow`` and the patched RTL and
+cases, as ``make own-checks-eco`` does): xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row); switch-words-netlist had not ended when this was written. Figures: clock-report core_clk 321.3 ps at SS in full (48.7 ps of skew), port-skew 24.7 ps at SS, cell-mix 1.2% SLVT and 53.3% utilization, switch-sim-netlist 439.77 ps at SS and 443.38 ps at FF, scan-shift 16 chains with 15 lockup latches. The clock insertion moved by up to 0.2 ps against release 1.1 although no clock cell or wire changed: the extraction after the ECO's routing sees new neighbours beside some clock wires.
+
+Repeatability of the clean-checkout verdict
+-------------------------------------------
+
+A clean-checkout ``make signoff`` of commit 6fc33db (run release-6fc33db,
+empty build folder, 8 threads, 2 h 52 min) gave every figure of
+runs/signoff.csv again but failed sign-off's rtl check: ``2396 of 13957
+registers' next states differ from the RTL``, with 700 RTL registers
+without a partner (most in ``u_detect.u_occupancy.run``,
+``u_detect.u_queue.storage``, ``u_autocorr.stage_beat`` and the lanes'
+``tap_i`` and ``tap_q``) and 42 differing next states. In that run the own
+checks ran beside the sign-off. ``signoff run --only rtl`` on the same
+build, with nothing else running, passed 6 of 6 in 296 s. That run's
+check folder was not kept, so its points.txt and logs were not read here.
+
+What was read in this session: the rtl check's folder holds three reads of
+the RTL (``read_verilog-written``, ``read_slang-written`` and
+``read_slang-optimised``, the last with Yosys's coarse synthesis and
+``opt -full``), an ABC run on the rest, and points.txt, which lists what
+was not proved: 34 lines in the passing runs, all of them cells that only
+the final netlist has (scan lockup latches, lane clock gate cells, and
+registers that synthesis duplicated in the CORDIC and metric adders). The
+registers without a partner in release-6fc33db are ones that synthesis
+merges or renames, which is what a comparison without the optimised read
+would leave unmatched; that is a guess, not a finding, since the failing
+run's files are gone.
+
+Runs of the rtl check in this session, all on the frozen build of run
+signoff-frozen-d3cf1c2's folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Load and setting
+     - Result
+   * - rtl-load-6d27a6a
+     - beside the ECO's placement and routing (8 threads), patience 4
+     - PASS 6 of 6, 379 s
+   * - rtl-patience1-6d27a6a
+     - beside the ECO's routing, patience 1
+     - PASS 6 of 6, 353 s
+   * - signoff-frozen-d3cf1c2
+     - the whole sign-off at 6 threads beside the ECO's detailed routing
+       (29 GB), patience 8; memory ran out and the kernel killed the
+       routing check's session
+     - PASS 6 of 6, 1,163 s
+   * - signoff-eco-d3cf1c2
+     - the whole ECO sign-off at 8 threads beside the own checks
+       switch-words-netlist and five shorter ones, patience 8, on the ECO's netlist against the patched RTL
+     - PASS 6 of 6, 1,140 s
+
+The failure did not come back, so its cause is not found. What make
+signoff now does about it is what the command documents for a large
+design: both configurations take patience 8 (from 4), and each sign-off
+run has the machine to itself, with the own checks and views only after
+both. Two clean-checkout runs of ``make signoff`` with the same verdict,
+which would show that the verdict repeats, were not made: each takes about
+four hours (README, Status), more than this session had left once the ECO
+ran. The item stays open (review row C14).

@@ -1,0 +1,47 @@
+Releases
+========
+
+Each release is named by its commit on the main branch, the only branch that
+is delivered. A release's figures come from one ``make signoff`` of a clean
+checkout (empty build folder, 8 threads), named in the run column; the
+commits between that run's commit and the release commit change documents
+and records only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 14 12 59
+
+   * - Release
+     - Commit
+     - Run (its commit)
+     - Verdict
+     - What changed
+   * - 1.0
+     - edf7c74
+     - release-34a1c06 (34a1c06)
+     - SIGNOFF FAIL
+     - The first release: the specification, RTL, bench and flow to GDS
+       with scan, the clock trunk and the ECO after routing. Sign-off
+       failed in clocks and sdc, with slack and electrical open
+       (runs/closure.rst).
+   * - 1.1
+     - 6fc33db
+     - release-3d762e4 (3d762e4)
+     - SIGNOFF PASS
+     - The ECO after routing keeps the clock nets' wires, the port leaf is
+       split and scan_clk has its own feed to the muxes, and flavor swaps
+       in two sessions follow the ECO. Own checks as the README gives
+       them, switch-sim-netlist the one miss (runs/closure.rst). A later
+       clean-checkout ``make signoff`` of 6fc33db itself (run
+       release-6fc33db) gave every figure again but failed sign-off's rtl
+       check (runs/functional_eco.rst, Repeatability).
+   * - 1.2
+     - RELEASE_1_2_COMMIT
+     - RELEASE_1_2_RUN
+     - RELEASE_1_2_VERDICT
+     - The functional ECO on the routed database of release 1.1: a report
+       that completes on the edge on which the port stage empties the
+       buffer is kept (runs/functional_eco.rst). The frozen design is the
+       same as in release 1.1; ``make signoff`` signs off both the frozen
+       and the ECO configuration, the own checks and the hand-off views
+       come from the ECO's database.

@@ -12,41 +12,74 @@ flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 
 ![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Routed layout of run release-3d762e4 (192.24 x 192.24 um), drawn from its
-GDS by scripts/routed_picture.py: M4 red, M5 green, M6 blue, M7 yellow. The
-PLL keep-out is the square at the northeast corner that only the M6 and M7
-straps cross, and the nine macros show as the dense M5 and M6 areas in the
-west and centre. The placement by unit (an earlier run) is in
-doc/images/placed.png.*
+*Routed layout of release 1.2, the functional ECO's database of run
+eco-d3cf1c2 (192.24 x 192.24 um), drawn from its GDS by
+scripts/routed_picture.py: M4 red, M5 green, M6 blue, M7 yellow, the nine
+SRAM outlines with their roles, the PLL keep-out at the northeast corner
+(dashed), and the signal pins by side with their groups. The ECO's eight
+cells stand beside the report unit on the east edge, too small to see here.
+The placement by unit (an earlier run) is in doc/images/placed.png.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review findings with
 their tests are in [doc/design_review.rst](doc/design_review.rst). Runs and
-their records are in [runs/](runs/).
+their records are in [runs/](runs/); the releases, each by its commit, are
+in [runs/releases.rst](runs/releases.rst).
 
 ## Status
 
-**Signed off.** Run release-3d762e4, one `make signoff SIGNOFF_ARGS=--record`
-of a clean checkout of commit 3d762e4 (empty build folder, 8 threads),
-ended with SIGNOFF PASS: 28 checks passed, frozen, antenna, rebuilt, levels
-and faults had nothing to judge, and record wrote its 16 figures to
-runs/signoff.csv. It is recorded in runs/closure.rst. Release 1.1 is the
-commit tagged v1.1, whose figures come from that run; the commits after
-3d762e4 up to it change only documents, the run's record in
-runs/signoff.csv and the text of the pending row.
+Two sign-off configurations stand on one build:
 
-Of the project's own checks, switch-sim-netlist fails, as in every run
-before: the clock mux's narrowest low phase on the routed netlist is below
-444 ps (findings L5 and S4). It stays open as the one row of
-signoff/pending after three matched designs missed too. The other own
-checks passed in that run: xcheck, clock-report, port-skew, cell-mix,
-switch-sim-rtl, switch-words-rtl, switch-words-netlist, scan-shift and
-mutant-proof. Because one own check fails, that `make signoff` ended with
-exit status 1 after the SIGNOFF PASS line.
+- `signoff/marsabit_sync.toml`, the frozen design: the RTL, tests and flow
+  that `make gds` turns into the layout of release 1.1, unchanged.
+- `signoff/marsabit_sync_eco.toml`, the functional ECO on that layout
+  (runs/functional_eco.rst): a report that completes on the edge on which
+  the port stage moves the waiting report to the port is now kept, as the
+  specification's drop rule says. The RTL, bench and model change is the
+  patch eco/report_keep.patch, applied by make to a copy in the build
+  folder; the layout change is 8 added cells and 19 rerouted nets, with no
+  cell moved, removed or resized. This is the layout that ships, and
+  `make views` builds the hand-off views from it.
 
-Release 1.0 (tag v1.0) came from run release-34a1c06, whose verdict was
-SIGNOFF FAIL; runs/closure.rst keeps that record. The hand-off views
-(doc/views.rst) are built by each run's `make views` and are not committed.
+**Release 1.2** is commit RELEASE_COMMIT. Its figures come from the runs
+below, all on one build made from an empty build folder in this checkout
+(`make gds` and `make eco-gds`, 8 threads), and **not** from one
+clean-checkout `make signoff`, which has not been run for release 1.2:
+
+- Frozen configuration, run signoff-frozen-d3cf1c2: 28 checks passed and
+  routing ended in an error, because the kernel killed its OpenROAD session
+  (out of memory) while the ECO's detailed routing ran beside it; run
+  frozen-routing-d3cf1c2, the routing check alone on the same build, passed
+  5 of 5 items. Every recorded figure equals runs/signoff.csv (record 18 of
+  18), so the frozen build is the layout of release 1.1 again. As one run
+  this is not a SIGNOFF PASS.
+- ECO configuration, run signoff-eco-d3cf1c2: 29 checks passed (lock,
+  design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+  crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs,
+  corners, parasitics, slack, clocks, electrical, sdc, constrained,
+  exceptions, goals) and record failed, since runs/signoff.csv had no row
+  for the ECO yet. Run signoff-eco-record-d3cf1c2, the same whole
+  sign-off with `--record`, ended with **SIGNOFF PASS**: 29 checks passed,
+  and record wrote the ECO's 16 figures to runs/signoff.csv (antenna,
+  rebuilt, levels, faults and record had nothing to judge).
+- Own checks on the ECO's database and patched RTL (the layout that
+  ships), run own-eco-d3cf1c2: xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row); switch-words-netlist had not ended when this was written. The hand-off views of the ECO's
+  database pass every check of their smoke test.
+
+Release 1.1 is commit 6fc33db (run release-3d762e4, SIGNOFF PASS) and
+release 1.0 is commit edf7c74 (run release-34a1c06, SIGNOFF FAIL); both
+records are in runs/closure.rst. A clean-checkout `make signoff` of 6fc33db
+(run release-6fc33db) gave every figure of release 1.1 again but failed
+sign-off's rtl check; that failure was not reproduced in this session
+(review row C14, runs/functional_eco.rst).
+
+`make signoff` runs `make gds` and `make eco-gds`, then each sign-off
+configuration alone, then the own checks on the ECO's database beside the
+hand-off views. Its time is the sum of its parts: the frozen flow to GDS
+took 2 h 21 min here (with other runs beside it), the ECO 25 min, each
+sign-off run about 21 min, and the own checks about 90 min, led by
+switch-words-netlist (run release-6fc33db took 2 h 52 min for the frozen
+design alone). Plan on about 4 h on 8 threads with 48 GB.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants
@@ -55,47 +88,53 @@ and coverage (in CI), the flow from synthesis to GDS with scan stitching
 the clock trunk and H-tree with the far port leaf split, scan_clk's own
 buffered feed to the clock muxes, repair in every mode, routing, the ECO on
 the extracted parasitics in every mode, the flavor swaps after it, fill,
-final views and GDS, the hand-off views and their smoke test, and every
-check of sign-off: lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
-ir, drc, lvs, corners, parasitics, slack, clocks, electrical, constrained,
-exceptions, sdc and goals (run release-3d762e4). Antenna (the kit has no
-antenna rules), frozen, rebuilt, levels and faults had nothing to judge.
+final views and GDS, the hand-off views and their smoke test, the
+functional ECO with its failing-then-passing test, and every check of
+sign-off in both configurations as listed above. Antenna (the kit has no
+antenna rules), rebuilt, levels and faults had nothing to judge; frozen has
+nothing to judge in the frozen configuration and passes in the ECO's.
 
 Open:
 
-- The clock mux's narrowest low phase on the routed netlist is 439.77 ps at
-  SS and 443.38 ps at FF against 444 ps (switch-sim-netlist, findings L5 and
-  S4), the one row left in signoff/pending. Three matched mux designs were
-  timed (runs/mux_duty.rst); the best, 440.94 ps at SS, also misses, and the
-  port buffer of `clk_fast` alone costs 2.66 ps.
+- One clean-checkout `make signoff` of release 1.2 with SIGNOFF PASS on
+  both configurations, and a second one with the same verdict to show that
+  the rtl check's failure in run release-6fc33db does not come back
+  (review row C14). Neither was run.
+- The clock mux's narrowest low phase on the routed netlist is below 444 ps
+  (switch-sim-netlist, findings L5 and S4), the one row left in
+  signoff/pending: 439.77 ps at SS and 443.38 ps at FF against 444 ps on
+  the ECO's database (run own-eco-d3cf1c2), as on the frozen one in release
+  1.1. Three matched mux designs were timed
+  (runs/mux_duty.rst); the best, 440.94 ps at SS, also misses, and the port
+  buffer of `clk_fast` alone costs 2.66 ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-3d762e4 (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (the bench's workload run) | release-3d762e4 (bench) |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-3d762e4 (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 29 of 30 with the lane gate watch; 100% (20 of 20); survivor 17 proved equivalent by make mutant-proof | release-3d762e4 (mutants) |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-3d762e4 (coverage) |
-| Setup WNS at SS, extracted | at least 0 | +8.709 ps in full (u_xcorr.g_lane[0] tap into a lane 3 product register, after one flavor swap); +39.2 ps in half | release-3d762e4 (slack) |
-| Hold WNS, extracted, every mode and corner | at least 0 | met in every mode and corner, worst +7.2 ps (shift, FF) | release-3d762e4 (slack) |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-3d762e4 (electrical) |
-| Clock-pin slew at TT | at most 60 ps | 46.75 ps (u_autocorr.read_beat[31]_reg) | release-3d762e4 (clocks) |
-| Static IR drop | at most 3% | 1.84% VDD, 2.00% VSS (typical-only SRAM power) | release-3d762e4 (ir) |
-| DRC and LVS | no error beyond a stock block's | 0 violations on the 80 of 400 windows that the deck drew (19,602 markers in the 15 rules that stock blocks break too, not judged); LVS passes (macros as black boxes) | release-3d762e4 (drc, lvs) |
-| Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | release-3d762e4 (cell-mix) |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | signoff-eco-d3cf1c2 (bench, patched RTL) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 (the bench's workload run) | signoff-eco-d3cf1c2 (bench, patched RTL) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | signoff-eco-d3cf1c2 (bench, patched RTL) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 29 of 30 with the lane gate watch; 100% (20 of 20); survivor 17 proved equivalent by make mutant-proof | release-3d762e4 (mutants); 96.7% and 100% with the watch on the patched RTL in signoff-eco-d3cf1c2 |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | signoff-eco-d3cf1c2 (coverage, patched RTL) |
+| Setup WNS at SS, extracted | at least 0 | +8.635 ps in full, +39.1 ps in half on the ECO's layout; +8.709 ps in full (u_xcorr.g_lane[0] tap into a lane 3 product register, after one flavor swap) on the frozen layout | signoff-eco-d3cf1c2, signoff-frozen-d3cf1c2 (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | met in every mode and corner, worst +7.21 ps (shift, FF) on the ECO's layout, +7.17 ps on the frozen one | signoff-eco-d3cf1c2, signoff-frozen-d3cf1c2 (slack) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | signoff-eco-d3cf1c2 (electrical) |
+| Clock-pin slew at TT | at most 60 ps | 46.75 ps (u_autocorr.read_beat[31]_reg) | signoff-eco-d3cf1c2 (clocks) |
+| Static IR drop | at most 3% | 2.00% at worst (typical-only SRAM power); 1.84% VDD and 2.00% VSS in release-3d762e4 | signoff-eco-d3cf1c2 (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the windows that the deck drew (19,602 markers in the rules that stock blocks break too, not judged); LVS passes (macros as black boxes) | signoff-eco-d3cf1c2 (drc, lvs) |
+| Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | own-eco-d3cf1c2 (cell-mix) |
 | Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-3d762e4 |
-| SLVT share of cells | at most 25% | 1.2% | release-3d762e4 (cell-mix) |
-| Cells | about 50,000 (sign-off allows 100,000) | 96,712 routed (89,117 synthesized as sign-off counts them, 82,091 logic cells) | release-3d762e4 |
-| Insertion delay from the clock pin, full and half | at most 350 ps | core_clk 321.1 ps at SS (217.0 at FF); clk_fast 330.3, clk_fe 202.6, pclk 144.9 ps at SS | release-3d762e4 (clock-report) |
-| Insertion delay, scan_clk in shift | at most 350 ps | 340.3 ps at SS, 224.8 ps at FF | release-3d762e4 (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 48.4 ps at SS, 31.6 ps at FF; scan_clk in shift 61.8 ps at SS, 33.3 ps at FF | release-3d762e4 (clock-report) |
-| Port-flop skew against the core mean, full mode | at most 80 ps | 24.8 ps at SS, 11.8 ps at FF | release-3d762e4 (port-skew) |
+| SLVT share of cells | at most 25% | 1.2% | own-eco-d3cf1c2 (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 96,720 routed (89,021 synthesized from the patched RTL as sign-off counts them, 82,022 logic cells); frozen 96,712 and 89,117 | signoff-eco-d3cf1c2, signoff-frozen-d3cf1c2 |
+| Insertion delay from the clock pin, full and half | at most 350 ps | core_clk 321.3 ps at SS in full, 324.5 ps in half (217.2 and 219.5 at FF); clk_fast 330.3, clk_fe 202.6, pclk 144.9 ps at SS | own-eco-d3cf1c2 (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 340.3 ps at SS, 224.9 ps at FF | own-eco-d3cf1c2 (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 48.7 ps at SS, 31.8 ps at FF; scan_clk in shift 61.8 ps at SS, 33.3 ps at FF | own-eco-d3cf1c2 (clock-report) |
+| Port-flop skew against the core mean, full mode | at most 80 ps | 24.7 ps at SS, 11.8 ps at FF | own-eco-d3cf1c2 (port-skew) |
 | Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.77 ps at SS and 443.38 ps at FF on the routed netlist | release-3d762e4 (switch-sim-rtl, switch-sim-netlist) |
 | Report and offset words across rate switches | as the reference model | every word and counter as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip, 3,046 and 3,011 s) | release-3d762e4 (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | release-3d762e4 (scan-shift) |
-| Four-state check, control outputs after reset | no X | 0 unknown in 9,537 samples | release-3d762e4 (xcheck) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 5 with nothing to judge, record written | release-3d762e4 |
+| Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | own-eco-d3cf1c2 (scan-shift) |
+| Four-state check, control outputs after reset | no X | no unknown after reset on the patched RTL; 0 in 9,537 samples in release-3d762e4 | own-eco-d3cf1c2 (xcheck) |
+| Functional ECO size | as small as the change allows | 8 cells added, 0 removed, resized or moved, 19 nets rerouted (goals: at most 12, 0, 0 and 24) | signoff-eco-d3cf1c2 (frozen, goals) |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | ECO: SIGNOFF PASS, 29 checks passed, record written; frozen: 28 passed and routing killed for memory, routing passed alone | signoff-eco-record-d3cf1c2, signoff-frozen-d3cf1c2, frozen-routing-d3cf1c2 |
 
 ## Building and testing
 
@@ -107,13 +146,15 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (20 to 25 minutes from a clean checkout beside a flow run, runs ci-e161380 and ci-486bdef) |
+| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (20 to 25 minutes from a clean checkout beside a flow run, runs ci-e161380 and ci-486bdef) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 | `make gds` | the back end after placement: scan stitching with the scan ports gated by `scan_mode`, buffering of the constant nets, clock tree with trunk and H-tree, repair in every mode, routing, the ECO on the extracted parasitics in every mode, flavor swaps on the ECO's extraction, fill, final views and GDS into `build/flow/` |
-| `make views`, `make views-check` | the hand-off views (GDS, abstract LEF, netlists with and without physical cells, SPEF, one standalone SDC per mode, Liberty models at SS and FF for full and half) into `build/flow/views/`, and a smoke test that loads each of them once |
-| `make signoff` | the flow to GDS, then `signoff run` in every mode on this build's views, with the views, their smoke test and every own check beside it; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
+| `make eco-gds` | the functional ECO on the frozen build's final database: the patched copy and its synthesis, the netlist patch, placement, routing, timing checks in every mode and corner, fill, final views and GDS into `build/eco/flow/` (runs/functional_eco.rst) |
+| `make eco-bench-released` | the patched bench on the released report unit, which must drop the report at offset -1 in both rates (the failing half of the ECO's test) |
+| `make views`, `make views-check` | the hand-off views (GDS, abstract LEF, netlists with and without physical cells, SPEF, one standalone SDC per mode, Liberty models at SS and FF for full and half) into `build/eco/flow/views/` from the ECO's database (`VIEWS_FROM=build/flow` gives the frozen design's), and a smoke test that loads each of them once |
+| `make signoff` | the frozen flow to GDS and the functional ECO, then `signoff run` on the frozen and on the ECO configuration, one at a time with nothing beside them, then the hand-off views with their smoke test beside every own check on the ECO's database; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
 
 The test command is `make ci`. `build/` is a working folder and is never
@@ -128,11 +169,38 @@ committed.
   two-cycle `core_rst_n` pulses inside a long `fe_rst_n` did so at half rate.
   Pulses of three `clk_fe` or four `clk_fast` cycles and more came out clean.
   The bench tests each reset alone. The integration notes give the rule.
-- A report can be dropped while only one waits: the drop decision reads the
-  core-side buffer as it was before the edge on which the port stage empties
-  it, so a report ready exactly one `clk_fast` cycle after the port took the
-  previous one is dropped (seen in a simulation of the report unit alone).
-  The specification drops a report only while two wait.
+- A report that completes on the edge on which `rpt_ready` takes the report
+  at the port, while another waits in the core, is dropped and counted in
+  both releases, although after that edge only one report waits, so the
+  specification's drop rule would keep it. `rpt_ready` reaches only the
+  port stage, and the core does not see a take on the same edge
+  (doc/interface.rst, colliding requests). The functional ECO of release
+  1.2 keeps the report of the neighbouring case, one `clk_fast` cycle
+  later, which release 1.1 dropped.
+- The bench's sweep of the `rpt_ready` release places its window from a
+  calibration burst, on the assumption that a report is visible at the
+  port two `clk_fast` edges after it completes in the core; the
+  specification does not state that delay. The interface document's
+  general text says a report reaches the port at the earliest two cycles
+  after completion, while the ECO's row speaks of one cycle after the
+  take; both hold, counted from different events, and were not reworded.
+  That table's heading, "each case below is what the RTL does", now
+  covers two releases, and the rows say which.
+- The functional ECO's netlist patch (eco/rectify.py) is found and checked
+  by random simulation of the two netlists (two seeds to find it, two
+  others to check it), not by proof; sign-off's equiv check then proves the
+  ECO's netlist equal to the resynthesized patched RTL. Its routing stage
+  reroutes one scan-enable leaf by name (`u_capture.staged[435]_reg/SE`),
+  the pin that stopped the router with DRT-1231; another database may stop
+  on another pin. Its placement stage routes the whole block globally,
+  since the incremental mode left two new nets without a global route.
+- Sign-off's frozen check leaves fill cells out, so the 30 fill cells that
+  the ECO removed under its new cells and the 5 it added are counted by
+  eco/place.tcl's report only.
+- The failure of sign-off's rtl check in the clean-checkout run
+  release-6fc33db was not reproduced: the check passed under load, at
+  patience 1 and 4 and in whole runs at patience 8 (review row C14). Its
+  cause is not known, so a repeat is possible.
 - After a switch to full rate the CORDIC's bypass select is the core's copy of
   `CTRL.HALF`, which follows the clock mux by about one `pclk` cycle, so
   paths timed only in mode half could run at full rate for that time. This
