@@ -297,3 +297,23 @@ both. Two clean-checkout runs of ``make signoff`` with the same verdict,
 which would show that the verdict repeats, were not made: each takes about
 four hours (README, Status), more than this session had left once the ECO
 ran. The item stays open (review row C14).
+
+Checks of the ECO's own scripts seen to fail
+--------------------------------------------
+
+- eco/check.tcl, run on the route stage's database of the frozen build
+  (before the frozen flow's own ECO) in mode shift at FF: ``hold -6.1 ps;
+  slew, load or fanout``, exit 1 (run check-fail-d3cf1c2).
+- eco/place.tcl's test that every changed net has a global route: failed on
+  ``eco_report_net_3`` and ``eco_report_net_7`` with the incremental global
+  route (working tree of 6d27a6a, above).
+- eco/route.tcl's test that the changed nets have guides: failed on
+  ``eco_report_net_3`` in the same trial.
+- make eco-bench-released: fails when the patched unit stands in for the
+  released one (``ECO_RELEASED_UNIT``), and failed on a missing folder
+  before commit d3cf1c2.
+- scripts/routed_picture.py: exit 1 on a GDS that does not exist.
+
+Not seen to fail: eco/place.tcl's test that no frozen cell moved, and
+eco/rectify.py's second simulation of the patched netlist from other seeds
+(no broken patch was fed to either).
