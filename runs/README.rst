@@ -369,7 +369,7 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - \-
-     - xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row); switch-words-netlist had not ended when this was written
+     - xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, switch-words-netlist (round_trip at SS in 2,622 s and at FF in 2,563 s), scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row)
 
 Records
 -------

@@ -235,7 +235,7 @@ sweep on the patched RTL and on the ECO's netlist (19 and 24 items).
 
 Own checks on the ECO's database and patched RTL (run own-eco-d3cf1c2, each
 target run alone with ``BUILD=build/eco/flow`` and the patched RTL and
-cases, as ``make own-checks-eco`` does): xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row); switch-words-netlist had not ended when this was written. Figures: clock-report core_clk 321.3 ps at SS in full (48.7 ps of skew), port-skew 24.7 ps at SS, cell-mix 1.2% SLVT and 53.3% utilization, switch-sim-netlist 439.77 ps at SS and 443.38 ps at FF, scan-shift 16 chains with 15 lockup latches. The clock insertion moved by up to 0.2 ps against release 1.1 although no clock cell or wire changed: the extraction after the ECO's routing sees new neighbours beside some clock wires.
+cases, as ``make own-checks-eco`` does): xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, switch-words-netlist (round_trip at SS in 2,622 s and at FF in 2,563 s), scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row). Figures: clock-report core_clk 321.3 ps at SS in full (48.7 ps of skew), port-skew 24.7 ps at SS, cell-mix 1.2% SLVT and 53.3% utilization, switch-sim-netlist 439.77 ps at SS and 443.38 ps at FF, scan-shift 16 chains with 15 lockup latches. The clock insertion moved by up to 0.2 ps against release 1.1 although no clock cell or wire changed: the extraction after the ECO's routing sees new neighbours beside some clock wires.
 
 Repeatability of the clean-checkout verdict
 -------------------------------------------

@@ -35,7 +35,8 @@ Two sign-off configurations stand on one build:
 - `signoff/marsabit_sync_eco.toml`, the functional ECO on that layout
   (runs/functional_eco.rst): a report that completes on the edge on which
   the port stage moves the waiting report to the port is now kept, as the
-  specification's drop rule says. The RTL, bench and model change is the
+  specification's drop rule says (a neighbouring case still departs from
+  it: Known weaknesses). The RTL, bench and model change is the
   patch eco/report_keep.patch, applied by make to a copy in the build
   folder; the layout change is 8 added cells and 19 rerouted nets, with no
   cell moved, removed or resized. This is the layout that ships, and
@@ -63,8 +64,12 @@ clean-checkout `make signoff`, which has not been run for release 1.2:
   and record wrote the ECO's 16 figures to runs/signoff.csv (antenna,
   rebuilt, levels, faults and record had nothing to judge).
 - Own checks on the ECO's database and patched RTL (the layout that
-  ships), run own-eco-d3cf1c2: xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row); switch-words-netlist had not ended when this was written. The hand-off views of the ECO's
-  database pass every check of their smoke test.
+  ships), run own-eco-d3cf1c2: xcheck, clock-report, port-skew, cell-mix,
+  switch-sim-rtl, switch-words-rtl, switch-words-netlist (round_trip at SS
+  in 2,622 s and at FF in 2,563 s), scan-shift and mutant-proof pass;
+  switch-sim-netlist fails as in every run before (the mux low phase, the
+  one pending row). The hand-off views of the ECO's database pass every
+  check of their smoke test.
 
 Release 1.1 is commit 6fc33db (run release-3d762e4, SIGNOFF PASS) and
 release 1.0 is commit edf7c74 (run release-34a1c06, SIGNOFF FAIL); both
@@ -77,9 +82,11 @@ sign-off's rtl check; that failure was not reproduced in this session
 configuration alone, then the own checks on the ECO's database beside the
 hand-off views. Its time is the sum of its parts: the frozen flow to GDS
 took 2 h 21 min here (with other runs beside it), the ECO 25 min, each
-sign-off run about 21 min, and the own checks about 90 min, led by
-switch-words-netlist (run release-6fc33db took 2 h 52 min for the frozen
-design alone). Plan on about 4 h on 8 threads with 48 GB.
+sign-off run about 21 min, and the own checks, one after another as make
+runs them, about 85 min, led by switch-words-netlist (44 and 43 min at SS
+and FF here, side by side). Run release-6fc33db took 2 h 52 min for the
+frozen design alone. Plan on about 4 h on 8 threads with 48 GB; no whole
+`make signoff` of release 1.2 was timed.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants
@@ -129,8 +136,8 @@ Open:
 | Insertion delay, scan_clk in shift | at most 350 ps | 340.3 ps at SS, 224.9 ps at FF | own-eco-d3cf1c2 (clock-report) |
 | Skew within each domain | at most 80 ps | core_clk 48.7 ps at SS, 31.8 ps at FF; scan_clk in shift 61.8 ps at SS, 33.3 ps at FF | own-eco-d3cf1c2 (clock-report) |
 | Port-flop skew against the core mean, full mode | at most 80 ps | 24.7 ps at SS, 11.8 ps at FF | own-eco-d3cf1c2 (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.77 ps at SS and 443.38 ps at FF on the routed netlist | release-3d762e4 (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | every word and counter as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip, 3,046 and 3,011 s) | release-3d762e4 (switch-words-rtl, switch-words-netlist) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.77 ps at SS and 443.38 ps at FF on the ECO's routed netlist, as on the frozen one | own-eco-d3cf1c2 (switch-sim-rtl, switch-sim-netlist) |
+| Report and offset words across rate switches | as the reference model | every word and counter as the model's on the patched RTL (resume) and on the ECO's routed netlist at SS and FF (round_trip, 2,622 and 2,563 s) | own-eco-d3cf1c2 (switch-words-rtl, switch-words-netlist) |
 | Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | own-eco-d3cf1c2 (scan-shift) |
 | Four-state check, control outputs after reset | no X | no unknown after reset on the patched RTL; 0 in 9,537 samples in release-3d762e4 | own-eco-d3cf1c2 (xcheck) |
 | Functional ECO size | as small as the change allows | 8 cells added, 0 removed, resized or moved, 19 nets rerouted (goals: at most 12, 0, 0 and 24) | signoff-eco-d3cf1c2 (frozen, goals) |
@@ -197,6 +204,11 @@ committed.
 - Sign-off's frozen check leaves fill cells out, so the 30 fill cells that
   the ECO removed under its new cells and the 5 it added are counted by
   eco/place.tcl's report only.
+- In one landing-check run of commit 0f7eba5, started while a second copy
+  of the landing checks in another clone was being stopped beside it,
+  sign-off's mutants check failed its run without a mutant (test=workload:
+  0 offset words, expected 2). The mutants check alone on that clone, and
+  the next landing run of commit d3e783c, passed. The cause was not found.
 - The failure of sign-off's rtl check in the clean-checkout run
   release-6fc33db was not reproduced: the check passed under load, at
   patience 1 and 4 and in whole runs at patience 8 (review row C14). Its
