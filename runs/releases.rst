@@ -2,10 +2,12 @@ Releases
 ========
 
 Each release is named by its commit on the main branch, the only branch that
-is delivered. A release's figures come from one ``make signoff`` of a clean
-checkout (empty build folder, 8 threads), named in the run column; the
-commits between that run's commit and the release commit change documents
-and records only.
+is delivered. The figures of releases 1.0 and 1.1 come from one ``make
+signoff`` of a clean checkout (empty build folder, 8 threads), named in the
+run column; those of release 1.2 from separate sign-off runs on one build,
+as the row says. The commits between a run's commit and the release commit
+change documents, records and the sign-off configuration's exception list
+only.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +38,11 @@ and records only.
        release-6fc33db) gave every figure again but failed sign-off's rtl
        check (runs/functional_eco.rst, Repeatability).
    * - 1.2
-     - RELEASE_1_2_COMMIT
-     - RELEASE_1_2_RUN
-     - RELEASE_1_2_VERDICT
+     - 82d7f38
+     - signoff-eco-record-d3cf1c2 and signoff-frozen-d3cf1c2 (d3cf1c2), on
+       one build from an empty folder; no clean-checkout ``make signoff``
+     - ECO: SIGNOFF PASS; frozen: 28 passed, routing killed for memory and
+       passing alone
      - The functional ECO on the routed database of release 1.1: a report
        that completes on the edge on which the port stage empties the
        buffer is kept (runs/functional_eco.rst). The frozen design is the
