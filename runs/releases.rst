@@ -6,8 +6,11 @@ is delivered. The figures of releases 1.0 and 1.1 come from one ``make
 signoff`` of a clean checkout (empty build folder, 8 threads), named in the
 run column; those of release 1.2 from separate sign-off runs on one build,
 as the row says. The commits between a run's commit and the release commit
-change documents, records and the sign-off configuration's exception list
-only.
+change documents and records only, except for release 1.2: after d3cf1c2,
+the ECO configuration's frozen exception list was removed before its
+sign-off runs, and the Makefile's views rule was moved below the ECO's
+rules, whose folder it reads (the views of run own-eco-d3cf1c2 were built
+with flow/views.mk directly).
 
 .. list-table::
    :header-rows: 1
