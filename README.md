@@ -42,7 +42,7 @@ Two sign-off configurations stand on one build:
   cell moved, removed or resized. This is the layout that ships, and
   `make views` builds the hand-off views from it.
 
-**Release 1.2** is commit 82d7f38; the commit after it only names it here
+**Release 1.2** is commit 82d7f38; the commits after it only name it here
 and in runs/releases.rst. Its figures come from the runs
 below, all on one build made from an empty build folder in this checkout
 (`make gds` and `make eco-gds`, 8 threads), and **not** from one
