@@ -472,5 +472,6 @@ cases and their fixes.
        placement (patience 4, 379 s, run rtl-load-6d27a6a) and at patience
        1 (353 s, run rtl-patience1-6d27a6a), and in the whole frozen
        sign-off with the ECO's detailed routing beside it (1,163 s, run
-       signoff-frozen-d3cf1c2). Two clean-checkout runs with the same
+       signoff-frozen-d3cf1c2) and with nothing beside it (1,023 s, run
+       signoff-frozen-alone-cce929f, SIGNOFF PASS). Two clean-checkout runs with the same
        verdict were not made (runs/functional_eco.rst, Repeatability)

@@ -330,6 +330,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - routing killed for memory; passes alone (frozen-routing-d3cf1c2, 5 of 5)
      - 96,712 cells; 28 passed, record 18 of 18 (the release 1.1 figures again); SIGNOFF FAIL on routing alone
+   * - signoff-frozen-alone-cce929f
+     - cce929f (the build of d3cf1c2)
+     - whole sign-off of the frozen configuration with nothing beside it
+     - +8.709 (extracted)
+     - 0
+     - +39.2
+     - +8.1 (shift +7.2)
+     - 0
+     - routing, lvs and drc pass
+     - SIGNOFF PASS, 29 passed, record 18 of 18
    * - eco-d3cf1c2
      - d3cf1c2
      - ``make eco-gds``: the functional ECO on the frozen build's final database

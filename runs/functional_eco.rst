@@ -190,7 +190,8 @@ signoff-frozen-d3cf1c2) against ECO (run signoff-eco-record-d3cf1c2):
      - ECO
    * - Verdict
      - 28 passed, routing killed for memory (passes alone, run
-       frozen-routing-d3cf1c2)
+       frozen-routing-d3cf1c2); SIGNOFF PASS, 29 passed, in the whole run
+       signoff-frozen-alone-cce929f with nothing beside it
      - SIGNOFF PASS, 29 passed
    * - Setup WNS, full SS / half SS
      - +8.709 / +39.154 ps
@@ -284,6 +285,10 @@ signoff-frozen-d3cf1c2's folder:
        (29 GB), patience 8; memory ran out and the kernel killed the
        routing check's session
      - PASS 6 of 6, 1,163 s
+   * - signoff-frozen-alone-cce929f
+     - the whole frozen sign-off at 8 threads with nothing beside it,
+       patience 8
+     - PASS 6 of 6, 1,023 s
    * - signoff-eco-d3cf1c2
      - the whole ECO sign-off at 8 threads beside the own checks
        switch-words-netlist and five shorter ones, patience 8, on the ECO's netlist against the patched RTL

@@ -42,10 +42,12 @@ with flow/views.mk directly).
        check (runs/functional_eco.rst, Repeatability).
    * - 1.2
      - 82d7f38
-     - signoff-eco-record-d3cf1c2 and signoff-frozen-d3cf1c2 (d3cf1c2), on
-       one build from an empty folder; no clean-checkout ``make signoff``
-     - ECO: SIGNOFF PASS; frozen: 28 passed, routing killed for memory and
-       passing alone
+     - signoff-eco-record-d3cf1c2, signoff-frozen-d3cf1c2 and
+       signoff-frozen-alone-cce929f, on one build of d3cf1c2 from an empty
+       folder; no clean-checkout ``make signoff``
+     - ECO: SIGNOFF PASS; frozen: SIGNOFF PASS in run
+       signoff-frozen-alone-cce929f (28 passed and routing killed for
+       memory in signoff-frozen-d3cf1c2)
      - The functional ECO on the routed database of release 1.1: a report
        that completes on the edge on which the port stage empties the
        buffer is kept (runs/functional_eco.rst). The frozen design is the

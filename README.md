@@ -53,8 +53,10 @@ clean-checkout `make signoff`, which has not been run for release 1.2:
   (out of memory) while the ECO's detailed routing ran beside it; run
   frozen-routing-d3cf1c2, the routing check alone on the same build, passed
   5 of 5 items. Every recorded figure equals runs/signoff.csv (record 18 of
-  18), so the frozen build is the layout of release 1.1 again. As one run
-  this is not a SIGNOFF PASS.
+  18), so the frozen build is the layout of release 1.1 again. Run
+  signoff-frozen-alone-cce929f, the whole frozen sign-off again on the same
+  build with nothing beside it, ended with **SIGNOFF PASS**: 29 checks
+  passed, record 18 of 18.
 - ECO configuration, run signoff-eco-d3cf1c2: 29 checks passed (lock,
   design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
   crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs,
@@ -142,7 +144,7 @@ Open:
 | Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | own-eco-d3cf1c2 (scan-shift) |
 | Four-state check, control outputs after reset | no X | no unknown after reset on the patched RTL; 0 in 9,537 samples in release-3d762e4 | own-eco-d3cf1c2 (xcheck) |
 | Functional ECO size | as small as the change allows | 8 cells added, 0 removed, resized or moved, 19 nets rerouted (goals: at most 12, 0, 0 and 24) | signoff-eco-d3cf1c2 (frozen, goals) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | ECO: SIGNOFF PASS, 29 checks passed, record written; frozen: 28 passed and routing killed for memory, routing passed alone | signoff-eco-record-d3cf1c2, signoff-frozen-d3cf1c2, frozen-routing-d3cf1c2 |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | ECO: SIGNOFF PASS, 29 checks passed, record written; frozen: SIGNOFF PASS, 29 checks passed, record 18 of 18 (separate runs on one build, not one clean-checkout make signoff) | signoff-eco-record-d3cf1c2, signoff-frozen-alone-cce929f |
 
 ## Building and testing
 
