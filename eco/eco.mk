@@ -24,7 +24,7 @@ define eco_session
 	echo "$(2): $$((SECONDS - start)) s" | tee $(ECO_FLOW)/logs/$(2).time
 endef
 
-.PHONY: eco-source eco-synth eco-netlist eco-place eco-route eco-check eco-gds eco-bench-released
+.PHONY: eco-source eco-synth eco-netlist eco-place eco-route eco-check eco-gds eco-bench-released eco-rectify-fail eco-place-fail
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_BUILD)/synth/synth.v
@@ -144,3 +144,40 @@ eco-bench-released:
 	else \
 	  echo "FAIL eco-bench-released: the released RTL did not fail as expected, see build/signoff/eco_bench_released"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------- the ECO's own checks seen to fail
+
+# eco/rectify.py's second simulation, on a patch with one load pin put back (eco/rectify_fail.py)
+eco-rectify-fail: $(ECO_FLOW)/start_netlist.tsv $(ECO_BUILD)/synth/synth.v
+	@mkdir -p $(ECO_BUILD)/fail
+	@python3 eco/rectify_fail.py --database $(ECO_FLOW)/start_netlist.tsv --patched $(ECO_BUILD)/synth/synth.v \
+	  --libs "$(ECO_LIBS)" --edits $(ECO_BUILD)/fail/eco_edits.tcl --nets $(ECO_BUILD)/fail/eco_nets.tcl \
+	  > $(ECO_BUILD)/fail/rectify_fail.log 2>&1; status=$$?; \
+	grep -E '^rectify_fail|^state-element inputs that differ after|^PASS|^FAIL' $(ECO_BUILD)/fail/rectify_fail.log; \
+	test -e $(ECO_BUILD)/fail/eco_edits.tcl && { echo "FAIL eco-rectify-fail: edits were written"; exit 1; }; \
+	exit $$status
+
+# eco/place.tcl's test that no frozen cell moves, on a netlist database with one frozen cell
+# off its site (eco/place_fail.tcl), run by a copy of eco/place.tcl that leaves that cell
+# unlocked
+ECO_FAIL_FLOW := $(ECO_BUILD)/fail/place
+eco-place-fail: $(ECO_FLOW)/eco_netlist.odb
+	@rm -rf $(ECO_FAIL_FLOW) && mkdir -p $(ECO_FAIL_FLOW)/logs $(ECO_FAIL_FLOW)/reports
+	@cp $(ECO_FLOW)/eco_nets.tcl $(ECO_FAIL_FLOW)/
+	@FLOW_BUILD=$(ECO_FAIL_FLOW) ECO_FAIL_FROM=$(ECO_FLOW) $(ECO_OPENROAD) eco/place_fail.tcl \
+	  > $(ECO_FAIL_FLOW)/logs/place_fail.log 2>&1 || { tail -20 $(ECO_FAIL_FLOW)/logs/place_fail.log; exit 1; }
+	@grep '^moved' $(ECO_FAIL_FLOW)/logs/place_fail.log
+	@sed -e 's|^source .*back_end.tcl.*|source $(CURDIR)/flow/back_end.tcl|' \
+	  -e 's|^\( *\)\$$inst setPlacementStatus LOCKED$$|\1if {[$$inst getName] ne $$::env(ECO_FAIL_CELL)} { $$inst setPlacementStatus LOCKED }|' \
+	  eco/place.tcl > $(ECO_FAIL_FLOW)/place_unlocked.tcl
+	@test $$(diff eco/place.tcl $(ECO_FAIL_FLOW)/place_unlocked.tcl | grep -c '^<') -eq 2 \
+	  || { echo "FAIL eco-place-fail: the copy of eco/place.tcl did not change exactly its source line and its lock"; exit 1; }
+	@if ECO_FAIL_CELL=$$(cat $(ECO_FAIL_FLOW)/moved_cell.txt) FLOW_BUILD=$(ECO_FAIL_FLOW) ECO_START=$(ECO_START) \
+	  ECO_START_SPEF=$(ECO_START:.odb=.spef) $(ECO_OPENROAD) $(ECO_FAIL_FLOW)/place_unlocked.tcl \
+	  > $(ECO_FAIL_FLOW)/logs/eco_place.log 2>&1; then \
+	  echo "FAIL eco-place-fail: the copy of eco/place.tcl accepted a moved frozen cell"; exit 1; \
+	fi; \
+	grep -m 1 'cells moved' $(ECO_FAIL_FLOW)/logs/eco_place.log || { tail -5 $(ECO_FAIL_FLOW)/logs/eco_place.log; \
+	  echo "FAIL eco-place-fail: the copy of eco/place.tcl stopped otherwise"; exit 1; }; \
+	test ! -e $(ECO_FAIL_FLOW)/eco_placed.odb || { echo "FAIL eco-place-fail: a placed database was written"; exit 1; }; \
+	echo "PASS eco-place-fail: the test that no frozen cell moves stopped the copy that left one cell unlocked"
