@@ -310,6 +310,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - lock 2, design 14, bench 19 of 19; offsets -3 to -1 keep their report in both rates
+   * - rectify-fail-e07b4f8, place-fail-e07b4f8
+     - e07b4f8 (build of d3cf1c2)
+     - make eco-rectify-fail and make eco-place-fail: the ECO scripts' second simulation and moved-cell test on bad inputs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - both fail as they should: 62 register inputs differ after a patch with one load pin put back; ``1 cells moved`` with one frozen cell left unlocked off its site
    * - rtl-load-6d27a6a, rtl-patience1-6d27a6a
      - 6d27a6a (working tree)
      - ``signoff run --only rtl`` of the frozen build beside the ECO's placement (patience 4), and at patience 1

@@ -319,6 +319,19 @@ Checks of the ECO's own scripts seen to fail
   before commit d3cf1c2.
 - scripts/routed_picture.py: exit 1 on a GDS that does not exist.
 
-Not seen to fail: eco/place.tcl's test that no frozen cell moved, and
-eco/rectify.py's second simulation of the patched netlist from other seeds
-(no broken patch was fed to either).
+- eco/rectify.py's second simulation of the patched netlist, from other
+  seeds: make eco-rectify-fail (eco/rectify_fail.py) runs it with one load
+  pin that the patch moved put back on its old net
+  (``_136153_/B`` from ``eco_report_net_1`` to ``net4664``); 62 register
+  inputs differed at seeds 3 and 4 and the script stopped with "the patched
+  database still differs", writing no edits (run rectify-fail-e07b4f8, on
+  the build of d3cf1c2).
+- eco/place.tcl's test that no frozen cell moved: no input makes the
+  placer move a frozen cell, since the script locks every one, so make
+  eco-place-fail (eco/place_fail.tcl) moves ``u_report.correlation_done_reg``
+  half a site off its row grid in the netlist database and runs a copy of
+  eco/place.tcl that leaves that one cell unlocked, as a placer that ignored
+  its lock would; the copy stopped with ``1 cells moved:
+  u_report.correlation_done_reg`` and wrote no placed database (run
+  place-fail-e07b4f8, same build). The copy differs from the script only in
+  its source line and that lock, which the target checks.

@@ -163,6 +163,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `make gds` | the back end after placement: scan stitching with the scan ports gated by `scan_mode`, buffering of the constant nets, clock tree with trunk and H-tree, repair in every mode, routing, the ECO on the extracted parasitics in every mode, flavor swaps on the ECO's extraction, fill, final views and GDS into `build/flow/` |
 | `make eco-gds` | the functional ECO on the frozen build's final database: the patched copy and its synthesis, the netlist patch, placement, routing, timing checks in every mode and corner, fill, final views and GDS into `build/eco/flow/` (runs/functional_eco.rst) |
 | `make eco-bench-released` | the patched bench on the released report unit, which must drop the report at offset -1 in both rates (the failing half of the ECO's test) |
+| `make eco-rectify-fail`, `make eco-place-fail` | the ECO scripts' second simulation and moved-cell test seen to fail on bad inputs (runs/functional_eco.rst) |
 | `make views`, `make views-check` | the hand-off views (GDS, abstract LEF, netlists with and without physical cells, SPEF, one standalone SDC per mode, Liberty models at SS and FF for full and half) into `build/eco/flow/views/` from the ECO's database (`VIEWS_FROM=build/flow` gives the frozen design's), and a smoke test that loads each of them once |
 | `make signoff` | the frozen flow to GDS and the functional ECO, then `signoff run` on the frozen and on the ECO configuration, one at a time with nothing beside them, then the hand-off views with their smoke test beside every own check on the ECO's database; `SIGNOFF_ARGS=--record` writes runs/signoff.csv, `BUILD=` picks another build folder |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the project's own checks that sign-off does not make, one PASS or FAIL line each |
