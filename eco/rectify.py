@@ -720,7 +720,9 @@ def rectify(database, patched, differing, simulators, arguments):
                 copies = set(classes[words])
                 loads = []
                 moved_nets = set()
-                for net in sorted(copies, key=lambda other: depth_of(database, other, copies)):
+                # By depth, then by name: a set's order changes from one Python process to
+                # the next, and it would number the buffer clones differently
+                for net in sorted(copies, key=lambda other: (depth_of(database, other, copies), other)):
                     if net in moved_nets:
                         continue
                     for load in database.loads.get(net, ()):
