@@ -468,10 +468,15 @@ cases and their fixes.
        patience 8 (from 4), the command's setting for a large design.
      - the rtl check under load, at patience 1 and 4, and in whole runs
      - open: the failure was not reproduced, so its cause is not found. The
-       rtl check passed in every run of this session: beside the ECO's
+       rtl check passed in every later run: beside the ECO's
        placement (patience 4, 379 s, run rtl-load-6d27a6a) and at patience
        1 (353 s, run rtl-patience1-6d27a6a), and in the whole frozen
        sign-off with the ECO's detailed routing beside it (1,163 s, run
        signoff-frozen-d3cf1c2) and with nothing beside it (1,023 s, run
-       signoff-frozen-alone-cce929f, SIGNOFF PASS). Two clean-checkout runs with the same
-       verdict were not made (runs/functional_eco.rst, Repeatability)
+       signoff-frozen-alone-cce929f, SIGNOFF PASS). One clean-checkout
+       ``make signoff`` of b5dedf5 (run clean-b5dedf5, 4 h 39 min) gave
+       SIGNOFF PASS on both configurations, rtl 6 of 6 in each (1,152 s
+       and 1,315 s). A second clean-checkout run with the same verdict was
+       not made: two need about 9 h one after the other, and cannot run
+       side by side in 48 GB (runs/functional_eco.rst, Repeatability and
+       Clean-checkout make signoff of b5dedf5)

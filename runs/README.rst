@@ -310,6 +310,26 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - lock 2, design 14, bench 19 of 19; offsets -3 to -1 keep their report in both rates
+   * - clean-b5dedf5
+     - b5dedf5 (clean clone, empty build folder)
+     - make signoff: frozen flow to GDS, functional ECO, both sign-offs alone, own checks on the ECO's database beside the views
+     - +8.709 frozen, +8.637 ECO (extracted)
+     - 0
+     - +39.2 / +39.1
+     - +7.172 frozen, +7.225 ECO (shift, FF)
+     - 0
+     - 0 router violations, routing, lvs and drc pass in both
+     - frozen SIGNOFF PASS, 29 passed, record 18 of 18; ECO SIGNOFF PASS, 30 passed, record 18 of 18; own checks pass but switch-sim-netlist (439.77 ps SS, 443.38 ps FF), views' smoke test passes; 4 h 39 min, exit 2
+   * - rectify-seeds-b5dedf5, rectify-seeds-af0850c
+     - b5dedf5 and af0850c (build of d3cf1c2)
+     - eco/rectify.py with PYTHONHASHSEED 1 to 24
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - b5dedf5: release 1.2's edits for 14 seeds, clone numbers swapped for 10; af0850c: release 1.2's edits, nets and report for all 24
    * - rectify-fail-e07b4f8, place-fail-e07b4f8
      - e07b4f8 (build of d3cf1c2)
      - make eco-rectify-fail and make eco-place-fail: the ECO scripts' second simulation and moved-cell test on bad inputs

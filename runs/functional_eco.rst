@@ -252,7 +252,7 @@ checks ran beside the sign-off. ``signoff run --only rtl`` on the same
 build, with nothing else running, passed 6 of 6 in 296 s. That run's
 check folder was not kept, so its points.txt and logs were not read here.
 
-What was read in this session: the rtl check's folder holds three reads of
+What was read after that run: the rtl check's folder holds three reads of
 the RTL (``read_verilog-written``, ``read_slang-written`` and
 ``read_slang-optimised``, the last with Yosys's coarse synthesis and
 ``opt -full``), an ABC run on the rest, and points.txt, which lists what
@@ -264,7 +264,7 @@ merges or renames, which is what a comparison without the optimised read
 would leave unmatched; that is a guess, not a finding, since the failing
 run's files are gone.
 
-Runs of the rtl check in this session, all on the frozen build of run
+Later runs of the rtl check, all but the last on the frozen build of run
 signoff-frozen-d3cf1c2's folder:
 
 .. list-table::
@@ -293,6 +293,10 @@ signoff-frozen-d3cf1c2's folder:
      - the whole ECO sign-off at 8 threads beside the own checks
        switch-words-netlist and five shorter ones, patience 8, on the ECO's netlist against the patched RTL
      - PASS 6 of 6, 1,140 s
+   * - clean-b5dedf5
+     - ``make signoff`` of a clean clone of b5dedf5, each sign-off alone at
+       8 threads, patience 8; frozen, then ECO
+     - PASS 6 of 6, 1,152 s (frozen) and 1,315 s (ECO)
 
 The failure did not come back, so its cause is not found. What make
 signoff now does about it is what the command documents for a large
@@ -300,8 +304,79 @@ design: both configurations take patience 8 (from 4), and each sign-off
 run has the machine to itself, with the own checks and views only after
 both. Two clean-checkout runs of ``make signoff`` with the same verdict,
 which would show that the verdict repeats, were not made: each takes about
-four hours (README, Status), more than this session had left once the ECO
-ran. The item stays open (review row C14).
+four hours (README, Status), more than the session that made the ECO had
+left once it ran; one was made later (run clean-b5dedf5, below). The item stays open (review row C14).
+
+Clean-checkout make signoff of b5dedf5
+--------------------------------------
+
+Run clean-b5dedf5: ``make signoff`` in a fresh clone of commit b5dedf5 (the
+records of release 1.2 on top of its design, flow and ECO), with no build
+folder, 8 threads and nothing else running beside its sign-off runs, in
+4 h 39 min from start to its last own check. Its parts: the frozen flow to GDS
+2 h 10 min (detailed routing 2,207 s, the flow's ECO routing 2,660 s), the
+functional ECO 37 min (its routing 1,495 s), the frozen sign-off 28 min
+(1,678 s), the ECO's sign-off 26 min (1,573 s), then the own checks beside
+the views 57 min (switch-words-netlist at SS and FF side by side, 2,780 s
+and 2,677 s). ``make signoff`` exited with status 2, from the own
+checks' one failure below; its peak memory was 30.5 GB, in detailed
+routing.
+
+- Frozen configuration: **SIGNOFF PASS**, 29 checks passed, record 18 of
+  18; rtl 6 of 6 in 1,152 s. Setup +8.709 ps (full, SS), hold +7.172 ps
+  (shift, FF), 89,117 cells synthesized, 96,712 placed: release 1.1's
+  figures. The final database came out byte for byte as the one of the
+  build of d3cf1c2, and so did the final netlist; the GDS and SPEF differ
+  only in their dates.
+- ECO configuration: **SIGNOFF PASS**, 30 checks passed (frozen among them,
+  6 of 6), record 18 of 18, goals 8 of 8; rtl 6 of 6 in 1,315 s. cells_added
+  8, cells_removed, cells_resized and cells_moved 0, nets_rerouted 19;
+  setup +8.637 ps (full, SS), hold +7.225 ps (shift, FF).
+- Own checks on the ECO's database: xcheck, clock-report (6 sessions),
+  port-skew (24.7 ps at SS, 11.8 ps at FF), cell-mix (1.2% SLVT, 53.3%),
+  switch-sim-rtl, switch-words-rtl, switch-words-netlist, scan-shift and
+  mutant-proof pass; switch-sim-netlist fails as before, at 439.77 ps at SS
+  and 443.38 ps at FF (439.766 and 443.398 ps with the SDF), the pending
+  row. The hand-off views of the ECO's database pass every check of their
+  smoke test (lef, physical, lib, full_ss, half_ff, shift_ff).
+
+Excerpt of its output (the two verdict lines, their figures, the own checks' last line)::
+
+   figures: bench_pairs_per_us=640 bench_offset_latency_cycles=24.28
+   bench_report_latency_ns=3762.4 synth_cells=89117 die_area_um2=36956
+   core_area_um2=35314 cell_area_um2=13424 wire_length_um=5.1157e+05
+   power_mw=73.438 period_ns=0.8889 setup_slack_ns=0.008709
+   hold_slack_ns=0.007172 timed_endpoints=85932 exceptions=30
+   excepted_endpoints=2166 max_delays_ns=4.2292
+   SIGNOFF PASS marsabit_sync: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   figures: bench_pairs_per_us=640 bench_offset_latency_cycles=24.28
+   bench_report_latency_ns=3762.4 synth_cells=89021 die_area_um2=36956
+   core_area_um2=35314 cell_area_um2=13425 wire_length_um=5.1171e+05
+   power_mw=73.438 period_ns=0.8889 setup_slack_ns=0.008637
+   hold_slack_ns=0.007225 timed_endpoints=85932 exceptions=30
+   excepted_endpoints=2166 max_delays_ns=4.2292
+   SIGNOFF PASS marsabit_sync_eco: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+   own checks failed: switch-sim-netlist
+   views checks failed: none
+
+
+The ECO's netlist patch was not the one of release 1.2. eco/rectify.py
+gave the same 8 cells and 65 moved load pins, but numbered two buffer
+clones the other way round (``eco_report_2`` was the BUFx5 clone of
+``place4663`` and ``eco_report_3`` the BUFx3 clone of ``place4662``), so
+the new cells and nets were created in another order and placed and routed
+a little differently: slack +8.637 against +8.635 ps and hold +7.225 against
++7.212 ps, every other recorded figure the same. The cause is the order in
+which the script walked the buffered copies of a signal: sorted by depth
+only, with ties in the order of a Python set of net names, which changes
+with each process's string hash seed. Run rectify-seeds-b5dedf5 (the script
+of b5dedf5 on the build of d3cf1c2 with ``PYTHONHASHSEED`` 1 to 24) gave
+release 1.2's edits for 14 seeds and this run's for the other 10 (8, 9,
+12 to 14 and 18 to 22). Commit af0850c sorts the copies by depth and then
+by name; run rectify-seeds-af0850c gave release 1.2's edits, net list and
+report, byte for byte, for all 24 seeds.
 
 Checks of the ECO's own scripts seen to fail
 --------------------------------------------

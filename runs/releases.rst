@@ -10,7 +10,12 @@ change documents and records only, except for release 1.2: after d3cf1c2,
 the ECO configuration's frozen exception list was removed before its
 sign-off runs, and the Makefile's views rule was moved below the ECO's
 rules, whose folder it reads (the views of run own-eco-d3cf1c2 were built
-with flow/views.mk directly).
+with flow/views.mk directly). Commit af0850c, after release 1.2, changes
+eco/rectify.py so that its patch no longer depends on Python's hash order:
+at 82d7f38, about four runs in ten number two buffer clones of the ECO the
+other way round, a layout with the same cells and slack within 0.02 ps
+(runs/functional_eco.rst, Clean-checkout make signoff of b5dedf5); from
+af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +49,13 @@ with flow/views.mk directly).
      - 82d7f38
      - signoff-eco-record-d3cf1c2, signoff-frozen-d3cf1c2 and
        signoff-frozen-alone-cce929f, on one build of d3cf1c2 from an empty
-       folder; no clean-checkout ``make signoff``
+       folder; then clean-b5dedf5, one clean-checkout ``make signoff`` of
+       b5dedf5 (release 1.2 with its records)
      - ECO: SIGNOFF PASS; frozen: SIGNOFF PASS in run
        signoff-frozen-alone-cce929f (28 passed and routing killed for
-       memory in signoff-frozen-d3cf1c2)
+       memory in signoff-frozen-d3cf1c2); both SIGNOFF PASS in
+       clean-b5dedf5, whose ECO numbered two buffer clones the other way
+       round (fixed in af0850c)
      - The functional ECO on the routed database of release 1.1: a report
        that completes on the edge on which the port stage empties the
        buffer is kept (runs/functional_eco.rst). The frozen design is the

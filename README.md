@@ -43,10 +43,32 @@ Two sign-off configurations stand on one build:
   `make views` builds the hand-off views from it.
 
 **Release 1.2** is commit 82d7f38; the commits after it only name it here
-and in runs/releases.rst. Its figures come from the runs
-below, all on one build made from an empty build folder in this checkout
-(`make gds` and `make eco-gds`, 8 threads), and **not** from one
-clean-checkout `make signoff`, which has not been run for release 1.2:
+and in runs/releases.rst, except af0850c, which makes the ECO's netlist
+patch independent of Python's hash order (below).
+
+**Clean-checkout run clean-b5dedf5**: one `make signoff` in a fresh clone
+of commit b5dedf5 (release 1.2's design, flow and ECO with their records),
+empty build folder, 8 threads, 4 h 39 min (runs/functional_eco.rst,
+Clean-checkout make signoff of b5dedf5):
+
+- Frozen configuration: **SIGNOFF PASS**, 29 checks passed, record 18 of
+  18, rtl 6 of 6; its final database is byte for byte the one of the build
+  below.
+- ECO configuration: **SIGNOFF PASS**, 30 checks passed (frozen among
+  them), record 18 of 18, goals 8 of 8: 8 cells added, none removed,
+  resized or moved, 19 nets rerouted; setup +8.637 ps, hold +7.225 ps.
+  Its netlist patch numbered two buffer clones the other way round from
+  release 1.2's (eco/rectify.py walked a Python set), so its layout is not
+  byte for byte release 1.2's; commit af0850c sorts that walk, and gives
+  release 1.2's patch for every hash seed tried (run
+  rectify-seeds-af0850c).
+- Own checks on the ECO's database: all pass but switch-sim-netlist, the
+  pending row (439.77 ps SS, 443.38 ps FF); the hand-off views pass their
+  smoke test. `make signoff` therefore exits with status 2.
+
+Before it, release 1.2's figures came from the runs below, all on one build
+made from an empty build folder in this checkout (`make gds` and `make
+eco-gds`, 8 threads, commit d3cf1c2):
 
 - Frozen configuration, run signoff-frozen-d3cf1c2: 28 checks passed and
   routing ended in an error, because the kernel killed its OpenROAD session
@@ -78,18 +100,16 @@ Release 1.1 is commit 6fc33db (run release-3d762e4, SIGNOFF PASS) and
 release 1.0 is commit edf7c74 (run release-34a1c06, SIGNOFF FAIL); both
 records are in runs/closure.rst. A clean-checkout `make signoff` of 6fc33db
 (run release-6fc33db) gave every figure of release 1.1 again but failed
-sign-off's rtl check; that failure was not reproduced in this session
+sign-off's rtl check; that failure was not reproduced in any later run
 (review row C14, runs/functional_eco.rst).
 
 `make signoff` runs `make gds` and `make eco-gds`, then each sign-off
 configuration alone, then the own checks on the ECO's database beside the
-hand-off views. Its time is the sum of its parts: the frozen flow to GDS
-took 2 h 21 min here (with other runs beside it), the ECO 25 min, each
-sign-off run about 21 min, and the own checks, one after another as make
-runs them, about 85 min, led by switch-words-netlist (44 and 43 min at SS
-and FF here, side by side). Run release-6fc33db took 2 h 52 min for the
-frozen design alone. Plan on about 4 h on 8 threads with 48 GB; no whole
-`make signoff` of release 1.2 was timed.
+hand-off views. In run clean-b5dedf5 it took 4 h 39 min on 8 threads with
+nothing else beside it, and peaked at 30.5 GB: the frozen flow to GDS 2 h
+10 min, the ECO 37 min, the frozen sign-off 28 min, the ECO's 26 min, the
+own checks and views 57 min (led by switch-words-netlist, 46 and 45 min at
+SS and FF side by side). Plan on about 5 h on 8 threads with 48 GB.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants
@@ -106,10 +126,13 @@ nothing to judge in the frozen configuration and passes in the ECO's.
 
 Open:
 
-- One clean-checkout `make signoff` of release 1.2 with SIGNOFF PASS on
-  both configurations, and a second one with the same verdict to show that
-  the rtl check's failure in run release-6fc33db does not come back
-  (review row C14). Neither was run.
+- A second clean-checkout `make signoff`, to show that the verdict
+  repeats (review row C14): run clean-b5dedf5 passed sign-off on both
+  configurations, but the rtl check's failure in run release-6fc33db was
+  one clean-checkout run, so one passing run does not show it gone. Two
+  such runs take about 9 h on this machine, one after the other, since
+  two side by side need 60 GB in detailed routing; the cause of that
+  failure is not found.
 - The clock mux's narrowest low phase on the routed netlist is below 444 ps
   (switch-sim-netlist, findings L5 and S4), the one row left in
   signoff/pending: 439.77 ps at SS and 443.38 ps at FF against 444 ps on
@@ -144,7 +167,7 @@ Open:
 | Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | own-eco-d3cf1c2 (scan-shift) |
 | Four-state check, control outputs after reset | no X | no unknown after reset on the patched RTL; 0 in 9,537 samples in release-3d762e4 | own-eco-d3cf1c2 (xcheck) |
 | Functional ECO size | as small as the change allows | 8 cells added, 0 removed, resized or moved, 19 nets rerouted (goals: at most 12, 0, 0 and 24) | signoff-eco-d3cf1c2 (frozen, goals) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | ECO: SIGNOFF PASS, 29 checks passed, record written; frozen: SIGNOFF PASS, 29 checks passed, record 18 of 18 (separate runs on one build, not one clean-checkout make signoff) | signoff-eco-record-d3cf1c2, signoff-frozen-alone-cce929f |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks passed, record 18 of 18; ECO: SIGNOFF PASS, 30 checks passed, record 18 of 18, in one clean-checkout make signoff of b5dedf5 (ECO with two clones numbered the other way, fixed in af0850c); before that, both in separate runs on one build | clean-b5dedf5; signoff-eco-record-d3cf1c2, signoff-frozen-alone-cce929f |
 
 ## Building and testing
 
