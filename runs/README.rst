@@ -330,6 +330,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - b5dedf5: release 1.2's edits for 14 seeds, clone numbers swapped for 10; af0850c: release 1.2's edits, nets and report for all 24
+   * - eco-repeat-af0850c
+     - af0850c (build of d3cf1c2)
+     - make eco-gds ECO_BUILD=build/eco_repeat: the functional ECO again from the frozen database, to GDS
+     - +8.6 (extracted)
+     - 0
+     - +39.1
+     - +8.1 (shift +7.2)
+     - \-
+     - 0 router violations
+     - every database, the final netlist and DEF byte for byte release 1.2's; GDS and SPEF differ only in their dates
    * - rectify-fail-e07b4f8, place-fail-e07b4f8
      - e07b4f8 (build of d3cf1c2)
      - make eco-rectify-fail and make eco-place-fail: the ECO scripts' second simulation and moved-cell test on bad inputs

@@ -376,7 +376,15 @@ of b5dedf5 on the build of d3cf1c2 with ``PYTHONHASHSEED`` 1 to 24) gave
 release 1.2's edits for 14 seeds and this run's for the other 10 (8, 9,
 12 to 14 and 18 to 22). Commit af0850c sorts the copies by depth and then
 by name; run rectify-seeds-af0850c gave release 1.2's edits, net list and
-report, byte for byte, for all 24 seeds.
+report, byte for byte, for all 24 seeds. Run eco-repeat-af0850c (``make
+eco-gds ECO_BUILD=build/eco_repeat`` at af0850c's scripts on the build of
+d3cf1c2, whose frozen final database equals this run's) made the whole ECO
+again: its netlist, placed, routed, filled and final databases, final
+netlist and DEF are byte for byte release 1.2's, its SPEF differs only in
+its date line and its GDS only in the dates of its library and structure
+records (as this run's frozen GDS does against the build of d3cf1c2), and
+its six timing checks give the same figures (setup +8.6 ps full SS, hold
++7.2 ps shift FF). The ECO's routing took 1,399 s.
 
 Checks of the ECO's own scripts seen to fail
 --------------------------------------------

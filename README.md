@@ -61,7 +61,9 @@ Clean-checkout make signoff of b5dedf5):
   release 1.2's (eco/rectify.py walked a Python set), so its layout is not
   byte for byte release 1.2's; commit af0850c sorts that walk, and gives
   release 1.2's patch for every hash seed tried (run
-  rectify-seeds-af0850c).
+  rectify-seeds-af0850c). With it, run eco-repeat-af0850c rebuilt release
+  1.2's ECO databases byte for byte from the frozen database that this
+  run's equals (its GDS and SPEF differ only in their dates).
 - Own checks on the ECO's database: all pass but switch-sim-netlist, the
   pending row (439.77 ps SS, 443.38 ps FF); the hand-off views pass their
   smoke test. `make signoff` therefore exits with status 2.
