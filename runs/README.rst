@@ -340,6 +340,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - 0 router violations
      - every database, the final netlist and DEF byte for byte release 1.2's; GDS and SPEF differ only in their dates
+   * - ci-c0e96a1
+     - c0e96a1
+     - .ci/run from a clean clone with an empty HOME (make ci)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 23 min 2 s
    * - rectify-fail-e07b4f8, place-fail-e07b4f8
      - e07b4f8 (build of d3cf1c2)
      - make eco-rectify-fail and make eco-place-fail: the ECO scripts' second simulation and moved-cell test on bad inputs

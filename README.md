@@ -181,7 +181,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (20 to 25 minutes from a clean checkout, runs ci-e161380, ci-486bdef and ci-d3e783c, the last 20 min 44 s with the ECO configuration's checks) |
+| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (20 to 25 minutes from a clean checkout, runs ci-e161380, ci-486bdef, ci-d3e783c and ci-c0e96a1, the last two 20 min 44 s and 23 min 2 s with the ECO configuration's checks, above the 20-minute aim in the second) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
