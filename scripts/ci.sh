@@ -44,13 +44,29 @@ signoff_eco() {
 }
 
 signoff_early() {
-  signoff run signoff/marsabit_sync.toml -j 8 --early build/flow/place_global.odb \
+  signoff run signoff/marsabit_sync.toml -j 6 --early build/flow/place_global.odb \
     --out build/ci/signoff_early | tee build/ci/signoff_early.txt
   verdict_ok build/ci/signoff_early.txt
 }
 
-# The function checks and the flow through placement run side by side: the flow keeps its
-# pinned 8 threads, sign-off's function checks take 6.
+# Steps that run beside others write their lines to a file of their own, read after the wait
+gather() {
+  local file=$1
+  shift
+  cat "$file"
+  for name in "$@"; do
+    if grep -q "^ok $name" "$file"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+    fi
+  done
+}
+
+# The function checks run beside the flow through global placement: the flow keeps its
+# pinned 8 threads, sign-off's function checks take 6. Early sign-off reads the globally
+# placed database, so it runs beside detailed placement and the floorplan check.
 step model_selftest python3 model/selftest.py
 step mutant_proof make --no-print-directory mutant-proof
 {
@@ -58,18 +74,20 @@ step mutant_proof make --no-print-directory mutant-proof
   step signoff_eco signoff_eco
 } > build/ci/signoff_function.step 2>&1 &
 function_pid=$!
-step flow_place_and_floorplan_check make ci-place
+step flow_place_global make --no-print-directory place_global
 wait $function_pid
-cat build/ci/signoff_function.step
-for name in signoff_function signoff_eco; do
-  if ! grep -q "^ok $name" build/ci/signoff_function.step; then
-    failed=$((failed + 1))
-    failures="$failures $name"
-  else
-    passed=$((passed + 1))
-  fi
-done
-step signoff_early signoff_early
+gather build/ci/signoff_function.step signoff_function signoff_eco
+if [[ " $failures " != *" flow_place_global "* ]]; then
+  step signoff_early signoff_early > build/ci/signoff_early.step 2>&1 &
+  early_pid=$!
+  step flow_place_detail_and_floorplan_check make --no-print-directory ci-place
+  wait $early_pid
+  gather build/ci/signoff_early.step signoff_early
+else
+  failed=$((failed + 2))
+  failures="$failures flow_place_detail_and_floorplan_check signoff_early"
+  echo "FAILED flow_place_detail_and_floorplan_check, signoff_early: no globally placed database"
+fi
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
