@@ -466,17 +466,20 @@ cases and their fixes.
      - ``make signoff`` runs each sign-off configuration alone, with the own
        checks and views only after both, and both configurations take
        patience 8 (from 4), the command's setting for a large design.
-     - the rtl check under load, at patience 1 and 4, and in whole runs
-     - open: the failure was not reproduced, so its cause is not found. The
-       rtl check passed in every later run: beside the ECO's
-       placement (patience 4, 379 s, run rtl-load-6d27a6a) and at patience
-       1 (353 s, run rtl-patience1-6d27a6a), and in the whole frozen
-       sign-off with the ECO's detailed routing beside it (1,163 s, run
+     - the rtl check under load, at patience 1 and 4, and in whole runs;
+       two clean-checkout ``make signoff`` runs
+     - closed: two clean-checkout ``make signoff`` runs gave the same
+       verdict, SIGNOFF PASS on both configurations with the own checks as
+       in release 1.1 (the ECO's slack 0.002 and 0.013 ps apart, from the
+       clone numbering that af0850c fixed): clean-b5dedf5 (4 h 39 min,
+       rtl 6 of 6 in 1,152 s and 1,315 s) and clean-846c078 (5 h 0 min, rtl 6
+       of 6 in 1,200 s and 1,469 s). The rtl check passed in every other later
+       run too: beside the ECO's placement (patience 4, 379 s, run
+       rtl-load-6d27a6a), at patience 1 (353 s, run
+       rtl-patience1-6d27a6a), and in the whole frozen sign-off with the
+       ECO's detailed routing beside it (1,163 s, run
        signoff-frozen-d3cf1c2) and with nothing beside it (1,023 s, run
-       signoff-frozen-alone-cce929f, SIGNOFF PASS). One clean-checkout
-       ``make signoff`` of b5dedf5 (run clean-b5dedf5, 4 h 39 min) gave
-       SIGNOFF PASS on both configurations, rtl 6 of 6 in each (1,152 s
-       and 1,315 s). A second clean-checkout run with the same verdict was
-       not made: two need about 9 h one after the other, and cannot run
-       side by side in 48 GB (runs/functional_eco.rst, Repeatability and
-       Clean-checkout make signoff of b5dedf5)
+       signoff-frozen-alone-cce929f). The cause of release-6fc33db's
+       failure is not found, so a repeat is possible (README, Known
+       weaknesses; runs/functional_eco.rst, Repeatability and Second
+       clean-checkout make signoff, of 846c078)

@@ -320,6 +320,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations, routing, lvs and drc pass in both
      - frozen SIGNOFF PASS, 29 passed, record 18 of 18; ECO SIGNOFF PASS, 30 passed, record 18 of 18; own checks pass but switch-sim-netlist (439.77 ps SS, 443.38 ps FF), views' smoke test passes; 4 h 39 min, exit 2
+   * - clean-846c078
+     - 846c078 (clean clone, empty build folder)
+     - make signoff: frozen flow to GDS, functional ECO, both sign-offs alone, own checks on the ECO's database beside the views
+     - +8.709 frozen, +8.635 ECO (extracted)
+     - 0
+     - +39.2 / +39.1
+     - +7.172 frozen, +7.212 ECO (shift, FF)
+     - 0
+     - 0 router violations, routing, lvs and drc pass in both
+     - frozen SIGNOFF PASS, 29 passed, record 18 of 18; ECO SIGNOFF PASS, 30 passed, record 18 of 18, goals 8 of 8; frozen and ECO databases byte for byte release 1.2's; own checks pass but switch-sim-netlist (439.77 ps SS, 443.38 ps FF), views' smoke test passes; 5 h 0 min, exit 2
    * - rectify-seeds-b5dedf5, rectify-seeds-af0850c
      - b5dedf5 and af0850c (build of d3cf1c2)
      - eco/rectify.py with PYTHONHASHSEED 1 to 24
@@ -350,6 +360,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 23 min 2 s
+   * - ci-3168b46
+     - 3168b46
+     - .ci/run from a clean clone with an empty HOME (make ci), early sign-off beside detailed placement; run at nice 10 beside the detailed routing of a make signoff, so its time is not the landing checks' own
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7 of 7 steps passed in 28 min 56 s under that load (global placement 1,492 s, then early sign-off 242 s beside detailed placement and the floorplan check 146 s); the new step logic, run once more with stand-in commands that failed global placement, detailed placement or early sign-off in turn, failed each run and named the step (4, 6 and 6 of 7 passed; the stand-ins are not kept)
    * - rectify-fail-e07b4f8, place-fail-e07b4f8
      - e07b4f8 (build of d3cf1c2)
      - make eco-rectify-fail and make eco-place-fail: the ECO scripts' second simulation and moved-cell test on bad inputs

@@ -297,6 +297,11 @@ signoff-frozen-d3cf1c2's folder:
      - ``make signoff`` of a clean clone of b5dedf5, each sign-off alone at
        8 threads, patience 8; frozen, then ECO
      - PASS 6 of 6, 1,152 s (frozen) and 1,315 s (ECO)
+   * - clean-846c078
+     - ``make signoff`` of a clean clone of 846c078, as above; a landing-check
+       run at nice 10 beside the frozen flow's routing, nothing beside the
+       sign-off runs
+     - PASS 6 of 6, 1,200 s (frozen) and 1,469 s (ECO)
 
 The failure did not come back, so its cause is not found. What make
 signoff now does about it is what the command documents for a large
@@ -385,6 +390,63 @@ its date line and its GDS only in the dates of its library and structure
 records (as this run's frozen GDS does against the build of d3cf1c2), and
 its six timing checks give the same figures (setup +8.6 ps full SS, hold
 +7.2 ps shift FF). The ECO's routing took 1,399 s.
+
+Second clean-checkout make signoff, of 846c078
+----------------------------------------------
+
+Run clean-846c078: ``make signoff`` in a fresh clone of commit 846c078
+(release 1.2's design and flow with af0850c's ordering of the ECO's netlist
+patch, and the records), with no build folder and 8 threads, as in run
+clean-b5dedf5. While its frozen flow repaired and routed, one
+landing-check run (ci-3168b46, at nice 10) ran beside it for 29 minutes;
+nothing ran beside its two sign-off runs or its own checks. It took
+5 h 0 min from start to its last own check. The machine was slower than in
+clean-b5dedf5: the stages before that landing-check run took 8 to 34%
+longer (synthesis 170 s against 157 s, the power grid 88 s against 67 s,
+global placement 1,023 s against 938 s), and detailed routing, beside it,
+2,628 s against 2,207 s. Its parts: the frozen flow to GDS 2 h 31 min (detailed routing 2,628 s,
+the flow's ECO routing 2,887 s), the functional ECO 39 min (its routing
+1,630 s), the frozen sign-off 26 min (1,566 s), the ECO's sign-off 28 min
+(1,664 s), then the own checks beside the views 56 min
+(switch-words-netlist at SS and FF side by side, 2,689 s and 2,677 s).
+``make signoff`` exited with status 2, from the own checks' one failure
+below; its peak memory was 30.6 GB, in detailed routing.
+
+- Frozen configuration: **SIGNOFF PASS**, 29 checks passed, record 18 of
+  18; rtl 6 of 6 in 1,200 s. Setup +8.709 ps, hold +7.172 ps, 89,117 cells
+  synthesized: release 1.1's figures. Its final database and final netlist
+  are byte for byte the ones of the build of d3cf1c2, as in clean-b5dedf5.
+- ECO configuration: **SIGNOFF PASS**, 30 checks passed (frozen 6 of 6),
+  record 18 of 18, goals 8 of 8; rtl 6 of 6 in 1,469 s. cells_added 8,
+  cells_removed, cells_resized and cells_moved 0, nets_rerouted 19; setup
+  +8.635 ps (full, SS), hold +7.212 ps (shift, FF): release 1.2's figures.
+  Its netlist, placed, routed and final databases, final netlist and DEF
+  are byte for byte release 1.2's (the build of d3cf1c2), so af0850c's
+  fix held from a clean checkout.
+- Own checks on the ECO's database: xcheck, clock-report (core_clk 321.3 ps
+  at SS in full, 48.7 ps of skew; scan_clk 340.3 ps), port-skew (24.7 ps at
+  SS, 11.8 ps at FF), cell-mix (1.2% SLVT, 53.3%), switch-sim-rtl,
+  switch-words-rtl, switch-words-netlist, scan-shift and mutant-proof pass;
+  switch-sim-netlist fails as before, at 439.77 ps at SS and 443.38 ps at
+  FF, the pending row. The hand-off views pass every check of their smoke
+  test.
+
+With clean-b5dedf5 this makes two clean-checkout runs of ``make signoff``
+with the same verdict: SIGNOFF PASS on both configurations and the own
+checks as in release 1.1, with the same figures but for the ECO's setup
+and hold slack (+8.637 and +7.225 ps in clean-b5dedf5, whose patch
+numbered two clones the other way round, against release 1.2's +8.635
+and +7.212 ps here). The rtl failure of run
+release-6fc33db did not come back; its cause is still not found.
+
+Excerpt of its output (the two verdict lines and the own checks' last line)::
+
+   SIGNOFF PASS marsabit_sync: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS marsabit_sync_eco: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+   own checks failed: switch-sim-netlist
+   views checks failed: none
 
 Checks of the ECO's own scripts seen to fail
 --------------------------------------------

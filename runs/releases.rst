@@ -49,13 +49,15 @@ af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
      - 82d7f38
      - signoff-eco-record-d3cf1c2, signoff-frozen-d3cf1c2 and
        signoff-frozen-alone-cce929f, on one build of d3cf1c2 from an empty
-       folder; then clean-b5dedf5, one clean-checkout ``make signoff`` of
-       b5dedf5 (release 1.2 with its records)
+       folder; then clean-b5dedf5 and clean-846c078, clean-checkout
+       ``make signoff`` runs of b5dedf5 (release 1.2 with its records) and
+       of 846c078 (with af0850c too)
      - ECO: SIGNOFF PASS; frozen: SIGNOFF PASS in run
        signoff-frozen-alone-cce929f (28 passed and routing killed for
        memory in signoff-frozen-d3cf1c2); both SIGNOFF PASS in
        clean-b5dedf5, whose ECO numbered two buffer clones the other way
-       round (fixed in af0850c)
+       round (fixed in af0850c), and in clean-846c078, whose frozen and ECO
+       databases are byte for byte those of the build of d3cf1c2
      - The functional ECO on the routed database of release 1.1: a report
        that completes on the edge on which the port stage empties the
        buffer is kept (runs/functional_eco.rst). The frozen design is the

@@ -46,29 +46,34 @@ Two sign-off configurations stand on one build:
 and in runs/releases.rst, except af0850c, which makes the ECO's netlist
 patch independent of Python's hash order (below).
 
-**Clean-checkout run clean-b5dedf5**: one `make signoff` in a fresh clone
-of commit b5dedf5 (release 1.2's design, flow and ECO with their records),
-empty build folder, 8 threads, 4 h 39 min (runs/functional_eco.rst,
-Clean-checkout make signoff of b5dedf5):
+**Clean-checkout runs clean-846c078 and clean-b5dedf5**: two `make
+signoff` runs, each in a fresh clone with an empty build folder and 8
+threads, gave the same verdict (runs/functional_eco.rst, Clean-checkout
+make signoff of b5dedf5 and Second clean-checkout make signoff, of
+846c078). The figures below are those of run clean-846c078, of commit
+846c078 (release 1.2's design, flow and ECO with af0850c and the records),
+5 h 0 min:
 
 - Frozen configuration: **SIGNOFF PASS**, 29 checks passed, record 18 of
   18, rtl 6 of 6; its final database is byte for byte the one of the build
-  below.
+  below, as in clean-b5dedf5.
 - ECO configuration: **SIGNOFF PASS**, 30 checks passed (frozen among
   them), record 18 of 18, goals 8 of 8: 8 cells added, none removed,
-  resized or moved, 19 nets rerouted; setup +8.637 ps, hold +7.225 ps.
-  Its netlist patch numbered two buffer clones the other way round from
-  release 1.2's (eco/rectify.py walked a Python set), so its layout is not
-  byte for byte release 1.2's; commit af0850c sorts that walk, and gives
-  release 1.2's patch for every hash seed tried (run
-  rectify-seeds-af0850c). With it, run eco-repeat-af0850c rebuilt release
-  1.2's ECO databases byte for byte from the frozen database that this
-  run's equals (its GDS and SPEF differ only in their dates).
+  resized or moved, 19 nets rerouted; setup +8.635 ps, hold +7.212 ps.
+  Its databases, final netlist and DEF are byte for byte release 1.2's.
 - Own checks on the ECO's database: all pass but switch-sim-netlist, the
   pending row (439.77 ps SS, 443.38 ps FF); the hand-off views pass their
   smoke test. `make signoff` therefore exits with status 2.
 
-Before it, release 1.2's figures came from the runs below, all on one build
+Run clean-b5dedf5 (commit b5dedf5, 4 h 39 min) gave the same verdicts and
+figures, except that its ECO patch numbered two buffer clones the other way
+round from release 1.2's (eco/rectify.py walked a Python set), so its ECO
+layout was not byte for byte release 1.2's (setup +8.637 ps, hold +7.225
+ps). Commit af0850c sorts that walk and gives release 1.2's patch for every
+hash seed tried (run rectify-seeds-af0850c); run eco-repeat-af0850c and
+then clean-846c078 rebuilt release 1.2's ECO databases byte for byte.
+
+Before them, release 1.2's figures came from the runs below, all on one build
 made from an empty build folder in this checkout (`make gds` and `make
 eco-gds`, 8 threads, commit d3cf1c2):
 
@@ -111,7 +116,9 @@ hand-off views. In run clean-b5dedf5 it took 4 h 39 min on 8 threads with
 nothing else beside it, and peaked at 30.5 GB: the frozen flow to GDS 2 h
 10 min, the ECO 37 min, the frozen sign-off 28 min, the ECO's 26 min, the
 own checks and views 57 min (led by switch-words-netlist, 46 and 45 min at
-SS and FF side by side). Plan on about 5 h on 8 threads with 48 GB.
+SS and FF side by side). Run clean-846c078, on a slower day for this
+machine, took 5 h 0 min and peaked at 30.6 GB: 2 h 31 min, 39 min, 26
+min, 28 min and 56 min. Plan on about 5 h on 8 threads with 48 GB.
 
 Closed: the specification and interface, the bit-exact reference model, the
 RTL of all six units with the clock mux, the twelve-run testbench, mutants
@@ -122,19 +129,26 @@ buffered feed to the clock muxes, repair in every mode, routing, the ECO on
 the extracted parasitics in every mode, the flavor swaps after it, fill,
 final views and GDS, the hand-off views and their smoke test, the
 functional ECO with its failing-then-passing test, and every check of
-sign-off in both configurations as listed above. Antenna (the kit has no
+sign-off in both configurations as listed above, with the same verdict
+in two clean-checkout `make signoff` runs. Antenna (the kit has no
 antenna rules), rebuilt, levels and faults had nothing to judge; frozen has
 nothing to judge in the frozen configuration and passes in the ECO's.
 
 Open:
 
-- A second clean-checkout `make signoff`, to show that the verdict
-  repeats (review row C14): run clean-b5dedf5 passed sign-off on both
-  configurations, but the rtl check's failure in run release-6fc33db was
-  one clean-checkout run, so one passing run does not show it gone. Two
-  such runs take about 9 h on this machine, one after the other, since
-  two side by side need 60 GB in detailed routing; the cause of that
-  failure is not found.
+- The report that completes on the edge on which `rpt_ready` takes the
+  report at the port, while another waits in the core, is still dropped
+  (Known weaknesses): the functional ECO keeps the report of the case
+  that release 1.1 dropped, one `clk_fast` cycle later, but not this
+  one. Keeping it needs the core to see `rpt_ready`, or a second buffer
+  entry, and so another ECO.
+- The cause of the rtl check's failure in the clean-checkout run
+  release-6fc33db is not found (review row C14); two clean-checkout runs
+  since then passed it.
+- The landing checks' 20-minute aim: the flow through global placement,
+  which the other steps run beside, took 18 to 23 minutes on this machine
+  alone, and the landing run of 846c078 took 1,594 s (the `make ci` row
+  below).
 - The clock mux's narrowest low phase on the routed netlist is below 444 ps
   (switch-sim-netlist, findings L5 and S4), the one row left in
   signoff/pending: 439.77 ps at SS and 443.38 ps at FF against 444 ps on
@@ -169,7 +183,7 @@ Open:
 | Scan shift through all 16 chains | every chain | 16 chains of 861 or 862 flops, 15 lockup latches, shift at SS and FF | own-eco-d3cf1c2 (scan-shift) |
 | Four-state check, control outputs after reset | no X | no unknown after reset on the patched RTL; 0 in 9,537 samples in release-3d762e4 | own-eco-d3cf1c2 (xcheck) |
 | Functional ECO size | as small as the change allows | 8 cells added, 0 removed, resized or moved, 19 nets rerouted (goals: at most 12, 0, 0 and 24) | signoff-eco-d3cf1c2 (frozen, goals) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks passed, record 18 of 18; ECO: SIGNOFF PASS, 30 checks passed, record 18 of 18, in one clean-checkout make signoff of b5dedf5 (ECO with two clones numbered the other way, fixed in af0850c); before that, both in separate runs on one build | clean-b5dedf5; signoff-eco-record-d3cf1c2, signoff-frozen-alone-cce929f |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | frozen: SIGNOFF PASS, 29 checks passed, record 18 of 18; ECO: SIGNOFF PASS, 30 checks passed, record 18 of 18, in each of two clean-checkout make signoff runs, of 846c078 and of b5dedf5 (the latter's ECO with two clones numbered the other way, fixed in af0850c); before that, both in separate runs on one build | clean-846c078, clean-b5dedf5; signoff-eco-record-d3cf1c2, signoff-frozen-alone-cce929f |
 
 ## Building and testing
 
@@ -181,7 +195,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through detailed placement and the floorplan check, then early sign-off on the placed database (20 to 25 minutes from a clean checkout, runs ci-e161380, ci-486bdef, ci-d3e783c and ci-c0e96a1, the last two 20 min 44 s and 23 min 2 s with the ECO configuration's checks, above the 20-minute aim in the second) |
+| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through global placement, then early sign-off on the globally placed database beside detailed placement and the floorplan check (20 to 27 minutes from a clean checkout: runs ci-d3e783c and ci-c0e96a1 took 20 min 44 s and 23 min 2 s with the ECO configuration's checks, and the landing run of 846c078 1,594 s, above the 20-minute aim. Before 3168b46 early sign-off ran after the floorplan check; run ci-3168b46 passed 7 of 7 steps, but beside a make signoff, so it gives no time of its own. The flow through global placement alone, the path that the other steps run beside, took 18 min 14 s in the build of d3cf1c2 and 23 min 1 s in run clean-846c078 on this machine, so the aim is missed on a slow day) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
@@ -240,7 +254,8 @@ committed.
   the next landing run of commit d3e783c, passed. The cause was not found.
 - The failure of sign-off's rtl check in the clean-checkout run
   release-6fc33db was not reproduced: the check passed under load, at
-  patience 1 and 4 and in whole runs at patience 8 (review row C14). Its
+  patience 1 and 4, in whole runs at patience 8, and in two clean-checkout
+  `make signoff` runs (clean-b5dedf5, clean-846c078; review row C14). Its
   cause is not known, so a repeat is possible.
 - After a switch to full rate the CORDIC's bypass select is the core's copy of
   `CTRL.HALF`, which follows the clock mux by about one `pclk` cycle, so
