@@ -360,6 +360,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 23 min 2 s
+   * - ci-2ba0f7b
+     - 2ba0f7b
+     - .ci/run from a clean clone with an empty HOME (make ci), nothing beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7 of 7 steps passed in 19 min 1 s (global placement path 959 s, then early sign-off 179 s beside detailed placement and the floorplan check 114 s)
    * - ci-3168b46
      - 3168b46
      - .ci/run from a clean clone with an empty HOME (make ci), early sign-off beside detailed placement; run at nice 10 beside the detailed routing of a make signoff, so its time is not the landing checks' own

@@ -145,10 +145,10 @@ Open:
 - The cause of the rtl check's failure in the clean-checkout run
   release-6fc33db is not found (review row C14); two clean-checkout runs
   since then passed it.
-- The landing checks' 20-minute aim: the flow through global placement,
-  which the other steps run beside, took 18 to 23 minutes on this machine
-  alone, and the landing run of 846c078 took 1,594 s (the `make ci` row
-  below).
+- The landing checks' 20-minute aim on a slow day: run ci-2ba0f7b took
+  19 min 1 s, but the flow through global placement, which the other
+  steps run beside, took 16 to 23 minutes on this machine, and the landing
+  run of 846c078 took 1,594 s (the `make ci` row below).
 - The clock mux's narrowest low phase on the routed netlist is below 444 ps
   (switch-sim-netlist, findings L5 and S4), the one row left in
   signoff/pending: 439.77 ps at SS and 443.38 ps at FF against 444 ps on
@@ -195,7 +195,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through global placement, then early sign-off on the globally placed database beside detailed placement and the floorplan check (20 to 27 minutes from a clean checkout: runs ci-d3e783c and ci-c0e96a1 took 20 min 44 s and 23 min 2 s with the ECO configuration's checks, and the landing run of 846c078 1,594 s, above the 20-minute aim. Before 3168b46 early sign-off ran after the floorplan check; run ci-3168b46 passed 7 of 7 steps, but beside a make signoff, so it gives no time of its own. The flow through global placement alone, the path that the other steps run beside, took 18 min 14 s in the build of d3cf1c2 and 23 min 1 s in run clean-846c078 on this machine, so the aim is missed on a slow day) |
+| `make ci` | the landing checks: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutant checks and the ECO configuration's lock, design and bench checks side by side with the flow through global placement, then early sign-off on the globally placed database beside detailed placement and the floorplan check (19 to 27 minutes from a clean checkout: runs ci-d3e783c and ci-c0e96a1 took 20 min 44 s and 23 min 2 s with the ECO configuration's checks, and the landing run of 846c078 1,594 s, above the 20-minute aim. Before 3168b46 early sign-off ran after the floorplan check; run ci-2ba0f7b, with nothing beside it, passed 7 of 7 steps in 19 min 1 s. The flow through global placement alone, the path that the other steps run beside, took 16 min in that run, 18 min 14 s in the build of d3cf1c2 and 23 min 1 s in run clean-846c078 on this machine, so the aim is still missed on a slow day) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `scripts/bench.sh` | the twelve testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
