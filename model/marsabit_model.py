@@ -361,6 +361,11 @@ class MarsabitModel:
             while self.report_queue:
                 self.outputs.append(self.report_queue.pop(0))
 
+    def take_report(self):
+        """Take the report at the port alone, so that the one in the core moves up."""
+        if self.report_queue:
+            self.outputs.append(self.report_queue.pop(0))
+
     def _report_complete(self, entry):
         if self.report_ready:
             self.outputs.append(entry)

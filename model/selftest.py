@@ -117,19 +117,26 @@ def silence():
     expect(max(stim.model.power) < 256, "noise above the power floor")
 
 
-@check
-def report_queue():
-    # Quick bursts: no growth, one estimate frame, immediate rearm
-    scene = signals.Scene(260, seed=23)
+def quick_bursts(name, frames):
+    """A training field on every chain of subchannel 1, with the port not ready."""
+    scene = signals.Scene(frames, seed=23)
     stf = signals.later_stf(scene.rng, 2 * scene.frames)
     for c in range(4):
         scene.samples[16 * c + 1] = gen_cases.STRONG * stf * np.exp(0.7j * c)
-    stim = gen_cases.Stim("queue")
-    model = stim.model
-    model.set_report_ready(False)
+    stim = gen_cases.Stim(name)
+    stim.model.set_report_ready(False)
+
+    # No growth, one estimate frame, immediate rearm
     for address, data in ((mm.ADDRESS_OCCUPY, 0x00000402), (mm.ADDRESS_WINDOW, 0x0101),
                           (mm.ADDRESS_REARM, 0x00000001)):
-        model.apb_write(address, data)
+        stim.model.apb_write(address, data)
+    return scene, stim
+
+
+@check
+def report_queue():
+    scene, stim = quick_bursts("queue", 260)
+    model = stim.model
     stim.frames(scene, 0, scene.frames, lambda f: gen_cases.ascending(False),
                 gen_cases.full_rate, "queue")
     model.finish()
@@ -139,6 +146,45 @@ def report_queue():
     model.set_report_ready(True)
     numbers = [mm.unpack_report(w)["burst"] for _, w in gen_cases.outputs_of(stim, mm.KIND_REPORT)]
     expect(numbers == [1, 2], f"reports {numbers} taken after the port became ready")
+
+
+@check
+def report_take():
+    # Reports 1 and 2 wait, 1 is taken, so 3 waits behind 2 and 4 is dropped
+    scene, stim = quick_bursts("take", 300)
+    model = stim.model
+
+    def completed():
+        return (len(model.report_queue) + len(gen_cases.outputs_of(stim, mm.KIND_REPORT))
+                + model.report_drops)
+
+    def numbers(entries):
+        return [mm.unpack_report(entry[-1])["burst"] for entry in entries]
+
+    done = 0
+    for frame in range(scene.frames):
+        stim.frames(scene, frame, 1, lambda f: gen_cases.ascending(False), gen_cases.full_rate,
+                    "take")
+        if completed() == done:
+            continue
+        done = completed()
+        if done == 2:
+            model.take_report()
+            expect(numbers(model.report_queue) == [2], "report 2 did not move to the port")
+        elif done == 3:
+            expect(model.report_drops == 0 and not model.rdrop,
+                   "report 3 dropped with only one waiting")
+            expect(numbers(model.report_queue) == [2, 3], "reports 2 and 3 not waiting")
+        elif done == 4:
+            break
+    expect(done == 4, f"{done} reports completed")
+    expect(model.report_drops == 1 and model.rdrop, "report 4 not dropped with two waiting")
+    expect(len(gen_cases.events_of(stim, "report_drop")) == 1, "drop event")
+    model.take_report()
+    model.take_report()
+    model.take_report()
+    taken = numbers(gen_cases.outputs_of(stim, mm.KIND_REPORT))
+    expect(taken == [1, 2, 3] and not model.report_queue, f"reports {taken} taken")
 
 
 @check

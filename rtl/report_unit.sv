@@ -1,11 +1,13 @@
 // Report assembly, report buffer and the clk_fast port stage
 //
 // A report is assembled one cycle after the correlation ends and kept in one
-// core-side buffer until the port stage takes it, and a report that completes
-// while the buffer still waits is dropped. Reports and offset words cross to
-// the port stage by two-phase handshakes, the core flipping a request bit and
-// the port stage its acknowledge bit once it has copied the value. Both sides
-// come from one PLL, so these are single-cycle paths without synchronizers.
+// core-side buffer until the port stage takes it. A report that completes while
+// two wait, one at the port and one in the buffer, is dropped: the buffer counts
+// as free on the edge on which the port stage moves its report to the port.
+// Reports and offset words cross to the port stage by two-phase handshakes, the
+// core flipping a request bit and the port stage its acknowledge bit once it has
+// copied the value. Both sides come from one PLL, so these are single-cycle
+// paths without synchronizers.
 module report_unit (
   input  logic        core_clk,
   input  logic        core_reset_n,
@@ -34,6 +36,7 @@ module report_unit (
   logic        report_request;
   logic        report_acknowledge;
   logic        buffer_waiting;
+  logic        report_blocked;
   logic        offset_request;
   logic        offset_acknowledge;
 
@@ -50,6 +53,9 @@ module report_unit (
   };
 
   assign buffer_waiting = (report_request != report_acknowledge);
+  // Blocked while one waits at the port and one in the buffer; the port stage empties the
+  // buffer on this edge if its port is empty.
+  assign report_blocked = buffer_waiting && rpt_valid;
 
   // Core side, sampled the cycle after xcorr_done so held results are settled
   always_ff @(posedge core_clk) begin
@@ -60,8 +66,8 @@ module report_unit (
       offset_request <= 1'b0;
     end else begin
       correlation_done <= xcorr_done;
-      rdrop_pulse <= correlation_done && buffer_waiting;
-      if (correlation_done && !buffer_waiting) begin
+      rdrop_pulse <= correlation_done && report_blocked;
+      if (correlation_done && !report_blocked) begin
         report_request <= !report_request;
       end
       if (offset_pulse) begin
@@ -71,7 +77,7 @@ module report_unit (
   end
 
   always_ff @(posedge core_clk) begin
-    if (correlation_done && !buffer_waiting) begin
+    if (correlation_done && !report_blocked) begin
       report_buffer <= report;
     end
   end
