@@ -135,37 +135,28 @@ include flow/back_end.mk
 
 include flow/own_checks.mk
 
-# ---------------------------------------------------------------- functional ECO
-
-include eco/eco.mk
-
-# Hand-off views from the database that ships, the ECO's (after eco/eco.mk, which names
-# it); VIEWS_FROM=build/flow gives the frozen design's
-VIEWS_FROM ?= $(ECO_FLOW)
+# Hand-off views from the final database
 .PHONY: views views-check
-views views-check: $(VIEWS_FROM)/final.gds
-	@$(MAKE) --no-print-directory -f flow/views.mk BUILD=$(VIEWS_FROM) THREADS=$(THREADS) $@
+views views-check: $(BUILD)/final.gds
+	@$(MAKE) --no-print-directory -f flow/views.mk BUILD=$(BUILD) THREADS=$(THREADS) $@
 
 # ---------------------------------------------------------------- sign-off
 
-# The whole sign-off: the frozen design to GDS and its functional ECO, the machine's signoff
-# command on each, one at a time with nothing beside it, then the project's own checks on the
-# ECO's layout (the one that ships) beside its hand-off views. SIGNOFF_ARGS=--record writes
+# The whole sign-off: the flow to GDS, the machine's signoff command with nothing beside it,
+# then the project's own checks beside the hand-off views. SIGNOFF_ARGS=--record writes
 # runs/signoff.csv. In run release-6fc33db the rtl check failed on 2,396 registers while
 # the own checks ran beside it and passed alone on the same build, so the checks now wait.
 SIGNOFF_OUT ?= build/signoff/marsabit_sync
-SIGNOFF_ECO_OUT ?= build/signoff/marsabit_sync_eco
 SIGNOFF_ARGS ?=
 OWN_CHECKS := xcheck clock-report port-skew cell-mix switch-sim-rtl switch-sim-netlist switch-words-rtl switch-words-netlist scan-shift mutant-proof
 
-.PHONY: signoff signoff-run signoff-run-eco own-checks own-checks-eco
+.PHONY: signoff signoff-run own-checks
 
-signoff: gds eco-gds
+signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(OWN_BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco > $(OWN_BUILD)/own_checks.txt 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_BUILD)/own_checks.txt 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory views views-check > $(OWN_BUILD)/views.txt 2>&1 & views=$$!; \
 	wait $$own || status=1; \
 	wait $$views || { status=1; echo "views or their smoke test failed"; }; \
@@ -178,18 +169,6 @@ signoff-run:
 	  | tee $(SIGNOFF_OUT).txt; status=$${PIPESTATUS[0]}; \
 	grep -qE '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT).txt || { echo "signoff gave no PASS or OPEN verdict"; exit 1; }; \
 	exit $$status
-
-signoff-run-eco:
-	@mkdir -p $(dir $(SIGNOFF_ECO_OUT))
-	@signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) -D eco=$(ECO_BUILD) -D frozen=$(BUILD) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
-	  | tee $(SIGNOFF_ECO_OUT).txt; status=$${PIPESTATUS[0]}; \
-	grep -qE '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_ECO_OUT).txt || { echo "signoff gave no PASS or OPEN verdict"; exit 1; }; \
-	exit $$status
-
-# The own checks on the ECO's database, its patched RTL and its cases
-own-checks-eco: eco-source
-	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO_FLOW) XCHECK_RTL_DIR=$(ECO_SOURCE)/rtl \
-	  SWITCH_RTL_DIR=$(ECO_SOURCE)/rtl SWITCH_CASES=$(ECO_SOURCE)/tests/cases
 
 # Every own check runs, whatever the others give; one line each, then the count
 own-checks:

@@ -10,12 +10,15 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-Figures in this document are from run release-3d762e4, a clean-checkout
-``make signoff`` of commit 3d762e4 that ended with SIGNOFF PASS, unless a
-figure names another run. Release 1.2 changes only the report unit's drop
+Figures in this document are those of release 1.2, the last signed-off
+release, unless a figure names another run. They come from run
+release-3d762e4, a clean-checkout ``make signoff`` of commit 3d762e4 that
+ended with SIGNOFF PASS. Release 1.2 changed only the report unit's drop
 decision, by a functional ECO of 8 cells on that layout; its sign-off
 (run signoff-eco-d3cf1c2) gave the same figures within 0.1 ps of slack and
-0.2 ps of clock insertion (runs/functional_eco.rst). The slack, IR drop, power, clock insertion and
+0.2 ps of clock insertion (runs/functional_eco.rst). The head of the
+repository carries that change in its own RTL and is rebuilt from it, so
+these figures will be measured again for release 2.0. The slack, IR drop, power, clock insertion and
 skew and port-flop skew figures below were read from that run's sign-off
 report and own checks.
 
@@ -345,12 +348,11 @@ bench figures of the run (workload run on RTL) are:
 
 At most two reports wait, one at the port and one in the core. The SoC must
 take reports before a third completes, or that one is dropped and counted in
-``RPT_DROPS``. Release 1.2, the functional ECO that ships, also keeps a
-report that completes in the cycle in which the port stage moves the
-waiting report to the port, which release 1.1 dropped. A report that
+``RPT_DROPS``. A report that completes in the cycle in which the port
+stage moves the waiting report to the port is kept. A report that
 completes on the very edge on which ``rpt_ready`` takes the report at the
-port, while another waits in the core, is still dropped in both releases
-(interface document, colliding requests).
+port, while another waits in the core, is dropped (interface document,
+colliding requests).
 
 Resets
 ------

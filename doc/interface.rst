@@ -396,19 +396,14 @@ either order gives the same result, the order is free.
      - It is kept: it waits in the core while the moved report waits at the
        port, and both are offered in order. The core counts the buffer as
        free on the edge on which the port stage moves its report to the
-       port (the port register empty before that edge). This is the block
-       after the functional ECO (release 1.2). The released layout of
-       release 1.1, without the ECO, dropped and counted this report,
-       although only one report waited from that cycle on, because its core
-       tested the buffer as it was before the edge on which the port stage
-       emptied it.
+       port (the port register empty before that edge).
    * - A report that completes on the edge on which ``rpt_ready`` takes the
        report at the port, while another waits in the core
      - It is dropped and counted as a third report: on that edge the report
        at the port and the one in the core both wait, and the core's report
        moves to the port one ``clk_fast`` cycle later. ``rpt_ready`` reaches
        only the port stage, whose budget is for the port registers, so the
-       core does not see a take on the same edge. Both releases behave so.
+       core does not see a take on the same edge.
    * - ``rpt_ready`` high at the edge on which a core reset reaches the port
        stage (the third ``clk_fast`` edge, counting the one that first
        samples ``core_rst_n`` low)

@@ -4,11 +4,10 @@ Hand-off views
 Marsabit-SYNC goes to the chip top as a hard block, a square of 192.24 um
 with its signal pins on M4 and M5 at the edges and its supplies on M7
 straps. The top sees it through the views below, which ``make views``
-writes into ``build/eco/flow/views/`` from the final database of the
-functional ECO, the layout that ships since release 1.2
-(runs/functional_eco.rst). ``make views VIEWS_FROM=build/flow`` builds
-the frozen design's views, the layout of release 1.1, into
-``build/flow/views/``.
+writes into ``build/flow/views/`` from the flow's final database. The
+figures below are those of release 1.2, whose layout was release 1.1's
+with a functional ECO on it (runs/functional_eco.rst); that release is
+rebuilt from its own commit (runs/releases.rst).
 
 .. list-table::
    :header-rows: 1

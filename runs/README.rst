@@ -460,6 +460,26 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl, switch-words-netlist (round_trip at SS in 2,622 s and at FF in 2,563 s), scan-shift and mutant-proof pass; switch-sim-netlist fails as in every run before (the mux low phase, the one pending row)
+   * - fold-afd7513
+     - afd7513
+     - signoff run --only lock,design,bench on the head with the report fix folded into its RTL, model and bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock 3 of 3, design 14 of 14, bench 19 of 19 passed; 640 pairs/us, 24.28 offset cycles, 3,762.4 ns report latency
+   * - lock-846c078
+     - 846c078
+     - signoff lock in a checkout of release 1.2's rebuild commit, after the lock took the patched bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - LOCK FAIL on tb/marsabit_bench_pkg.sv (runs/releases.rst)
 
 Records
 -------

@@ -64,3 +64,35 @@ af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
        same as in release 1.1; ``make signoff`` signs off both the frozen
        and the ECO configuration, the own checks and the hand-off views
        come from the ECO's database.
+
+Rebuilding an earlier release
+-----------------------------
+
+Every release is rebuilt from its own commit, which holds its RTL, bench,
+flow, constraints and sign-off configuration. For release 1.2:
+
+.. code-block:: sh
+
+   git clone <repository> marsabit-1.2
+   cd marsabit-1.2
+   git checkout 846c078
+   make signoff
+
+Commit 846c078 is release 1.2 with af0850c's fix to the ECO's netlist
+patch, the commit of run clean-846c078. Its ``make signoff`` builds the
+frozen design to GDS, applies eco/report_keep.patch to a copy and puts
+the functional ECO on the frozen database (``make eco-gds``), then signs
+off both configurations. It took 5 h 0 min on 8 threads and ended with
+SIGNOFF PASS on both. The commit 82d7f38 itself also builds release 1.2,
+but about four runs in ten number two buffer clones the other way round
+(see above). Sign-off's lock check compares a checkout with the lock as it
+stands on the day of the run, and the lock now holds the bench with the
+report sweep. In a checkout of 846c078, ``signoff lock`` gives LOCK FAIL
+on tb/marsabit_bench_pkg.sv (run lock-846c078), so a rebuild of release
+1.2 today fails that check in both configurations. The rest of such a run
+was not repeated.
+
+From commit afd7513 on, the head carries the report fix in its own RTL,
+model and bench, and the functional ECO, its configuration and its make
+targets are gone from it. runs/functional_eco.rst stays as the ECO's
+record.

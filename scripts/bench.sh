@@ -28,8 +28,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# RTL from design.json, else every rtl/*.sv with the package first.
-# BENCH_RTL_DIR takes the same file names from another folder.
+# RTL from design.json, else every rtl/*.sv with the package first
 rtl_files=$(python3 - <<'EOF'
 import json, pathlib
 files = []
@@ -45,9 +44,6 @@ EOF
 
 sources=()
 for file in $rtl_files; do
-  if [ -n "${BENCH_RTL_DIR:-}" ]; then
-    file=$BENCH_RTL_DIR/$(basename "$file")
-  fi
   if [ ! -f "$file" ]; then
     echo "bench: missing RTL file $file" >&2
     exit 1

@@ -35,14 +35,6 @@ signoff_function() {
   verdict_ok build/ci/signoff_function.txt
 }
 
-# The functional ECO's patched copy: lock, design and bench
-signoff_eco() {
-  make --no-print-directory eco-source || return 1
-  signoff run signoff/marsabit_sync_eco.toml -j 6 --only lock,design,bench \
-    --out build/ci/signoff_eco | tee build/ci/signoff_eco.txt
-  verdict_ok build/ci/signoff_eco.txt
-}
-
 signoff_early() {
   signoff run signoff/marsabit_sync.toml -j 6 --early build/flow/place_global.odb \
     --out build/ci/signoff_early | tee build/ci/signoff_early.txt
@@ -69,14 +61,11 @@ gather() {
 # placed database, so it runs beside detailed placement and the floorplan check.
 step model_selftest python3 model/selftest.py
 step mutant_proof make --no-print-directory mutant-proof
-{
-  step signoff_function signoff_function
-  step signoff_eco signoff_eco
-} > build/ci/signoff_function.step 2>&1 &
+step signoff_function signoff_function > build/ci/signoff_function.step 2>&1 &
 function_pid=$!
 step flow_place_global make --no-print-directory place_global
 wait $function_pid
-gather build/ci/signoff_function.step signoff_function signoff_eco
+gather build/ci/signoff_function.step signoff_function
 if [[ " $failures " != *" flow_place_global "* ]]; then
   step signoff_early signoff_early > build/ci/signoff_early.step 2>&1 &
   early_pid=$!

@@ -31,14 +31,11 @@ verdict() {
 rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
   || fail "cannot read the RTL list from design.json"
 
-# RTL in Verilator, as the bench builds it; SWITCH_RTL_DIR takes the same file names from another folder
+# RTL in Verilator, as the bench builds it
 if [ "$view" = rtl ]; then
   command -v verilator > /dev/null || fail "verilator is not installed"
   sources=()
   for file in $rtl_files; do
-    if [ -n "${SWITCH_RTL_DIR:-}" ]; then
-      file=$SWITCH_RTL_DIR/$(basename "$file")
-    fi
     [ -f "$file" ] || fail "missing RTL file $file"
     sources+=("$file")
   done

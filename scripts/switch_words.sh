@@ -29,8 +29,7 @@ verdict() {
   return 0
 }
 
-# SWITCH_CASES takes the case files from another folder
-cases=${SWITCH_CASES:-tests/cases}
+cases=tests/cases
 stim=$cases/$case_name.stim
 expect=$cases/$case_name.expect
 [ -f "$stim" ] || fail "missing $stim"
@@ -41,14 +40,11 @@ plusargs=(+case="$case_name" +stim="$stim" +expect="$expect")
 rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
   || fail "cannot read the RTL list from design.json"
 
-# RTL in Verilator, as switch_sim.sh builds it; SWITCH_RTL_DIR takes the same file names from another folder
+# RTL in Verilator, as switch_sim.sh builds it
 if [ "$view" = rtl ]; then
   command -v verilator > /dev/null || fail "verilator is not installed"
   sources=()
   for file in $rtl_files; do
-    if [ -n "${SWITCH_RTL_DIR:-}" ]; then
-      file=$SWITCH_RTL_DIR/$(basename "$file")
-    fi
     [ -f "$file" ] || fail "missing RTL file $file"
     sources+=("$file")
   done

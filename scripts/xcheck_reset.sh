@@ -14,7 +14,7 @@ fail() {
 
 command -v iverilog > /dev/null || fail "iverilog is not installed"
 
-# RTL from design.json; XCHECK_RTL_DIR takes the same file names from another folder
+# RTL from design.json
 rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
   || fail "cannot read the RTL list from design.json"
 {
@@ -22,9 +22,6 @@ rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json
   echo "tests/xcheck/kit_cells.v"
   ls tb/models/*.v
   for file in $rtl_files; do
-    if [ -n "${XCHECK_RTL_DIR:-}" ]; then
-      file=$XCHECK_RTL_DIR/$(basename "$file")
-    fi
     [ -f "$file" ] || fail "missing RTL file $file"
     # Icarus takes no struct member in a parameter value, so its copy of the file names the
     # rate bit's reset by its position: half is the second field of config_t, bit width - 2
