@@ -35,6 +35,7 @@
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/sram_2p_64x64.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/sums_update.sv",
     "rtl/sync_cell.sv"
   ],

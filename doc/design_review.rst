@@ -483,3 +483,71 @@ cases and their fixes.
        failure is not found, so a repeat is possible (README, Known
        weaknesses; runs/functional_eco.rst, Repeatability and Second
        clean-checkout make signoff, of 846c078)
+
+Power plan
+----------
+
+The power plan (specification, Power) changes the clock structure, so it was
+reviewed in the same way before the RTL changed: one reviewer with no part in
+it worked cases through the plan, the RTL it changes, the SRAM models and the
+clock tree script. Rate switches and a stopped ``core_clk``, scan shift and
+capture, each reset alone with an access after it, X at power-up, the offset
+and report latency bounds, the enables' timing and the equivalence of the
+gated macros were worked through without a fault. The estimate of 27 mW
+for the macro gates was recomputed and held. The faults it showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - P1
+     - high
+     - The macro gates as the lane gates' wrapper builds them (ICGx1, which
+       repair may not resize) take 124 ps at SS into a macro clock pin with
+       261 ps of slew, against 35 to 54 ps for the leaf buffer they replace:
+       insertion near 390 ps, skew about 120 ps, 174 ps of clock-pin slew
+       at TT, and 30 to 40 ps less hold at FF on every macro input.
+     - The macro gates have a wrapper of their own, ``sram_clock_gate``,
+       with ICGx5 (about 45 ps at SS, 47 ps of slew at TT).
+     - the clock report and sign-off's clocks and slack checks on the
+       gated layout
+     - open
+   * - P2
+     - medium
+     - A register group gate placed as the lane gates are, beside its
+       quadrant's tap on the gate buffer, adds its own delay (37 ps at SS)
+       in series with the tree, which the balancing cannot take back; the
+       insertion margin in shift is 9.7 ps. Write-side input flops moved to
+       a tree from the tap lose their shared leaf with the macro pin.
+     - The register groups are not gated in this step (specification,
+       Power). A later step places their gates at the leaves or gives them
+       a shallower tree, shown on the clock report first.
+     - none in this step
+     - open
+   * - P3
+     - medium
+     - One staging gate per capture chain, with the stream's load condition
+       dropped, loads all 512 flops of the chain on every even pair, so
+       every staged word takes the last stream's pair.
+     - The plan keeps the stream select behind a chain's gate and opens the
+       gate for any of its 16 streams. Not built in this step.
+     - none in this step
+     - open
+   * - P4
+     - medium
+     - The scan stitching knows only the lane gates' trees and stops on any
+       other gated tree, and with ``scan_en`` held at 1 the timer passes no
+       edge through a gate, so the flow's shift-mode timing and hold repair
+       miss every gated flop and macro pin.
+     - The macro gates drive no flop, so the stitching is unchanged.
+       Sign-off times the gated macro pins in shift, and its slack check
+       covers them. Register group gates, when they come, are added to the
+       stitching order.
+     - sign-off's slack check in mode shift on the gated layout
+     - open

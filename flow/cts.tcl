@@ -50,19 +50,50 @@ foreach inst [concat [instances_matching {u_clocks.*}] $root_buffers] {
   $inst setPlacementStatus FIRM
 }
 
-# SRAM clock pins off the tree until it is built
+# A clock gate whose gated net reaches an SRAM clock pin
+proc macro_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SRAM clock pins off the tree until it is built. A pin behind its own clock gate leaves
+# with the gate, which later takes the place of the pin's buffer.
 set macro_clocks {}
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$net getName]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [macro_gate [$driver getInst]]} {
+      set gate [$driver getInst]
+      if {[llength [$net getITerms]] != 2} {
+        error "clock gate [$gate getName] drives more than [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_clocks [list $iterm [[$gate_clock getNet] getName] $gate]
+      $gate_clock disconnect
+      incr macro_gates
+      continue
+    }
+    lappend macro_clocks [list $iterm [$net getName] ""]
     $iterm disconnect
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock pins taken off the tree: [llength $macro_clocks], $macro_gates of them behind a gate"
 
 # Core trunk and H-tree
 # The core's sinks are split into quadrants about their mean, and each quadrant hangs on a
@@ -186,7 +217,7 @@ foreach net [lrange $root_names 1 end] {
   lappend tree_names $net
 }
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![macro_gate $inst]} {
     set gated [[[$inst findITerm GCLK] getNet] getName]
     lappend tree_names $gated
     lappend root_names $gated
@@ -369,7 +400,7 @@ foreach inst [$block getInsts] {
 
 set macro_clock_count 0
 foreach item $macro_clocks {
-  lassign $item iterm root
+  lassign $item iterm root gate
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -393,6 +424,14 @@ foreach item $macro_clocks {
   # macro clock pins slowed 150 register clock pins to 96 ps of slew at TT in the routed trial.
   set leaf_buffer [$best getFirstOutput]
   set parent [[[$leaf_buffer getInst] findITerm A] getNet]
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect $parent
+    $gate setLocation [expr {max($x - 2 * $micron, [[$block getCoreArea] xMin])}] $y
+    $gate setPlacementStatus PLACED
+    puts [format "%s/%s behind gate %s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$gate getName] [$best getName] [expr {$best_distance / double($micron)}]]
+    continue
+  }
   set pin_net [odb::dbNet_create $block macro_clock_[incr macro_clock_count]]
   $pin_net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[$leaf_buffer getInst] getMaster] macro_clock_buffer_$macro_clock_count]
@@ -525,7 +564,7 @@ balance_branches
 
 set branch_roots [list port [[$block findInst u_clocks.u_port_mux.u_combine] findITerm Y]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![macro_gate $inst]} {
     lappend branch_roots [string map {\\ ""} [$inst getName]] [$inst findITerm GCLK]
   }
 }

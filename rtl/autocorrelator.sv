@@ -14,6 +14,7 @@ module autocorrelator
 (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        scan_en,
   input  config_t     cfg,
   input  logic        cfg_loaded,
 
@@ -173,6 +174,7 @@ module autocorrelator
 
     sram_2p_128x64 u_history (
       .clock         (core_clk),
+      .test_enable   (scan_en),
       .read_enable   (read_enable),
       .read_address  ({beat_stream[3:0], position[2:0]}),
       .read_data     (read_data),
@@ -270,6 +272,7 @@ module autocorrelator
 
   sram_2p_64x64 u_sums (
     .clock         (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (stage_valid[2]),
     .read_address  (read_stream),
     .read_data     (sums_read_data),

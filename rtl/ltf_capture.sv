@@ -9,6 +9,7 @@
 module ltf_capture (
   input  logic             core_clk,
   input  logic             core_reset_n,
+  input  logic             scan_en,
 
   input  logic             capture_valid,
   input  logic [5:0]       capture_stream,
@@ -186,6 +187,7 @@ module ltf_capture (
 
     sram_1p_256x64 u_memory (
       .clock        (core_clk),
+      .test_enable  (scan_en),
       .enable       (bank_write || read_enable[chain]),
       .write_enable (bank_write),
       .address      (bank_write ? write_address : read_address[chain]),

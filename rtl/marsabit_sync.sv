@@ -141,6 +141,7 @@ module marsabit_sync
   autocorrelator u_autocorr (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .cfg          (cfg),
     .cfg_loaded   (cfg_loaded),
     .beat_valid   (beat_valid),
@@ -196,6 +197,7 @@ module marsabit_sync
   ltf_capture u_capture (
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .capture_valid  (capture_valid),
     .capture_stream (capture_stream),
     .capture_pair   (capture_pair),

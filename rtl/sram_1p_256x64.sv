@@ -1,6 +1,7 @@
 // Single-port 256x64 RAM with its input flops
 module sram_1p_256x64 (
   input  logic        clock,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -23,8 +24,18 @@ module sram_1p_256x64 (
     write_data_q <= write_data;
   end
 
+  // Macro clock, passed on the edges on which the macro is enabled
+  logic macro_clock;
+
+  sram_clock_gate u_gate (
+    .clock       (clock),
+    .enable      (enable_q),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clock),
+    .clk     (macro_clock),
     .ce_in   (enable_q),
     .we_in   (write_enable_q),
     .addr_in (address_q),

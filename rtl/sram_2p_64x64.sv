@@ -1,6 +1,7 @@
 // Two-port 64x64 register file with its input flops
 module sram_2p_64x64 (
   input  logic        clock,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -29,12 +30,30 @@ module sram_2p_64x64 (
     write_mask_q <= write_mask;
   end
 
+  // Macro clocks, passed on the edges on which the macro reads or writes
+  logic read_clock;
+  logic write_clock;
+
+  sram_clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_enable_q),
+    .test_enable (test_enable),
+    .gated_clock (read_clock)
+  );
+
+  sram_clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_enable_q),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clock),
+    .rclk      (read_clock),
     .ren_in    (read_enable_q),
     .raddr_in  (read_address_q),
     .rdata_out (read_data),
-    .wclk      (clock),
+    .wclk      (write_clock),
     .wen_in    (write_enable_q),
     .waddr_in  (write_address_q),
     .wdata_in  (write_data_q),

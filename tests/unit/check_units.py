@@ -24,7 +24,7 @@ CORDIC_LATENCY = {0: 12, 1: 6}
 
 DETECTOR_SOURCES = [
     "marsabit_pkg.sv", "carry_save_tree.sv", "product_sum.sv", "sums_update.sv",
-    "autocorrelator.sv", "sram_2p_128x64.sv", "sram_2p_64x64.sv", "metric.sv",
+    "autocorrelator.sv", "sram_2p_128x64.sv", "sram_2p_64x64.sv", "sram_clock_gate.sv", "metric.sv",
     "occupancy.sv", "beat_queue.sv", "burst_control.sv", "cordic_stage.sv", "cordic.sv",
     "detector.sv",
 ]
@@ -382,7 +382,15 @@ def main():
     args.work = args.work.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
     models = REPOSITORY / "tb" / "models"
-    detector = build("detector_bench", [rtl / f for f in DETECTOR_SOURCES]
+
+    # Kit cell models for the SRAM clock gates
+    cells = args.work / "kit_cells"
+    subprocess.run([str(REPOSITORY / "scripts" / "kit_cell_models.sh"), str(cells)], check=True,
+                   stdout=subprocess.DEVNULL)
+    sequential = [pathlib.Path(line) for line in (cells / "cells.f").read_text().split()
+                  if "SEQ_SLVT" in line]
+
+    detector = build("detector_bench", [rtl / f for f in DETECTOR_SOURCES] + sequential
                      + [models / f for f in MACRO_MODELS] + [HERE / "detector_bench.sv"],
                      args.work / "detector_obj")
     cordic = build("cordic_bench", [rtl / f for f in CORDIC_SOURCES] + [HERE / "cordic_bench.sv"],

@@ -31,6 +31,7 @@ module correlator_tb;
   ltf_capture u_capture (
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
+    .scan_en           (1'b0),
     .capture_valid     (capture_valid),
     .capture_stream    (capture_stream),
     .capture_pair      (capture_pair),

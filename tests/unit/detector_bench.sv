@@ -35,7 +35,7 @@ module detector_bench;
   burst_state_t state;
 
   autocorrelator u_auto (
-    .core_clk(clk), .core_reset_n(reset_n), .cfg(cfg), .cfg_loaded(cfg_loaded),
+    .core_clk(clk), .core_reset_n(reset_n), .scan_en(1'b0), .cfg(cfg), .cfg_loaded(cfg_loaded),
     .beat_valid(beat_valid), .beat_data(beat_data), .beat_stream(beat_stream), .beat_first(beat_first),
     .beat_last(beat_last), .beat_drop(beat_drop), .beat_pop(beat_pop), .sweep_done(sweep_done),
     .drop_pulse(drop_pulse), .beat_pulse(beat_pulse), .acc_valid(acc_valid), .acc_stream(acc_stream),

@@ -14,7 +14,7 @@ command -v verilator > /dev/null || { echo "run_correlator: verilator not found"
 cells=$(grep -E "SEQ_SLVT" "$work/kit_cells/cells.f")
 
 sources="$rtl/marsabit_pkg.sv $rtl/rotator_table.sv $rtl/ltf_reference.sv $rtl/rotator.sv
-  $rtl/sram_1p_256x64.sv $repository/tb/models/fakeram_256x64.v $rtl/clock_gate.sv $cells
+  $rtl/sram_1p_256x64.sv $repository/tb/models/fakeram_256x64.v $rtl/clock_gate.sv $rtl/sram_clock_gate.sv $cells
   $rtl/ltf_capture.sv $rtl/correlator_lane.sv $rtl/sample_window.sv $rtl/lag_energy.sv
   $rtl/peak_search.sv $rtl/cross_correlator.sv $repository/tests/unit/correlator_tb.sv"
 

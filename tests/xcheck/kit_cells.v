@@ -32,3 +32,14 @@ module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
       enable_latch = ENA || SE;
   assign GCLK = CLK && enable_latch;
 endmodule
+
+// Latch open while CLK is low, as in the kit's gate
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+  always @(*)
+    if (!CLK)
+      enable_latch = ENA || SE;
+  assign GCLK = CLK && enable_latch;
+endmodule
