@@ -525,15 +525,21 @@ proc balance_branches {} {
       set step_delay [expr {max(2.0, ($previous - [dict get $next $branch]) / max($count, 1))}]
       set more [expr {int(floor([dict get $next $branch] / $step_delay))}]
       dict set steps $branch [list [dict get $next $branch] $more]
+      puts [format "balance round %d %s: gap %.1f ps, %.1f ps a buffer, %d more" $round $branch \
+        [dict get $next $branch] $step_delay $more]
       if {$more > 0} {
         delay_branch $driver $more
         dict incr added $branch $more
         incr batch
       } elseif {[dict get $next $branch] < -0.5 * $step_delay && [dict get $added $branch] > 0} {
         # The first buffer also takes the tree's load off the driver, so it reads
-        # faster than the rest and the next batch can overshoot by one.
-        undelay_branch $driver
-        dict incr added $branch -1
+        # faster than the rest and the next batch can overshoot: by two buffers on the
+        # port branch in run gate1-db266b4
+        set fewer [expr {min([dict get $added $branch], int(round(-[dict get $next $branch] / $step_delay)))}]
+        for {set i 0} {$i < $fewer} {incr i} {
+          undelay_branch $driver
+        }
+        dict incr added $branch [expr {-$fewer}]
         lappend settled $branch
         incr batch
       } else {
