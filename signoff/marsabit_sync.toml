@@ -170,3 +170,10 @@ scheme = "qualified"
 from = ["u_regs.status_read_data[*]_reg"]
 to = ["u_regs.apb_prdata[*]_reg"]
 reason = "status word held in the core while the acknowledge crosses; the APB side loads it when its synchronized acknowledge changes"
+
+# Workload power at full rate. Release 1.2 drew 73.4 mW (run clean-846c078); the SRAM clock
+# gates save about 27 mW at the workload's enable duty (specification, Power), which leaves
+# about 46 mW, and the goal keeps 6 mW for what that estimate leaves out.
+[[goal]]
+figure = "power_mw"
+max = 52
