@@ -480,6 +480,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - LOCK FAIL on tb/marsabit_bench_pkg.sv (runs/releases.rst)
+   * - base-afd7513
+     - afd7513
+     - make gds in a fresh clone (flow of release 1.2 on the RTL with the report fix), then signoff run of every check but routing and record
+     - +16.3 (sign-off, extracted)
+     - 0
+     - \-
+     - +6.9
+     - 0
+     - 0 router violations
+     - 96,716 cells, 13,422 um2; 27 checks passed; 73.406 mW (runs/power.rst)
 
 Records
 -------
@@ -506,6 +516,8 @@ Records
   the ECO's stages and the cells and nets it changed, sign-off before and
   after, and the repeatability of the clean-checkout verdict.
 * releases.rst: each release by its commit, with its run and verdict.
+* power.rst: sign-off's power by class and unit on the new base (run
+  base-afd7513) and the SRAM clock gates.
 * closure.rst: the closure of run routed-b715fab's misses, the trunk rule
   and ECO routing findings of runs release-61ee839 and release-67ead8c, the
   release run release-34a1c06 with its sign-off and own checks, the
