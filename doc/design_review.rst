@@ -517,7 +517,10 @@ for the macro gates was recomputed and held. The faults it showed:
        with ICGx5 (about 45 ps at SS, 47 ps of slew at TT).
      - the clock report and sign-off's clocks and slack checks on the
        gated layout
-     - open
+     - closed on the trial layout (run gate1-db266b4): ``core_clk`` 336.5 ps
+       at SS with 45.4 ps of skew, the latest sink a gated macro pin;
+       clocks 27 of 27 and slack 54 of 54 passed; to be confirmed by the
+       release run
    * - P2
      - medium
      - A register group gate placed as the lane gates are, beside its
@@ -550,4 +553,6 @@ for the macro gates was recomputed and held. The faults it showed:
        covers them. Register group gates, when they come, are added to the
        stitching order.
      - sign-off's slack check in mode shift on the gated layout
-     - open
+     - closed for the macro gates on the trial layout (run
+       gate1-db266b4, slack 54 of 54 with shift at SS and FF); open for
+       register group gates

@@ -834,8 +834,10 @@ Estimate and goal
 The macro gates leave about 46 mW, 37% below release 1.2, before what the
 gates themselves draw. The change is judged at placement and after the clock
 tree with the flow's own power estimate on the workload's activity (``make
-power-estimate``) before routing, and the goal in the sign-off configuration
-is set from that estimate before the full run.
+power-estimate``) before routing. The goal in the sign-off configuration,
+at most 52 mW, was set from this estimate before the gated layout's sign-off
+and keeps 6 mW for what the estimate leaves out. The first gated layout gave
+46.3 mW at sign-off (runs/power.rst).
 
 Other ways were weighed and not taken in this step. Smaller or fewer clock
 buffers would trade insertion delay, which is within 10 to 29 ps of its

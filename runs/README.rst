@@ -490,6 +490,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations
      - 96,716 cells, 13,422 um2; 27 checks passed; 73.406 mW (runs/power.rst)
+   * - gate1-db266b4
+     - db266b4 (clock tree stage with 67b2557's balancing fix; sign-off configuration of 62a6740)
+     - make gds in a fresh clone with the 14 SRAM clock gates, then signoff run of every check, then clock-report, port-skew and cell-mix
+     - +16.6 (sign-off, extracted)
+     - 0
+     - \-
+     - +7.7
+     - 0
+     - 0 router violations
+     - 97,479 cells, 13,482 um2; 28 checks passed, record failed on the recorded power and wire length of release 1.1; 46.312 mW, goals 5 of 5 (runs/power.rst)
 
 Records
 -------

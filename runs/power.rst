@@ -158,3 +158,114 @@ groups that hold most of the time, the capture staging flops (2,048,
 2.1 mW), the ingress FIFO entries (1,168, 0.9 mW, on ``clk_fe``), the beat
 queue (816, 0.9 mW), the correlator's preload words (512, 0.5 mW) and the
 macro input flops (about 950), are the next target (specification, Power).
+
+The SRAM clock gates
+--------------------
+
+Run gate1-db266b4 built the head with the 14 SRAM clock gates (commit
+db266b4) in a fresh clone to GDS, with the balancing fix of commit 67b2557
+applied to its clock tree stage (below), and ran sign-off of every check on
+it with the configuration of commit 62a6740, which carries the power goal
+(at most 52 mW). 28 checks passed, and frozen, antenna, rebuilt, levels and
+faults had nothing to judge. Record failed on 2 of 18 items because
+runs/signoff.csv still holds release 1.1's figures (``power_mw 46.312,
+recorded as 73.438``, and the wire length), as expected for a run without
+``--record``. Goals passed 5 of 5. Setup was +16.6 ps and hold +7.7 ps.
+
+.. list-table:: Before and after, mW
+   :header-rows: 1
+
+   * - Class
+     - base-afd7513
+     - gate1-db266b4
+     - Change
+   * - Macros, Liberty
+     - 33.250
+     - 6.233
+     - -27.017
+   * - Macros, fixed figures
+     - 11.600
+     - 11.600
+     - 0
+   * - Flip-flops
+     - 14.729
+     - 14.736
+     - +0.007
+   * - Clock tree
+     - 7.128
+     - 6.956
+     - -0.172
+   * - Logic
+     - 6.698
+     - 6.786
+     - +0.088
+   * - Total (``power_mw``)
+     - 73.406
+     - 46.312
+     - -27.094 (-36.9%)
+
+The 14 gates draw 0.035 mW together, 1 to 7 uW each. By unit, the
+autocorrelator went from 35.80 to 17.73 mW and capture from 20.99 to
+12.05 mW. The flow's own estimate (``make power-estimate``) saw the same
+change before routing:
+
+.. list-table:: Flow estimate and sign-off, mW
+   :header-rows: 1
+
+   * - Build
+     - Placement
+     - Clock tree
+     - Sign-off, routed
+   * - base-afd7513
+     - 75.43
+     - 79.87
+     - 73.41
+   * - gate1-db266b4
+     - 48.36
+     - 52.70
+     - 46.31
+
+The estimate reads about 6 mW high at the tree because it propagates
+activity through logic that the workload's simulation annotates in
+sign-off (its logic group is 12.8 mW against sign-off's 6.7). Its macro
+group, 6.21 mW against sign-off's 6.23, and the difference between the two
+builds, 27.2 against 27.1 mW, agree.
+
+The clock tree stage of the first attempt overshot the port branch's
+balancing by two delay buffers and took back one, so the port branch ended
+21.2 ps late and the shift balance raised ``scan_clk`` to 355.5 ps at the
+tree (placement parasitics), over the 350 ps limit. With commit 67b2557
+the port branch ends 0.7 ps early and the shift balance stands at 341.5
+ps. On the routed layout the own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - gate1-db266b4
+     - Release 1.2 (own-eco-d3cf1c2)
+   * - ``core_clk`` insertion, full, SS (latest sink)
+     - 336.5 ps (a gated history file's ``rclk``)
+     - 321.3 ps
+   * - ``core_clk`` skew, full, SS and FF
+     - 45.4 and 33.6 ps
+     - 48.7 and 31.8 ps
+   * - ``scan_clk`` insertion and skew, shift, SS
+     - 341.4 and 45.4 ps
+     - 340.3 and 61.8 ps
+   * - Port flops against the core mean, SS and FF
+     - 20.1 and 6.7 ps
+     - 24.7 and 11.8 ps
+   * - SLVT share, utilization
+     - 1.1%, 53.5%
+     - 1.2%, 53.3%
+
+The latest ``core_clk`` sink is now a gated macro clock pin, 15 ps after the
+latest flop of release 1.2: ICGx5 is a little slower than the BUFx8 it
+replaced at that pin. Sign-off's clocks check (27 of 27) and slack in every
+mode and corner (54 of 54), shift included, passed.
+
+The four-state check (xcheck) passed on the gated RTL. Not run on this
+layout: switch-sim-rtl and -netlist, switch-words-rtl and -netlist,
+scan-shift and mutant-proof of the own checks, and the hand-off views. The
+routing check of run base-afd7513 was not run either.

@@ -37,9 +37,13 @@ from its commit, and runs/functional_eco.rst keeps the ECO's record.
 model and bench carry release 1.2's report fix as their own (commit
 afd7513), the functional ECO and its configuration are retired, and
 `make signoff` builds and signs off one configuration,
-`signoff/marsabit_sync.toml`. The head's layout has not been signed off.
-The next step is power: 73.4 mW in run clean-846c078, with a goal at least
-15% lower (doc/plan.rst, Power).
+`signoff/marsabit_sync.toml`. The head adds a clock gate on each of the 14
+SRAM clock pins (doc/plan.rst, Power), which cut the workload's power from
+73.4 to 46.3 mW on a trial layout (run gate1-db266b4 of commit db266b4, with
+the clock tree fix of 67b2557): every sign-off check passed there but
+record, whose stored figures are still release 1.1's. The head's layout
+has not been built and signed off from a clean checkout, so it is not
+signed off.
 
 Closed in release 1.2: the specification and interface, the reference model,
 the RTL of all six units with the clock mux, the testbench, mutants and
@@ -58,8 +62,13 @@ Open:
   row below).
 - The cause of the rtl check's failure in run release-6fc33db is not found
   (review row C14).
-- Release 2.0: power recovery, the head's own sign-off and a clean-checkout
-  `make signoff` of its release commit.
+- Release 2.0: a clean-checkout `make signoff` of its commit with
+  `--record`, the own checks and views on the gated layout (switch
+  simulations, scan shift, mutant proof and views were not run on the
+  trial), the before-and-after record and the layout picture.
+- Gating the register groups that hold most of the time (about 4.4 mW
+  more) needs gates at the leaves and their scan order (review rows P2 to
+  P4); not started.
 
 | Target | Limit | Measured in release 1.2 | Run |
 |---|---|---|---|
@@ -74,7 +83,7 @@ Open:
 | Clock-pin slew at TT | at most 60 ps | 46.75 ps | signoff-eco-d3cf1c2 (clocks) |
 | Static IR drop | at most 3% | 2.00% (typical-only SRAM power) | signoff-eco-d3cf1c2 (ir) |
 | DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | signoff-eco-d3cf1c2 (drc, lvs) |
-| Power, workload at full rate | none in release 1.2; at least 15% below 73.4 mW for 2.0 | 73.4 mW, 44.9 of it in the macros | clean-846c078 (power) |
+| Power, workload at full rate (`power_mw`) | goal at most 52 mW from the head on | 73.4 mW, 44.9 of it in the macros; 46.3 mW on the head's trial layout | clean-846c078 (power); gate1-db266b4 |
 | Utilization over the core less the keep-out | 53% at the start | 53.3% after routing | own-eco-d3cf1c2 (cell-mix) |
 | Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-3d762e4 |
 | SLVT share of cells | at most 25% | 1.2% | own-eco-d3cf1c2 (cell-mix) |
@@ -104,6 +113,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
 | `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 1.2's took about 5 h on 8 threads and 31 GB |
 | `make views`, `make views-check` | the hand-off views (doc/views.rst) into `build/flow/views/`, and their smoke test |
+| `make power-estimate STAGE=cts` | the flow's power estimate of a stage's database on the workload's activity, before routing (about 6 mW above sign-off, from its logic figure) |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the own checks that sign-off does not make, one PASS or FAIL line each |
 | `scripts/bench.sh` | the testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -137,6 +147,9 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
   to 33 ps of setup in earlier runs. The flavor swaps after it make that up.
 - ABC folds some parallel-prefix adders back into carry chains, and small
   edits moved the detector's slack between +109 and +194 ps.
+- The flow's power estimate propagates activity through logic that it
+  cannot map by name, so its logic figure is about twice sign-off's; judge
+  clock, flip-flop and macro figures by it, and logic only relatively.
 - The power grid pitch is a hand estimate, checked only by sign-off's static
   drop with typical-only SRAM power.
 - One landing run's mutants check failed without a mutant while another
