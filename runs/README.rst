@@ -500,6 +500,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations
      - 97,479 cells, 13,482 um2; 28 checks passed, record failed on the recorded power and wire length of release 1.1; 46.312 mW, goals 5 of 5 (runs/power.rst)
+   * - ci-9da3824
+     - 9da3824
+     - .ci/run from a clean clone with an empty HOME (make ci), nothing beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 24 min 33 s: global placement path 1,234 s (synth 144, floorplan 10, power grid 64, taps 60, global placement 955 s, of which the timing- and routability-driven placement 895 s and the placement without pins 29 s), sign-off's function checks 234 s beside it, then early sign-off 237 s beside detailed placement and the floorplan check 163 s
 
 Records
 -------

@@ -58,8 +58,12 @@ Open:
   SS and 443.38 ps at FF against 444 ps (switch-sim-netlist, run
   own-eco-d3cf1c2), the one row of tb/pending. Three matched mux designs
   also missed, the best at 440.94 ps (runs/mux_duty.rst).
-- The landing checks aim at 20 minutes and took 19 to 27 (the `make ci`
-  row below).
+- The landing checks aim at 20 minutes. Run ci-9da3824, from a clean
+  clone with nothing beside it, passed 6 of 6 steps in 24 min 33 s; the
+  flow through global placement took 1,234 s of it, 895 s of that in the
+  timing- and routability-driven global placement. Cutting that step
+  changes the placement that the whole flow closes on, so it has not been
+  tried.
 - The cause of the rtl check's failure in run release-6fc33db is not found
   (review row C14).
 - Release 2.0: a clean-checkout `make signoff` of its commit with
@@ -108,7 +112,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (runs/README.rst gives their times) |
+| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (24 min 33 s in run ci-9da3824) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
 | `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 1.2's took about 5 h on 8 threads and 31 GB |
