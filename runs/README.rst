@@ -482,14 +482,14 @@ tree. A dash means the figure does not exist for that stage.
      - LOCK FAIL on tb/marsabit_bench_pkg.sv (runs/releases.rst)
    * - base-afd7513
      - afd7513
-     - make gds in a fresh clone (flow of release 1.2 on the RTL with the report fix), then signoff run of every check but routing and record
+     - make gds in a fresh clone (flow of release 1.2 on the RTL with the report fix), then signoff run of every check but routing and record, then routing alone
      - +16.3 (sign-off, extracted)
      - 0
      - \-
      - +6.9
      - 0
      - 0 router violations
-     - 96,716 cells, 13,422 um2; 27 checks passed; 73.406 mW (runs/power.rst)
+     - 96,716 cells, 13,422 um2; 27 checks passed, then routing 5 of 5; 73.406 mW (runs/power.rst)
    * - gate1-db266b4
      - db266b4 (clock tree stage with 67b2557's balancing fix; sign-off configuration of 62a6740)
      - make gds in a fresh clone with the 14 SRAM clock gates, then signoff run of every check, then clock-report, port-skew and cell-mix

@@ -19,8 +19,10 @@ clone with an empty build folder, 8 threads, 1 h 53 min, peak 30.5 GB. Its
 sign-off ran every check but routing and record, with the detailed routing
 of another build beside it: 27 checks passed, frozen, antenna, rebuilt,
 levels and faults had nothing to judge, setup +16.3 ps and hold +6.9 ps,
-73.406 mW. The routing check was left for a run of its own, since it had
-run out of memory beside a detailed route before (runs/functional_eco.rst).
+73.406 mW. The routing check ran on its own afterwards, since it had run
+out of memory beside a detailed route before (runs/functional_eco.rst), and
+passed 5 of 5 items in 560 s (peak 11.6 GB). With it every check of the new
+base passed but record, which was not run.
 
 .. list-table:: Power by class, run base-afd7513, mW
    :header-rows: 1
@@ -267,5 +269,4 @@ mode and corner (54 of 54), shift included, passed.
 
 The four-state check (xcheck) passed on the gated RTL. Not run on this
 layout: switch-sim-rtl and -netlist, switch-words-rtl and -netlist,
-scan-shift and mutant-proof of the own checks, and the hand-off views. The
-routing check of run base-afd7513 was not run either.
+scan-shift and mutant-proof of the own checks, and the hand-off views.
