@@ -109,3 +109,44 @@ committed as 5a83d03 (run mutants-5a83d03):
 So the general draw is 29 of 30 caught with the extra bench (28 of 30 by the
 design's own bench), and the one survivor is proved equivalent by the
 project's own proof, not by sign-off, which leaves it a survivor.
+
+The SRAM clock gate survivor answered (run fn-watch)
+----------------------------------------------------
+
+With the 14 SRAM clock gates in the RTL (commit db266b4) the general draw
+changed, and its two survivors were 17 (above) and 26, in the function
+checks of the head, commit 42b9abb (run fn-42b9abb, ``signoff run --only
+lock,design,bench,coverage,mutants -j 6``, all five passed, 93.3% and
+100%):
+
+.. code-block:: text
+
+   note: survivor 26 (all): rtl/sram_clock_gate.sv:12: u_autocorr.gen_history[0].u_history.u_read_gate.test_enable stuck at 1 at pin SE of u_autocorr.gen_history[0].u_history.u_write_gate.u_cell
+
+A test enable held at 1 keeps one history file's write clock running on
+every edge. The macro ignores an edge whose own write enable is low, so no
+output shows it; only the power does. The specification (Power, Clock
+gating) says that outside shift a gated SRAM clock passes exactly the edges
+on which its memory acts. tests/sram_gates/sram_gate_watch.sv binds a watch
+into every ICGx5 cell, which only the SRAM gates use, and into the top
+level. From 64 ``clk_fast`` edges after ``core_rst_n`` rises, while it stays
+high and ``scan_en`` is low, each rising edge of a gated clock must follow a
+low phase in which the gate's enable was high; the watch also requires 14
+gates when the first beat is offered. It joined the lane gate watch in the
+sign-off configuration's extra bench, so it counts for coverage and mutants
+and not at a release, where the design's own bench binds.
+
+The same checks with the watch (run fn-watch, same command, all five
+passed): survivor 17 is the only one left, and the mutant log shows the
+watch failing on mutant 26, its bad input:
+
+.. code-block:: text
+
+   26,all,caught,marsabit_tb.test=wideband,rtl/sram_clock_gate.sv:12: ... at pin SE of u_autocorr.gen_history[0].u_history.u_write_gate.u_cell
+   [232000] %Error: sram_gate_watch.sv:81: Assertion failed in marsabit_tb.dut.u_autocorr.gen_history[0].u_history.u_write_gate.u_cell.u_sram_gate_watch: SRAM clock edge without its enable ...
+
+On the unchanged RTL the watch found 14 gates and judged 49,527 gated
+edges in ``test=wideband``, none without its enable. The general draw is
+then 29 of 30 caught with the extra benches and 28 of 30 (93.3%) by the
+design's own bench, which is what counts at a release; survivor 17 is
+proved equivalent by make mutant-proof.

@@ -19,12 +19,15 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # The main bench with a watch on the lane clock gates (specification, Cross-correlation and
-# fine timing: the gates are open only during a correlation). Its probes bind to the clock
-# gate cell by name, so it runs on the RTL for coverage and mutants only.
+# fine timing: the gates are open only during a correlation) and one on the SRAM clock
+# gates (specification, Power: a gated SRAM clock passes only the edges on which its
+# memory acts). Their probes bind to the clock gate cells by name, so it runs on the RTL
+# for coverage and mutants only.
 [[extra_bench]]
 top = "marsabit_tb"
 files = [
   "tests/lane_gates/lane_gate_watch.sv",
+  "tests/sram_gates/sram_gate_watch.sv",
   "tb/marsabit_tb_pkg.sv",
   "tb/marsabit_bench_if.sv",
   "tb/marsabit_agents_pkg.sv",
