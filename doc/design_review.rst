@@ -517,10 +517,10 @@ for the macro gates was recomputed and held. The faults it showed:
        with ICGx5 (about 45 ps at SS, 47 ps of slew at TT).
      - the clock report and sign-off's clocks and slack checks on the
        gated layout
-     - closed on the trial layout (run gate1-db266b4): ``core_clk`` 336.5 ps
-       at SS with 45.4 ps of skew, the latest sink a gated macro pin;
-       clocks 27 of 27 and slack 54 of 54 passed; to be confirmed by the
-       release run
+     - closed on the trial layout (run gate1-db266b4) and in release 2.0
+       (run release-42b9abb, the same figures): ``core_clk`` 336.5 ps at SS
+       with 45.4 ps of skew, the latest sink a gated macro pin; clocks 27 of
+       27 and slack 54 of 54 passed
    * - P2
      - medium
      - A register group gate placed as the lane gates are, beside its
@@ -554,5 +554,6 @@ for the macro gates was recomputed and held. The faults it showed:
        stitching order.
      - sign-off's slack check in mode shift on the gated layout
      - closed for the macro gates on the trial layout (run
-       gate1-db266b4, slack 54 of 54 with shift at SS and FF); open for
+       gate1-db266b4) and in release 2.0 (run release-42b9abb): slack 54 of
+       54 with shift at SS and FF, and scan-shift through all 16 chains at SS and FF; open for
        register group gates

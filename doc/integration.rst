@@ -10,17 +10,15 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-Figures in this document are those of release 1.2, the last signed-off
+Figures in this document are those of release 2.0, the last signed-off
 release, unless a figure names another run. They come from run
-release-3d762e4, a clean-checkout ``make signoff`` of commit 3d762e4 that
-ended with SIGNOFF PASS. Release 1.2 changed only the report unit's drop
-decision, by a functional ECO of 8 cells on that layout; its sign-off
-(run signoff-eco-d3cf1c2) gave the same figures within 0.1 ps of slack and
-0.2 ps of clock insertion (runs/functional_eco.rst). The head of the
-repository carries that change in its own RTL and is rebuilt from it, so
-these figures will be measured again for release 2.0. The slack, IR drop, power, clock insertion and
-skew and port-flop skew figures below were read from that run's sign-off
-report and own checks.
+release-42b9abb, a clean-checkout ``make signoff`` of commit 42b9abb that
+ended with SIGNOFF PASS. Release 2.0 carries release 1.2's report fix in its
+own RTL and gates the clock pins of the 14 SRAM ports, which lowered the
+workload's power from 73.4 to 46.3 mW and moved the latest ``core_clk``
+sink to a gated macro clock pin. The slack, IR drop, power, clock insertion
+and skew and port-flop skew figures below were read from that run's
+sign-off report and own checks.
 
 That run signed the block off; what stays open is under Open items. Every
 figure below names its source, and figures that rest
@@ -130,14 +128,15 @@ extra M5 straps every 2.16 um over each macro.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 1.84%
+     - 1.62%
      - sign-off check ir, limit 3%
    * - Static IR drop, VSS
-     - 2.00%
+     - 1.70%
      - sign-off check ir, limit 3%
    * - Power
-     - 73.4 mW
-     - sign-off's recorded figure
+     - 46.3 mW
+     - sign-off's recorded figure, the workload at full rate (73.4 mW in
+       release 1.2)
 
 The drop is judged at the typical corner (0.7 V) from the M7 straps down,
 with every M7 strap taken as an ideal supply pin. The drop of the SoC grid
@@ -202,15 +201,15 @@ mux stage, so the demodulator side sees only ``clk_fast``.
 
 The mux's narrowest phase leaves almost nothing for duty-cycle error. The
 half period of ``clk_fast`` is 444.45 ps against a 444 ps minimum pulse, and
-on the routed netlist the low phase at the mux output is already 439.77 ps at
-SS and 443.38 ps at FF (switch simulation of the run, open). The SoC must
+on the routed netlist the low phase at the mux output is already 439.72 ps at
+SS and 443.28 ps at FF (switch simulation of the run, open). The SoC must
 deliver ``clk_fast`` at 50% duty cycle with as little distortion as its tree
 allows.
 
 Clock insertion from the pin, from the clock report and port-skew checks of
 the run (nominal arrivals at the registers and SRAM clock pins, SPEF of the
-final database), in mode ``full``; mode ``half`` differs only in
-``core_clk``, by up to 3.2 ps:
+final database), in mode ``full``, latest sink of each domain; mode
+``half`` differs only in ``core_clk``, by up to 2.8 ps:
 
 .. list-table::
    :header-rows: 1
@@ -219,30 +218,30 @@ final database), in mode ``full``; mode ``half`` differs only in
    * - Figure
      - SS
      - FF
-   * - ``core_clk`` insertion
-     - 321.1 ps
-     - 217.0 ps
+   * - ``core_clk`` insertion (a gated SRAM clock pin)
+     - 336.5 ps
+     - 227.4 ps
    * - ``clk_fast`` insertion (port flops)
-     - 330.3 ps
-     - 217.0 ps
+     - 327.6 ps
+     - 213.5 ps
    * - ``clk_fe`` insertion
-     - 202.6 ps
-     - 129.1 ps
+     - 233.3 ps
+     - 146.4 ps
    * - ``pclk`` insertion
-     - 144.9 ps
-     - 91.3 ps
+     - 140.9 ps
+     - 89.2 ps
    * - Skew within ``core_clk``
-     - 48.4 ps
-     - 31.6 ps
+     - 45.4 ps
+     - 33.6 ps
    * - Port flops against the core's mean arrival
-     - 24.8 ps
-     - 11.8 ps
+     - 20.1 ps
+     - 6.7 ps
    * - ``scan_clk`` insertion in mode ``shift``
-     - 340.3 ps
-     - 224.8 ps
+     - 341.4 ps
+     - 232.9 ps
    * - Skew within ``scan_clk`` in mode ``shift``
-     - 61.8 ps
-     - 33.3 ps
+     - 45.4 ps
+     - 33.6 ps
 
 In mode ``shift`` every tree hangs from ``scan_clk``. Its pin drives two
 buffers beside it, one for the core and port muxes and one heading a chain of
@@ -536,17 +535,17 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - +8.709 ps (a correlator path, lane 0's tap register into a product
-       register of lane 3, after one flavor swap)
+     - +16.6 ps (the ingress FIFO's read pointer into the autocorrelator's
+       beat staging register)
    * - Setup WNS at SS, half
      - at least 0
-     - +39.2 ps
+     - +21.9 ps
    * - Hold WNS at FF, full and half
      - at least 0
-     - +8.1 ps
+     - +7.9 ps
    * - Hold WNS at FF, shift
      - at least 0
-     - +7.2 ps
+     - +7.7 ps
 
 The figures are the worst paths of sign-off's timing reports in the run.
 
@@ -556,5 +555,5 @@ Open items
 Sign-off passed every check in the run. The project's own checks leave one
 item open. What matters to the SoC:
 
-* The clock mux's low phase on the routed netlist is 439.77 ps at SS against
+* The clock mux's low phase on the routed netlist is 439.72 ps at SS against
   444 ps (see Clocks).

@@ -837,7 +837,8 @@ tree with the flow's own power estimate on the workload's activity (``make
 power-estimate``) before routing. The goal in the sign-off configuration,
 at most 52 mW, was set from this estimate before the gated layout's sign-off
 and keeps 6 mW for what the estimate leaves out. The first gated layout gave
-46.3 mW at sign-off (runs/power.rst).
+46.3 mW at sign-off, and release 2.0 the same (run release-42b9abb,
+runs/power.rst).
 
 Other ways were weighed and not taken in this step. Smaller or fewer clock
 buffers would trade insertion delay, which is within 10 to 29 ps of its

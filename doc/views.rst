@@ -5,9 +5,9 @@ Marsabit-SYNC goes to the chip top as a hard block, a square of 192.24 um
 with its signal pins on M4 and M5 at the edges and its supplies on M7
 straps. The top sees it through the views below, which ``make views``
 writes into ``build/flow/views/`` from the flow's final database. The
-figures below are those of release 1.2, whose layout was release 1.1's
-with a functional ECO on it (runs/functional_eco.rst); that release is
-rebuilt from its own commit (runs/releases.rst).
+figures below are those of release 2.0 (run release-42b9abb) unless they
+name another run; earlier releases are rebuilt from their own commits
+(runs/releases.rst).
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +187,12 @@ whose loads later stages removed, two unused SRAM outputs and
 driver without parasitics whose net has a load.
 
 The netlist sessions also report the worst slack, which matches sign-off's
-figures for the same layout. On the functional ECO's layout (views of run
-own-eco-d3cf1c2, sign-off run signoff-eco-d3cf1c2: +8.635 ps of setup in
-``full`` at SS and +7.212 ps of hold in ``shift`` at FF; every item met):
+figures for the same layout. In release 2.0 (views of run release-42b9abb,
+built by its ``make signoff``; sign-off gave +16.581 ps of setup in
+``full`` at SS and +7.665 ps of hold in ``shift`` at FF, every item met),
+every check of the smoke test passed (lef, physical, lib, full_ss,
+half_ff, shift_ff), with 1,448 drivers without parasitics, none with a
+load:
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +203,21 @@ own-eco-d3cf1c2, sign-off run signoff-eco-d3cf1c2: +8.635 ps of setup in
      - Hold WNS
      - Setup TNS
    * - ``full_ss``
-     - 8.64 ps
-     - 28.78 ps
+     - 16.58 ps
+     - 29.42 ps
      - 0
    * - ``half_ff``
-     - 226.59 ps
-     - 8.06 ps
+     - 230.95 ps
+     - 7.87 ps
      - 0
    * - ``shift_ff``
-     - 4,511.85 ps
-     - 7.21 ps
+     - 4,526.21 ps
+     - 7.67 ps
      - 0
 
-The views of the ECO's layout were built with ``make -f flow/views.mk
+Release 1.2 (views of run own-eco-d3cf1c2) gave 8.64, 226.59 and
+4,511.85 ps of setup and 28.78, 8.06 and 7.21 ps of hold. The views of the
+ECO's layout were built with ``make -f flow/views.mk
 BUILD=build/eco/flow THREADS=2 views views-check``, and every check of
 the smoke test passed (lef, physical, lib, full_ss, half_ff, shift_ff),
 with the same 1,446 drivers without parasitics, none with a load. The

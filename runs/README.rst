@@ -510,6 +510,36 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 24 min 33 s: global placement path 1,234 s (synth 144, floorplan 10, power grid 64, taps 60, global placement 955 s, of which the timing- and routability-driven placement 895 s and the placement without pins 29 s), sign-off's function checks 234 s beside it, then early sign-off 237 s beside detailed placement and the floorplan check 163 s
+   * - fn-42b9abb
+     - 42b9abb
+     - signoff run --only lock,design,bench,coverage,mutants -j 6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all five passed; general mutants 93.3%, survivors 17 and 26 (an SRAM gate's test enable held at 1); control 100% (runs/function.rst)
+   * - fn-watch
+     - 7096899
+     - the same checks with the SRAM clock gate watch in the extra bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all five passed; mutant 26 caught by the watch, survivor 17 alone; the watch judged 49,527 gated edges on the RTL, none without its enable (runs/function.rst)
+   * - release-42b9abb
+     - 42b9abb (release 2.0)
+     - make signoff SIGNOFF_ARGS=--record of a clean checkout, 8 threads: GDS, sign-off with nothing beside it, own checks beside the views
+     - +16.6 (sign-off, extracted)
+     - 0
+     - +21.9
+     - +7.7
+     - 0
+     - 0 on the windows drawn
+     - 97,479 cells, 13,482 um2; SIGNOFF PASS, 28 passed, record written; 46.312 mW; own checks all passed but switch-sim-netlist (the listed mux low phase, 439.72 ps at SS and 443.28 ps at FF); views passed (runs/power.rst, Release 2.0)
 
 Records
 -------
@@ -522,7 +552,9 @@ Records
 * signoff_routed.rst: the first whole sign-off of the frozen RTL (run
   routed-b715fab), with the own checks.
 * signoff.csv: the figures of the last recorded whole sign-off, written by
-  ``signoff run --record``.
+  ``signoff run --record`` (rows ``marsabit_sync``: release 2.0, run
+  release-42b9abb); the rows ``marsabit_sync_eco`` are release 1.2's ECO
+  configuration, which the head no longer has, kept as its record.
 * mux_duty.rst: three matched designs of the core clock mux timed against the
   444 ps pulse limit (run mux-duty), and the netlist switch simulation with
   the routed SDF.
@@ -537,7 +569,8 @@ Records
   after, and the repeatability of the clean-checkout verdict.
 * releases.rst: each release by its commit, with its run and verdict.
 * power.rst: sign-off's power by class and unit on the new base (run
-  base-afd7513) and the SRAM clock gates.
+  base-afd7513) and the SRAM clock gates, and the before-and-after record of
+  release 2.0 (run release-42b9abb).
 * closure.rst: the closure of run routed-b715fab's misses, the trunk rule
   and ECO routing findings of runs release-61ee839 and release-67ead8c, the
   release run release-34a1c06 with its sign-off and own checks, the

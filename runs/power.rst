@@ -270,3 +270,166 @@ mode and corner (54 of 54), shift included, passed.
 The four-state check (xcheck) passed on the gated RTL. Not run on this
 layout: switch-sim-rtl and -netlist, switch-words-rtl and -netlist,
 scan-shift and mutant-proof of the own checks, and the hand-off views.
+
+Release 2.0 (run release-42b9abb)
+---------------------------------
+
+Run release-42b9abb is one ``make signoff SIGNOFF_ARGS=--record`` of a
+clean checkout of commit 42b9abb (fresh clone, empty build folder, 8
+threads): the flow to GDS in 2 h 0 min, then sign-off with nothing beside
+it, then the own checks beside the hand-off views. Its layout is the trial
+layout of run gate1-db266b4 again as far as its records go (46.312 mW,
+setup +16.6 ps, hold +7.7 ps, 97,479 cells, 13,482 um2), as a flow pinned
+at 8 threads should give. Sign-off
+(excerpt of its log):
+
+.. code-block:: text
+
+   PASS  power        7 of 7 items passed, 753 s
+   PASS  slack        54 of 54 items passed, 817 s
+   PASS  clocks       27 of 27 items passed, 1269 s
+   PASS  mutants      2 of 2 items passed, 1307 s
+           note: survivor 17 (all): rtl/port_clock_stage.sv:32: ...
+           note: survivor 26 (all): rtl/sram_clock_gate.sv:12: ... at pin SE of u_autocorr.gen_history[0].u_history.u_write_gate.u_cell
+   PASS  routing      5 of 5 items passed, 1495 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=89037 ... cell_area_um2=13482 wire_length_um=5.2204e+05 power_mw=46.312 period_ns=0.8889 setup_slack_ns=0.016581 hold_slack_ns=0.007665 ...
+   SIGNOFF PASS marsabit_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks and the views then ran beside each other (63 min): xcheck,
+clock-report, port-skew, cell-mix, switch-sim-rtl, switch-words-rtl
+(resume), switch-words-netlist (round_trip at SS and FF, 2,818 and 2,777 s,
+every word and counter as the model's), scan-shift (16 chains, 15 lockup
+latches, SS and FF) and mutant-proof passed. switch-sim-netlist failed on
+the listed mux low phase, 439.72 ps at SS and 443.28 ps at FF against
+444 ps (439.731 and 443.302 ps with the routed SDF), 0.05 and 0.10 ps below
+release 1.2's, so ``make signoff`` exited 1 after its SIGNOFF PASS line, as
+in release 1.1. ``make views`` wrote every view and ``make views-check``
+passed lef, physical, lib, full_ss, half_ff and shift_ff. The whole run took
+3 h 18 min 26 s, and its largest process held 29.3 GiB.
+
+Survivor 26 is answered by the SRAM clock gate watch, which landed after the
+release commit (runs/function.rst, run fn-watch); at the release only the
+design's own bench counts, 93.3%.
+
+Before and after. "Before" is release 1.2 (its sign-off run
+signoff-eco-record-d3cf1c2 and own checks own-eco-d3cf1c2, as recorded in
+runs/signoff.csv) for timing, clocks, cells and area, and the new base
+(run base-afd7513, the same flow on the RTL with the report fix, before the
+gates) for power by class and unit, which release 1.2's runs did not sum.
+
+.. list-table:: Power by class, mW
+   :header-rows: 1
+
+   * - Class
+     - base-afd7513
+     - release-42b9abb
+     - Change
+   * - Macros, Liberty
+     - 33.250
+     - 6.233
+     - -27.017
+   * - Macros, fixed figures
+     - 11.600
+     - 11.600
+     - 0
+   * - Flip-flops
+     - 14.729
+     - 14.736
+     - +0.007
+   * - Clock tree (and the 14 SRAM gates)
+     - 7.128
+     - 6.956
+     - -0.172
+   * - Logic
+     - 6.698
+     - 6.786
+     - +0.088
+   * - Total (``power_mw``)
+     - 73.406
+     - 46.312
+     - -27.094 (-36.9%)
+
+Sign-off's own groups in release-42b9abb: internal 24.986, switching 8.423,
+leakage 1.303, clock 6.949, sequential 14.736, combinational 6.794 and macro
+17.833 mW (release 1.2: 73.438 mW in all).
+
+.. list-table:: Power by unit, mW (all classes)
+   :header-rows: 1
+
+   * - Unit
+     - base-afd7513
+     - release-42b9abb
+   * - ``u_autocorr``
+     - 35.804
+     - 17.727
+   * - ``u_capture``
+     - 20.989
+     - 12.048
+   * - ``u_xcorr``
+     - 5.703
+     - 5.809
+   * - ``u_detect``
+     - 5.671
+     - 5.368
+   * - ``u_ingress``
+     - 1.997
+     - 2.014
+   * - ``u_regs``, ``u_report``, ``u_clocks``, ``u_resets``, ports
+     - 0.761
+     - 0.706
+   * - Shared clock tree
+     - 2.480
+     - 2.638
+
+The units' clock columns move by up to 0.26 mW between the builds because
+leaf buffers whose flops fall into more than one unit are charged to the
+shared tree; the sum of clock tree power fell by 0.17 mW.
+
+.. list-table:: Timing, clocks, cells and area
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - release-42b9abb
+   * - Setup WNS at SS, full and half
+     - +8.635 and +39.1 ps
+     - +16.581 and +21.888 ps
+   * - Hold WNS (shift, FF)
+     - +7.212 ps
+     - +7.665 ps
+   * - ``core_clk`` insertion at SS, full and half (latest sink)
+     - 321.3 and 324.5 ps (a flop)
+     - 336.5 and 339.3 ps (a gated history file's ``rclk``)
+   * - ``core_clk`` skew at SS and FF
+     - 48.7 and 31.8 ps
+     - 45.4 and 33.6 ps
+   * - ``scan_clk`` insertion and skew in shift at SS
+     - 340.3 and 61.8 ps
+     - 341.4 and 45.4 ps
+   * - Port flops against the core mean, SS and FF
+     - 24.7 and 11.8 ps
+     - 20.1 and 6.7 ps
+   * - Clock-pin slew at TT (sign-off's clocks check)
+     - 46.75 ps
+     - 39.41 ps
+   * - Static IR drop, VDD and VSS
+     - 2.00% (VSS)
+     - 1.62% and 1.70%
+   * - Cells as sign-off counts them (``synth_cells``), routed cells
+     - 89,021; 96,720
+     - 89,037; 97,479
+   * - Cell area, utilization
+     - 13,425.1 um2; 53.3%
+     - 13,481.8 um2; 53.5%
+   * - SLVT share
+     - 1.2%
+     - 1.1%
+   * - Wire length
+     - 511,716 um
+     - 522,036 um
+
+Sign-off's cell count rose by 16 and the cell area by 57 um2. Insertion at SS grew by 15 ps, to 14 ps under the 350 ps limit,
+because the latest sink is now a gated macro pin (ICGx5 is a little slower
+than the BUFx8 it replaced); skew fell.

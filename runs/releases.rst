@@ -2,7 +2,8 @@ Releases
 ========
 
 Each release is named by its commit on the main branch, the only branch that
-is delivered. The figures of releases 1.0 and 1.1 come from one ``make
+is delivered. Release 2.0 is the commit that its clean-checkout run built;
+the records of that run came in later commits. The figures of releases 1.0 and 1.1 come from one ``make
 signoff`` of a clean checkout (empty build folder, 8 threads), named in the
 run column; those of release 1.2 from separate sign-off runs on one build,
 as the row says. The commits between a run's commit and the release commit
@@ -65,6 +66,18 @@ af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
        and the ECO configuration, the own checks and the hand-off views
        come from the ECO's database.
 
+   * - 2.0
+     - 42b9abb
+     - release-42b9abb (42b9abb)
+     - SIGNOFF PASS
+     - The next base layout: release 1.2's report fix in the design's own
+       RTL, model and bench, the functional ECO retired, and a clock gate on
+       each of the 14 SRAM clock pins (specification, Power). The workload's
+       power fell from 73.4 to 46.3 mW. Own checks as the README gives
+       them, switch-sim-netlist the one miss; the hand-off views passed
+       their smoke test (runs/power.rst, Release 2.0). Its figures were
+       recorded in runs/signoff.csv by that run and committed after it.
+
 Rebuilding an earlier release
 -----------------------------
 
@@ -96,3 +109,10 @@ From commit afd7513 on, the head carries the report fix in its own RTL,
 model and bench, and the functional ECO, its configuration and its make
 targets are gone from it. runs/functional_eco.rst stays as the ECO's
 record.
+
+Release 2.0 is rebuilt from commit 42b9abb with ``make signoff
+SIGNOFF_ARGS=--record``, as run release-42b9abb was. That commit's
+runs/signoff.csv still holds release 1.1's figures, so a ``make signoff``
+without ``--record`` there fails sign-off's record check on the power and
+the wire length, as run gate1-db266b4 did; from the commit that recorded
+release 2.0's figures on, the plain ``make signoff`` compares with them.
