@@ -540,6 +540,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 on the windows drawn
      - 97,479 cells, 13,482 um2; SIGNOFF PASS, 28 passed, record written; 46.312 mW; own checks all passed but switch-sim-netlist (the listed mux low phase, 439.72 ps at SS and 443.28 ps at FF); views passed (runs/power.rst, Release 2.0)
+   * - ci-e6c5905
+     - e6c5905
+     - .ci/run from a clean clone with an empty HOME (make ci), nothing beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 20 min 47 s: global placement path 1,062 s (synth 159, floorplan 9, power grid 64, taps 58, global placement 771 s, of which the timing- and routability-driven placement 724 s), sign-off's function checks 242 s beside it, then early sign-off 183 s beside detailed placement and the floorplan check 123 s
 
 Records
 -------

@@ -61,12 +61,13 @@ Open:
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
-- The landing checks aim at 20 minutes. Run ci-9da3824 took 24 min 33 s
-  from a clean clone, the flow through global placement 1,234 s of it (895 s
-  in the timing- and routability-driven global placement); the landing run
-  of commit 42b9abb took 16 min 22 s (982 s). Global placement bounds them,
-  and cutting it changes the placement that the whole flow closes on, so it
-  has not been tried.
+- The landing checks aim at 20 minutes. Run ci-e6c5905 (.ci/run from a
+  clean clone, empty HOME, nothing beside it) passed 6 of 6 steps in 20 min
+  47 s, the flow through global placement 1,062 s of it (724 s in the
+  timing- and routability-driven global placement); run ci-9da3824 took 24
+  min 33 s, and the landing run of commit 42b9abb 16 min 22 s. Global
+  placement bounds them, and cutting it changes the placement that the
+  whole flow closes on, so it has not been tried.
 - The cause of the rtl check's failure in run release-6fc33db is not found
   (review row C14).
 
@@ -108,7 +109,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (24 min 33 s in run ci-9da3824, 16 min 22 s in the landing run of 42b9abb) |
+| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (20 min 47 s in run ci-e6c5905) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
 | `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB, and exits 1 on the listed switch-sim-netlist miss after its SIGNOFF PASS line |
