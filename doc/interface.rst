@@ -154,8 +154,11 @@ flops at the pin, two synchronizer flops and the ``fe_tready`` flop, 7.1 ns at
 most in the testbench), and while the 16-entry FIFO is full. A beat offered
 while ``fe_tready`` is still high in that window is accepted and kept.
 ``fe_tready`` rises in the first cycle after ``fe_rst_n`` is released if the
-core is out of reset and the FIFO has room, so a beat offered in that cycle is
-accepted. The front end must keep to the frame contract of the specification
+core is out of reset, no FIFO clear is in progress and the FIFO has room, so a
+beat offered in that cycle is accepted. A clear follows every overlap of
+``fe_rst_n`` and the core reset (specification, Resets) and keeps
+``fe_tready`` low until the read side has acknowledged it and dropped its
+acknowledge, a few cycles of each clock. The front end must keep to the frame contract of the specification
 (Streams and frames). A beat with an inactive stream index is accepted and
 dropped, and a repeated stream closes the frame early.
 
@@ -164,7 +167,10 @@ Report and offset ports
 
 ``rpt_valid`` stays high with ``rpt_data`` stable until a cycle with
 ``rpt_ready`` high. The next report, if one waits in the core, appears at the
-earliest two ``clk_fast`` cycles later. ``ofs_valid`` is high for exactly one
+earliest two ``clk_fast`` cycles later. A report that finds the port empty
+and no report waiting shows at the port (``rpt_valid`` high) one ``clk_fast``
+edge after the ``core_clk`` edge on which it is complete (specification,
+Report). ``ofs_valid`` is high for exactly one
 ``clk_fast`` cycle per burst, and ``ofs_word`` changes only in that cycle. Both
 ports run on ``clk_fast`` in both rates and keep working while ``core_clk``
 is stopped by a rate switch. A core reset clears both, and a report waiting
@@ -347,7 +353,9 @@ either order gives the same result, the order is free.
        ``CTRL.ENABLE`` gates declarations only, so a burst in progress
        completes. ``CTRL.HALF`` reaches the clock mux and the front-end
        frame tracking straight from the APB side, about one ``pclk`` cycle
-       before the core's copy.
+       before the core's copy. The CORDIC's half-rate select follows the
+       mux's fast enable, so it changes on the first ``core_clk`` edge of the
+       new rate.
    * - A configuration write while the previous copy to the core is in flight
      - The access waits (``apb_pready`` low) until the copy ends, then
        completes and starts a new copy.
@@ -372,10 +380,10 @@ either order gives the same result, the order is free.
      - ``core_clk`` switches without a pulse narrower than 444 ps. Beats
        queued in the FIFO wait and are not lost. The front end must change
        its stream set with the rate; a frame left open closes early. The
-       CORDIC's half-rate select follows the core's copy of the bit, so after
-       a switch to full rate its half-rate paths run at full rate for about
-       one ``pclk`` cycle. A switch must therefore not happen while an offset
-       is being computed (integration notes, Rate switch).
+       CORDIC's half-rate select changes on the first ``core_clk`` edge of
+       the new rate, so no path that is timed only in mode ``half`` runs at
+       full rate. An offset being computed across the switch is undefined,
+       and the bursts after it are not affected.
    * - ``CTRL.HALF`` written again before the first switch has ended
      - The second write waits until the configuration copy started by the
        first has ended, several ``pclk`` cycles after the first write, while
@@ -389,7 +397,8 @@ either order gives the same result, the order is free.
        rise in the same cycle and neither waits for the other, so the order
        is free.
    * - A third report complete while two wait
-     - It is dropped, ``RPT_DROPS`` counts it and ``STATUS.RDROP`` is set.
+     - It is staged for one ``core_clk`` cycle and then kept or dropped as
+       the rows below say.
    * - A report that completes in the cycle in which the port stage moves
        the waiting report from the core to the port, one ``clk_fast`` cycle
        after the report at the port was taken
@@ -399,11 +408,15 @@ either order gives the same result, the order is free.
        port (the port register empty before that edge).
    * - A report that completes on the edge on which ``rpt_ready`` takes the
        report at the port, while another waits in the core
-     - It is dropped and counted as a third report: on that edge the report
-       at the port and the one in the core both wait, and the core's report
-       moves to the port one ``clk_fast`` cycle later. ``rpt_ready`` reaches
-       only the port stage, whose budget is for the port registers, so the
-       core does not see a take on the same edge.
+     - It is kept. It is staged for one ``core_clk`` cycle, in which the
+       port stage moves the waiting report to the port, and then enters the
+       buffer. It is offered after the moved report, and nothing is
+       counted. At half rate a take on the ``clk_fast`` edge after the
+       completion edge keeps it as well.
+   * - A report that completes while two wait and neither is taken before
+       the next ``core_clk`` edge
+     - It is dropped on that edge, one ``core_clk`` cycle after completion,
+       counted in ``RPT_DROPS`` and flagged by ``STATUS.RDROP``.
    * - ``rpt_ready`` high at the edge on which a core reset reaches the port
        stage (the third ``clk_fast`` edge, counting the one that first
        samples ``core_rst_n`` low)
@@ -440,15 +453,12 @@ either order gives the same result, the order is free.
    * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
        rises
      - Accepted if the core is out of reset and the FIFO has room.
-   * - ``fe_rst_n`` and the core reset asserted together
-     - The FIFO pointers are cleared and the queued beats are lost. A short
-       pulse of either reset inside the other (for example one ``clk_fe``
-       cycle of ``fe_rst_n`` in a long core reset, or a short ``core_rst_n``
-       pulse at half rate in a long front-end reset) can end before the read
-       side has copied the cleared write pointer. The core then reads
-       entries that hold no new beat until the pointers meet again. Both
-       resets must stay asserted together for many cycles of the slower
-       clock, as at power-up.
+   * - ``fe_rst_n`` and the core reset overlapping, in either order and for
+       any length, a pulse of one clock cycle included
+     - The FIFO is cleared by the clear handshake and the queued beats are
+       lost. The FIFO is empty with equal pointers afterwards, the core reads
+       no entry until the clear has ended, and ``fe_tready`` stays low until
+       then. The beats accepted after it are processed as usual.
    * - A repeated stream within a frame
      - The frame closes early before the repeated beat, which starts the next
        frame, and ``STATUS.PROTO`` is set.

@@ -322,9 +322,21 @@ Report
      - Burst number, the low 8 bits of ``BURSTS`` after the declaration.
 
 A report waits at the port until ``rpt_ready`` takes it. At most two reports
-wait: the one at the port and one in the core. A burst whose report is
-complete while two wait is dropped, counted in ``RPT_DROPS`` and flagged by
-``STATUS.RDROP``.
+wait: the one at the port and one in the core's buffer. A report is complete
+on the ``core_clk`` edge that writes it into the buffer. With the port empty,
+the port stage moves it to the port on the next ``clk_fast`` edge, so
+``rpt_valid`` rises one ``clk_fast`` edge after completion.
+
+A report that finds the buffer occupied and the port holding a report is
+held for one ``core_clk`` cycle in a staging register. The core cannot see
+``rpt_ready``, so it waits for the port stage instead. If a take at the port
+in that cycle (on the edge of completion, or at half rate also on the
+``clk_fast`` edge between the two ``core_clk`` edges) has freed a place, the
+staged report enters the buffer on the next ``core_clk`` edge and is offered
+after the one moved to the port. Otherwise both places are still occupied,
+and the staged report is dropped on that edge, counted in ``RPT_DROPS`` and
+flagged by ``STATUS.RDROP``. A report is therefore dropped only when two
+really wait.
 
 Timing contract
 ---------------
@@ -468,6 +480,15 @@ buffers are SLVT. The mux flops take no reset: the rate select initializes
 them within two cycles of each clock.
 
 A switch stops ``core_clk`` for up to three ``clk_slow`` cycles. The
+CORDIC's half-rate select (the bypass of every odd stage register) is a
+``core_clk`` flop fed from the fast gate's enable, not the core's copy of
+``CTRL.HALF``. The enable changes while ``core_clk`` is stopped, so the
+select changes on the first ``core_clk`` edge of the new rate: it is 1 on
+every edge from a ``clk_slow`` edge and 0 on every edge from a ``clk_fast``
+edge, one clock-to-output delay later. Paths through the bypass, timed only
+in mode ``half``, therefore never launch while ``core_clk`` runs from
+``clk_fast``. An offset being computed across a switch is still undefined,
+because the pipeline changes shape under it. The
 ``clk_fe`` and ``pclk`` roots get a scan test mux each. Case analysis on the
 gate enables sets the mode in the SDC.
 
@@ -517,13 +538,25 @@ at the port.
      - Returns the APB registers to their reset values. The new values are
        copied to the core as after any write, and ``CTRL.HALF`` returning to
        0 switches the core to full rate.
-   * - All together
-     - The FIFO pointers are cleared only while both ``fe_rst_n`` and the
-       core reset are asserted, as at power-up, because clearing one side
-       alone would move a Gray pointer by more than one step.
+   * - Both overlapping
+     - The FIFO is cleared, and the beats queued are lost. The clear is a
+       four-phase handshake that the write side starts on any ``clk_fe``
+       edge at which it sees ``fe_rst_n`` and the synchronized core reset
+       both asserted. The write side clears its pointer and raises a clear
+       request. The read side, on seeing the request, sets its pointer to
+       zero, stops reading and raises an acknowledge. The request falls once
+       the acknowledge is seen, and the acknowledge falls once the fallen
+       request is seen. The write pointer stays at zero and ``fe_tready``
+       stays low until the acknowledge has fallen at the write side, and the
+       read side reads nothing while its request or acknowledge is high. Any
+       overlap of the two resets, of any length and in either order,
+       therefore leaves the FIFO empty with equal pointers, and neither Gray
+       pointer jumps while the other side compares it.
 
-The core reset status is synchronized into ``clk_fe`` (for ``fe_tready`` and
-the pointer clear) and into ``pclk`` (to send the configuration again).
+The core reset is stretched to at least four ``core_clk`` edges, so the write
+side always sees it. The core reset status is synchronized into ``clk_fe``
+(for ``fe_tready`` and the clear) and into ``pclk`` (to send the configuration
+again).
 
 Register crossings
 ~~~~~~~~~~~~~~~~~~
