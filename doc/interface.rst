@@ -382,16 +382,21 @@ either order gives the same result, the order is free.
        its stream set with the rate; a frame left open closes early. The
        CORDIC's half-rate select changes on the first ``core_clk`` edge of
        the new rate, so no path that is timed only in mode ``half`` runs at
-       full rate. An offset being computed across the switch is undefined,
-       and the bursts after it are not affected.
+       full rate, and the CORDIC's valid bits are cleared on that edge. A
+       burst in progress at the switch (states GROW to CORRELATE) still gives
+       one report, but its result is undefined and it has no latency bound.
+       If its offset was being computed, it gives no ``ofs_valid``. The
+       bursts after it are not affected.
    * - ``CTRL.HALF`` written again before the first switch has ended
      - The second write waits until the configuration copy started by the
        first has ended, several ``pclk`` cycles after the first write, while
        the mux finishes a switch within a few ``clk_slow`` cycles. The mux
        therefore never holds two switches, and the last value written wins.
    * - A report taken (``rpt_ready``) during a rate switch
-     - It is taken exactly once. The next report is offered once
-       ``core_clk`` has restarted and the handshake completes.
+     - It is taken exactly once. A report already waiting in the core's
+       buffer moves to the port on the next ``clk_fast`` edge, since the
+       port stage runs on ``clk_fast``. A report completed or staged by the
+       core is written or tested once ``core_clk`` has restarted.
    * - A report and an offset word ready in the same ``clk_fast`` cycle
      - The two ports do not share anything. ``rpt_valid`` and ``ofs_valid``
        rise in the same cycle and neither waits for the other, so the order
@@ -408,15 +413,20 @@ either order gives the same result, the order is free.
        port (the port register empty before that edge).
    * - A report that completes on the edge on which ``rpt_ready`` takes the
        report at the port, while another waits in the core
-     - It is kept. It is staged for one ``core_clk`` cycle, in which the
-       port stage moves the waiting report to the port, and then enters the
-       buffer. It is offered after the moved report, and nothing is
-       counted. At half rate a take on the ``clk_fast`` edge after the
-       completion edge keeps it as well.
+     - It is kept. It is staged until the next ``core_clk`` edge, the port
+       stage moves the waiting report to the port meanwhile, and the staged
+       report then enters the buffer. It is offered after the moved report,
+       and nothing is counted. A take on any ``clk_fast`` edge before the
+       next ``core_clk`` edge keeps it as well (at half rate the edge after
+       completion, and every edge while ``core_clk`` is stopped).
    * - A report that completes while two wait and neither is taken before
        the next ``core_clk`` edge
      - It is dropped on that edge, one ``core_clk`` cycle after completion,
-       counted in ``RPT_DROPS`` and flagged by ``STATUS.RDROP``.
+       counted in ``RPT_DROPS`` and flagged by ``STATUS.RDROP``. A take on
+       that edge itself does not keep it. With two waiting, the ``rpt_ready``
+       sweep's boundary is therefore: a take up to the completion edge (full
+       rate) or the ``clk_fast`` edge after it (half rate) keeps the report,
+       and a take on the next ``core_clk`` edge drops it.
    * - ``rpt_ready`` high at the edge on which a core reset reaches the port
        stage (the third ``clk_fast`` edge, counting the one that first
        samples ``core_rst_n`` low)
@@ -443,16 +453,19 @@ either order gives the same result, the order is free.
        otherwise.
    * - A full FIFO when the core reset is asserted
      - ``fe_tready`` stays low. The queued beats are kept and processed after
-       the reset and the sweep.
+       the reset and the sweep, unless ``fe_rst_n`` is also asserted and a
+       clear starts (specification, Resets).
    * - A beat accepted at the ``clk_fe`` edge that first samples ``fe_rst_n``
        low
      - The beat is queued and processed, with its frame flags from the
-       frame tracking before the reset, which restarts after it. If the core
-       reset reaches the front-end side on the same edge, the FIFO pointers
-       clear and the beat is lost.
+       frame tracking before the reset, which restarts after it, unless a
+       clear starts before the beat is read (specification, Resets): a core
+       reset seen by the write side while ``fe_rst_n`` is still low clears
+       the FIFO and the beat is lost.
    * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
        rises
-     - Accepted if the core is out of reset and the FIFO has room.
+     - Accepted if the core is out of reset, no clear is in progress and the
+       FIFO has room.
    * - ``fe_rst_n`` and the core reset overlapping, in either order and for
        any length, a pulse of one clock cycle included
      - The FIFO is cleared by the clear handshake and the queued beats are

@@ -323,20 +323,26 @@ Report
 
 A report waits at the port until ``rpt_ready`` takes it. At most two reports
 wait: the one at the port and one in the core's buffer. A report is complete
-on the ``core_clk`` edge that writes it into the buffer. With the port empty,
-the port stage moves it to the port on the next ``clk_fast`` edge, so
-``rpt_valid`` rises one ``clk_fast`` edge after completion.
+on the ``core_clk`` edge on which it is assembled, one core cycle after the
+correlation ends. If the buffer is free then, the report is written into it
+on that edge, and with the port empty the port stage moves it to the port on
+the next ``clk_fast`` edge, so ``rpt_valid`` rises one ``clk_fast`` edge after
+completion.
 
 A report that finds the buffer occupied and the port holding a report is
-held for one ``core_clk`` cycle in a staging register. The core cannot see
-``rpt_ready``, so it waits for the port stage instead. If a take at the port
-in that cycle (on the edge of completion, or at half rate also on the
-``clk_fast`` edge between the two ``core_clk`` edges) has freed a place, the
-staged report enters the buffer on the next ``core_clk`` edge and is offered
-after the one moved to the port. Otherwise both places are still occupied,
-and the staged report is dropped on that edge, counted in ``RPT_DROPS`` and
-flagged by ``STATUS.RDROP``. A report is therefore dropped only when two
-really wait.
+held in a staging register until the next ``core_clk`` edge. The core cannot
+see ``rpt_ready``, so it waits for the port stage instead. Both places are
+tested again just before that edge. If a take at the port on any ``clk_fast``
+edge from the completion edge up to the edge before it has freed a place (at
+full rate the completion edge itself, at half rate that edge and the next,
+and every edge while ``core_clk`` is stopped by a rate switch), the staged
+report enters the buffer on that ``core_clk`` edge and is offered after the
+one moved to the port. Otherwise both places are still occupied, and the
+staged report is dropped on that edge, counted in ``RPT_DROPS`` and flagged
+by ``STATUS.RDROP``. A take on the dropping edge itself comes too late for
+it. A report is therefore dropped only when two wait through the whole core
+cycle after its completion. A core reset loses a staged report with the
+others.
 
 Timing contract
 ---------------
@@ -415,10 +421,15 @@ iteration per cycle at full rate, because a 34-bit add and subtract with its
 select takes 550 to 600 ps in this library at SS and two chained iterations
 (about 1,900 ps as mapped) do not fit the 690 ps of logic in a cycle. At half
 rate every second CORDIC pipeline register is bypassed, so that two iterations
-run in each 1,777.8 ps cycle. The bypass select is ``CTRL.HALF`` as held in the core, a
-quasi-static mode bit, and the four-iteration paths are timed in mode ``half``
-only. The bench asserts that the bit never changes while the CORDIC holds a
-valid value.
+run in each 1,777.8 ps cycle. The bypass select is a ``core_clk`` flop fed
+from the core clock mux's fast enable (Core clock mux below), so it is 1 on
+every edge from ``clk_slow`` and 0 on every edge from ``clk_fast``. The
+two-iteration paths through the bypass are timed in mode ``half`` only, with
+case analysis on that flop's output in both functional modes. On the edge on
+which the select changes, every CORDIC valid bit is cleared, so an offset
+being computed across a rate switch gives no ``ofs_valid`` and the burst's
+report carries the previous offset word's magnitude. A watch in the bench
+checks the select against the period of ``core_clk`` on every edge.
 
 Clocks, modes and resets
 ------------------------
@@ -542,7 +553,12 @@ at the port.
      - The FIFO is cleared, and the beats queued are lost. The clear is a
        four-phase handshake that the write side starts on any ``clk_fe``
        edge at which it sees ``fe_rst_n`` and the synchronized core reset
-       both asserted. The write side clears its pointer and raises a clear
+       both asserted. The overlap is judged there, on the write side's copy
+       of the core reset, which lags the stretched core reset by two
+       ``clk_fe`` edges. A one-cycle ``fe_rst_n`` pulse just before that copy
+       falls gives no clear (the beats are kept, as for ``fe_rst_n`` alone),
+       and one sampled up to two ``clk_fe`` edges after the stretched core
+       reset has ended still gives a clear. The write side clears its pointer and raises a clear
        request. The read side, on seeing the request, sets its pointer to
        zero, stops reading and raises an acknowledge. The request falls once
        the acknowledge is seen, and the acknowledge falls once the fallen
@@ -551,7 +567,19 @@ at the port.
        read side reads nothing while its request or acknowledge is high. Any
        overlap of the two resets, of any length and in either order,
        therefore leaves the FIFO empty with equal pointers, and neither Gray
-       pointer jumps while the other side compares it.
+       pointer jumps while the other side compares it. The read side's clear
+       logic is not held by the core reset, so it answers during a core reset
+       too. The request stays raised on every edge at which both resets are
+       still seen, so a long overlap holds the clear until one of them has
+       ended. A clear then ends within 8 ``core_clk`` and 9 ``clk_fe`` cycles
+       of the last such edge, and ``fe_tready`` rises after it.
+
+       The clear request and the cleared write pointer cross in separate
+       synchronizers, so the read side can see part of the pointer's jump
+       one edge before the request. It reads nothing then, because a clear
+       needs the core reset, and the core reads no beat until its 128-cycle
+       sweep after the reset has ended. The sweep must therefore stay longer
+       than the clear.
 
 The core reset is stretched to at least four ``core_clk`` edges, so the write
 side always sees it. The core reset status is synchronized into ``clk_fe``
