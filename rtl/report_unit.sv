@@ -1,13 +1,13 @@
 // Report assembly, report buffer and the clk_fast port stage
 //
-// A report is assembled one cycle after the correlation ends and kept in one
-// core-side buffer until the port stage takes it. A report that completes while
-// two wait, one at the port and one in the buffer, is dropped: the buffer counts
-// as free on the edge on which the port stage moves its report to the port.
-// Reports and offset words cross to the port stage by two-phase handshakes, the
-// core flipping a request bit and the port stage its acknowledge bit once it has
-// copied the value. Both sides come from one PLL, so these are single-cycle
-// paths without synchronizers.
+// A report is assembled one cycle after the correlation ends and written into
+// one core-side buffer, from which the port stage moves it to the port. The core
+// cannot see rpt_ready, so a report that finds both the buffer and the port taken
+// is staged for one core_clk cycle and then enters the buffer if the port stage
+// has freed a place by that edge, or is dropped. Reports and offset words cross
+// to the port stage by two-phase handshakes, the core flipping a request bit and
+// the port stage its acknowledge bit once it has copied the value, which are
+// single-cycle paths because both sides come from one PLL.
 module report_unit (
   input  logic        core_clk,
   input  logic        core_reset_n,
@@ -37,6 +37,8 @@ module report_unit (
   logic        report_acknowledge;
   logic        buffer_waiting;
   logic        report_blocked;
+  logic        report_staged;
+  logic        report_write;
   logic        offset_request;
   logic        offset_acknowledge;
 
@@ -52,22 +54,25 @@ module report_unit (
     fine_timing
   };
 
+  // The buffer counts as free on the edge on which the port stage moves its
+  // report to an empty port.
   assign buffer_waiting = (report_request != report_acknowledge);
-  // Blocked while one waits at the port and one in the buffer; the port stage empties the
-  // buffer on this edge if its port is empty.
   assign report_blocked = buffer_waiting && rpt_valid;
+  assign report_write = (correlation_done || report_staged) && !report_blocked;
 
   // Core side, sampled the cycle after xcorr_done so held results are settled
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       correlation_done <= 1'b0;
+      report_staged <= 1'b0;
       rdrop_pulse <= 1'b0;
       report_request <= 1'b0;
       offset_request <= 1'b0;
     end else begin
       correlation_done <= xcorr_done;
-      rdrop_pulse <= correlation_done && report_blocked;
-      if (correlation_done && !report_blocked) begin
+      report_staged <= correlation_done && report_blocked;
+      rdrop_pulse <= report_staged && report_blocked;
+      if (report_write) begin
         report_request <= !report_request;
       end
       if (offset_pulse) begin
@@ -76,9 +81,24 @@ module report_unit (
     end
   end
 
+  // A staged report has no copy of its own. Its fields are written only at a
+  // declaration, at the end of an estimate and at the peak search's hit, and
+  // the burst stays in CORRELATE from the hit up to the completion edge, so on
+  // the staged write the fields still hold the completed report.
   always_ff @(posedge core_clk) begin
-    if (correlation_done && !report_blocked) begin
+    if (report_write) begin
       report_buffer <= report;
+    end
+  end
+
+  // Staged report unchanged since completion, no completion while staged
+  logic [63:0] report_completed;
+
+  always_ff @(posedge core_clk) begin
+    report_completed <= report;
+    if (core_reset_n && report_staged) begin
+      assert (report == report_completed);
+      assert (!correlation_done);
     end
   end
 
