@@ -345,13 +345,12 @@ bench figures of the run (workload run on RTL) are:
      - at most 4,000 ns
      - 3,762.4 ns
 
-At most two reports wait, one at the port and one in the core. The SoC must
-take reports before a third completes, or that one is dropped and counted in
-``RPT_DROPS``. A report that completes in the cycle in which the port
-stage moves the waiting report to the port is kept. A report that
-completes on the very edge on which ``rpt_ready`` takes the report at the
-port, while another waits in the core, is dropped (interface document,
-colliding requests).
+At most two reports wait, one at the port and one in the core. A third
+report is held for one ``core_clk`` cycle. It is kept if the report at the
+port is taken in that cycle, a take on its completion edge included, and it
+is otherwise dropped on the next ``core_clk`` edge and counted in
+``RPT_DROPS``. Release 2.0 dropped a report that completed on the edge of
+the take (interface document, Where requests meet).
 
 Resets
 ------
