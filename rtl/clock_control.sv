@@ -8,18 +8,20 @@ module clock_control (
   input  logic scan_mode,
   input  logic half_select,
   output logic core_clk,
+  output logic fast_enable_n,
   output logic port_clk,
   output logic fe_clk,
   output logic apb_clk
 );
 
   core_clock_mux u_core_mux (
-    .clk_fast    (clk_fast),
-    .clk_slow    (clk_slow),
-    .scan_clk    (scan_clk),
-    .scan_mode   (scan_mode),
-    .half_select (half_select),
-    .core_clk    (core_clk)
+    .clk_fast      (clk_fast),
+    .clk_slow      (clk_slow),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .half_select   (half_select),
+    .core_clk      (core_clk),
+    .fast_enable_n (fast_enable_n)
   );
 
   port_clock_stage u_port_mux (

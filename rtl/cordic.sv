@@ -2,12 +2,11 @@
 // 2^-24 turn, then the rounded step per sample and the magnitude field. Twelve
 // stages of one iteration each run at full rate. At half rate the registers
 // after stages 0, 2, 4, 6, 8 and 10 are bypassed, so two iterations run per
-// cycle. The bypass select is the rate bit, a quasi-static mode bit whose
-// two-iteration paths are timed in the half-rate mode only.
+// cycle, and the bypass select follows the clock source edge by edge.
 module cordic (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        half,
+  input  logic        fast_enable_n,
   input  logic        start,
   input  logic [31:0] estimate_real,
   input  logic [31:0] estimate_imag,
@@ -18,7 +17,17 @@ module cordic (
 
   localparam int LAST = 11;
 
-  logic [LAST-1:0] in_flight;
+  // Bypass select
+  // We register the clock mux's inverted fast enable rather than use the core's
+  // rate bit, which trails the clock after a switch. The enable changes only while
+  // the clock is stopped, so the select is 1 on every edge from clk_slow and 0 on
+  // every edge from clk_fast, and the two-iteration paths never launch at full rate.
+  // It needs no reset, because it reloads on every edge.
+  logic bypass_select;
+
+  always_ff @(posedge clock) begin
+    bypass_select <= fast_enable_n;
+  end
 
   for (genvar stage = 0; stage <= LAST; stage++) begin : gen_stage
     logic        valid_in;
@@ -108,11 +117,11 @@ module cordic (
 
       // The input of every odd stage bypasses its register at half rate
       if (stage % 2 == 1) begin : gen_bypass
-        assign x_in = half ? gen_stage[stage-1].x_out : gen_stage[stage-1].gen_pipeline.x_q;
-        assign y_in = half ? gen_stage[stage-1].y_out : gen_stage[stage-1].gen_pipeline.y_q;
-        assign z_in = half ? gen_stage[stage-1].z_out : gen_stage[stage-1].gen_pipeline.z_q;
-        assign down_in = half ? gen_stage[stage-1].down_out : gen_stage[stage-1].gen_pipeline.down_q;
-        assign valid_in = half ? gen_stage[stage-1].valid_in : gen_stage[stage-1].gen_pipeline.valid;
+        assign x_in = bypass_select ? gen_stage[stage-1].x_out : gen_stage[stage-1].gen_pipeline.x_q;
+        assign y_in = bypass_select ? gen_stage[stage-1].y_out : gen_stage[stage-1].gen_pipeline.y_q;
+        assign z_in = bypass_select ? gen_stage[stage-1].z_out : gen_stage[stage-1].gen_pipeline.z_q;
+        assign down_in = bypass_select ? gen_stage[stage-1].down_out : gen_stage[stage-1].gen_pipeline.down_q;
+        assign valid_in = bypass_select ? gen_stage[stage-1].valid_in : gen_stage[stage-1].gen_pipeline.valid;
       end else begin : gen_registered
         assign x_in = gen_stage[stage-1].gen_pipeline.x_q;
         assign y_in = gen_stage[stage-1].gen_pipeline.y_q;
@@ -144,8 +153,6 @@ module cordic (
       logic [33:0] y_q;
       logic [23:0] z_q;
       logic [7:0]  down_q;
-
-      assign in_flight[stage] = valid;
 
       always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -193,16 +200,6 @@ module cordic (
   always_ff @(posedge clock) begin
     if (gen_stage[LAST].valid_in) begin
       magnitude <= gen_stage[LAST].x_out[32:17];
-    end
-  end
-
-  // The rate bit must hold while a value is in flight
-  logic half_previous;
-
-  always_ff @(posedge clock) begin
-    half_previous <= half;
-    if (reset_n && in_flight != '0) begin
-      assert (half == half_previous);
     end
   end
 

@@ -12,7 +12,8 @@ module core_clock_mux (
   input  logic scan_clk,
   input  logic scan_mode,
   input  logic half_select,
-  output logic core_clk
+  output logic core_clk,
+  output logic fast_enable_n
 );
 
   logic request_fast;
@@ -50,6 +51,10 @@ module core_clock_mux (
 
   assign gate_enable_fast = enable_fast && !scan_mode;
   assign gate_enable_slow = enable_slow && !scan_mode;
+
+  // The enable leaves inverted, so that no port shares the synchronizer flop's net
+  // and the flop keeps the name that the flow and the crossing list use.
+  assign fast_enable_n = !enable_fast;
 
   // Gates and combine
   NAND2x1_ASAP7_75t_SL u_gate_fast (

@@ -14,6 +14,7 @@ module detector
   input  logic         core_clk,
   input  logic         core_reset_n,
   input  config_t      cfg,
+  input  logic         fast_enable_n,
 
   input  logic         acc_valid,
   input  logic [5:0]   acc_stream,
@@ -193,7 +194,7 @@ module detector
   cordic u_cordic (
     .clock         (core_clk),
     .reset_n       (core_reset_n),
-    .half          (cfg.half),
+    .fast_enable_n (fast_enable_n),
     .start         (estimate_start),
     .estimate_real (estimate_real),
     .estimate_imag (estimate_imag),

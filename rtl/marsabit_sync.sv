@@ -37,6 +37,7 @@ module marsabit_sync
 
   // Clocks and resets
   logic core_clk;
+  logic fast_enable_n;
   logic port_clk;
   logic fe_clk;
   logic apb_clk;
@@ -99,17 +100,18 @@ module marsabit_sync
   logic        rdrop_pulse;
 
   clock_control u_clocks (
-    .clk_fast    (clk_fast),
-    .clk_slow    (clk_slow),
-    .scan_clk    (scan_clk),
-    .clk_fe      (clk_fe),
-    .pclk        (pclk),
-    .scan_mode   (scan_mode),
-    .half_select (half_select),
-    .core_clk    (core_clk),
-    .port_clk    (port_clk),
-    .fe_clk      (fe_clk),
-    .apb_clk     (apb_clk)
+    .clk_fast      (clk_fast),
+    .clk_slow      (clk_slow),
+    .scan_clk      (scan_clk),
+    .clk_fe        (clk_fe),
+    .pclk          (pclk),
+    .scan_mode     (scan_mode),
+    .half_select   (half_select),
+    .core_clk      (core_clk),
+    .fast_enable_n (fast_enable_n),
+    .port_clk      (port_clk),
+    .fe_clk        (fe_clk),
+    .apb_clk       (apb_clk)
   );
 
   reset_control u_resets (
@@ -168,6 +170,7 @@ module marsabit_sync
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
     .cfg               (cfg),
+    .fast_enable_n     (fast_enable_n),
     .acc_valid         (acc_valid),
     .acc_stream        (acc_stream),
     .acc_sr            (acc_sr),

@@ -16,7 +16,7 @@ module cordic_bench;
   cordic u_cordic (
     .clock         (clk),
     .reset_n       (reset_n),
-    .half          (half),
+    .fast_enable_n (half),
     .start         (start),
     .estimate_real (estimate_real),
     .estimate_imag (estimate_imag),

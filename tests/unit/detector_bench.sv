@@ -42,7 +42,7 @@ module detector_bench;
     .acc_sr(acc_sr), .acc_si(acc_si), .acc_p(acc_p), .acc_pair(acc_pair), .acc_first(acc_first), .acc_last(acc_last));
 
   detector u_detect (
-    .core_clk(clk), .core_reset_n(reset_n), .cfg(cfg),
+    .core_clk(clk), .core_reset_n(reset_n), .cfg(cfg), .fast_enable_n(cfg.half),
     .acc_valid(acc_valid), .acc_stream(acc_stream), .acc_sr(acc_sr), .acc_si(acc_si), .acc_p(acc_p),
     .acc_pair(acc_pair), .acc_first(acc_first), .acc_last(acc_last), .correlation_done(correlation_done),
     .capture_valid(capture_valid), .capture_stream(capture_stream), .capture_pair(capture_pair),
