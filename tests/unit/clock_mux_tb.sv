@@ -13,6 +13,7 @@ module clock_mux_tb;
   logic scan_mode = 1'b0;
   logic half_select = 1'b0;
   logic core_clk;
+  logic fast_enable_n;
   logic port_clk;
   logic fe_clk;
   logic apb_clk;
@@ -26,17 +27,18 @@ module clock_mux_tb;
   time longest_gap = 0;
 
   clock_control u_dut (
-    .clk_fast    (clk_fast),
-    .clk_slow    (clk_slow),
-    .scan_clk    (scan_clk),
-    .clk_fe      (clk_fe),
-    .pclk        (pclk),
-    .scan_mode   (scan_mode),
-    .half_select (half_select),
-    .core_clk    (core_clk),
-    .port_clk    (port_clk),
-    .fe_clk      (fe_clk),
-    .apb_clk     (apb_clk)
+    .clk_fast      (clk_fast),
+    .clk_slow      (clk_slow),
+    .scan_clk      (scan_clk),
+    .clk_fe        (clk_fe),
+    .pclk          (pclk),
+    .scan_mode     (scan_mode),
+    .half_select   (half_select),
+    .core_clk      (core_clk),
+    .fast_enable_n (fast_enable_n),
+    .port_clk      (port_clk),
+    .fe_clk        (fe_clk),
+    .apb_clk       (apb_clk)
   );
 
   // Sources, slow rising edges aligned with fast ones in one time step
@@ -78,6 +80,19 @@ module clock_mux_tb;
     last_edge = $time;
   end
 
+  // CORDIC half-rate select, as the core registers it. A cycle that starts with
+  // the select on must last a clk_slow period, or a bypass path runs at full rate.
+  logic bypass_select = 1'b0;
+  time bypass_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (!scan_mode && bypass_select && $time > 20000) begin
+      check($time - bypass_edge >= 4 * FAST_HALF, $sformatf("half-rate select on in a core_clk cycle of %0t ps", $time - bypass_edge));
+    end
+    bypass_select = fast_enable_n;
+    bypass_edge = $time;
+  end
+
   always @(clk_fast) begin
     #1;
     if (!scan_mode) begin
@@ -101,6 +116,7 @@ module clock_mux_tb;
       #(17778);
       // Running at the selected rate
       check(core_edges - edges_before >= (half_select ? 9 : 19), "core_clk not running after a switch");
+      check(bypass_select == half_select, "half-rate select not following the rate");
     end
     check(longest_gap <= 4 * 1776, $sformatf("core_clk stopped for %0t ps", longest_gap));
 
