@@ -19,6 +19,7 @@ create_generated_clock -name core_clk -source [get_ports clk_fast] -combinationa
 set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 
 # CORDIC
-# Case analysis: the rate bit held in the core is 0 in this mode, so no CORDIC register is
-# bypassed; the bypass paths are timed in mode half only.
-set_case_analysis 1 [get_pins {u_regs.u_rate_bit.data_out_reg/QN}]
+# Case analysis: the bypass select loads the inverted fast gate enable on every core_clk edge,
+# and that enable is on whenever core_clk runs from clk_fast. The select is therefore 0 in this
+# mode and no register is bypassed. The bypass paths are timed in mode half only.
+set_case_analysis 1 [get_pins {u_detect.u_cordic.bypass_select_reg/QN}]

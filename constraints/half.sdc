@@ -19,6 +19,8 @@ create_generated_clock -name core_clk -source [get_ports clk_slow] -combinationa
 set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 
 # CORDIC
-# Case analysis: the rate bit held in the core is 1 in this mode and changes only across a
-# rate switch, so paths through the CORDIC bypass select are not timed as single-cycle paths.
-set_case_analysis 0 [get_pins {u_regs.u_rate_bit.data_out_reg/QN}]
+# Case analysis: the bypass select loads the inverted fast gate enable on every core_clk edge,
+# and that enable is off whenever core_clk runs from clk_slow. The select is therefore 1 in
+# this mode. It changes only on the first edge of a new rate, when an offset in flight is
+# undefined anyway, so the paths from it are not timed.
+set_case_analysis 0 [get_pins {u_detect.u_cordic.bypass_select_reg/QN}]

@@ -361,7 +361,7 @@ set constant_tree_leaf BUFx4_ASAP7_75t_L
 set constant_tree_branch BUFx8_ASAP7_75t_L
 set constant_tree_leaf_sinks 24
 set constant_tree_branch_sinks 8
-set constant_pins {scan_en scan_mode u_regs.u_rate_bit.data_out_reg/QN}
+set constant_pins {scan_en scan_mode u_detect.u_cordic.bypass_select_reg/QN}
 
 proc location_groups {items size} {
   if {[llength $items] <= $size} {
@@ -431,7 +431,7 @@ proc buffer_by_location {net prefix} {
 }
 
 # Every net that a mode's case analysis holds constant and that fans out widely: the scan
-# enable, scan mode and the core's rate bit
+# enable, scan mode and the CORDIC's bypass select
 proc buffer_constant_nets {} {
   global constant_pins
   set block [ord::get_db_block]
