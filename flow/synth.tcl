@@ -54,7 +54,7 @@ foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
 # The rate bit's wrapper keeps its boundary too, so that its flop is named after the
-# wrapper's instance, which the constraints use
+# wrapper's instance, which the sign-off crossing list uses
 setattr -mod -set keep_hierarchy 1 config_bit*
 
 # Booth multipliers and parallel-prefix carries; state registers keep their names

@@ -1,4 +1,4 @@
-// Configuration bit with a fixed instance name for the constraints
+// Configuration bit with a fixed instance name
 module config_bit #(
   parameter bit RESET = 1'b0
 ) (

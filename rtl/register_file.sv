@@ -324,8 +324,7 @@ module register_file
     end
   end
 
-  // The rate bit has a flop of its own, because the CORDIC constraints set case
-  // analysis on its output pin by name.
+  // The rate bit keeps a flop of its own, which the sign-off crossing list names
   config_bit #(
     .RESET (CONFIG_RESET.half)
   ) u_rate_bit (
