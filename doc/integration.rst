@@ -434,11 +434,12 @@ as follows:
    tracking have switched.
 5. Restart the front end with frames of the new stream set.
 
-Step 2 also protects the CORDIC. Its half-rate select is the core's copy of
-``CTRL.HALF``, while the clock follows the APB side at once. After a switch to
-full rate the core keeps the half-rate select for about one ``pclk`` cycle,
-and paths that are only timed in mode ``half`` would run at full rate if an
-offset were being computed then.
+Step 2 protects only the burst in progress. The CORDIC's half-rate select
+follows the clock and changes on the first ``core_clk`` edge of the new rate,
+so no path timed only in mode ``half`` runs at full rate. An offset being
+computed across a switch is undefined. Its ``ofs_valid`` pulse can come twice
+after a switch to full rate or be lost after a switch to half rate, and the
+offsets of later bursts are not affected.
 
 If the sequence is not kept, the outcomes are defined but costly. A switch in
 mid-frame closes that frame early and sets ``STATUS.PROTO``. Beats of

@@ -415,10 +415,9 @@ iteration per cycle at full rate, because a 34-bit add and subtract with its
 select takes 550 to 600 ps in this library at SS and two chained iterations
 (about 1,900 ps as mapped) do not fit the 690 ps of logic in a cycle. At half
 rate every second CORDIC pipeline register is bypassed, so that two iterations
-run in each 1,777.8 ps cycle. The bypass select is ``CTRL.HALF`` as held in the core, a
-quasi-static mode bit, and the four-iteration paths are timed in mode ``half``
-only. The bench asserts that the bit never changes while the CORDIC holds a
-valid value.
+run in each 1,777.8 ps cycle. The bypass select follows the clock source, as
+described under Core clock mux, and the paths through the bypass are timed in
+mode ``half`` only.
 
 Clocks, modes and resets
 ------------------------

@@ -130,9 +130,9 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
   `core_rst_n`, or the reverse at half rate) can leave the ingress FIFO's
   pointers apart in a unit simulation. The bench tests each reset alone, and
   the integration notes give the rule.
-- After a switch to full rate the CORDIC's bypass select lags the mux by
-  about one `pclk` cycle, so a switch is allowed only while no offset is
-  being computed (integration notes, Rate switch).
+- An offset being computed across a rate switch is undefined, and its
+  `ofs_valid` pulse can come twice or not at all (integration notes, Rate
+  switch).
 - The netlist switch simulation takes the worst arc at SS and the best at
   FF, with the routed SDF on the clock path only. The netlist words check
   runs the short round_trip case only, without setup or hold checks.
