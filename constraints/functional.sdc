@@ -81,9 +81,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
 set_load 10 [get_ports {scan_out[*]}]
 
 # The fast gate enable reaches the CORDIC's bypass select from a clk_fast falling edge to a
-# core_clk rising edge. No exception is set: the clocks are related, and after a switch to full
-# rate the first core_clk edge comes half a clk_fast cycle after the enable rises, which is
-# just the path that the timer checks.
+# core_clk rising edge, between related clocks. It takes no exception, because after a switch
+# to full rate the first core_clk edge comes half a clk_fast cycle after the enable rises, and
+# that is the very path the timer checks.
 
 # Crossings between asynchronous clocks, each bounded to the shorter period of the pair
 # Ingress FIFO words and Gray write pointer into the core, read behind a two-flop synchronizer.
