@@ -382,10 +382,11 @@ either order gives the same result, the order is free.
        its stream set with the rate; a frame left open closes early. The
        CORDIC's half-rate select changes on the first ``core_clk`` edge of
        the new rate, so no path that is timed only in mode ``half`` runs at
-       full rate, and the CORDIC's valid bits are cleared on that edge. A
+       full rate, and the CORDIC's valid bits are cleared on that edge and the next. A
        burst in progress at the switch (states GROW to CORRELATE) still gives
        one report, but its result is undefined and it has no latency bound.
-       If its offset was being computed, it gives no ``ofs_valid``. The
+       If its offset is still in the CORDIC on the first edge of the new
+       rate, it gives no ``ofs_valid``. The
        bursts after it are not affected.
    * - ``CTRL.HALF`` written again before the first switch has ended
      - The second write waits until the configuration copy started by the

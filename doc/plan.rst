@@ -426,10 +426,14 @@ from the core clock mux's fast enable (Core clock mux below), so it is 1 on
 every edge from ``clk_slow`` and 0 on every edge from ``clk_fast``. The
 two-iteration paths through the bypass are timed in mode ``half`` only, with
 case analysis on that flop's output in both functional modes. On the edge on
-which the select changes, every CORDIC valid bit is cleared, so an offset
-being computed across a rate switch gives no ``ofs_valid`` and the burst's
-report carries the previous offset word's magnitude. A watch in the bench
-checks the select against the period of ``core_clk`` on every edge.
+which the select changes and on the next, every CORDIC valid bit is cleared,
+because the paths from the select itself are not timed in either mode. An
+offset still in the pipeline on the first edge of the new rate therefore gives
+no ``ofs_valid``, and the burst's report carries the previous estimate's
+magnitude. An offset that leaves the last stage on that edge was computed
+entirely at the old rate and is delivered. A watch in
+the bench checks the select against the period of ``core_clk`` on every
+edge.
 
 Clocks, modes and resets
 ------------------------
