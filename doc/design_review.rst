@@ -557,3 +557,124 @@ for the macro gates was recomputed and held. The faults it showed:
        gate1-db266b4) and in release 2.0 (run release-42b9abb): slack 54 of
        54 with shift at SS and FF, and scan-shift through all 16 chains at SS and FF; open for
        register group gates
+
+Release 2.1 changes
+-------------------
+
+The report staging rule, the ingress FIFO clear, the CORDIC select and the
+``clk_fast`` port stage change the architecture, so the specification and
+the integration notes as changed (commit 2dced34) were reviewed in the same
+way before the RTL changed: one reviewer with no part in the changes worked
+cases through the documents cycle by cycle, with the documents' figures and
+nothing run. Reports completing around a take with none, one and two
+waiting at both rates, the core reset's stretch against the write side, a
+second core reset during a clear, APB accesses and ``rpt_ready`` in the first
+cycle after each reset, a switch with the CORDIC empty in both directions,
+and scan shift through the mux were worked without a fault. The faults it
+showed, each answered in the specification before the RTL was merged
+(commit 7675399):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - high
+     - A port stage with equal rise and fall delays removes only the port
+       buffer's part of the distortion (2.66 ps at SS). The mux's own share
+       (2.06 ps at SS, 0.99 ps at FF) still leaves 442.39 and 443.46 ps.
+     - The port stage and the mux are designed as one path, the stage's
+       difference set to cancel the mux's share at each corner, its cells
+       kept from repair (runs/mux_duty.rst, Fourth design).
+     - tests/switch/mux_duty.sh at SS and FF, then switch-sim-netlist on the
+       routed netlist
+     - open
+   * - R2
+     - medium
+     - A switch with an offset in the CORDIC doubles its valid token (half
+       to full rate, two ``ofs_valid`` pulses) or loses it (full to half),
+       against one pulse per burst.
+     - The CORDIC clears every valid bit on the edge on which its select
+       changes and on the next, so such a burst gives no ``ofs_valid``; the
+       interface and integration notes say so.
+     - bench run ``rate_switch`` with switches in every burst state and
+       mid-offset
+     - open
+   * - R3
+     - medium
+     - The specification's Timing contract still named the core's copy of
+       ``CTRL.HALF`` as the select, with a bench assertion that a switch
+       mid-offset would break, and the constraints still held the old flop.
+     - Paragraph rewritten; case analysis moved to the select flop
+       (``u_detect.u_cordic.bypass_select_reg``) in both functional modes.
+     - sign-off's sdc and slack checks in full and half; the select watch
+       of the extra bench
+     - open
+   * - R4
+     - medium
+     - The clear is judged on the write side's copy of the core reset,
+       which lags the pins, so pins that overlap can give no clear and pins
+       that do not can give one.
+     - The specification defines the overlap on that copy and gives both
+       edges of the window.
+     - bench run ``fe_reset`` with the overlap sweep
+     - open
+   * - R5
+     - medium
+     - Three FIFO rows of Where requests meet (a beat in the first cycle
+       after ``fe_rst_n``, a beat on the first low edge, a full FIFO in a
+       core reset) contradicted the clear.
+     - The rows name the clear as an exception.
+     - bench runs ``fe_reset`` and ``core_reset``
+     - open
+   * - R6
+     - low
+     - The clear had no bound, and whether the read side answers during a
+       core reset was unsaid.
+     - The read side's clear logic runs under the core reset; a clear ends
+       within 8 ``core_clk`` and 9 ``clk_fe`` cycles of the last edge that
+       sees both resets.
+     - unit test of the FIFO (tests/unit) and bench run ``fe_reset``
+     - open
+   * - R7
+     - low
+     - The read side can see part of the pointer's jump before the request;
+       only the core's sweep after reset keeps it from reading then, and the
+       specification did not say so.
+     - Stated in the specification (Resets), with the rule that the sweep
+       stays longer than the clear.
+     - unit test of the FIFO
+     - open
+   * - R8
+     - low
+     - The staging rule counted only two take edges and missed takes while
+       ``core_clk`` is stopped; completion was defined two ways; the row on
+       a take during a switch was wrong for a waiting report.
+     - Rule restated as a test of both places just before the next
+       ``core_clk`` edge, completion defined once, the sweep boundary given
+       and the switch row corrected.
+     - bench run ``protocol`` (report sweep and race trials), unit test of
+       the report unit
+     - open
+   * - R9
+     - medium
+     - The integration notes still described the old drop rule, the old
+       clear and the old select.
+     - Reports, Resets and Rate switch sections rewritten with the release.
+     - reading of the integration notes against the interface rows
+     - open
+   * - R10
+     - low
+     - A switch during CORRELATE runs the rest of the correlation at the
+       new rate, 7.34 us at half rate, and nothing exempted that burst from
+       the 4 us bound.
+     - The ``CTRL.HALF`` row gives such a burst one report with an
+       undefined result and no latency bound.
+     - bench run ``rate_switch``
+     - open
