@@ -2,11 +2,11 @@
 //
 // Sixteen entries of data, stream, first, last and drop are held in flops and
 // passed with 5-bit Gray pointers through two-flop synchronizers. The writer
-// keeps the set of streams seen in the open frame and marks each active beat
-// with first and last, so a core reset cannot misalign the frames. The write
-// pointer is cleared only while the front-end reset and the synchronized core
-// reset are both asserted, and the read pointer then takes the synchronized
-// write pointer, so neither Gray pointer ever jumps while the other side runs.
+// marks each active beat with first and last, so a core reset cannot misalign
+// the frames. When the writer sees fe_rst_n and the synchronized core reset
+// together, it zeroes its pointer and raises a clear request, and the reader
+// zeroes its pointer and acknowledges. Neither side moves its pointer until the
+// acknowledge has fallen again at the writer.
 module ingress_fifo (
   input  logic        fe_clk,
   input  logic        fe_rst_n,
@@ -35,6 +35,10 @@ module ingress_fifo (
   // Write side, clk_fe
   logic        half_fe;
   logic        core_running_fe;
+  logic        clear_start;
+  logic        clear_request;
+  logic        clear_acknowledge_fe;
+  logic        clear_busy;
   logic [4:0]  read_gray_fe;
   logic [4:0]  write_binary;
   logic [4:0]  write_gray;
@@ -51,9 +55,9 @@ module ingress_fifo (
   logic        mark_last;
 
   // Read side, core_clk
-  logic        fe_running_core;
+  logic        clear_request_core;
+  logic        clear_acknowledge;
   logic [4:0]  write_gray_core;
-  logic [4:0]  write_binary_core;
   logic [4:0]  read_binary;
   logic [4:0]  read_gray;
   logic [4:0]  read_binary_next;
@@ -70,6 +74,12 @@ module ingress_fifo (
     .clock    (fe_clk),
     .data_in  (core_reset_n),
     .data_out (core_running_fe)
+  );
+
+  sync_cell u_sync_clear_acknowledge (
+    .clock    (fe_clk),
+    .data_in  (clear_acknowledge),
+    .data_out (clear_acknowledge_fe)
   );
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_read_pointer_sync
@@ -110,13 +120,25 @@ module ingress_fifo (
     end
   end
 
+  // Clear request
+  assign clear_start = !fe_rst_n && !core_running_fe;
+  assign clear_busy = clear_request || clear_acknowledge_fe;
+
+  always_ff @(posedge fe_clk) begin
+    if (clear_start) begin
+      clear_request <= 1'b1;
+    end else if (clear_acknowledge_fe) begin
+      clear_request <= 1'b0;
+    end
+  end
+
   // Write pointer and ready
   assign write_binary_next = write_binary + {4'd0, push};
   assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
   assign full_next = (write_gray_next == {~read_gray_fe[4:3], read_gray_fe[2:0]});
 
   always_ff @(posedge fe_clk) begin
-    if (!fe_rst_n && !core_running_fe) begin
+    if (clear_start || clear_busy) begin
       write_binary <= '0;
       write_gray <= '0;
     end else begin
@@ -126,14 +148,14 @@ module ingress_fifo (
   end
 
   always_ff @(posedge fe_clk) begin
-    fe_tready <= fe_rst_n && core_running_fe && !full_next;
+    fe_tready <= fe_rst_n && core_running_fe && !clear_busy && !full_next;
   end
 
   // Synchronizers into core_clk
-  sync_cell u_sync_fe_reset (
+  sync_cell u_sync_clear_request (
     .clock    (core_clk),
-    .data_in  (fe_rst_n),
-    .data_out (fe_running_core)
+    .data_in  (clear_request),
+    .data_out (clear_request_core)
   );
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_write_pointer_sync
@@ -144,20 +166,24 @@ module ingress_fifo (
     );
   end
 
-  // Read pointer
-  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_write_pointer_binary
-    assign write_binary_core[bit_index] = ^write_gray_core[4:bit_index];
+  // Clear acknowledge
+  always_ff @(posedge core_clk) begin
+    clear_acknowledge <= clear_request_core;
   end
 
-  assign beat_valid = core_reset_n && (read_gray != write_gray_core);
+  // Read pointer. After a short core reset inside a front-end reset, beat_valid can
+  // follow the cleared write pointer for a few cycles until the request arrives. We
+  // leave it so, because the core pops nothing during its 128-cycle memory sweep.
+  assign beat_valid = core_reset_n
+                      && !clear_request_core
+                      && !clear_acknowledge
+                      && (read_gray != write_gray_core);
   assign read_binary_next = read_binary + 5'd1;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      if (!fe_running_core) begin
-        read_binary <= write_binary_core;
-        read_gray <= write_gray_core;
-      end
+    if (clear_request_core) begin
+      read_binary <= '0;
+      read_gray <= '0;
     end else if (beat_valid && beat_pop) begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
