@@ -20,6 +20,11 @@ declare -A sources=(
   [register_file_tb]="$rtl/register_file.sv"
 )
 
+# The FIFO bench takes synchronizers whose first stage may resolve an edge late
+declare -A synchronizers=(
+  [ingress_fifo_tb]="$repository/tests/unit/sync_cell_skew.sv"
+)
+
 passed=0
 failed=0
 for bench in clock_mux_tb reset_stretch_tb ingress_fifo_tb report_unit_tb register_file_tb; do
@@ -27,7 +32,7 @@ for bench in clock_mux_tb reset_stretch_tb ingress_fifo_tb report_unit_tb regist
   # Random initial state, as in gate-level simulation
   if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
        --x-initial unique --top-module "$bench" -Mdir "$work/$bench" -o "$bench" \
-       "$rtl/marsabit_pkg.sv" "$rtl/sync_cell.sv" ${sources[$bench]} \
+       "$rtl/marsabit_pkg.sv" "${synchronizers[$bench]:-$rtl/sync_cell.sv}" ${sources[$bench]} \
        "$repository/tests/unit/$bench.sv" > "$log" 2>&1 \
      && "$work/$bench/$bench" +verilator+rand+reset+2 +verilator+seed+5 >> "$log" 2>&1 \
      && grep -q "^[0-9]* passed, 0 failed$" "$log"; then
