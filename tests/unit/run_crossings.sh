@@ -17,7 +17,7 @@ declare -A sources=(
   [reset_stretch_tb]="$clocks $rtl/reset_control.sv"
   [ingress_fifo_tb]="$rtl/ingress_fifo.sv"
   [report_unit_tb]="$clocks $rtl/report_unit.sv"
-  [register_file_tb]="$rtl/register_file.sv"
+  [register_file_tb]="$rtl/config_bit.sv $rtl/register_file.sv"
 )
 
 # The FIFO bench takes synchronizers whose first stage may resolve an edge late
