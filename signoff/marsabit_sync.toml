@@ -136,8 +136,8 @@ reason = "registers sit at word addresses, so the byte-address bits 1:0 are igno
 # Clock-domain crossings (specification, Register crossings)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.g_read_pointer_sync[*].u_sync.data_in_reg", "u_ingress.g_write_pointer_sync[*].u_sync.data_in_reg", "u_regs.cfg_loaded_reg", "u_regs.copy_acknowledge_reg", "u_regs.copy_request_reg", "u_regs.core_running_reg", "u_regs.status_acknowledge_reg", "u_regs.status_request_reg", "u_resets.core_reset_n_reg"]
-reason = "Gray pointers of the ingress FIFO; request and acknowledge bits of the configuration copy and the status read; the core-running and core-reset status bits: each bit enters a two-flop synchronizer of the other domain"
+from = ["u_ingress.clear_acknowledge_reg", "u_ingress.clear_request_reg", "u_ingress.g_read_pointer_sync[*].u_sync.data_in_reg", "u_ingress.g_write_pointer_sync[*].u_sync.data_in_reg", "u_regs.cfg_loaded_reg", "u_regs.copy_acknowledge_reg", "u_regs.copy_request_reg", "u_regs.core_running_reg", "u_regs.status_acknowledge_reg", "u_regs.status_request_reg", "u_resets.core_reset_n_reg"]
+reason = "Gray pointers and the clear request and acknowledge of the ingress FIFO; request and acknowledge bits of the configuration copy and the status read; the core-running and core-reset status bits: each bit enters a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -145,12 +145,6 @@ from = ["u_regs.half_select_reg"]
 to = ["u_clocks.u_core_mux.u_sync_fast.stage[*]_reg", "u_clocks.u_core_mux.u_sync_slow.stage[*]_reg", "u_ingress.u_sync_half.stage[*]_reg"]
 gated_by = ["u_clocks.u_core_mux.enable_fast_reg", "u_clocks.u_core_mux.enable_slow_reg"]
 reason = "the rate select enters the falling-edge synchronizers of the clock mux, each gated by the other side's enable so that one gate closes before the other opens, and the ingress frame tracking's two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["fe_rst_n"]
-to = ["u_ingress.u_sync_fe_reset.stage[*]_reg"]
-reason = "the front-end reset reaches the core only through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
