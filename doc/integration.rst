@@ -402,13 +402,15 @@ power-up (it holds all three for 100 ns):
 Software then polls ``STATUS`` until ``READY`` is 1 before it relies on the
 core, and the front end can send as soon as ``fe_tready`` is high.
 
-The FIFO pointers are cleared only while ``fe_rst_n`` and the core reset are
-both asserted, which is what happens at power-up, and the beats queued then
-are lost. Either reset alone can be pulsed at any time. When both are
-asserted, both must stay asserted for many cycles of the slower clock, as at
-power-up, because a short pulse of one of them inside the other can leave the
-read and write pointers apart (the interface document, Where requests meet,
-gives the outcome). The specification gives no minimum overlap.
+Either reset alone can be pulsed at any time, and the beats already queued
+are kept. When the two overlap, as at power-up, the ingress FIFO is cleared by
+a handshake between its two sides and the queued beats are lost. The overlap
+may be of any length and in either order, and ``fe_tready`` stays low until
+the clear has ended, a few cycles of each clock later. The front-end side sees
+the core reset through a synchronizer, about three ``clk_fe`` cycles late, so
+an overlap that ends sooner can leave the queue as it was. The core then
+processes it as after either reset alone, and the pointers stay together in
+both cases.
 
 Rate switch
 -----------
