@@ -470,7 +470,9 @@ either order gives the same result, the order is free.
    * - ``fe_rst_n`` and the core reset overlapping, in either order and for
        any length, a pulse of one clock cycle included
      - The FIFO is cleared by the clear handshake and the queued beats are
-       lost. The FIFO is empty with equal pointers afterwards, the core reads
+       lost, if the overlap is seen by the write side, which judges it on its
+       copy of the core reset two ``clk_fe`` edges late (specification,
+       Resets). Otherwise the beats are kept as for ``fe_rst_n`` alone. The FIFO is empty with equal pointers afterwards, the core reads
        no entry until the clear has ended, and ``fe_tready`` stays low until
        then. The beats accepted after it are processed as usual.
    * - A repeated stream within a frame
