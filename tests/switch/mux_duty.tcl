@@ -6,50 +6,124 @@ set design $::env(MUX_DESIGN)
 set folder $::env(MUX_OUTPUT)
 set half_period 444.45
 
-# Fast path of each design after the port buffer: instance, cell, clock pin. Every other
-# input of a stage is held at 1, as the enable, the idle inputs and the tied inputs are in mode full.
+# Each design: the port stage, then the fast path through the mux (instance, cell, clock pin).
+# A port buffer is shared with the synchronizers and the port clock stage's gate. An
+# inverter pair is built once for each mux, and the core mux's first inverter also drives
+# a second one for its synchronizers. Every other input of a stage is held at 1, as the
+# enable, the idle inputs and the tied inputs are in mode full.
 set designs {
   nand2_nand3 {
-    {u_gate_fast NAND2x1_ASAP7_75t_SL A}
-    {u_combine NAND3x1_ASAP7_75t_SL A}
+    port {buffer BUFx4_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_SL A}
+      {u_combine NAND3x1_ASAP7_75t_SL A}
+    }
   }
   nand2_nand2 {
-    {u_gate_fast NAND2x1_ASAP7_75t_SL A}
-    {u_combine NAND2x1_ASAP7_75t_SL A}
+    port {buffer BUFx4_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_SL A}
+      {u_combine NAND2x1_ASAP7_75t_SL A}
+    }
   }
   nand2_nand3_pair {
-    {u_gate_fast NAND2x1_ASAP7_75t_SL A}
-    {u_merge NAND3x1_ASAP7_75t_SL A}
-    {u_merge_match NAND3x1_ASAP7_75t_SL A}
-    {u_combine NAND2x1_ASAP7_75t_SL A}
+    port {buffer BUFx4_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_SL A}
+      {u_merge NAND3x1_ASAP7_75t_SL A}
+      {u_merge_match NAND3x1_ASAP7_75t_SL A}
+      {u_combine NAND2x1_ASAP7_75t_SL A}
+    }
   }
   nand2_four {
-    {u_gate_fast NAND2x1_ASAP7_75t_SL A}
-    {u_merge NAND2x1_ASAP7_75t_SL A}
-    {u_merge_match NAND2x1_ASAP7_75t_SL A}
-    {u_combine NAND2x1_ASAP7_75t_SL A}
+    port {buffer BUFx4_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_SL A}
+      {u_merge NAND2x1_ASAP7_75t_SL A}
+      {u_merge_match NAND2x1_ASAP7_75t_SL A}
+      {u_combine NAND2x1_ASAP7_75t_SL A}
+    }
+  }
+  inverters_nand2_nand3 {
+    port {inverters INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_SL A}
+      {u_combine NAND3x1_ASAP7_75t_SL A}
+    }
+  }
+  inverters_x4_nand2_nand3 {
+    port {inverters INVx4_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_SL A}
+      {u_combine NAND3x1_ASAP7_75t_SL A}
+    }
+  }
+  inverters_nand2x1p5_nand3x2 {
+    port {inverters INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1p5_ASAP7_75t_SL A}
+      {u_combine NAND3x2_ASAP7_75t_SL A}
+    }
+  }
+  inverters_lvt_gate {
+    port {inverters INVx4_ASAP7_75t_L INVx1_ASAP7_75t_L}
+    stages {
+      {u_gate_fast NAND2x1_ASAP7_75t_L A}
+      {u_combine NAND3x1_ASAP7_75t_SL A}
+    }
+  }
+  inverters_lvt_mux {
+    port {inverters INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1p5_ASAP7_75t_L A}
+      {u_combine NAND3x2_ASAP7_75t_L A}
+    }
   }
 }
 if {![dict exists $designs $design]} {
   error "unknown mux design $design"
 }
-set stages [dict get $designs $design]
+set port [dict get $designs $design port]
+set stages [dict get $designs $design stages]
 
-# Wire capacitance in fF, from the routed database of run routed-b715fab
+# Wire capacitance in fF, from the routed database of run routed-b715fab. The inverter
+# pairs have no routed database yet: the port wire takes the buffered net's span from the
+# pin to the mux, and the first inverter's net two stage wires, as its loads stand beside it.
 set port_wire 0.185
 set buffered_wire 1.021
 set stage_wire 0.108
 set output_wire 0.152
 set root_wire 17.9
+set first_wire [expr {2 * $stage_wire}]
+set sync_wire 0.5
 
-# Netlist: port buffer with its other loads, the mux stages, the root buffer and its first load
+# Netlist: port stage with its other loads, the mux stages, the root buffer and its first load
 set lines {}
 lappend lines "module mux_duty (input clk_fast, input high);"
-lappend lines "  BUFx4_ASAP7_75t_SL clk_fast_port_buffer (.A(clk_fast), .Y(clk_fast_buffered));"
-lappend lines "  DFFLQNx2_ASAP7_75t_SL enable_fast_reg (.CLK(clk_fast_buffered), .D(high), .QN());"
-lappend lines "  DFFLQNx2_ASAP7_75t_L sync_fast_reg (.CLK(clk_fast_buffered), .D(high), .QN());"
-lappend lines "  NAND2x1_ASAP7_75t_SL port_gate_fast (.A(clk_fast_buffered), .B(high), .Y());"
-set net clk_fast_buffered
+set gate_cell [lindex $stages 0 1]
+if {[lindex $port 0] eq "buffer"} {
+  lappend lines "  [lindex $port 1] clk_fast_port_buffer (.A(clk_fast), .Y(clk_fast_buffered));"
+  lappend lines "  DFFLQNx2_ASAP7_75t_SL enable_fast_reg (.CLK(clk_fast_buffered), .D(high), .QN());"
+  lappend lines "  DFFLQNx2_ASAP7_75t_L sync_fast_reg (.CLK(clk_fast_buffered), .D(high), .QN());"
+  lappend lines "  $gate_cell port_gate_fast (.A(clk_fast_buffered), .B(high), .Y());"
+  set net clk_fast_buffered
+  set input_pin clk_fast_port_buffer/Y
+  set loads [list clk_fast $port_wire clk_fast_buffered $buffered_wire]
+} else {
+  lassign $port kind first second
+  lappend lines "  $first u_fast_input (.A(clk_fast), .Y(clk_fast_n));"
+  lappend lines "  $second u_fast_gate_drive (.A(clk_fast_n), .Y(gate_clock_fast));"
+  lappend lines "  $second u_fast_sync_drive (.A(clk_fast_n), .Y(sync_clock_fast));"
+  lappend lines "  DFFLQNx2_ASAP7_75t_SL enable_fast_reg (.CLK(sync_clock_fast), .D(high), .QN());"
+  lappend lines "  DFFLQNx2_ASAP7_75t_L sync_fast_reg (.CLK(sync_clock_fast), .D(high), .QN());"
+  lappend lines "  $first port_fast_input (.A(clk_fast), .Y(port_clock_fast_n));"
+  lappend lines "  $second port_fast_gate_drive (.A(port_clock_fast_n), .Y(port_gate_clock_fast));"
+  lappend lines "  $gate_cell port_gate_fast (.A(port_gate_clock_fast), .B(high), .Y());"
+  set net gate_clock_fast
+  set input_pin u_fast_gate_drive/Y
+  set loads [list clk_fast $buffered_wire clk_fast_n $first_wire port_clock_fast_n $first_wire \
+    gate_clock_fast $stage_wire port_gate_clock_fast $stage_wire sync_clock_fast $sync_wire]
+}
 set index 0
 foreach stage $stages {
   lassign $stage instance cell pin
@@ -81,8 +155,9 @@ create_clock -name virtual -period 888.9
 set_input_delay 0 -clock virtual [get_ports clk_fast]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_fast]
 set_case_analysis 1 [get_ports high]
-set_load $port_wire [get_nets clk_fast]
-set_load $buffered_wire [get_nets clk_fast_buffered]
+foreach {name load} $loads {
+  set_load $load [get_nets $name]
+}
 for {set i 1} {$i < [llength $stages]} {incr i} {
   set_load $stage_wire [get_nets stage_$i]
 }
@@ -92,10 +167,10 @@ report_checks -unconstrained -rise_through [get_pins clock_root_core/Y] -fields 
 report_checks -unconstrained -fall_through [get_pins clock_root_core/Y] -fields {slew cap} -digits 3
 
 # Phases at the mux input, the mux output and the tree root; the mux's own share is the second less the first
-puts [format "%-8s %-18s %-10s %9s %9s %9s %9s" corner design point rise fall high low]
-foreach {point pin} {input clk_fast_port_buffer/Y output clock_root_core/A root clock_root_core/Y} {
+puts [format "%-8s %-28s %-10s %9s %9s %9s %9s" corner design point rise fall high low]
+foreach {point pin} [list input $input_pin output clock_root_core/A root clock_root_core/Y] {
   set rise [get_property [get_pins $pin] arrival_max_rise]
   set fall [get_property [get_pins $pin] arrival_max_fall]
-  puts [format "%-8s %-18s %-10s %9.3f %9.3f %9.3f %9.3f" $corner $design $point $rise $fall \
+  puts [format "%-8s %-28s %-10s %9.3f %9.3f %9.3f %9.3f" $corner $design $point $rise $fall \
     [expr {$half_period + $fall - $rise}] [expr {$half_period - $fall + $rise}]]
 }
