@@ -475,7 +475,12 @@ next starts, and the scan clock needs no second mux level. Each gate is a
 NAND2 and the combine a NAND3, two inverting stages with equal loads, because
 the rise and fall delays of non-inverting ASAP7 cells differ by up to 5 ps at
 SS and the half period of ``clk_fast`` (444.4 ps) leaves only 0.4 ps for
-duty-cycle distortion against the 444 ps minimum pulse. The mux and clock
+duty-cycle distortion against the 444 ps minimum pulse. For the same reason
+``clk_fast`` reaches each mux through a pair of inverters (INVx2, then INVx1)
+in place of a port buffer, and the fast synchronizer of the core mux hangs on
+an inverter of its own behind the first, so that the gate has one known load.
+The inverters, the gates (NAND2x1p5) and the combine (NAND3x2) are sized
+together for equal rise and fall delays at SS and FF. The mux and clock
 buffers are SLVT. The mux flops take no reset: the rate select initializes
 them within two cycles of each clock.
 

@@ -12,6 +12,8 @@ set clock_cluster_diameter 40
 set clock_wire_layer M5
 set clock_mux_cells {u_clocks.u_core_mux.* u_clocks.u_port_mux.*}
 set clock_mux_offset 4.0
+# The clk_fast inverter pairs, whose sizes set the core clock's duty cycle
+set clock_input_cells {u_clocks.u_core_mux.u_fast_* u_clocks.u_port_mux.u_fast_*}
 set balance_buffer BUFx4_ASAP7_75t_SL
 # Leaf split distance, um
 set clock_leaf_reach 60.0
@@ -319,7 +321,8 @@ proc balance_scan_clock {} {
 }
 
 # A clock port that meets logic gets a buffer beside its pin, as every switching port must.
-# Ports that already drive only buffers are left as they are.
+# Ports that already drive only buffers or inverters are left as they are: clk_fast enters
+# the clock muxes through inverter pairs, which a buffer's skew ahead of them would undo.
 proc buffer_clock_ports {ports} {
   global balance_buffer
   set block [ord::get_db_block]
@@ -329,7 +332,8 @@ proc buffer_clock_ports {ports} {
     set net [$port getNet]
     set loads {}
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
         lappend loads $iterm
       }
     }

@@ -50,6 +50,15 @@ foreach inst [concat [instances_matching {u_clocks.*}] $root_buffers] {
   $inst setPlacementStatus FIRM
 }
 
+# No repair may resize the inverter pairs. The gates and the combine stay free, since the
+# scan clock balance and the branch delays later connect to their pins, which the database
+# refuses on a cell that it must not touch.
+set clock_inputs [instances_matching $clock_input_cells]
+foreach inst $clock_inputs {
+  $inst setDoNotTouch 1
+}
+puts "clk_fast inverters kept from repair: [llength $clock_inputs]"
+
 # A clock gate whose gated net reaches an SRAM clock pin
 proc macro_gate {inst} {
   if {![string match ICG* [[$inst getMaster] getName]]} {

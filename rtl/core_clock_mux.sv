@@ -5,7 +5,8 @@
 // the input's own clock by two falling-edge flops. The second flop changes
 // only while its clock is low, so it holds the gate's B pin through the whole
 // high phase as the latch of an integrated clock gate would. One NAND3 joins
-// the gated clocks and the scan clock.
+// the gated clocks and the scan clock, and clk_fast reaches its gate and its
+// synchronizer through a pair of inverters.
 module core_clock_mux (
   input  logic clk_fast,
   input  logic clk_slow,
@@ -15,6 +16,9 @@ module core_clock_mux (
   output logic core_clk
 );
 
+  logic clk_fast_n;
+  logic gate_clock_fast;
+  logic sync_clock_fast;
   logic request_fast;
   logic request_slow;
   logic enable_fast;
@@ -25,6 +29,25 @@ module core_clock_mux (
   logic gated_slow_n;
   logic gated_scan_n;
 
+  // Fast clock input
+  // The inverters stand in for the port buffer, which delayed the falling edge 2.7 ps more
+  // than the rising one at SS. Their skews cancel, and the synchronizer's own branch leaves
+  // the gate one known load.
+  INVx2_ASAP7_75t_SL u_fast_input (
+    .A (clk_fast),
+    .Y (clk_fast_n)
+  );
+
+  INVx1_ASAP7_75t_SL u_fast_gate_drive (
+    .A (clk_fast_n),
+    .Y (gate_clock_fast)
+  );
+
+  INVx1_ASAP7_75t_SL u_fast_sync_drive (
+    .A (clk_fast_n),
+    .Y (sync_clock_fast)
+  );
+
   // Enable requests
   assign request_fast = !half_select && !enable_slow;
   assign request_slow = half_select && !enable_fast;
@@ -34,7 +57,7 @@ module core_clock_mux (
     .STAGES  (2),
     .FALLING (1'b1)
   ) u_sync_fast (
-    .clock    (clk_fast),
+    .clock    (sync_clock_fast),
     .data_in  (request_fast),
     .data_out (enable_fast)
   );
@@ -52,25 +75,26 @@ module core_clock_mux (
   assign gate_enable_slow = enable_slow && !scan_mode;
 
   // Gates and combine
-  NAND2x1_ASAP7_75t_SL u_gate_fast (
-    .A (clk_fast),
+  // Sized with the pair for equal rise and fall at SS and FF. A NAND2x1 gate put back 1 ps of skew.
+  NAND2x1p5_ASAP7_75t_SL u_gate_fast (
+    .A (gate_clock_fast),
     .B (gate_enable_fast),
     .Y (gated_fast_n)
   );
 
-  NAND2x1_ASAP7_75t_SL u_gate_slow (
+  NAND2x1p5_ASAP7_75t_SL u_gate_slow (
     .A (clk_slow),
     .B (gate_enable_slow),
     .Y (gated_slow_n)
   );
 
-  NAND2x1_ASAP7_75t_SL u_gate_scan (
+  NAND2x1p5_ASAP7_75t_SL u_gate_scan (
     .A (scan_clk),
     .B (scan_mode),
     .Y (gated_scan_n)
   );
 
-  NAND3x1_ASAP7_75t_SL u_combine (
+  NAND3x2_ASAP7_75t_SL u_combine (
     .A (gated_fast_n),
     .B (gated_slow_n),
     .C (gated_scan_n),

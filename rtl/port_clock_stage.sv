@@ -7,11 +7,24 @@ module port_clock_stage (
   output logic port_clk
 );
 
+  logic clk_fast_n;
+  logic gate_clock_fast;
   logic functional_mode;
   logic slow_enable;
   logic gated_fast_n;
   logic gated_slow_n;
   logic gated_scan_n;
+
+  // Fast clock input, as in the core mux
+  INVx2_ASAP7_75t_SL u_fast_input (
+    .A (clk_fast),
+    .Y (clk_fast_n)
+  );
+
+  INVx1_ASAP7_75t_SL u_fast_gate_drive (
+    .A (clk_fast_n),
+    .Y (gate_clock_fast)
+  );
 
   INVx1_ASAP7_75t_SL u_mode_invert (
     .A (scan_mode),
@@ -23,25 +36,25 @@ module port_clock_stage (
     .L (slow_enable)
   );
 
-  NAND2x1_ASAP7_75t_SL u_gate_fast (
-    .A (clk_fast),
+  NAND2x1p5_ASAP7_75t_SL u_gate_fast (
+    .A (gate_clock_fast),
     .B (functional_mode),
     .Y (gated_fast_n)
   );
 
-  NAND2x1_ASAP7_75t_SL u_gate_slow (
+  NAND2x1p5_ASAP7_75t_SL u_gate_slow (
     .A (clk_slow),
     .B (slow_enable),
     .Y (gated_slow_n)
   );
 
-  NAND2x1_ASAP7_75t_SL u_gate_scan (
+  NAND2x1p5_ASAP7_75t_SL u_gate_scan (
     .A (scan_clk),
     .B (scan_mode),
     .Y (gated_scan_n)
   );
 
-  NAND3x1_ASAP7_75t_SL u_combine (
+  NAND3x2_ASAP7_75t_SL u_combine (
     .A (gated_fast_n),
     .B (gated_slow_n),
     .C (gated_scan_n),

@@ -3,17 +3,19 @@
 
 Usage: clock_path.py NETLIST SDF OUTPUT_FOLDER
 
-Keeps the clk_fast port buffer and the gates and stages of the core clock mux, with
-their cells and interconnects from the SDF. Icarus takes hours to annotate the whole
-netlist, but this small copy takes under a second, and the core_clk phases depend on
-nothing else once the enables are settled.
+Keeps the clk_fast input stage (the mux's inverter pair, or the port buffer of release
+2.0 and earlier) and the gates and stages of the core clock mux, with their cells and
+interconnects from the SDF. Icarus takes hours to annotate the whole netlist, but this
+small copy takes under a second, and the core_clk phases depend on nothing else once the
+enables are settled.
 """
 import os
 import re
 import sys
 
 netlist_file, sdf_file, folder = sys.argv[1:4]
-keep = re.compile(r"^(clk_fast_port_buffer|u_clocks_u_core_mux_u_(gate_\w+|merge\w*|combine))$")
+keep = re.compile(r"^(clk_fast_port_buffer|u_clocks_u_core_mux_u_(fast_input|fast_gate_drive|gate_\w+|merge\w*|combine))$")
+input_instances = ("clk_fast_port_buffer", "u_clocks_u_core_mux_u_fast_input")
 output_instance = "u_clocks_u_core_mux_u_combine"
 
 with open(netlist_file) as handle:
@@ -40,7 +42,7 @@ for _, name, pins in instances:
     for pin, net in pins:
         if net in driven or not net:
             continue
-        if name == "clk_fast_port_buffer" and pin == "A":
+        if name in input_instances and pin == "A":
             clock_net = net
         elif name.endswith("u_gate_fast") and pin == "B":
             held[net] = "1'b1"
@@ -49,7 +51,7 @@ for _, name, pins in instances:
         else:
             held.setdefault(net, "1'b1")
 if clock_net is None:
-    sys.exit("clock_path: no clk_fast port buffer")
+    sys.exit("clock_path: no clk_fast input stage")
 
 aliases = {}
 for index, net in enumerate(sorted(driven | set(held))):

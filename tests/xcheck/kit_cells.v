@@ -5,13 +5,25 @@ module NAND2x1_ASAP7_75t_SL (Y, A, B);
   assign Y = !(A && B);
 endmodule
 
-module NAND3x1_ASAP7_75t_SL (Y, A, B, C);
+module NAND2x1p5_ASAP7_75t_SL (Y, A, B);
+  output Y;
+  input A, B;
+  assign Y = !(A && B);
+endmodule
+
+module NAND3x2_ASAP7_75t_SL (Y, A, B, C);
   output Y;
   input A, B, C;
   assign Y = !(A && B && C);
 endmodule
 
 module INVx1_ASAP7_75t_SL (Y, A);
+  output Y;
+  input A;
+  assign Y = !A;
+endmodule
+
+module INVx2_ASAP7_75t_SL (Y, A);
   output Y;
   input A;
   assign Y = !A;
