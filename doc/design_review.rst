@@ -337,7 +337,10 @@ cases and their fixes.
      - open: 439.77 ps at SS and 443.38 ps at FF in runs release-62efc9f
        and release-3d762e4;
        best design 440.94 ps at SS, 444.41 ps at FF (run mux-duty); the
-       ``clk_fast`` port buffer alone costs 2.66 ps at SS
+       ``clk_fast`` port buffer alone costs 2.66 ps at SS. A fourth design
+       with inverter pairs in place of the port buffer gives 444.27 ps at SS
+       and 444.43 ps at FF on the small netlist and 444.41 and 444.13 ps on
+       a placed tree, not yet routed (runs/mux_duty.rst)
    * - C6
      - medium
      - Hold missed by up to 4.0 ps at FF in full and half and 13.1 ps at FF

@@ -226,3 +226,247 @@ checks), ``tests/unit/run_crossings.sh`` in Verilator and the RTL switch
 simulation (eight switches, 2,739 beats, narrowest phase 444.45 ps). A
 matched pair of inverters in place of the ``clk_fast`` port buffer, which the
 Limits call for, was not tried. Sign-off was not run.
+
+Fourth design: inverter pairs at the clock port (release 2.1)
+-------------------------------------------------------------
+
+The fourth design takes the flow's ``clk_fast`` port buffer out of the path.
+``clk_fast`` enters each mux through a pair of SLVT inverters, an INVx2
+beside the mux and an INVx1 that drives the fast gate. In the core mux the
+INVx2 also drives a second INVx1, which clocks the fast synchronizer, so that
+the gate has the same load as its copy in the port clock stage and nothing
+else. The three gates become NAND2x1p5 and the combine NAND3x2, in the core
+mux and in the port clock stage alike. The root buffer stays a BUFx12, and
+``clk_slow`` keeps its port buffer, since its phases are 888.9 ps wide.
+Sign-off's electrical check counts an inverter as a port's buffer, so the
+flow now leaves a clock port alone when it drives only buffers or inverters.
+
+Method
+~~~~~~
+
+We first scanned the kit's arcs with OpenSTA at SS and FF on the small
+netlist of this record, with the port stage as built here. The first
+inverter was INVx2 to INVx6, the second INVx1 or INVx2, the gate NAND2x1,
+NAND2x1p5 or NAND2x2 and the combine NAND3x1 or NAND3x2, each in SLVT and
+LVT (960 designs). The best pairs cancel the port stage's skew to within
+0.1 ps (INVx2 and INVx1, −0.10 ps at SS and 0.06 ps at FF), but with the
+release's NAND2x1 and NAND3x1 the mux still adds 0.78 ps at SS. The all-SLVT
+design with the smallest skew at both corners is the one chosen here. In an
+earlier scan with a simpler port stage, root buffers from BUFx4f to BUFx12
+changed the skew at the mux output by less than 0.15 ps, and the clock on
+another pin of either stage gave up to 6.9 ps. With every net's wire load
+moved over a wide range (port net 0.19 to 1.6 fF, first inverter's net 0.1
+to 0.8 fF, stage nets 0.05 to 0.3 fF, mux output 0.08 to 0.4 fF, root buffer
+net 12 to 25 fF), the chosen design's skew moved by up to 0.35 ps at SS, most
+of it from the first inverter's net, and 0.1 ps at FF. These scans were run
+outside the repository.
+
+``tests/switch/mux_duty.sh`` now builds the pairs and times the designs
+below by the method above. The nets that release 2.0 did not have take
+estimates: the port net takes the span of the old buffered net from the pin
+to the mux (1.021 fF), the first inverter's net two stage wires (0.216 fF),
+and the synchronizer's inverter 0.5 fF.
+
+Designs
+~~~~~~~
+
+Arrivals and phases at the mux output, in ps, from run mux-duty of this
+branch. The input skew is the falling less the rising arrival at the gate's
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Corner
+     - Input skew
+     - Rise
+     - Fall
+     - High
+     - Low
+     - Mux share
+   * - BUFx4 port buffer, NAND2x1, NAND3x1 (release 2.0)
+     - SS
+     - 2.66
+     - 52.25
+     - 56.97
+     - 449.17
+     - 439.74
+     - 2.06
+   * -
+     - FF
+     - 0.08
+     - 30.77
+     - 31.84
+     - 445.52
+     - 443.38
+     - 0.99
+   * - INVx2 and INVx1, NAND2x1, NAND3x1
+     - SS
+     - 0.21
+     - 49.09
+     - 50.08
+     - 445.43
+     - 443.47
+     - 0.78
+   * -
+     - FF
+     - 0.14
+     - 27.27
+     - 27.81
+     - 444.99
+     - 443.91
+     - 0.40
+   * - INVx4 and INVx1, NAND2x1, NAND3x1
+     - SS
+     - −0.06
+     - 52.21
+     - 52.80
+     - 445.05
+     - 443.85
+     - 0.66
+   * -
+     - FF
+     - 0.33
+     - 28.62
+     - 29.30
+     - 445.13
+     - 443.77
+     - 0.35
+   * - INVx2 and INVx1, NAND2x1p5, NAND3x2 (chosen)
+     - SS
+     - −0.10
+     - 50.98
+     - 50.80
+     - 444.27
+     - 444.63
+     - −0.08
+   * -
+     - FF
+     - 0.06
+     - 28.40
+     - 28.42
+     - 444.47
+     - 444.43
+     - −0.04
+   * - INVx4 and INVx1, NAND2x1 (all LVT), NAND3x1
+     - SS
+     - −0.64
+     - 59.05
+     - 58.67
+     - 444.07
+     - 444.83
+     - 0.27
+   * -
+     - FF
+     - 0.15
+     - 30.91
+     - 31.21
+     - 444.75
+     - 444.15
+     - 0.15
+   * - INVx2 and INVx1, NAND2x1p5 and NAND3x2 in LVT
+     - SS
+     - −0.10
+     - 56.26
+     - 56.17
+     - 444.37
+     - 444.53
+     - 0.02
+   * -
+     - FF
+     - 0.04
+     - 30.26
+     - 30.29
+     - 444.48
+     - 444.42
+     - −0.00
+
+The chosen design meets 444 ps at both corners with 0.27 ps to spare at SS.
+The LVT mux is centred better (0.37 ps to spare) but reaches the mux output
+5.3 ps later at SS, and it would put LVT cells into a clock path whose other
+cells are SLVT. At the root buffer's output the chosen design's phases are
+444.14 to 444.76 ps at SS and 444.23 to 444.68 ps at FF, because the BUFx12
+adds a skew of its own.
+
+Placed check
+~~~~~~~~~~~~
+
+To see the design with its own wires, we put its cells into the scan-stitched
+database of a flow run of this branch's base (same placement), ran the clock
+tree step on both and timed both trees with placement parasitics. The
+placement estimates are larger than the small netlist's wires (0.95 fF on
+the port net, 0.52 fF on the first inverter's net, 0.21 to 0.36 fF on the
+stage nets). The clock path bench of switch-sim-netlist, with an SDF written
+from that database, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Narrowest high
+     - Narrowest low
+   * - SS
+     - 444.410
+     - 444.490
+   * - FF
+     - 444.768
+     - 444.132
+
+Insertion
+~~~~~~~~~
+
+Arrivals at SS on the same placement after the clock tree step, placement
+parasitics, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 mux
+     - Fourth design
+   * - Core root buffer output, mode full
+     - 95.08
+     - 95.07
+   * - Core root buffer output, mode half
+     - 99.54
+     - 100.03
+   * - Core root buffer output, mode shift, after the scan clock balance
+     - 111.76
+     - 114.33
+   * - Core registers, mean and latest, mode full (tree report)
+     - 330.7, 359.6
+     - 328.4, 352.6
+   * - Port flops, mean, mode full (tree report)
+     - 329.5
+     - 322.4
+   * - Core registers on scan_clk, mean, after the scan clock balance
+     - 341.8
+     - 343.1
+   * - Port flops from the core mean, SS and FF (port-skew check)
+     - 44.1, 55.4
+     - 48.5, 57.5
+
+The pair costs nothing in mode full and 0.5 ps in mode half. Mode shift
+takes 2.6 ps more at the core root, because the NAND2x1p5 scan gates load the
+scan clock's last repeater more and the NAND3x2's pin C is slower from them.
+Against release 2.0's 341.4 ps for ``scan_clk`` at SS this leaves about 6 ps
+to the 350 ps limit. The port clock stage's first inverter drives one
+inverter where the core's drives two, so the port flops come about 4 ps
+earlier at SS and 2 ps at FF against the core, and their skew stays at
+58 ps or less against the 80 ps limit at both corners.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Nothing of the fourth design has been routed, so the routed wires, the
+sign-off timing and the netlist switch simulation with the routed SDF are
+still to come. The placed check's margin at FF is 0.13 ps, and routing can
+move each net's load by tenths of a femtofarad, which moved the skew by up
+to 0.35 ps in the wire scan above. The flow was not run past the clock
+tree, and the ECO's flavour swaps were not tried on the new cells. On the
+RTL, ``tests/unit/run_crossings.sh`` passes clock_mux_tb (11,378 checks),
+reset_stretch_tb and ingress_fifo_tb. Its report_unit_tb and
+register_file_tb fail on this branch's base as well, before any change.
+``make xcheck``, ``make mutant-proof`` and ``make switch-sim-rtl`` (eight
+switches, 2,739 beats, narrowest phase 444.45 ps) pass.

@@ -57,7 +57,9 @@ Open:
 - The clock mux's narrowest low phase on the routed netlist is 439.72 ps at
   SS and 443.28 ps at FF against 444 ps (switch-sim-netlist, run
   release-42b9abb), the one row of tb/pending. Three matched mux designs
-  also missed, the best at 440.94 ps (runs/mux_duty.rst).
+  also missed, the best at 440.94 ps. A fourth, with inverter pairs in place
+  of the port buffer, reaches 444.13 ps at worst on a placed tree and awaits
+  a routed run (runs/mux_duty.rst).
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
