@@ -75,7 +75,9 @@ module core_clock_mux (
   assign gate_enable_slow = enable_slow && !scan_mode;
 
   // Gates and combine
-  // Sized with the pair for equal rise and fall at SS and FF. A NAND2x1 gate put back 1 ps of skew.
+  // Sized with the pair for equal rise and fall at SS and FF, where the NAND2x1 and NAND3x1 of
+  // release 2.0 left 1 ps of skew at SS. The flow's dont-use list leaves out x1p5 cells for
+  // its own choices only.
   NAND2x1p5_ASAP7_75t_SL u_gate_fast (
     .A (gate_clock_fast),
     .B (gate_enable_fast),
