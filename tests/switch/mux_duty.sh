@@ -6,7 +6,7 @@ repository=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$repository"
 folder=build/own/mux_duty
 mkdir -p "$folder"
-designs=${*:-nand2_nand3 nand2_nand2 nand2_nand3_pair nand2_four inverters_nand2_nand3 inverters_x4_nand2_nand3 inverters_nand2x1p5_nand3x2 inverters_lvt_gate inverters_lvt_mux}
+designs=${*:-nand2_nand3 nand2_nand2 nand2_nand3_pair nand2_four inverters_nand2_nand3 inverters_x4_nand2_nand3 inverters_nand2x1p5_nand3x2 inverters_x2_gate_drive inverters_lvt_gate inverters_lvt_mux}
 
 status=0
 for design in $designs; do

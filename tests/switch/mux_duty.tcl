@@ -9,7 +9,7 @@ set half_period 444.45
 # Each design: the port stage, then the fast path through the mux (instance, cell, clock pin).
 # A port buffer is shared with the synchronizers and the port clock stage's gate. An
 # inverter pair is built once for each mux, and the core mux's first inverter also drives
-# a second one for its synchronizers. Every other input of a stage is held at 1, as the
+# a third one for its synchronizers, of the second's size unless named. Every other input of a stage is held at 1, as the
 # enable, the idle inputs and the tied inputs are in mode full.
 set designs {
   nand2_nand3 {
@@ -65,6 +65,13 @@ set designs {
       {u_combine NAND3x2_ASAP7_75t_SL A}
     }
   }
+  inverters_x2_gate_drive {
+    port {inverters INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+    stages {
+      {u_gate_fast NAND2x1p5_ASAP7_75t_SL A}
+      {u_combine NAND3x2_ASAP7_75t_SL A}
+    }
+  }
   inverters_lvt_gate {
     port {inverters INVx4_ASAP7_75t_L INVx1_ASAP7_75t_L}
     stages {
@@ -110,10 +117,13 @@ if {[lindex $port 0] eq "buffer"} {
   set input_pin clk_fast_port_buffer/Y
   set loads [list clk_fast $port_wire clk_fast_buffered $buffered_wire]
 } else {
-  lassign $port kind first second
+  lassign $port kind first second sync
+  if {$sync eq ""} {
+    set sync $second
+  }
   lappend lines "  $first u_fast_input (.A(clk_fast), .Y(clk_fast_n));"
   lappend lines "  $second u_fast_gate_drive (.A(clk_fast_n), .Y(gate_clock_fast));"
-  lappend lines "  $second u_fast_sync_drive (.A(clk_fast_n), .Y(sync_clock_fast));"
+  lappend lines "  $sync u_fast_sync_drive (.A(clk_fast_n), .Y(sync_clock_fast));"
   lappend lines "  DFFLQNx2_ASAP7_75t_SL enable_fast_reg (.CLK(sync_clock_fast), .D(high), .QN());"
   lappend lines "  DFFLQNx2_ASAP7_75t_L sync_fast_reg (.CLK(sync_clock_fast), .D(high), .QN());"
   lappend lines "  $first port_fast_input (.A(clk_fast), .Y(port_clock_fast_n));"
