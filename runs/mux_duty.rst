@@ -233,7 +233,7 @@ Fourth design: inverter pairs at the clock port (release 2.1)
 The fourth design takes the flow's ``clk_fast`` port buffer out of the path.
 ``clk_fast`` enters each mux through a pair of SLVT inverters, an INVx2
 beside the mux and an INVx1 that drives the fast gate. In the core mux the
-INVx2 also drives a second INVx1, which clocks the fast synchronizer, so that
+INVx2 also drives another INVx1, which clocks the fast synchronizer, so that
 the gate has the same load as its copy in the port clock stage and nothing
 else. The three gates become NAND2x1p5 and the combine NAND3x2, in the core
 mux and in the port clock stage alike. The root buffer stays a BUFx12, and
@@ -349,6 +349,22 @@ clock pin.
      - 444.47
      - 444.43
      - −0.04
+   * - INVx2 and INVx2 (INVx1 to the synchronizer), NAND2x1p5, NAND3x2
+     - SS
+     - 0.51
+     - 47.73
+     - 47.68
+     - 444.40
+     - 444.50
+     - −0.56
+   * -
+     - FF
+     - 0.11
+     - 26.96
+     - 26.43
+     - 443.91
+     - 444.99
+     - −0.65
    * - INVx4 and INVx1, NAND2x1 (all LVT), NAND3x1
      - SS
      - −0.64
@@ -383,7 +399,7 @@ clock pin.
      - −0.00
 
 The chosen design meets 444 ps at both corners with 0.27 ps to spare at SS.
-The LVT mux is centred better (0.37 ps to spare) but reaches the mux output
+The LVT mux is centered better (0.37 ps to spare) but reaches the mux output
 5.3 ps later at SS, and it would put LVT cells into a clock path whose other
 cells are SLVT. At the root buffer's output the chosen design's phases are
 444.14 to 444.76 ps at SS and 444.23 to 444.68 ps at FF, because the BUFx12
@@ -392,26 +408,57 @@ adds a skew of its own.
 Placed check
 ~~~~~~~~~~~~
 
-To see the design with its own wires, we put its cells into the scan-stitched
-database of a flow run of this branch's base (same placement), ran the clock
-tree step on both and timed both trees with placement parasitics. The
-placement estimates are larger than the small netlist's wires (0.95 fF on
-the port net, 0.52 fF on the first inverter's net, 0.21 to 0.36 fF on the
+We ran the flow of this branch through the clock tree with THREADS=4. The
+port was left without a buffer, the five inverters were kept from repair and
+every supply pin was connected. To compare like with like, we also put the
+design's cells into the scan-stitched database of a run of this branch's
+base (same placement) and ran the clock tree step on both. The placement
+estimates of the new nets are larger than the small netlist's wires (0.95 fF
+on the port net, 0.52 fF on the first inverter's net, 0.21 to 0.36 fF on the
 stage nets). The clock path bench of switch-sim-netlist, with an SDF written
-from that database, gives:
+from each database, gives these narrowest phases in ps. The INVx2 gate drive
+was swapped into the same databases.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Narrowest high
-     - Narrowest low
-   * - SS
+   * - Design
+     - Database
+     - SS high
+     - SS low
+     - FF high
+     - FF low
+   * - Chosen
+     - this branch's flow
+     - 444.206
+     - 444.694
+     - 444.815
+     - 444.085
+   * -
+     - base placement
      - 444.410
      - 444.490
-   * - FF
      - 444.768
      - 444.132
+   * - INVx2 gate drive
+     - this branch's flow
+     - 444.310
+     - 444.590
+     - 444.314
+     - 444.586
+   * -
+     - base placement
+     - 444.472
+     - 444.428
+     - 444.260
+     - 444.640
+
+The chosen design meets 444 ps in every case, with 0.085 ps to spare at FF on
+the placed tree. With placement estimates the skew at FF moves by about
+0.3 ps toward a narrow low phase. The INVx2 gate drive is centered better on
+the placed trees but misses at FF on the small netlist's wires, so it was
+not taken. If the routed tree shows the chosen design's low phase under
+444 ps at FF, an INVx2 gate drive in both muxes is the change to try first.
 
 Insertion
 ~~~~~~~~~
@@ -454,17 +501,20 @@ Against release 2.0's 341.4 ps for ``scan_clk`` at SS this leaves about 6 ps
 to the 350 ps limit. The port clock stage's first inverter drives one
 inverter where the core's drives two, so the port flops come about 4 ps
 earlier at SS and 2 ps at FF against the core, and their skew stays at
-58 ps or less against the 80 ps limit at both corners.
+58 ps or less against the 80 ps limit at both corners. On this branch's own
+flow run the tree report gives ``core_clk`` 328.4 ps mean and 351.7 ps at
+the latest register, and the port-skew check 28.0 ps at SS and 35.8 ps at
+FF, on a placement of its own.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
 Nothing of the fourth design has been routed, so the routed wires, the
 sign-off timing and the netlist switch simulation with the routed SDF are
-still to come. The placed check's margin at FF is 0.13 ps, and routing can
+still to come. The placed check's margin at FF is 0.085 ps, and routing can
 move each net's load by tenths of a femtofarad, which moved the skew by up
 to 0.35 ps in the wire scan above. The flow was not run past the clock
-tree, and the ECO's flavour swaps were not tried on the new cells. On the
+tree, and the ECO's flavor swaps were not tried on the new cells. On the
 RTL, ``tests/unit/run_crossings.sh`` passes clock_mux_tb (11,378 checks),
 reset_stretch_tb and ingress_fifo_tb. Its report_unit_tb and
 register_file_tb fail on this branch's base as well, before any change.
