@@ -4,8 +4,10 @@ set -uo pipefail
 
 repository=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repository"
-# BENCH_BUILD moves the build and logs elsewhere under build/
+# BENCH_BUILD moves the build and logs elsewhere under build/, BENCH_JOBS caps the
+# build's threads and the runs at once on a shared machine
 build=${BENCH_BUILD:-build/bench}
+jobs=${BENCH_JOBS:-8}
 objects=$build/obj
 logs=$build/logs
 mkdir -p "$objects" "$logs"
@@ -72,7 +74,7 @@ bench_files=(
 
 # Build
 start=$(date +%s)
-if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module marsabit_tb -Mdir "$objects" -o marsabit_tb \
     -f "$build/kit_cells/cells.f" "${models[@]}" "${sources[@]}" "${bench_files[@]}" \
     > "$build/build.log" 2>&1; then
@@ -87,13 +89,18 @@ echo "bench: built in $(( $(date +%s) - start )) s"
 pids=()
 names=()
 for run in "${runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/ /,/g')
   plusargs=()
   for argument in $run; do
     plusargs+=("+${argument#+}")
   done
+  rm -f "$logs/$name.status"
   ( /usr/bin/time -f "%e" -o "$logs/$name.time" \
-      "$objects/marsabit_tb" "${plusargs[@]}" +period_ns=0.8889 > "$logs/$name.log" 2>&1 ) &
+      "$objects/marsabit_tb" "${plusargs[@]}" +period_ns=0.8889 > "$logs/$name.log" 2>&1
+    echo $? > "$logs/$name.status" ) &
   pids+=($!)
   names+=("$name")
 done
@@ -102,8 +109,9 @@ passed=0
 failed=0
 for i in "${!pids[@]}"; do
   wait "${pids[$i]}"
-  status=$?
   name=${names[$i]}
+  # A run reaped early by the cap above left its status in a file
+  status=$(cat "$logs/$name.status" 2>/dev/null || echo 1)
   log=$logs/$name.log
   last=$(grep -v '^- ' "$log" | tail -n 1)
   seconds=$(tail -n 1 "$logs/$name.time" 2>/dev/null || echo "?")
