@@ -1262,6 +1262,74 @@ def case_repeats():
     return stim, "one- and two-beat frames while armed and growing"
 
 
+# The bench's own tone burst, as its classes send it, so that the runs that
+# use it check each report and offset word against the model
+
+BENCH_PI = 3.14159265358979
+BENCH_TONE_AMPLITUDE = 96
+BENCH_LEAD_FRAMES = 8
+BENCH_TONE_FRAMES = 52
+BENCH_TAIL_FRAMES = 40
+BENCH_OCCUPY = 1 << 16 | 1 << 8 | 1
+BENCH_WINDOW = 1 << 8 | 1
+BENCH_REARM = 0xFFFF0001
+
+
+def bench_tone_tables():
+    """I and Q of the bench's tone at 1/256 turn per sample, with junk in the low byte."""
+    table_i = []
+    table_q = []
+    for n in range(256):
+        angle = 2.0 * BENCH_PI * n / 256.0
+        level_i = math.floor(BENCH_TONE_AMPLITUDE * math.cos(angle) + 0.5)
+        level_q = math.floor(BENCH_TONE_AMPLITUDE * math.sin(angle) + 0.5)
+        table_i.append((level_i * 256 + (n * 37) % 256) & 0xFFFF)
+        table_q.append((level_q * 256 + (n * 91) % 256) & 0xFFFF)
+    return table_i, table_q
+
+
+def case_own_tone():
+    """Zero frames, the tone from its first position on every stream, then
+    zero frames, once at full and once at half rate. Frame order does not
+    change the outputs, so the bench's scrambled order is not copied."""
+    stim = Stim("own_tone")
+    rng = np.random.default_rng(1201)
+    table_i, table_q = bench_tone_tables()
+    stim.apb_write(mm.ADDRESS_OCCUPY, BENCH_OCCUPY)
+    stim.apb_write(mm.ADDRESS_WINDOW, BENCH_WINDOW)
+    stim.apb_write(mm.ADDRESS_REARM, BENCH_REARM)
+    for rate, half in (("full", False), ("half", True)):
+        if half:
+            stim.set_rate(True)
+        stim.comment(f"{rate} rate, the bench's tone burst")
+        position = {s: 4 * s % 256 for s in range(mm.STREAMS)}
+        frame = 0
+        for _ in range(BENCH_LEAD_FRAMES):
+            stim.send_frame({}, rate, frame, rng)
+            frame += 1
+        for _ in range(BENCH_TONE_FRAMES):
+            stim.segment = rate
+            for stream in ascending(half):
+                n = position[stream]
+                position[stream] = (n + 2) % 256
+                data = (table_i[n] | table_q[n] << 16 | table_i[(n + 1) % 256] << 32
+                        | table_q[(n + 1) % 256] << 48)
+                stim.beat(stream, data, 1 if half else 0, frame)
+            frame += 1
+        for _ in range(BENCH_TAIL_FRAMES):
+            stim.send_frame({}, rate, frame, rng)
+            frame += 1
+    stim.finish()
+
+    reports = [mm.unpack_report(word) for _, word in outputs_of(stim, mm.KIND_REPORT)]
+    require(len(reports) == 2 and len(outputs_of(stim, mm.KIND_OFFSET)) == 2, stim,
+            "not one report and one offset word a rate")
+    require(reports[0]["mask"] == 0xFFFF and reports[1]["mask"] == 0x00FF, stim, "report masks")
+    require([r["half"] for r in reports] == [0, 1], stim, "report rate bits")
+    require(stim.model.drops == 0 and not stim.model.proto, stim, "drops or a frame error")
+    return stim, "the bench's own tone burst at full and then half rate"
+
+
 CASES = {
     "workload": case_workload,
     "ppdu_full": lambda: case_ppdus(False),
@@ -1276,6 +1344,7 @@ CASES = {
     "edges": case_edges,
     "threshold": case_threshold,
     "repeats": case_repeats,
+    "own_tone": case_own_tone,
 }
 
 
