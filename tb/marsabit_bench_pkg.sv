@@ -34,7 +34,7 @@ package marsabit_bench_pkg;
 
   // rpt_ready positions around a report completion, in clk_fast cycles after it
   localparam int SWEEP_FIRST = -3;
-  localparam int SWEEP_LAST = 1;
+  localparam int SWEEP_LAST = 2;
 
   // A report at a free port is first sampled high two clk_fast edges after it completes
   localparam int SHOW_CYCLES = 2;
@@ -1728,8 +1728,9 @@ package marsabit_bench_pkg;
     // first clk_fast edge after it completes, as it moves a waiting one on the
     // first edge after a take, so rpt_valid is first sampled high SHOW_CYCLES
     // edges after the completion. At offset 0 the report at the port is taken
-    // on the completion edge, where two still wait. At offset -1 the report
-    // completes as the waiting one moves, and one waits from then on.
+    // on the completion edge while the other still waits in the core. At
+    // offset -1 the report completes as the waiting one moves, and one waits
+    // from then on.
     task sweep_offset(input int offset);
       int port_index;
       int offset_index;
@@ -1781,8 +1782,12 @@ package marsabit_bench_pkg;
         end
       end
 
-      // Two wait at the completion from offset 0 on
-      expect_drop = offset >= 0;
+      // The report is staged for one core_clk cycle and dropped only if no take
+      // has freed a place by the next core_clk edge (interface, Where requests
+      // meet: "A report that completes on the edge on which rpt_ready takes the
+      // report at the port, while another waits in the core"). At half rate the
+      // take on the clk_fast edge between the two core_clk edges keeps it too.
+      expect_drop = offset >= (half ? 2 : 1);
       apb_read(ADDR_RPT_DROPS, drops);
       read_status(status);
       dropped = drops != 32'(sweep_drops);
