@@ -25,6 +25,7 @@ runs=(
   "test=rate_switch"
   "test=apb"
   "test=protocol"
+  "test=report_race"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -64,12 +65,14 @@ scripts/kit_cell_models.sh "$build/kit_cells" > "$build/kit_cells.log" 2>&1 || {
   exit 1
 }
 
+# The RTL probes reach inside the design, so they join the bench here and not in design.json
 bench_files=(
   tb/marsabit_tb_pkg.sv
   tb/marsabit_bench_if.sv
   tb/marsabit_agents_pkg.sv
   tb/marsabit_bench_pkg.sv
   tb/marsabit_tb.sv
+  tests/probes/rtl_probes.sv
 )
 
 # Build

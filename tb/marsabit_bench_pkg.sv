@@ -43,6 +43,13 @@ package marsabit_bench_pkg;
   localparam longint FE_PAIR_PS = 3125;
   localparam longint PATTERN_PHASE_PS = 100;
 
+  // Zero frames ahead of the tone in the model's burst (case own_tone)
+  localparam int MODEL_LEAD_FRAMES = 8;
+
+  // Take positions around a report completion in the report race, in clk_fast cycles
+  localparam int RACE_FIRST = -3;
+  localparam int RACE_LAST = 3;
+
   class marsabit_bench;
     virtual marsabit_bench_if vif;
     apb_requester apb;
@@ -107,6 +114,17 @@ package marsabit_bench_pkg;
     int sweep_number;
     int sweep_drops;
     int sweep_shown [$];
+
+    // The model's report and offset word of the own tone burst, by rate
+    logic [63:0] model_report [2];
+    logic [23:0] model_offset [2];
+
+    // Report race: burst numbers waiting (the port's first) and kept
+    int race_number;
+    int race_drops;
+    int race_first;
+    int race_queue [$];
+    int race_kept [$];
 
     function new(virtual marsabit_bench_if vif, real fast_period_ns);
       real angle;
@@ -937,6 +955,7 @@ package marsabit_bench_pkg;
           test_case_only("silent");
           test_case_only("threshold");
         end
+        "report_race":   test_report_race();
         "protocol": begin
           test_protocol();
           test_report_sweep();
@@ -1901,6 +1920,310 @@ package marsabit_bench_pkg;
       sweep_rate();
       set_rate(1'b1);
       sweep_rate();
+    endtask
+
+    // The model's burst
+
+    // Words of the own tone burst as the model gives them
+    function void load_model_tone();
+      load_case("own_tone");
+      if (expected_report_data.size() != 2 || expected_offset_word.size() != 2) begin
+        fail("own_tone.expect does not hold one report and one offset word a rate");
+        return;
+      end
+      for (int rate = 0; rate < 2; rate++) begin
+        model_report[rate] = expected_report_data[rate];
+        model_offset[rate] = expected_offset_word[rate];
+      end
+    endfunction
+
+    // The tone from its first position, after zero frames when the history may hold anything
+    task model_burst(input bit lead);
+      foreach (tone_position[s]) begin
+        tone_position[s] = (4 * s) % 256;
+      end
+      if (lead) begin
+        stream.sync();
+        repeat (MODEL_LEAD_FRAMES) own_frame(1'b0, 1'b0);
+      end
+      own_burst(1'b0);
+    endtask
+
+    function void check_model_report(input logic [63:0] data, input int number, input bit rate,
+                                     input string what);
+      logic [63:0] expected;
+      expected = {8'(number), model_report[rate][55:0]};
+      if (data !== expected) begin
+        fail($sformatf("%s: report 0x%016h, the model's 0x%016h", what, data, expected));
+      end
+    endfunction
+
+    function void check_model_offset(input logic [23:0] word, input bit rate, input string what);
+      if (word !== model_offset[rate]) begin
+        fail($sformatf("%s: offset word 0x%06h, the model's 0x%06h", what, word,
+                       model_offset[rate]));
+      end
+    endfunction
+
+    function void require_probes(input string what);
+      if (!probes_bound) begin
+        fail($sformatf("%s: the RTL probes are not bound in, so their checks cannot run", what));
+      end
+    endfunction
+
+    // Report race
+
+    // Every report shown so far taken, then rpt_ready low again
+    task race_drain(input string what);
+      realtime deadline;
+      ports.ready_mode = READY_HIGH;
+      deadline = $realtime + 2000.0;
+      while ((ports.report_time.size() < race_first + race_kept.size()
+              || (ports.report_time.size() > 0
+                  && ports.report_taken[ports.report_time.size() - 1] == 0.0))
+             && $realtime < deadline) begin
+        #20.0;
+      end
+      ports.ready_mode = READY_LOW;
+      #20.0;
+      if (ports.report_time.size() != race_first + race_kept.size()) begin
+        fail($sformatf("%s: %0d reports shown, %0d kept", what,
+                       ports.report_time.size() - race_first, race_kept.size()));
+      end
+      race_queue.delete();
+    endtask
+
+    // Bursts without a take until the wanted number of reports wait
+    task race_fill(input int waiting, input string what);
+      int shown_before;
+      int offset_index;
+      if (race_queue.size() > waiting) begin
+        race_drain(what);
+      end
+      while (race_queue.size() < waiting) begin
+        shown_before = ports.report_time.size();
+        offset_index = ports.offset_time.size();
+        model_burst(1'b0);
+        race_number++;
+        race_kept.push_back(race_number);
+        race_queue.push_back(race_number);
+        if (ports.offset_time.size() != offset_index + 1) begin
+          fail($sformatf("%s: refill gave %0d offset words", what,
+                         ports.offset_time.size() - offset_index));
+        end
+        if (ports.report_time.size() != shown_before + int'(race_queue.size() == 1)) begin
+          fail($sformatf("%s: refill with %0d waiting showed %0d reports", what,
+                         race_queue.size() - 1, ports.report_time.size() - shown_before));
+        end
+      end
+    endtask
+
+    function void race_show(input int index, input int number, input longint at_ps,
+                            input string what);
+      if (ports.report_time.size() <= index) begin
+        fail($sformatf("%s: report of burst %0d not shown", what, number));
+        return;
+      end
+      check_model_report(ports.report_data[index], number, half, what);
+      if (time_ps(ports.report_time[index]) != at_ps) begin
+        fail($sformatf("%s: report of burst %0d shown at %0.3f ns, expected at %0.3f ns", what,
+                       number, ports.report_time[index], at_ps / 1000.0));
+      end
+    endfunction
+
+    function void race_taken(input int index, input longint at_ps, input string what);
+      if (index < 0 || index >= ports.report_time.size()) begin
+        fail($sformatf("%s: no report to take", what));
+      end else if (time_ps(ports.report_taken[index]) != at_ps) begin
+        fail($sformatf("%s: report taken at %0.3f ns, expected at %0.3f ns", what,
+                       ports.report_taken[index], at_ps / 1000.0));
+      end
+    endfunction
+
+    // A burst placed so that its report completes offset clk_fast edges before
+    // the take, with waiting reports at the port and in the core. rpt_valid is
+    // first sampled high SHOW_CYCLES edges after the report reaches the port.
+    task race_trial(input int waiting, input int offset);
+      int shown_before;
+      int offset_index;
+      int number;
+      longint start_ps;
+      longint completion_ps;
+      longint take_ps;
+      longint show_ps;
+      logic [31:0] drops;
+      logic [31:0] status;
+      bit expect_drop;
+      bit dropped;
+      string what;
+
+      what = $sformatf("%s rate, %0d waiting, rpt_ready at %0d", rate_name(half), waiting, offset);
+      shown_before = ports.report_time.size();
+      offset_index = ports.offset_time.size();
+      align_pattern(start_ps);
+      completion_ps = start_ps + report_after_ps - SHOW_CYCLES * period_ps;
+      take_ps = completion_ps + offset * period_ps;
+      fork
+        model_burst(1'b0);
+        take_at(take_ps);
+      join
+      race_number++;
+      number = race_number;
+
+      // The burst ran as the calibration did
+      if (ports.offset_time.size() != offset_index + 1) begin
+        fail($sformatf("%s: %0d offset words", what, ports.offset_time.size() - offset_index));
+      end else begin
+        check_model_offset(ports.offset_word[offset_index], half, what);
+        if (time_ps(ports.offset_time[offset_index]) - start_ps != offset_after_ps) begin
+          fail($sformatf("%s: offset word %0d ps after the start, %0d ps in the calibration",
+                         what, time_ps(ports.offset_time[offset_index]) - start_ps,
+                         offset_after_ps));
+        end
+      end
+
+      // With two waiting, the staged report enters the core only if the take
+      // comes before the next core_clk edge (interface, Where requests meet:
+      // "A report that completes while two wait and neither is taken before the
+      // next core_clk edge")
+      expect_drop = waiting == 2 && offset >= (half ? 2 : 1);
+      case (waiting)
+        0: begin
+          race_show(shown_before, number, completion_ps + SHOW_CYCLES * period_ps, what);
+          if (offset >= SHOW_CYCLES) begin
+            race_taken(shown_before, take_ps, what);
+          end else begin
+            race_taken(shown_before, 0, what);
+          end
+        end
+        1: begin
+          race_taken(shown_before - 1, take_ps, what);
+          show_ps = completion_ps > take_ps ? completion_ps : take_ps;
+          race_show(shown_before, number, show_ps + SHOW_CYCLES * period_ps, what);
+        end
+        default: begin
+          race_taken(shown_before - 1, take_ps, what);
+          race_show(shown_before, race_queue[1], take_ps + SHOW_CYCLES * period_ps, what);
+        end
+      endcase
+      if (ports.report_time.size() != shown_before + 1) begin
+        fail($sformatf("%s: %0d reports shown", what, ports.report_time.size() - shown_before));
+      end
+
+      apb_read(ADDR_RPT_DROPS, drops);
+      read_status(status);
+      dropped = drops != 32'(race_drops);
+      $display("RACE %s: burst %0d %0s, RPT_DROPS %0d, RDROP %0d, expected %0s", what, number,
+               dropped ? "dropped" : "kept", drops, status[STATUS_RDROP],
+               expect_drop ? "dropped" : "kept");
+      if (drops != 32'(race_drops + int'(expect_drop)) || status[STATUS_RDROP] != expect_drop) begin
+        fail($sformatf("%s: burst %0d RPT_DROPS %0d and RDROP %0d, expected %0d and %0d", what,
+                       number, drops, status[STATUS_RDROP], race_drops + int'(expect_drop),
+                       expect_drop));
+      end
+      if (status[STATUS_RDROP]) begin
+        apb_write(ADDR_STATUS, 32'h1 << STATUS_RDROP);
+      end
+
+      // Later trials follow what the block did, so that one error stays one
+      race_drops = int'(drops);
+      if (waiting > 0) begin
+        void'(race_queue.pop_front());
+      end
+      if (!dropped) begin
+        race_queue.push_back(number);
+        race_kept.push_back(number);
+      end
+      if (waiting == 0 && offset >= SHOW_CYCLES) begin
+        void'(race_queue.pop_front());
+      end
+    endtask
+
+    // Calibration with the port free, then every take position with none, one
+    // and two reports waiting
+    task race_rate();
+      int errors_before;
+      int first_offset;
+      longint start_ps;
+      string what;
+
+      what = $sformatf("report race at %s rate", rate_name(half));
+      errors_before = errors;
+      ports.ready_mode = READY_LOW;
+      race_kept.delete();
+      race_queue.delete();
+      race_first = ports.report_time.size();
+      first_offset = ports.offset_time.size();
+
+      align_pattern(start_ps);
+      model_burst(1'b0);
+      race_number++;
+      race_kept.push_back(race_number);
+      race_queue.push_back(race_number);
+      if (ports.report_time.size() != race_first + 1
+          || ports.offset_time.size() != first_offset + 1) begin
+        fail($sformatf("%s: calibration gave %0d reports and %0d offset words", what,
+                       ports.report_time.size() - race_first,
+                       ports.offset_time.size() - first_offset));
+        return;
+      end
+      report_after_ps = time_ps(ports.report_time[race_first]) - start_ps;
+      offset_after_ps = time_ps(ports.offset_time[first_offset]) - start_ps;
+      check_model_report(ports.report_data[race_first], race_number, half, what);
+      check_model_offset(ports.offset_word[first_offset], half, what);
+      $display("RACE %s rate: calibration report shown %0.3f ns after the start", rate_name(half),
+               report_after_ps / 1000.0);
+      group({what, ", calibration"}, errors_before);
+
+      for (int waiting = 0; waiting <= 2; waiting++) begin
+        errors_before = errors;
+        for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+          race_fill(waiting, what);
+          race_trial(waiting, offset);
+        end
+        group($sformatf("%s, %0d waiting", what, waiting), errors_before);
+      end
+
+      // Every kept report once, in order, with the model's contents
+      errors_before = errors;
+      race_drain(what);
+      foreach (race_kept[i]) begin
+        if (race_first + i < ports.report_time.size()) begin
+          check_model_report(ports.report_data[race_first + i], race_kept[i], half, what);
+          if (ports.report_taken[race_first + i] == 0.0) begin
+            fail($sformatf("%s: report of burst %0d never taken", what, race_kept[i]));
+          end
+        end
+      end
+      apb_check(ADDR_BURSTS, 32'(race_number), what);
+      apb_check(ADDR_RPT_DROPS, 32'(race_drops), what);
+      group({what, ", kept reports in order"}, errors_before);
+    endtask
+
+    task test_report_race();
+      int errors_before;
+      watchdog_ns = $realtime + 2.0e6;
+      require_probes("report race");
+      period_ps = time_ps(fast_period_ns);
+      pattern_ps = common_period(2 * period_ps, FE_PAIR_PS);
+      race_number = 0;
+      race_drops = 0;
+      load_model_tone();
+      power_up();
+      write_short_config();
+      report_probe_on = 1'b1;
+      race_rate();
+      set_rate(1'b1);
+      race_rate();
+      report_probe_on = 1'b0;
+
+      errors_before = errors;
+      $display("RACE %0d reports complete with the port empty, each checked at the port one clk_fast edge later",
+               shown_checked);
+      if (shown_checked < 2 * (RACE_LAST - RACE_FIRST + 2)) begin
+        fail($sformatf("only %0d reports checked at the port after completion", shown_checked));
+      end
+      group("report at the port one clk_fast edge after completion", errors_before);
     endtask
   endclass
 

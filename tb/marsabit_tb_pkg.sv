@@ -111,6 +111,20 @@ package marsabit_tb_pkg;
     return "full";
   endfunction
 
+  // RTL probes, bound in for RTL runs only, and the runs that turn them on
+  bit probes_bound = 1'b0;
+  bit report_probe_on = 1'b0;
+  bit select_probe_on = 1'b0;
+  int shown_checked = 0;
+  int fast_edges_checked = 0;
+  int slow_edges_checked = 0;
+
+  // Pauses of the CORDIC's clock: last edge before, first edge after, and
+  // whether an offset was in the CORDIC across the pause
+  realtime pause_start [$];
+  realtime pause_end [$];
+  bit pause_busy [$];
+
   // Run error count, the first errors printed
   int errors = 0;
 
