@@ -26,6 +26,7 @@ runs=(
   "test=apb"
   "test=protocol"
   "test=report_race"
+  "test=reset_overlap"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

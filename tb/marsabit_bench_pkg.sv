@@ -50,6 +50,10 @@ package marsabit_bench_pkg;
   localparam int RACE_FIRST = -3;
   localparam int RACE_LAST = 3;
 
+  // Outer pulses of the reset overlap, each in its own clock's cycles
+  localparam int OUTER_FE_CYCLES = 12;
+  localparam int OUTER_CORE_CYCLES = 24;
+
   class marsabit_bench;
     virtual marsabit_bench_if vif;
     apb_requester apb;
@@ -125,6 +129,8 @@ package marsabit_bench_pkg;
     int race_first;
     int race_queue [$];
     int race_kept [$];
+
+    int overlap_number;
 
     function new(virtual marsabit_bench_if vif, real fast_period_ns);
       real angle;
@@ -956,6 +962,7 @@ package marsabit_bench_pkg;
           test_case_only("threshold");
         end
         "report_race":   test_report_race();
+        "reset_overlap": test_reset_overlap();
         "protocol": begin
           test_protocol();
           test_report_sweep();
@@ -2224,6 +2231,171 @@ package marsabit_bench_pkg;
         fail($sformatf("only %0d reports checked at the port after completion", shown_checked));
       end
       group("report at the port one clk_fast edge after completion", errors_before);
+    endtask
+
+    // Reset overlap
+
+    task fe_pin_pulse(input int cycles);
+      stream.sync();
+      vif.fe_rst_n = 1'b0;
+      -> vif.inputs_changed;
+      repeat (cycles) stream.sync();
+      vif.fe_rst_n = 1'b1;
+      -> vif.inputs_changed;
+    endtask
+
+    task core_pin_pulse(input int cycles);
+      fast_sync();
+      vif.core_rst_n = 1'b0;
+      -> vif.inputs_changed;
+      repeat (cycles) fast_sync();
+      vif.core_rst_n = 1'b1;
+      -> vif.inputs_changed;
+    endtask
+
+    function string place_name(input int place);
+      case (place)
+        0: return "from its start";
+        1: return "in its middle";
+        2: return "across its release";
+        default: return "just after its release";
+      endcase
+    endfunction
+
+    // The inner pulse starts with the outer one, in its middle, one inner
+    // cycle before its release or one after it. The last is no overlap at the
+    // pins, but the stretched core reset still overlaps fe_rst_n inside.
+    task overlap_trial(input bit fe_outer, input int length, input int place);
+      realtime outer_ns;
+      realtime inner_ns;
+      realtime cycle_ns;
+      realtime inner_start;
+      int errors_before;
+      int report_base;
+      int offset_base;
+      longint active_before;
+      logic [31:0] beats;
+      logic [31:0] drops;
+      logic [31:0] status;
+      string what;
+
+      if (fe_outer) begin
+        what = $sformatf("core_rst_n of %0d clk_fast cycles %0s within fe_rst_n at %s rate",
+                         length, place_name(place), rate_name(half));
+        outer_ns = OUTER_FE_CYCLES * FE_PERIOD_NS;
+        cycle_ns = fast_period_ns;
+      end else begin
+        what = $sformatf("fe_rst_n of %0d clk_fe cycles %0s within core_rst_n at %s rate",
+                         length, place_name(place), rate_name(half));
+        outer_ns = OUTER_CORE_CYCLES * fast_period_ns;
+        cycle_ns = FE_PERIOD_NS;
+      end
+      inner_ns = length * cycle_ns;
+      case (place)
+        0: inner_start = 0.0;
+        1: inner_start = outer_ns > inner_ns ? (outer_ns - inner_ns) / 2.0 : 0.0;
+        2: inner_start = outer_ns - cycle_ns;
+        default: inner_start = outer_ns + cycle_ns;
+      endcase
+      errors_before = errors;
+      overlap_number++;
+
+      // Traffic before, drained, with the FIFO pointers off zero and its last
+      // sixteen entries active beats
+      stream.sync();
+      for (int i = 0; i <= overlap_number % 15; i++) begin
+        beat(-1, 8'(64 + i), 64'hC1EA_0000_0000_0000 + 64'(overlap_number));
+      end
+      own_frame(1'b0, 1'b0);
+      stream.idle(60);
+
+      ports.check_on = 1'b0;
+      fork
+        begin
+          if (fe_outer) begin
+            fe_pin_pulse(OUTER_FE_CYCLES);
+          end else begin
+            core_pin_pulse(OUTER_CORE_CYCLES);
+          end
+        end
+        begin
+          #(inner_start);
+          if (fe_outer) begin
+            core_pin_pulse(length);
+          end else begin
+            fe_pin_pulse(length);
+          end
+        end
+      join
+      core_reset_released();
+      frame_reset(1'b1);
+
+      // Traffic after, offered from the first cycle with both pins high
+      report_base = ports.report_time.size();
+      offset_base = ports.offset_time.size();
+      active_before = stream.accepted_active;
+      fork
+        watch_cleared(20, what);
+        model_burst(1'b0);
+      join
+      wait_report(report_base + 1, 2000.0, what);
+      #200.0;
+
+      if (ports.report_time.size() != report_base + 1) begin
+        fail($sformatf("%s: %0d reports after the resets", what,
+                       ports.report_time.size() - report_base));
+      end else begin
+        check_model_report(ports.report_data[report_base], 1, half, what);
+      end
+      if (ports.offset_time.size() != offset_base + 1) begin
+        fail($sformatf("%s: %0d offset words after the resets", what,
+                       ports.offset_time.size() - offset_base));
+      end else begin
+        check_model_offset(ports.offset_word[offset_base], half, what);
+      end
+
+      // Every beat accepted after the resets processed once, nothing else
+      read_beats(beats, drops);
+      if (longint'(beats) != stream.accepted_active - active_before || drops != 0) begin
+        fail($sformatf("%s: BEATS %0d and DROPS %0d, %0d active beats accepted after the resets",
+                       what, beats, drops, stream.accepted_active - active_before));
+      end
+      apb_check(ADDR_BURSTS, 32'h1, what);
+      apb_check(ADDR_RPT_DROPS, 32'h0, what);
+      read_status(status);
+      if ((status & 32'h0000_0303) !== ((32'h1 << STATUS_READY) | (32'(half) << STATUS_HALF))) begin
+        fail($sformatf("%s: STATUS 0x%08h after the burst", what, status));
+      end
+      group(what, errors_before);
+    endtask
+
+    // A core pulse of any length is stretched to at least eight clk_fast cycles
+    // and passes two clk_fe flops, so the longest inner core pulse outlasts both
+    task overlap_rate();
+      int core_lengths [4];
+      core_lengths = '{1, 2, 4, 12};
+      foreach (core_lengths[i]) begin
+        for (int place = 0; place < 3; place++) begin
+          overlap_trial(1'b1, core_lengths[i], place);
+        end
+      end
+      for (int length = 1; length <= 3; length++) begin
+        for (int place = 0; place < 4; place++) begin
+          overlap_trial(1'b0, length, place);
+        end
+      end
+    endtask
+
+    task test_reset_overlap();
+      watchdog_ns = $realtime + 2.0e6;
+      overlap_number = 0;
+      load_model_tone();
+      power_up();
+      write_short_config();
+      ports.ready_mode = READY_HIGH;
+      overlap_rate();
+      set_rate(1'b1);
+      overlap_rate();
     endtask
   endclass
 
