@@ -27,6 +27,7 @@ runs=(
   "test=protocol"
   "test=report_race"
   "test=reset_overlap"
+  "test=switch_states"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

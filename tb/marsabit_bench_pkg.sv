@@ -54,6 +54,17 @@ package marsabit_bench_pkg;
   localparam int OUTER_FE_CYCLES = 12;
   localparam int OUTER_CORE_CYCLES = 24;
 
+  // Switch points: the eight burst states, then mid-offset
+  localparam int SWITCH_POINTS = 9;
+  localparam int MID_OFFSET = 8;
+  localparam int SWITCH_FRAME_LIMIT = 200;
+  localparam realtime PCLK_PERIOD_NS = 10.0;
+
+  // From the last estimate beat's acceptance to the select's change for a switch
+  // while the CORDIC computes, by the rate left
+  localparam realtime MID_LEAD_FULL_NS = 15.0;
+  localparam realtime MID_LEAD_HALF_NS = 23.5;
+
   class marsabit_bench;
     virtual marsabit_bench_if vif;
     apb_requester apb;
@@ -963,6 +974,7 @@ package marsabit_bench_pkg;
         end
         "report_race":   test_report_race();
         "reset_overlap": test_reset_overlap();
+        "switch_states": test_switch_states();
         "protocol": begin
           test_protocol();
           test_report_sweep();
@@ -2396,6 +2408,212 @@ package marsabit_bench_pkg;
       overlap_rate();
       set_rate(1'b1);
       overlap_rate();
+    endtask
+
+    // Rate switch in each burst state
+
+    function string point_name(input int point);
+      case (point)
+        0: return "ARMED";
+        1: return "GROW";
+        2: return "GUARD";
+        3: return "EST";
+        4: return "DELAY";
+        5: return "CAPTURE";
+        6: return "CORRELATE";
+        7: return "QUIET";
+        default: return "EST, mid-offset";
+      endcase
+    endfunction
+
+    // One frame of the burst, then the state once the core has taken it
+    task switch_frame(input bit tone, output logic [2:0] state);
+      logic [31:0] status;
+      own_frame(tone, 1'b0);
+      stream.idle(40);
+      read_status(status);
+      state = status[14:12];
+      stream.sync();
+    endtask
+
+    // The estimate frame but its last beat, whose acceptance is placed so that
+    // core_clk stops for the switch while the CORDIC computes the offset
+    task switch_mid_offset(input bit rate, input string what);
+      logic [7:0] streams [$];
+      realtime change_ns;
+      realtime lead_ns;
+      realtime accepted;
+      logic [31:0] unused;
+      bit error;
+      int waits;
+      int pauses;
+
+      frame_streams(1'b0, streams);
+      for (int i = 0; i + 1 < streams.size(); i++) begin
+        beat(-1, streams[i], tone_pair(int'(streams[i])));
+      end
+      stream.idle(40);
+      pauses = pause_start.size();
+      lead_ns = half ? MID_LEAD_HALF_NS : MID_LEAD_FULL_NS;
+
+      // The write starts at the next pclk drive point and lands two pclk edges later
+      apb.sync();
+      change_ns = $realtime - APB_DRIVE_DELAY + 3.0 * PCLK_PERIOD_NS;
+      fork
+        begin
+          apb.sync();
+          apb.transfer_now(1'b1, ADDR_CTRL, {30'h0, rate, 1'b1}, unused, error, waits);
+          accepted_access(1'b1, ADDR_CTRL, {30'h0, rate, 1'b1}, error, waits, 1'b1);
+        end
+        begin
+          #(change_ns - lead_ns - FE_PERIOD_NS - $realtime);
+          stream.sync();
+          beat(-1, streams[streams.size() - 1], tone_pair(int'(streams[streams.size() - 1])));
+          accepted = stream.last_accept;
+        end
+      join
+      own_frame_count++;
+      frame_reset(1'b0);
+      wait_status(STATUS_HALF, rate, 5000.0, what);
+
+      if (pause_start.size() != pauses + 1) begin
+        fail($sformatf("%s: core_clk paused %0d times", what, pause_start.size() - pauses));
+      end else begin
+        $display("MIDOFFSET %s: last estimate beat %0.1f ns before core_clk paused for %0.1f ns, offset in the CORDIC %0d",
+                 what, pause_start[pauses] - accepted, pause_end[pauses] - pause_start[pauses],
+                 pause_busy[pauses]);
+        if (!pause_busy[pauses]) begin
+          fail($sformatf("%s: core_clk paused with no offset in the CORDIC", what));
+        end
+      end
+    endtask
+
+    // Switch at one point of a burst, finish that burst at the new rate, then
+    // the model's burst
+    task switch_at(input int point);
+      bit rate;
+      int errors_before;
+      int report_base;
+      int offset_base;
+      int frames;
+      int tone_frames;
+      logic [2:0] state;
+      logic [2:0] target;
+      logic [31:0] status;
+      logic [31:0] bursts;
+      string what;
+
+      rate = !half;
+      what = $sformatf("switch to %s rate in %0s", rate_name(rate), point_name(point));
+      errors_before = errors;
+      report_base = ports.report_time.size();
+      offset_base = ports.offset_time.size();
+      target = point == MID_OFFSET ? STATE_ESTIMATE : 3'(point);
+
+      // The burst up to the switch point, a frame at a time
+      foreach (tone_position[s]) begin
+        tone_position[s] = (4 * s) % 256;
+      end
+      stream.sync();
+      repeat (MODEL_LEAD_FRAMES - 1) own_frame(1'b0, 1'b0);
+      switch_frame(1'b0, state);
+      frames = 0;
+      tone_frames = 0;
+      while (state != target && frames < SWITCH_FRAME_LIMIT) begin
+        if (state == STATE_CORRELATE) begin
+          // CORRELATE ends with the report, not at a frame close
+          #200.0;
+          read_status(status);
+          state = status[14:12];
+          stream.sync();
+        end else begin
+          switch_frame(tone_frames < TONE_FRAMES, state);
+          if (tone_frames < TONE_FRAMES) begin
+            tone_frames++;
+          end
+        end
+        frames++;
+      end
+      if (state != target) begin
+        fail($sformatf("%s: state %0d after %0d frames", what, state, frames));
+      end
+
+      if (point == MID_OFFSET) begin
+        switch_mid_offset(rate, what);
+        tone_frames++;
+      end else begin
+        apb_write(ADDR_CTRL, {30'h0, rate, 1'b1});
+        wait_status(STATUS_HALF, rate, 5000.0, what);
+        frame_reset(1'b0);
+      end
+
+      // The rest of that burst at the new rate, then zeros until the detector rearms
+      stream.sync();
+      for (; tone_frames < TONE_FRAMES; tone_frames++) begin
+        own_frame(1'b1, 1'b0);
+      end
+      status = 32'h0000_7000;
+      for (int i = 0; i < REARM_LIMIT && status[14:12] != STATE_ARMED; i++) begin
+        stream.idle(100);
+        own_frame(1'b0, 1'b0);
+        read_status(status);
+        stream.sync();
+      end
+      if (status[14:12] != STATE_ARMED) begin
+        fail($sformatf("%s: detector not armed after the burst (STATUS 0x%08h)", what, status));
+      end
+      #1000.0;
+      $display("SWITCH %s: %0d report and %0d offset word from the burst it crossed", what,
+               ports.report_time.size() - report_base, ports.offset_time.size() - offset_base);
+      if (ports.report_time.size() - report_base > 1 || ports.offset_time.size() - offset_base > 1)
+      begin
+        fail($sformatf("%s: more than one report or offset word from one burst", what));
+      end
+
+      // The next burst gives the model's words
+      apb_read(ADDR_BURSTS, bursts);
+      report_base = ports.report_time.size();
+      offset_base = ports.offset_time.size();
+      model_burst(1'b1);
+      wait_report(report_base + 1, 2000.0, what);
+      #200.0;
+      if (ports.report_time.size() != report_base + 1) begin
+        fail($sformatf("%s: %0d reports from the next burst", what,
+                       ports.report_time.size() - report_base));
+      end else begin
+        check_model_report(ports.report_data[report_base], int'(bursts) + 1, rate, what);
+      end
+      if (ports.offset_time.size() != offset_base + 1) begin
+        fail($sformatf("%s: %0d offset words from the next burst", what,
+                       ports.offset_time.size() - offset_base));
+      end else begin
+        check_model_offset(ports.offset_word[offset_base], rate, what);
+      end
+      group(what, errors_before);
+    endtask
+
+    task test_switch_states();
+      int errors_before;
+      watchdog_ns = $realtime + 2.0e6;
+      require_probes("switch states");
+      load_model_tone();
+      power_up();
+      write_short_config();
+      ports.ready_mode = READY_HIGH;
+      select_probe_on = 1'b1;
+      for (int point = 0; point < SWITCH_POINTS; point++) begin
+        switch_at(point);
+        switch_at(point);
+      end
+      select_probe_on = 1'b0;
+
+      errors_before = errors;
+      $display("SELECT %0d clk_fast and %0d clk_slow edges of core_clk checked", fast_edges_checked,
+               slow_edges_checked);
+      if (fast_edges_checked == 0 || slow_edges_checked == 0) begin
+        fail("the CORDIC select was not checked at both rates");
+      end
+      group("CORDIC select on every core_clk edge", errors_before);
     endtask
   endclass
 

@@ -1,6 +1,6 @@
-// Probes into the RTL for the report_race run
+// Probes into the RTL for the report_race and switch_states runs
 //
-// They reach into the design by hierarchical name from the testbench top, so
+// Both reach into the design by hierarchical name from the testbench top, so
 // scripts/bench.sh builds them into its RTL runs and a netlist has none. The
 // runs that need them fail when they are not bound in.
 `timescale 1ns/1ps
@@ -50,4 +50,94 @@ module report_show_probe;
   endtask
 endmodule
 
+// The CORDIC's half-rate select is probed at its input port (u_cordic.half)
+// and not at its driver, the core's copy of CTRL.HALF (u_regs.u_rate_bit) or
+// the core_clk flop fed from the mux's fast enable that takes its place, so the
+// probe serves either while the port keeps its name. It must be 0 after every
+// core_clk edge that comes from clk_fast and 1 after every edge from clk_slow.
+// An edge is told by the gaps to its neighbours, one clk_fast period or two; a
+// rate switch pauses the clock for longer, so the first edge of a rate is told
+// by the gap after it. Edges in core reset are left out, since the CORDIC then
+// holds nothing.
+module select_probe;
+  import marsabit_tb_pkg::*;
+
+  localparam realtime SETTLE = 0.05;
+  localparam realtime TOLERANCE = 0.005;
+
+  realtime edge_time [3];
+  logic    select [3];
+  bit      in_reset [3];
+  int      edges = 0;
+  bit      busy = 1'b0;
+  logic    start_ahead = 1'b0;
+
+  function automatic bit near(input realtime gap, input realtime target);
+    return gap > target - TOLERANCE && gap < target + TOLERANCE;
+  endfunction
+
+  always @(posedge marsabit_tb.dut.u_detect.u_cordic.clock) begin
+    realtime period;
+    realtime gap_before;
+    realtime gap_after;
+    bit from_fast;
+    bit from_slow;
+
+    #(SETTLE);
+    period = marsabit_tb.fast_period_ns;
+    for (int i = 0; i < 2; i++) begin
+      edge_time[i] = edge_time[i + 1];
+      select[i] = select[i + 1];
+      in_reset[i] = in_reset[i + 1];
+    end
+    edge_time[2] = $realtime - SETTLE;
+    select[2] = marsabit_tb.dut.u_detect.u_cordic.half;
+    in_reset[2] = marsabit_tb.dut.u_detect.u_cordic.reset_n !== 1'b1;
+    edges++;
+
+    // Pause, and whether an offset was in the CORDIC across it
+    if (edges >= 2 && edge_time[2] - edge_time[1] > 2.0 * period + TOLERANCE) begin
+      pause_start.push_back(edge_time[1]);
+      pause_end.push_back(edge_time[2]);
+      pause_busy.push_back(busy);
+    end
+    if (in_reset[2]) begin
+      busy = 1'b0;
+    end else begin
+      if (start_ahead === 1'b1) begin
+        busy = 1'b1;
+      end
+      if (marsabit_tb.dut.u_detect.u_cordic.offset_pulse === 1'b1) begin
+        busy = 1'b0;
+      end
+    end
+    start_ahead = marsabit_tb.dut.u_detect.u_cordic.start;
+
+    // The middle edge, now that both its gaps are known
+    if (edges >= 3 && select_probe_on && !in_reset[1]) begin
+      gap_before = edge_time[1] - edge_time[0];
+      gap_after = edge_time[2] - edge_time[1];
+      from_fast = near(gap_before, period) || near(gap_after, period);
+      from_slow = near(gap_before, 2.0 * period) || near(gap_after, 2.0 * period);
+      if (from_fast && !from_slow) begin
+        fast_edges_checked++;
+        if (select[1] !== 1'b0) begin
+          fail($sformatf("CORDIC select %b after the clk_fast edge of core_clk at %0.3f ns",
+                         select[1], edge_time[1]));
+        end
+      end else if (from_slow && !from_fast) begin
+        slow_edges_checked++;
+        if (select[1] !== 1'b1) begin
+          fail($sformatf("CORDIC select %b after the clk_slow edge of core_clk at %0.3f ns",
+                         select[1], edge_time[1]));
+        end
+      end else begin
+        fail($sformatf("core_clk edge at %0.3f ns with gaps of %0.3f and %0.3f ns",
+                       edge_time[1], gap_before, gap_after));
+      end
+    end
+  end
+endmodule
+
 bind marsabit_tb report_show_probe u_report_show_probe ();
+bind marsabit_tb select_probe u_select_probe ();
