@@ -345,13 +345,12 @@ bench figures of the run (workload run on RTL) are:
      - at most 4,000 ns
      - 3,762.4 ns
 
-At most two reports wait, one at the port and one in the core. The SoC must
-take reports before a third completes, or that one is dropped and counted in
-``RPT_DROPS``. A report that completes in the cycle in which the port
-stage moves the waiting report to the port is kept. A report that
-completes on the very edge on which ``rpt_ready`` takes the report at the
-port, while another waits in the core, is dropped (interface document,
-colliding requests).
+At most two reports wait, one at the port and one in the core. A third
+report is held for one ``core_clk`` cycle. It is kept if the report at the
+port is taken in that cycle, a take on its completion edge included, and it
+is otherwise dropped on the next ``core_clk`` edge and counted in
+``RPT_DROPS``. Release 2.0 dropped a report that completed on the edge of
+the take (interface document, Where requests meet).
 
 Resets
 ------
@@ -434,11 +433,11 @@ as follows:
    tracking have switched.
 5. Restart the front end with frames of the new stream set.
 
-Step 2 also protects the CORDIC. Its half-rate select is the core's copy of
-``CTRL.HALF``, while the clock follows the APB side at once. After a switch to
-full rate the core keeps the half-rate select for about one ``pclk`` cycle,
-and paths that are only timed in mode ``half`` would run at full rate if an
-offset were being computed then.
+Step 2 protects only the burst in progress. The CORDIC's half-rate select
+follows the clock and changes on the first ``core_clk`` edge of the new rate,
+so no path timed only in mode ``half`` runs at full rate. The CORDIC drops
+an offset that is still in its pipeline on that edge, so the burst gives no
+``ofs_valid``, and the offsets of later bursts are not affected.
 
 If the sequence is not kept, the outcomes are defined but costly. A switch in
 mid-frame closes that frame early and sets ``STATUS.PROTO``. Beats of
