@@ -5,9 +5,12 @@ set -uo pipefail
 repository=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repository"
 # BENCH_BUILD moves the build and logs elsewhere under build/, BENCH_JOBS caps the
-# build's threads and the runs at once on a shared machine
+# build's threads and the runs at once on a shared machine. BENCH_RTL takes the RTL
+# files of design.json from another folder by name, and BENCH_DEFINES adds
+# Verilator defines (NAME=VALUE, space separated).
 build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-8}
+rtl_folder=${BENCH_RTL:-}
 objects=$build/obj
 logs=$build/logs
 mkdir -p "$objects" "$logs"
@@ -49,6 +52,9 @@ EOF
 
 sources=()
 for file in $rtl_files; do
+  if [ -n "$rtl_folder" ]; then
+    file=$rtl_folder/$(basename "$file")
+  fi
   if [ ! -f "$file" ]; then
     echo "bench: missing RTL file $file" >&2
     exit 1
@@ -76,11 +82,15 @@ bench_files=(
   tb/marsabit_tb.sv
   tests/probes/rtl_probes.sv
 )
+defines=()
+for define in ${BENCH_DEFINES:-}; do
+  defines+=("+define+$define")
+done
 
 # Build
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module marsabit_tb -Mdir "$objects" -o marsabit_tb \
+    --top-module marsabit_tb -Mdir "$objects" -o marsabit_tb "${defines[@]}" \
     -f "$build/kit_cells/cells.f" "${models[@]}" "${sources[@]}" "${bench_files[@]}" \
     > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log" >&2

@@ -5,6 +5,11 @@
 // runs that need them fail when they are not bound in.
 `timescale 1ns/1ps
 
+// Release 2.0 selects the bypass with the CORDIC's half input
+`ifndef CORDIC_SELECT
+`define CORDIC_SELECT marsabit_tb.dut.u_detect.u_cordic.bypass_select
+`endif
+
 // Completion does not show at the ports, so we take a report as complete on
 // the core_clk edge that writes the report unit's buffer (u_report.report_buffer).
 // A report written with the port empty before and after that edge must be at the
@@ -50,15 +55,11 @@ module report_show_probe;
   endtask
 endmodule
 
-// The CORDIC's half-rate select is probed at its input port (u_cordic.half)
-// and not at its driver, the core's copy of CTRL.HALF (u_regs.u_rate_bit) or
-// the core_clk flop fed from the mux's fast enable that takes its place, so the
-// probe serves either while the port keeps its name. It must be 0 after every
-// core_clk edge that comes from clk_fast and 1 after every edge from clk_slow.
-// An edge is told by the gaps to its neighbours, one clk_fast period or two; a
-// rate switch pauses the clock for longer, so the first edge of a rate is told
-// by the gap after it. Edges in core reset are left out, since the CORDIC then
-// holds nothing.
+// The CORDIC's bypass select must be 0 after every core_clk edge that comes
+// from clk_fast and 1 after every edge from clk_slow. An edge is told by the
+// gaps to its neighbours, one clk_fast period or two; a rate switch pauses the
+// clock for longer, so the first edge of a rate is told by the gap after it.
+// Edges in core reset are left out, since the CORDIC then holds nothing.
 module select_probe;
   import marsabit_tb_pkg::*;
 
@@ -91,7 +92,7 @@ module select_probe;
       in_reset[i] = in_reset[i + 1];
     end
     edge_time[2] = $realtime - SETTLE;
-    select[2] = marsabit_tb.dut.u_detect.u_cordic.half;
+    select[2] = `CORDIC_SELECT;
     in_reset[2] = marsabit_tb.dut.u_detect.u_cordic.reset_n !== 1'b1;
     edges++;
 
