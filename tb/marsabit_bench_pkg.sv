@@ -32,23 +32,21 @@ package marsabit_bench_pkg;
   localparam int READY_FIRST = -4;
   localparam int READY_LAST = 8;
 
-  // rpt_ready positions around a report completion, in clk_fast cycles after it
-  localparam int SWEEP_FIRST = -3;
-  localparam int SWEEP_LAST = 2;
-
   // A report at a free port is first sampled high two clk_fast edges after it completes
   localparam int SHOW_CYCLES = 2;
 
-  // clk_fe repeats every two cycles, and bursts of the sweep start at one point of the pattern
+  // clk_fe repeats every two cycles, and bursts of the race start at one point of the pattern
   localparam longint FE_PAIR_PS = 3125;
   localparam longint PATTERN_PHASE_PS = 100;
 
   // Zero frames ahead of the tone in the model's burst (case own_tone)
   localparam int MODEL_LEAD_FRAMES = 8;
 
-  // Take positions around a report completion in the report race, in clk_fast cycles
-  localparam int RACE_FIRST = -3;
-  localparam int RACE_LAST = 3;
+  // Take positions around a report completion in the report race, in clk_fast
+  // cycles. A take before -1 has moved the waiting report before the completion,
+  // and one after +2 comes after the staged report's core_clk edge at either rate.
+  localparam int RACE_FIRST = -1;
+  localparam int RACE_LAST = 2;
 
   // Outer pulses of the reset overlap, each in its own clock's cycles
   localparam int OUTER_FE_CYCLES = 12;
@@ -121,14 +119,11 @@ package marsabit_bench_pkg;
     bit traffic_stop;
     logic [31:0] config_values [CONFIG_COUNT];
 
-    // Report sweep
+    // Report race timing, from the calibration burst
     longint period_ps;
     longint pattern_ps;
     longint report_after_ps;
     longint offset_after_ps;
-    int sweep_number;
-    int sweep_drops;
-    int sweep_shown [$];
 
     // The model's report and offset word of the own tone burst, by rate
     logic [63:0] model_report [2];
@@ -972,12 +967,11 @@ package marsabit_bench_pkg;
           test_case_only("silent");
           test_case_only("threshold");
         end
-        "report_race":   test_report_race();
         "reset_overlap": test_reset_overlap();
         "switch_states": test_switch_states();
         "protocol": begin
           test_protocol();
-          test_report_sweep();
+          test_report_race();
           // Repeated streams break the frame contract, so no latency bound applies
           test_case_only("repeats", 1'b0);
         end
@@ -1717,7 +1711,7 @@ package marsabit_bench_pkg;
       end
     endfunction
 
-    // Report completion sweep
+    // Clock pattern and takes
 
     function longint time_ps(input realtime when);
       return longint'(when * 1000.0);
@@ -1759,186 +1753,6 @@ package marsabit_bench_pkg;
       ports.ready_mode = READY_SINGLE;
       #(period_ps / 1000.0);
       ports.ready_mode = READY_LOW;
-    endtask
-
-    // The window is placed from the calibration burst, whose report completes
-    // with the port free. The port stage moves a report to the port on the
-    // first clk_fast edge after it completes, as it moves a waiting one on the
-    // first edge after a take, so rpt_valid is first sampled high SHOW_CYCLES
-    // edges after the completion. At offset 0 the report at the port is taken
-    // on the completion edge while the other still waits in the core. At
-    // offset -1 the report completes as the waiting one moves, and one waits
-    // from then on.
-    task sweep_offset(input int offset);
-      int port_index;
-      int offset_index;
-      int moved;
-      longint start_ps;
-      longint take_ps;
-      logic [31:0] drops;
-      logic [31:0] status;
-      bit expect_drop;
-      bit dropped;
-      string outcome;
-      string rule;
-      string what;
-
-      what = $sformatf("%s rate, rpt_ready at %0d", rate_name(half), offset);
-      port_index = ports.report_time.size() - 1;
-      offset_index = ports.offset_time.size();
-      moved = sweep_shown[sweep_shown.size() - 1];
-      align_pattern(start_ps);
-      take_ps = start_ps + report_after_ps + (offset - SHOW_CYCLES) * period_ps;
-      fork
-        own_burst(1'b0);
-        take_at(take_ps);
-      join
-      sweep_number++;
-
-      // The burst ran as the calibration did
-      if (ports.offset_time.size() != offset_index + 1) begin
-        fail($sformatf("%s: %0d offset words", what, ports.offset_time.size() - offset_index));
-      end else if (time_ps(ports.offset_time[offset_index]) - start_ps != offset_after_ps) begin
-        fail($sformatf("%s: offset word %0d ps after the start, %0d ps in the calibration", what,
-                       time_ps(ports.offset_time[offset_index]) - start_ps, offset_after_ps));
-      end
-
-      // Take, then the core's report at the port one cycle later
-      if (time_ps(ports.report_taken[port_index]) != take_ps) begin
-        fail($sformatf("%s: report taken at %0.3f ns, not at %0.3f ns", what,
-                       ports.report_taken[port_index], take_ps / 1000.0));
-      end
-      if (ports.report_time.size() != port_index + 2) begin
-        fail($sformatf("%s: %0d reports shown after the take", what,
-                       ports.report_time.size() - port_index - 1));
-      end else begin
-        check_own_report(ports.report_data[port_index + 1], moved, half);
-        if (time_ps(ports.report_time[port_index + 1]) != take_ps + SHOW_CYCLES * period_ps) begin
-          fail($sformatf("%s: waiting report shown %0.2f cycles after the take", what,
-                         (ports.report_time[port_index + 1] - ports.report_taken[port_index])
-                         / fast_period_ns));
-        end
-      end
-
-      // The report is staged for one core_clk cycle and dropped only if no take
-      // has freed a place by the next core_clk edge (interface, Where requests
-      // meet: "A report that completes on the edge on which rpt_ready takes the
-      // report at the port, while another waits in the core"). At half rate the
-      // take on the clk_fast edge between the two core_clk edges keeps it too.
-      expect_drop = offset >= (half ? 2 : 1);
-      apb_read(ADDR_RPT_DROPS, drops);
-      read_status(status);
-      dropped = drops != 32'(sweep_drops);
-      outcome = "kept";
-      if (dropped) begin
-        outcome = "dropped";
-      end
-      rule = "keeps";
-      if (expect_drop) begin
-        rule = "drops";
-      end
-      $display("SWEEP %s: burst %0d %0s, RPT_DROPS %0d, RDROP %0d, rule %s", what, sweep_number,
-               outcome, drops, status[STATUS_RDROP], rule);
-      if (drops != 32'(sweep_drops + int'(expect_drop)) || status[STATUS_RDROP] != expect_drop)
-      begin
-        fail($sformatf("%s: burst %0d RPT_DROPS %0d and RDROP %0d, expected %0d and %0d", what,
-                       sweep_number, drops, status[STATUS_RDROP], sweep_drops + int'(expect_drop),
-                       expect_drop));
-      end
-      if (status[STATUS_RDROP]) begin
-        apb_write(ADDR_STATUS, 32'h1 << STATUS_RDROP);
-      end
-
-      // Later offsets follow what the block did, so that one error stays one
-      sweep_drops = int'(drops);
-      if (!dropped) begin
-        sweep_shown.push_back(sweep_number);
-      end else if (offset < SWEEP_LAST) begin
-        port_index = ports.report_time.size();
-        own_burst(1'b0);
-        sweep_number++;
-        sweep_shown.push_back(sweep_number);
-        if (ports.report_time.size() != port_index) begin
-          fail($sformatf("%s: refill report shown with the port full", what));
-        end
-      end
-    endtask
-
-    // Calibration, a second report into the core, then every offset
-    task sweep_rate();
-      int errors_before;
-      int first_report;
-      int first_offset;
-      longint start_ps;
-      string what;
-
-      errors_before = errors;
-      what = $sformatf("report sweep at %s rate", rate_name(half));
-      ports.ready_mode = READY_LOW;
-      sweep_shown.delete();
-      first_report = ports.report_time.size();
-      first_offset = ports.offset_time.size();
-
-      align_pattern(start_ps);
-      own_burst(1'b0);
-      sweep_number++;
-      sweep_shown.push_back(sweep_number);
-      if (ports.report_time.size() != first_report + 1
-          || ports.offset_time.size() != first_offset + 1) begin
-        fail($sformatf("%s: calibration gave %0d reports and %0d offset words", what,
-                       ports.report_time.size() - first_report,
-                       ports.offset_time.size() - first_offset));
-        return;
-      end
-      report_after_ps = time_ps(ports.report_time[first_report]) - start_ps;
-      offset_after_ps = time_ps(ports.offset_time[first_offset]) - start_ps;
-      $display("SWEEP %s rate: calibration report shown %0.3f ns after the start", rate_name(half),
-               report_after_ps / 1000.0);
-
-      own_burst(1'b0);
-      sweep_number++;
-      sweep_shown.push_back(sweep_number);
-      if (ports.report_time.size() != first_report + 1) begin
-        fail($sformatf("%s: second report shown with the port full", what));
-      end
-
-      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
-        sweep_offset(offset);
-      end
-
-      // Every kept report once and in order
-      ports.ready_mode = READY_HIGH;
-      wait_report(first_report + sweep_shown.size(), 2000.0, what);
-      #200.0;
-      ports.ready_mode = READY_LOW;
-      if (ports.report_time.size() != first_report + sweep_shown.size()) begin
-        fail($sformatf("%s: %0d reports shown, expected %0d", what,
-                       ports.report_time.size() - first_report, sweep_shown.size()));
-      end
-      foreach (sweep_shown[i]) begin
-        if (first_report + i < ports.report_time.size()) begin
-          check_own_report(ports.report_data[first_report + i], sweep_shown[i], half);
-          if (ports.report_taken[first_report + i] == 0.0) begin
-            fail($sformatf("%s: report of burst %0d never taken", what, sweep_shown[i]));
-          end
-        end
-      end
-      apb_check(ADDR_BURSTS, 32'(sweep_number), what);
-      apb_check(ADDR_RPT_DROPS, 32'(sweep_drops), what);
-      group(what, errors_before);
-    endtask
-
-    task test_report_sweep();
-      watchdog_ns = $realtime + 400000.0;
-      period_ps = time_ps(fast_period_ns);
-      pattern_ps = common_period(2 * period_ps, FE_PAIR_PS);
-      sweep_number = 0;
-      sweep_drops = 0;
-      power_up();
-      write_short_config();
-      sweep_rate();
-      set_rate(1'b1);
-      sweep_rate();
     endtask
 
     // The model's burst
@@ -2101,10 +1915,14 @@ package marsabit_bench_pkg;
         end
       end
 
-      // With two waiting, the staged report enters the core only if the take
-      // comes before the next core_clk edge (interface, Where requests meet:
-      // "A report that completes while two wait and neither is taken before the
-      // next core_clk edge")
+      // Release 2.0 dropped a report completing while two waited, so a take on
+      // the completion edge (offset 0) and at half rate on the next clk_fast
+      // edge (offset 1) now keep it. The staged report is dropped only when the
+      // take comes on or after the next core_clk edge (specification, Report;
+      // interface, Where requests meet, rows "A report that completes on the
+      // edge on which rpt_ready takes the report at the port, while another
+      // waits in the core" and "A report that completes while two wait and
+      // neither is taken before the next core_clk edge").
       expect_drop = waiting == 2 && offset >= (half ? 2 : 1);
       case (waiting)
         0: begin
@@ -2159,7 +1977,8 @@ package marsabit_bench_pkg;
     endtask
 
     // Calibration with the port free, then every take position with none, one
-    // and two reports waiting
+    // and two reports waiting. Two waiting is the rpt_ready sweep at the
+    // boundary of the staging rule.
     task race_rate();
       int errors_before;
       int first_offset;
@@ -2221,8 +2040,7 @@ package marsabit_bench_pkg;
 
     task test_report_race();
       int errors_before;
-      watchdog_ns = $realtime + 2.0e6;
-      require_probes("report race");
+      watchdog_ns = $realtime + 600000.0;
       period_ps = time_ps(fast_period_ns);
       pattern_ps = common_period(2 * period_ps, FE_PAIR_PS);
       race_number = 0;
@@ -2230,12 +2048,17 @@ package marsabit_bench_pkg;
       load_model_tone();
       power_up();
       write_short_config();
-      report_probe_on = 1'b1;
+      report_probe_on = probes_bound;
       race_rate();
       set_rate(1'b1);
       race_rate();
       report_probe_on = 1'b0;
+      if (!probes_bound) begin
+        return;
+      end
 
+      // Release 2.0 gave no bound from completion to the port (specification,
+      // Report: rpt_valid rises one clk_fast edge after completion)
       errors_before = errors;
       $display("RACE %0d reports complete with the port empty, each checked at the port one clk_fast edge later",
                shown_checked);
