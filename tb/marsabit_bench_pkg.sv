@@ -52,6 +52,9 @@ package marsabit_bench_pkg;
   localparam int OUTER_FE_CYCLES = 12;
   localparam int OUTER_CORE_CYCLES = 24;
 
+  // Inactive beats queued in the FIFO while the core is in reset
+  localparam int QUEUED_BEATS = 2;
+
   // Switch points: the eight burst states, then mid-offset
   localparam int SWITCH_POINTS = 9;
   localparam int MID_OFFSET = 8;
@@ -960,14 +963,16 @@ package marsabit_bench_pkg;
         "wideband":      test_case_only("wideband");
         "resume":        test_case_only("resume");
         "core_reset":    test_core_reset();
-        "fe_reset":      test_fe_reset();
+        "fe_reset": begin
+          test_fe_reset();
+          test_reset_overlap();
+        end
         "rate_switch":   test_rate_switch();
         "apb":           test_apb();
         "silent": begin
           test_case_only("silent");
           test_case_only("threshold");
         end
-        "reset_overlap": test_reset_overlap();
         "switch_states": test_switch_states();
         "protocol": begin
           test_protocol();
@@ -2097,6 +2102,20 @@ package marsabit_bench_pkg;
       endcase
     endfunction
 
+    // Inactive beats offered from the fall of core_rst_n. The core is in reset
+    // two clk_fast edges later, before the write pointer has crossed, so they
+    // stay in the FIFO while fe_tready is high.
+    task queue_inactive(input int count);
+      if (count == 0) begin
+        return;
+      end
+      wait (vif.core_rst_n === 1'b0);
+      stream.sync();
+      for (int i = 0; i < count; i++) begin
+        beat(-1, 8'(96 + i), 64'hC1EA_5EED_0000_0000 + 64'(overlap_number));
+      end
+    endtask
+
     // The inner pulse starts with the outer one, in its middle, one inner
     // cycle before its release or one after it. The last is no overlap at the
     // pins, but the stretched core reset still overlaps fe_rst_n inside.
@@ -2108,7 +2127,12 @@ package marsabit_bench_pkg;
       int errors_before;
       int report_base;
       int offset_base;
+      int queued;
+      bit clear;
       longint active_before;
+      longint inactive_before;
+      longint held;
+      longint expected_drops;
       logic [31:0] beats;
       logic [31:0] drops;
       logic [31:0] status;
@@ -2135,6 +2159,22 @@ package marsabit_bench_pkg;
       errors_before = errors;
       overlap_number++;
 
+      // Release 2.0 left a short pulse inside the other reset undefined. Any
+      // overlap now clears the FIFO, judged on the write side's copy of the
+      // core reset, two clk_fe edges behind the stretched core reset
+      // (specification, Resets, row "Both overlapping"; interface, Where
+      // requests meet, row "fe_rst_n and the core reset overlapping"). Beats
+      // queued at an fe_rst_n pulse in core_rst_n are therefore lost, but a
+      // one-cycle pulse from the start of core_rst_n ends before that copy
+      // falls and keeps them. Longer pulses from the start end near that edge,
+      // so they queue nothing.
+      queued = 0;
+      clear = 1'b1;
+      if (!fe_outer) begin
+        queued = place > 0 || length == 1 ? QUEUED_BEATS : 0;
+        clear = place > 0;
+      end
+
       // Traffic before, drained, with the FIFO pointers off zero and its last
       // sixteen entries active beats
       stream.sync();
@@ -2145,22 +2185,30 @@ package marsabit_bench_pkg;
       stream.idle(60);
 
       ports.check_on = 1'b0;
+      inactive_before = stream.accepted_inactive;
+      held = 0;
       fork
         begin
-          if (fe_outer) begin
-            fe_pin_pulse(OUTER_FE_CYCLES);
-          end else begin
-            core_pin_pulse(OUTER_CORE_CYCLES);
-          end
+          fork
+            begin
+              if (fe_outer) begin
+                fe_pin_pulse(OUTER_FE_CYCLES);
+              end else begin
+                core_pin_pulse(OUTER_CORE_CYCLES);
+              end
+            end
+            begin
+              #(inner_start);
+              if (fe_outer) begin
+                core_pin_pulse(length);
+              end else begin
+                fe_pin_pulse(length);
+              end
+            end
+          join
+          held = stream.accepted_inactive - inactive_before;
         end
-        begin
-          #(inner_start);
-          if (fe_outer) begin
-            core_pin_pulse(length);
-          end else begin
-            fe_pin_pulse(length);
-          end
-        end
+        queue_inactive(queued);
       join
       core_reset_released();
       frame_reset(1'b1);
@@ -2189,11 +2237,15 @@ package marsabit_bench_pkg;
         check_model_offset(ports.offset_word[offset_base], half, what);
       end
 
-      // Every beat accepted after the resets processed once, nothing else
+      // Every beat accepted after the resets processed once, and the queued
+      // beats unless cleared
       read_beats(beats, drops);
-      if (longint'(beats) != stream.accepted_active - active_before || drops != 0) begin
-        fail($sformatf("%s: BEATS %0d and DROPS %0d, %0d active beats accepted after the resets",
-                       what, beats, drops, stream.accepted_active - active_before));
+      expected_drops = clear ? queued - held : queued;
+      if (longint'(beats) != stream.accepted_active - active_before
+          || longint'(drops) != expected_drops) begin
+        fail($sformatf("%s: BEATS %0d and DROPS %0d, %0d active beats accepted after the resets and %0d inactive beats expected",
+                       what, beats, drops, stream.accepted_active - active_before,
+                       expected_drops));
       end
       apb_check(ADDR_BURSTS, 32'h1, what);
       apb_check(ADDR_RPT_DROPS, 32'h0, what);
@@ -2205,24 +2257,28 @@ package marsabit_bench_pkg;
     endtask
 
     // A core pulse of any length is stretched to at least eight clk_fast cycles
-    // and passes two clk_fe flops, so the longest inner core pulse outlasts both
+    // and passes two clk_fe flops, so one cycle stands for every pulse inside
+    // the stretch and twelve outlast both. An fe_rst_n pulse of three clk_fe
+    // cycles is one past the depth of the core reset's synchronizer.
     task overlap_rate();
-      int core_lengths [4];
-      core_lengths = '{1, 2, 4, 12};
+      int core_lengths [2];
+      int fe_lengths [2];
+      core_lengths = '{1, 12};
+      fe_lengths = '{1, 3};
       foreach (core_lengths[i]) begin
         for (int place = 0; place < 3; place++) begin
           overlap_trial(1'b1, core_lengths[i], place);
         end
       end
-      for (int length = 1; length <= 3; length++) begin
+      foreach (fe_lengths[i]) begin
         for (int place = 0; place < 4; place++) begin
-          overlap_trial(1'b0, length, place);
+          overlap_trial(1'b0, fe_lengths[i], place);
         end
       end
     endtask
 
     task test_reset_overlap();
-      watchdog_ns = $realtime + 2.0e6;
+      watchdog_ns = $realtime + 500000.0;
       overlap_number = 0;
       load_model_tone();
       power_up();
