@@ -28,7 +28,6 @@ runs=(
   "test=rate_switch"
   "test=apb"
   "test=protocol"
-  "test=switch_states"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

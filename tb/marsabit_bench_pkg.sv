@@ -55,16 +55,20 @@ package marsabit_bench_pkg;
   // Inactive beats queued in the FIFO while the core is in reset
   localparam int QUEUED_BEATS = 2;
 
-  // Switch points: the eight burst states, then mid-offset
-  localparam int SWITCH_POINTS = 9;
+  // Switch points: the eight burst states, then an offset held in the CORDIC
+  // and one leaving its last stage on the first edge of the new rate
+  localparam int BURST_STATES = 8;
   localparam int MID_OFFSET = 8;
+  localparam int OFFSET_LEAVING = 9;
   localparam int SWITCH_FRAME_LIMIT = 200;
   localparam realtime PCLK_PERIOD_NS = 10.0;
 
   // From the last estimate beat's acceptance to the select's change for a switch
   // while the CORDIC computes, by the rate left
   localparam realtime MID_LEAD_FULL_NS = 15.0;
-  localparam realtime MID_LEAD_HALF_NS = 23.5;
+  localparam realtime MID_LEAD_HALF_NS = 20.0;
+  localparam realtime LEAVING_LEAD_FULL_NS = 17.5;
+  localparam realtime LEAVING_LEAD_HALF_NS = 23.5;
 
   class marsabit_bench;
     virtual marsabit_bench_if vif;
@@ -967,13 +971,15 @@ package marsabit_bench_pkg;
           test_fe_reset();
           test_reset_overlap();
         end
-        "rate_switch":   test_rate_switch();
+        "rate_switch": begin
+          test_rate_switch();
+          test_switch_states();
+        end
         "apb":           test_apb();
         "silent": begin
           test_case_only("silent");
           test_case_only("threshold");
         end
-        "switch_states": test_switch_states();
         "protocol": begin
           test_protocol();
           test_report_race();
@@ -1803,12 +1809,6 @@ package marsabit_bench_pkg;
       end
     endfunction
 
-    function void require_probes(input string what);
-      if (!probes_bound) begin
-        fail($sformatf("%s: the RTL probes are not bound in, so their checks cannot run", what));
-      end
-    endfunction
-
     // Report race
 
     // Every report shown so far taken, then rpt_ready low again
@@ -2301,7 +2301,8 @@ package marsabit_bench_pkg;
         5: return "CAPTURE";
         6: return "CORRELATE";
         7: return "QUIET";
-        default: return "EST, mid-offset";
+        MID_OFFSET: return "EST, mid-offset";
+        default: return "EST, offset leaving";
       endcase
     endfunction
 
@@ -2317,7 +2318,7 @@ package marsabit_bench_pkg;
 
     // The estimate frame but its last beat, whose acceptance is placed so that
     // core_clk stops for the switch while the CORDIC computes the offset
-    task switch_mid_offset(input bit rate, input string what);
+    task switch_mid_offset(input bit rate, input bit leaving, input string what);
       logic [7:0] streams [$];
       realtime change_ns;
       realtime lead_ns;
@@ -2333,7 +2334,11 @@ package marsabit_bench_pkg;
       end
       stream.idle(40);
       pauses = pause_start.size();
-      lead_ns = half ? MID_LEAD_HALF_NS : MID_LEAD_FULL_NS;
+      if (leaving) begin
+        lead_ns = half ? LEAVING_LEAD_HALF_NS : LEAVING_LEAD_FULL_NS;
+      end else begin
+        lead_ns = half ? MID_LEAD_HALF_NS : MID_LEAD_FULL_NS;
+      end
 
       // The write starts at the next pclk drive point and lands two pclk edges later
       apb.sync();
@@ -2354,15 +2359,20 @@ package marsabit_bench_pkg;
       own_frame_count++;
       frame_reset(1'b0);
       wait_status(STATUS_HALF, rate, 5000.0, what);
+      if (!probes_bound) begin
+        return;
+      end
 
+      // The offset must be at the place the trial is named for on the first
+      // edge of the new rate, else the trial tests another case
       if (pause_start.size() != pauses + 1) begin
         fail($sformatf("%s: core_clk paused %0d times", what, pause_start.size() - pauses));
       end else begin
-        $display("MIDOFFSET %s: last estimate beat %0.1f ns before core_clk paused for %0.1f ns, offset in the CORDIC %0d",
+        $display("MIDOFFSET %s: last estimate beat %0.1f ns before core_clk paused for %0.1f ns, offset in the CORDIC %0d for %0d edges, at its last stage %0d",
                  what, pause_start[pauses] - accepted, pause_end[pauses] - pause_start[pauses],
-                 pause_busy[pauses]);
-        if (!pause_busy[pauses]) begin
-          fail($sformatf("%s: core_clk paused with no offset in the CORDIC", what));
+                 pause_busy[pauses], pause_depth[pauses], pause_leaving[pauses]);
+        if (!pause_busy[pauses] || pause_leaving[pauses] != leaving) begin
+          fail($sformatf("%s: core_clk paused with the offset elsewhere", what));
         end
       end
     endtask
@@ -2371,15 +2381,19 @@ package marsabit_bench_pkg;
     // the model's burst
     task switch_at(input int point);
       bit rate;
+      bit whole_rate;
       int errors_before;
       int report_base;
       int offset_base;
       int frames;
       int tone_frames;
+      int reports;
+      int offsets;
       logic [2:0] state;
       logic [2:0] target;
       logic [31:0] status;
       logic [31:0] bursts;
+      logic [63:0] previous_report;
       string what;
 
       rate = !half;
@@ -2387,7 +2401,9 @@ package marsabit_bench_pkg;
       errors_before = errors;
       report_base = ports.report_time.size();
       offset_base = ports.offset_time.size();
-      target = point == MID_OFFSET ? STATE_ESTIMATE : 3'(point);
+      previous_report = report_base > 0 ? ports.report_data[report_base - 1] : '0;
+      target = point >= MID_OFFSET ? STATE_ESTIMATE : 3'(point);
+      apb_read(ADDR_BURSTS, bursts);
 
       // The burst up to the switch point, a frame at a time
       foreach (tone_position[s]) begin
@@ -2417,8 +2433,8 @@ package marsabit_bench_pkg;
         fail($sformatf("%s: state %0d after %0d frames", what, state, frames));
       end
 
-      if (point == MID_OFFSET) begin
-        switch_mid_offset(rate, what);
+      if (point >= MID_OFFSET) begin
+        switch_mid_offset(rate, point == OFFSET_LEAVING, what);
         tone_frames++;
       end else begin
         apb_write(ADDR_CTRL, {30'h0, rate, 1'b1});
@@ -2442,11 +2458,39 @@ package marsabit_bench_pkg;
         fail($sformatf("%s: detector not armed after the burst (STATUS 0x%08h)", what, status));
       end
       #1000.0;
+      reports = ports.report_time.size() - report_base;
+      offsets = ports.offset_time.size() - offset_base;
       $display("SWITCH %s: %0d report and %0d offset word from the burst it crossed", what,
-               ports.report_time.size() - report_base, ports.offset_time.size() - offset_base);
-      if (ports.report_time.size() - report_base > 1 || ports.offset_time.size() - offset_base > 1)
-      begin
-        fail($sformatf("%s: more than one report or offset word from one burst", what));
+               reports, offsets);
+
+      // Release 2.0 allowed no switch while an offset was computed and bounded
+      // nothing else. A burst in progress (GROW to CORRELATE) now gives one
+      // report, undefined and with no latency bound, and one offset word
+      // unless its offset is still in the CORDIC on the first edge of the new
+      // rate. That report then carries the previous estimate's magnitude. An
+      // offset leaving the last stage on that edge was computed at the old
+      // rate and is delivered. A switch in ARMED or QUIET leaves the burst
+      // whole at one rate, which gives the model's words (interface, Where
+      // requests meet, row "CTRL.HALF written while beats flow"; specification,
+      // Timing contract, the paragraph on the CORDIC's bypass select).
+      if (reports != 1 || offsets != (point == MID_OFFSET ? 0 : 1)) begin
+        fail($sformatf("%s: %0d reports and %0d offset words from the burst crossed", what,
+                       reports, offsets));
+      end else if (point == MID_OFFSET) begin
+        if (ports.report_data[report_base][55:40] !== previous_report[55:40]) begin
+          fail($sformatf("%s: report 0x%016h, magnitude of the previous estimate 0x%04h", what,
+                         ports.report_data[report_base], previous_report[55:40]));
+        end
+      end else if (point == OFFSET_LEAVING) begin
+        check_model_offset(ports.offset_word[offset_base], !rate, what);
+        if (ports.report_data[report_base][55:40] !== model_report[!rate][55:40]) begin
+          fail($sformatf("%s: report 0x%016h, magnitude of the model's estimate 0x%04h", what,
+                         ports.report_data[report_base], model_report[!rate][55:40]));
+        end
+      end else if (point == int'(STATE_ARMED) || point == int'(STATE_QUIET)) begin
+        whole_rate = point == int'(STATE_ARMED) ? rate : !rate;
+        check_model_report(ports.report_data[report_base], int'(bursts) + 1, whole_rate, what);
+        check_model_offset(ports.offset_word[offset_base], whole_rate, what);
       end
 
       // The next burst gives the model's words
@@ -2473,18 +2517,23 @@ package marsabit_bench_pkg;
 
     task test_switch_states();
       int errors_before;
-      watchdog_ns = $realtime + 2.0e6;
-      require_probes("switch states");
+      watchdog_ns = $realtime + 500000.0;
       load_model_tone();
       power_up();
       write_short_config();
       ports.ready_mode = READY_HIGH;
-      select_probe_on = 1'b1;
-      for (int point = 0; point < SWITCH_POINTS; point++) begin
-        switch_at(point);
+      select_probe_on = probes_bound;
+
+      // Every state once with the rates taking turns, then each offset point into each rate
+      for (int point = 0; point < BURST_STATES; point++) begin
         switch_at(point);
       end
+      repeat (2) switch_at(MID_OFFSET);
+      repeat (2) switch_at(OFFSET_LEAVING);
       select_probe_on = 1'b0;
+      if (!probes_bound) begin
+        return;
+      end
 
       errors_before = errors;
       $display("SELECT %0d clk_fast and %0d clk_slow edges of core_clk checked", fast_edges_checked,

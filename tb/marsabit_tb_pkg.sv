@@ -119,11 +119,14 @@ package marsabit_tb_pkg;
   int fast_edges_checked = 0;
   int slow_edges_checked = 0;
 
-  // Pauses of the CORDIC's clock: last edge before, first edge after, and
-  // whether an offset was in the CORDIC across the pause
+  // Pauses of the CORDIC's clock: last edge before, first edge after, whether
+  // an offset was in the CORDIC across the pause, whether it was then at the
+  // input of the last stage, and the edges since it entered
   realtime pause_start [$];
   realtime pause_end [$];
   bit pause_busy [$];
+  bit pause_leaving [$];
+  int pause_depth [$];
 
   // Run error count, the first errors printed
   int errors = 0;

@@ -72,6 +72,8 @@ module select_probe;
   int      edges = 0;
   bit      busy = 1'b0;
   logic    start_ahead = 1'b0;
+  logic    leaving = 1'b0;
+  int      depth = 0;
 
   function automatic bit near(input realtime gap, input realtime target);
     return gap > target - TOLERANCE && gap < target + TOLERANCE;
@@ -101,18 +103,23 @@ module select_probe;
       pause_start.push_back(edge_time[1]);
       pause_end.push_back(edge_time[2]);
       pause_busy.push_back(busy);
+      pause_leaving.push_back(leaving);
+      pause_depth.push_back(depth);
     end
     if (in_reset[2]) begin
       busy = 1'b0;
     end else begin
+      depth++;
       if (start_ahead === 1'b1) begin
         busy = 1'b1;
+        depth = 1;
       end
       if (marsabit_tb.dut.u_detect.u_cordic.offset_pulse === 1'b1) begin
         busy = 1'b0;
       end
     end
     start_ahead = marsabit_tb.dut.u_detect.u_cordic.start;
+    leaving = marsabit_tb.dut.u_detect.u_cordic.gen_stage[11].valid_in;
 
     // The middle edge, now that both its gaps are known
     if (edges >= 3 && select_probe_on && !in_reset[1]) begin
