@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Build the testbench with Verilator and run it: scripts/bench.sh [test=NAME ...]
+# Build the testbench with Verilator and run it: scripts/bench.sh [RUN ...], where a
+# run is "test=NAME", or "extra test=NAME" for sign-off's extra bench
 set -uo pipefail
 
 repository=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,9 +12,8 @@ cd "$repository"
 build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-8}
 rtl_folder=${BENCH_RTL:-}
-objects=$build/obj
 logs=$build/logs
-mkdir -p "$objects" "$logs"
+mkdir -p "$logs"
 
 runs=(
   "test=workload"
@@ -28,6 +28,9 @@ runs=(
   "test=rate_switch"
   "test=apb"
   "test=protocol"
+  "extra test=wideband"
+  "extra test=protocol"
+  "extra test=rate_switch"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -70,13 +73,19 @@ scripts/kit_cell_models.sh "$build/kit_cells" > "$build/kit_cells.log" 2>&1 || {
   exit 1
 }
 
-# The RTL probes reach inside the design, so they join the bench here and not in design.json
+# The main bench as design.json gives it, and the extra bench of the sign-off
+# configuration, which adds the clock gate watches and the RTL probes
 bench_files=(
   tb/marsabit_tb_pkg.sv
   tb/marsabit_bench_if.sv
   tb/marsabit_agents_pkg.sv
   tb/marsabit_bench_pkg.sv
   tb/marsabit_tb.sv
+)
+extra_files=(
+  tests/lane_gates/lane_gate_watch.sv
+  tests/sram_gates/sram_gate_watch.sv
+  "${bench_files[@]}"
   tests/probes/rtl_probes.sv
 )
 defines=()
@@ -84,18 +93,36 @@ for define in ${BENCH_DEFINES:-}; do
   defines+=("+define+$define")
 done
 
-# Build
-start=$(date +%s)
-if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module marsabit_tb -Mdir "$objects" -o marsabit_tb "${defines[@]}" \
-    -f "$build/kit_cells/cells.f" "${models[@]}" "${sources[@]}" "${bench_files[@]}" \
-    > "$build/build.log" 2>&1; then
-  grep -m 20 '%Error' "$build/build.log" >&2
-  echo "bench: Verilator build failed, see $build/build.log" >&2
+build_bench() {
+  local objects=$1
+  shift
+  local start
+  start=$(date +%s)
+  mkdir -p "$objects"
+  if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module marsabit_tb -Mdir "$objects" -o marsabit_tb "${defines[@]}" \
+      -f "$build/kit_cells/cells.f" "${models[@]}" "${sources[@]}" "$@" \
+      > "$objects.log" 2>&1; then
+    grep -m 20 '%Error' "$objects.log" >&2
+    echo "bench: Verilator build failed, see $objects.log" >&2
+    return 1
+  fi
+  echo "bench: $(basename "$objects") built in $(( $(date +%s) - start )) s"
+}
+
+need_main=0
+need_extra=0
+for run in "${runs[@]}"; do
+  case $run in
+    extra\ *) need_extra=1 ;;
+    *) need_main=1 ;;
+  esac
+done
+if { [ $need_main -eq 1 ] && ! build_bench "$build/obj" "${bench_files[@]}"; } \
+    || { [ $need_extra -eq 1 ] && ! build_bench "$build/obj_extra" "${extra_files[@]}"; }; then
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-echo "bench: built in $(( $(date +%s) - start )) s"
 
 # Runs in parallel, one log each
 pids=()
@@ -105,13 +132,18 @@ for run in "${runs[@]}"; do
     wait -n
   done
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/ /,/g')
+  binary=$build/obj/marsabit_tb
   plusargs=()
   for argument in $run; do
-    plusargs+=("+${argument#+}")
+    if [ "$argument" = extra ]; then
+      binary=$build/obj_extra/marsabit_tb
+    else
+      plusargs+=("+${argument#+}")
+    fi
   done
   rm -f "$logs/$name.status"
   ( /usr/bin/time -f "%e" -o "$logs/$name.time" \
-      "$objects/marsabit_tb" "${plusargs[@]}" +period_ns=0.8889 > "$logs/$name.log" 2>&1
+      "$binary" "${plusargs[@]}" +period_ns=0.8889 > "$logs/$name.log" 2>&1
     echo $? > "$logs/$name.status" ) &
   pids+=($!)
   names+=("$name")
@@ -125,7 +157,12 @@ for i in "${!pids[@]}"; do
   # A run reaped early by the cap above left its status in a file
   status=$(cat "$logs/$name.status" 2>/dev/null || echo 1)
   log=$logs/$name.log
-  last=$(grep -v '^- ' "$log" | tail -n 1)
+  # The clock gate watches print their totals after BENCH PASS, at the run's end
+  if [[ $name == extra,* ]]; then
+    last=$(grep -x -m 1 'BENCH PASS' "$log")
+  else
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+  fi
   seconds=$(tail -n 1 "$logs/$name.time" 2>/dev/null || echo "?")
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
       && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'Assertion failed' "$log"; then

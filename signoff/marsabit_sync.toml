@@ -21,8 +21,10 @@ gds = "$flow/final.gds"
 # The main bench with a watch on the lane clock gates (specification, Cross-correlation and
 # fine timing: the gates are open only during a correlation) and one on the SRAM clock
 # gates (specification, Power: a gated SRAM clock passes only the edges on which its
-# memory acts). Their probes bind to the clock gate cells by name, so it runs on the RTL
-# for coverage and mutants only.
+# memory acts), and with the RTL probes of the report buffer and the CORDIC's bypass
+# select, which the protocol and rate_switch runs check when they are bound. The watches
+# bind to the clock gate cells by name and the probes reach inside the design, so it runs
+# on the RTL for coverage and mutants only.
 [[extra_bench]]
 top = "marsabit_tb"
 files = [
@@ -32,9 +34,10 @@ files = [
   "tb/marsabit_bench_if.sv",
   "tb/marsabit_agents_pkg.sv",
   "tb/marsabit_bench_pkg.sv",
-  "tb/marsabit_tb.sv"
+  "tb/marsabit_tb.sv",
+  "tests/probes/rtl_probes.sv"
 ]
-plusargs = ["+test=wideband"]
+plusargs = ["+test=wideband", "+test=protocol", "+test=rate_switch"]
 
 # modes, main mode first
 [[mode]]

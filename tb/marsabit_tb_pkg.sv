@@ -111,7 +111,7 @@ package marsabit_tb_pkg;
     return "full";
   endfunction
 
-  // RTL probes, bound in for RTL runs only, and the runs that turn them on
+  // RTL probes, bound in by an extra bench on the RTL only
   bit probes_bound = 1'b0;
   bit report_probe_on = 1'b0;
   bit select_probe_on = 1'b0;

@@ -1,8 +1,8 @@
-// Probes into the RTL for the report_race and switch_states runs
+// Probes into the RTL for the report race and the rate switch states
 //
 // Both reach into the design by hierarchical name from the testbench top, so
-// scripts/bench.sh builds them into its RTL runs and a netlist has none. The
-// runs that need them fail when they are not bound in.
+// they join the bench only as an extra bench on the RTL. Binding them sets
+// probes_bound, and the protocol and rate_switch runs then add their checks.
 `timescale 1ns/1ps
 
 // Release 2.0 selects the bypass with the CORDIC's half input
