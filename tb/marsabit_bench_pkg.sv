@@ -126,7 +126,7 @@ package marsabit_bench_pkg;
     bit traffic_stop;
     logic [31:0] config_values [CONFIG_COUNT];
 
-    // Report race timing, from the calibration burst
+    // Report race: clk_fast period, clock pattern and the calibration burst's timing
     longint period_ps;
     longint pattern_ps;
     longint report_after_ps;
@@ -2103,8 +2103,8 @@ package marsabit_bench_pkg;
     endfunction
 
     // Inactive beats offered from the fall of core_rst_n. The core is in reset
-    // two clk_fast edges later, before the write pointer has crossed, so they
-    // stay in the FIFO while fe_tready is high.
+    // two clk_fast edges later, before the write pointer has crossed, so the
+    // beats accepted before fe_tready falls stay in the FIFO.
     task queue_inactive(input int count);
       if (count == 0) begin
         return;
@@ -2317,7 +2317,8 @@ package marsabit_bench_pkg;
     endtask
 
     // The estimate frame but its last beat, whose acceptance is placed so that
-    // core_clk stops for the switch while the CORDIC computes the offset
+    // core_clk stops for the switch with the offset inside the CORDIC or, when
+    // leaving, at the input of its last stage
     task switch_mid_offset(input bit rate, input bit leaving, input string what);
       logic [7:0] streams [$];
       realtime change_ns;

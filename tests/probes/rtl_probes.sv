@@ -98,7 +98,7 @@ module select_probe;
     in_reset[2] = marsabit_tb.dut.u_detect.u_cordic.reset_n !== 1'b1;
     edges++;
 
-    // Pause, and whether an offset was in the CORDIC across it
+    // Pause, and where an offset in the CORDIC was across it
     if (edges >= 2 && edge_time[2] - edge_time[1] > 2.0 * period + TOLERANCE) begin
       pause_start.push_back(edge_time[1]);
       pause_end.push_back(edge_time[2]);
