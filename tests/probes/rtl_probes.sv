@@ -1,20 +1,24 @@
 // Probes into the RTL for the report race and the rate switch states
 //
-// Both reach into the design by hierarchical name from the testbench top, so
-// they join the bench only as an extra bench on the RTL. Binding them sets
-// probes_bound, and the protocol and rate_switch runs then add their checks.
+// Both are bound into their RTL module by its name and read its internal
+// signals, so they join the bench only as an extra bench. A flattened design
+// has no such module, and there they stay unbound. Binding sets probes_bound,
+// and the protocol and rate_switch runs then add their checks.
 `timescale 1ns/1ps
 
 // Release 2.0 selects the bypass with the CORDIC's half input
 `ifndef CORDIC_SELECT
-`define CORDIC_SELECT marsabit_tb.dut.u_detect.u_cordic.bypass_select
+`define CORDIC_SELECT bypass_select
 `endif
 
 // Completion does not show at the ports, so we take a report as complete on
-// the core_clk edge that writes the report unit's buffer (u_report.report_buffer).
-// A report written with the port empty before and after that edge must be at the
+// the core_clk edge that writes the report unit's buffer (report_buffer). A
+// report written with the port empty before and after that edge must be at the
 // port with the written contents one clk_fast edge later.
-module report_show_probe;
+module report_show_probe (
+  input logic        core_clk,
+  input logic [63:0] report_buffer
+);
   import marsabit_tb_pkg::*;
 
   logic [63:0] buffer_ahead;
@@ -26,16 +30,16 @@ module report_show_probe;
 
   // Values ahead of each core_clk edge
   always @(negedge marsabit_tb.clk_fast) begin
-    buffer_ahead = marsabit_tb.dut.u_report.report_buffer;
+    buffer_ahead = report_buffer;
     valid_ahead = marsabit_tb.bus.rpt_valid;
   end
 
-  always @(posedge marsabit_tb.dut.u_report.core_clk) begin
+  always @(posedge core_clk) begin
     realtime edge_time;
     logic [63:0] written;
     edge_time = $realtime;
     #0.02;
-    written = marsabit_tb.dut.u_report.report_buffer;
+    written = report_buffer;
     if (report_probe_on && written !== buffer_ahead && valid_ahead === 1'b0
         && marsabit_tb.bus.rpt_valid === 1'b0) begin
       fork
@@ -60,7 +64,14 @@ endmodule
 // gaps to its neighbours, one clk_fast period or two; a rate switch pauses the
 // clock for longer, so the first edge of a rate is told by the gap after it.
 // Edges in core reset are left out, since the CORDIC then holds nothing.
-module select_probe;
+module select_probe (
+  input logic clock,
+  input logic reset_n,
+  input logic bypass_select,
+  input logic start,
+  input logic offset_pulse,
+  input logic last_valid
+);
   import marsabit_tb_pkg::*;
 
   localparam realtime SETTLE = 0.05;
@@ -79,7 +90,7 @@ module select_probe;
     return gap > target - TOLERANCE && gap < target + TOLERANCE;
   endfunction
 
-  always @(posedge marsabit_tb.dut.u_detect.u_cordic.clock) begin
+  always @(posedge clock) begin
     realtime period;
     realtime gap_before;
     realtime gap_after;
@@ -94,8 +105,8 @@ module select_probe;
       in_reset[i] = in_reset[i + 1];
     end
     edge_time[2] = $realtime - SETTLE;
-    select[2] = `CORDIC_SELECT;
-    in_reset[2] = marsabit_tb.dut.u_detect.u_cordic.reset_n !== 1'b1;
+    select[2] = bypass_select;
+    in_reset[2] = reset_n !== 1'b1;
     edges++;
 
     // Pause, and where an offset in the CORDIC was across it
@@ -114,12 +125,12 @@ module select_probe;
         busy = 1'b1;
         depth = 1;
       end
-      if (marsabit_tb.dut.u_detect.u_cordic.offset_pulse === 1'b1) begin
+      if (offset_pulse === 1'b1) begin
         busy = 1'b0;
       end
     end
-    start_ahead = marsabit_tb.dut.u_detect.u_cordic.start;
-    leaving = marsabit_tb.dut.u_detect.u_cordic.gen_stage[11].valid_in;
+    start_ahead = start;
+    leaving = last_valid;
 
     // The middle edge, now that both its gaps are known
     if (edges >= 3 && select_probe_on && !in_reset[1]) begin
@@ -147,5 +158,16 @@ module select_probe;
   end
 endmodule
 
-bind marsabit_tb report_show_probe u_report_show_probe ();
-bind marsabit_tb select_probe u_select_probe ();
+bind report_unit report_show_probe u_report_show_probe (
+  .core_clk      (core_clk),
+  .report_buffer (report_buffer)
+);
+
+bind cordic select_probe u_select_probe (
+  .clock         (clock),
+  .reset_n       (reset_n),
+  .bypass_select (`CORDIC_SELECT),
+  .start         (start),
+  .offset_pulse  (offset_pulse),
+  .last_valid    (gen_stage[11].valid_in)
+);
