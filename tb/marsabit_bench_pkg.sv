@@ -32,16 +32,43 @@ package marsabit_bench_pkg;
   localparam int READY_FIRST = -4;
   localparam int READY_LAST = 8;
 
-  // rpt_ready positions around a report completion, in clk_fast cycles after it
-  localparam int SWEEP_FIRST = -3;
-  localparam int SWEEP_LAST = 1;
-
   // A report at a free port is first sampled high two clk_fast edges after it completes
   localparam int SHOW_CYCLES = 2;
 
-  // clk_fe repeats every two cycles, and bursts of the sweep start at one point of the pattern
+  // clk_fe repeats every two cycles, and bursts of the race start at one point of the pattern
   localparam longint FE_PAIR_PS = 3125;
   localparam longint PATTERN_PHASE_PS = 100;
+
+  // Zero frames ahead of the tone in the model's burst (case own_tone)
+  localparam int MODEL_LEAD_FRAMES = 8;
+
+  // Take positions around a report completion in the report race, in clk_fast
+  // cycles. A take before -1 has moved the waiting report before the completion,
+  // and one after +2 comes after the staged report's core_clk edge at either rate.
+  localparam int RACE_FIRST = -1;
+  localparam int RACE_LAST = 2;
+
+  // Outer pulses of the reset overlap, each in its own clock's cycles
+  localparam int OUTER_FE_CYCLES = 12;
+  localparam int OUTER_CORE_CYCLES = 24;
+
+  // Inactive beats queued in the FIFO while the core is in reset
+  localparam int QUEUED_BEATS = 2;
+
+  // Switch points: the eight burst states, then an offset held in the CORDIC
+  // and one leaving its last stage on the first edge of the new rate
+  localparam int BURST_STATES = 8;
+  localparam int MID_OFFSET = 8;
+  localparam int OFFSET_LEAVING = 9;
+  localparam int SWITCH_FRAME_LIMIT = 200;
+  localparam realtime PCLK_PERIOD_NS = 10.0;
+
+  // From the last estimate beat's acceptance to the select's change for a switch
+  // while the CORDIC computes, by the rate left
+  localparam realtime MID_LEAD_FULL_NS = 15.0;
+  localparam realtime MID_LEAD_HALF_NS = 20.0;
+  localparam realtime LEAVING_LEAD_FULL_NS = 17.5;
+  localparam realtime LEAVING_LEAD_HALF_NS = 23.5;
 
   class marsabit_bench;
     virtual marsabit_bench_if vif;
@@ -99,14 +126,24 @@ package marsabit_bench_pkg;
     bit traffic_stop;
     logic [31:0] config_values [CONFIG_COUNT];
 
-    // Report sweep
+    // Report race: clk_fast period, clock pattern and the calibration burst's timing
     longint period_ps;
     longint pattern_ps;
     longint report_after_ps;
     longint offset_after_ps;
-    int sweep_number;
-    int sweep_drops;
-    int sweep_shown [$];
+
+    // The model's report and offset word of the own tone burst, by rate
+    logic [63:0] model_report [2];
+    logic [23:0] model_offset [2];
+
+    // Report race: burst numbers waiting (the port's first) and kept
+    int race_number;
+    int race_drops;
+    int race_first;
+    int race_queue [$];
+    int race_kept [$];
+
+    int overlap_number;
 
     function new(virtual marsabit_bench_if vif, real fast_period_ns);
       real angle;
@@ -930,8 +967,14 @@ package marsabit_bench_pkg;
         "wideband":      test_case_only("wideband");
         "resume":        test_case_only("resume");
         "core_reset":    test_core_reset();
-        "fe_reset":      test_fe_reset();
-        "rate_switch":   test_rate_switch();
+        "fe_reset": begin
+          test_fe_reset();
+          test_reset_overlap();
+        end
+        "rate_switch": begin
+          test_rate_switch();
+          test_switch_states();
+        end
         "apb":           test_apb();
         "silent": begin
           test_case_only("silent");
@@ -939,7 +982,7 @@ package marsabit_bench_pkg;
         end
         "protocol": begin
           test_protocol();
-          test_report_sweep();
+          test_report_race();
           // Repeated streams break the frame contract, so no latency bound applies
           test_case_only("repeats", 1'b0);
         end
@@ -1679,7 +1722,7 @@ package marsabit_bench_pkg;
       end
     endfunction
 
-    // Report completion sweep
+    // Clock pattern and takes
 
     function longint time_ps(input realtime when);
       return longint'(when * 1000.0);
@@ -1723,179 +1766,783 @@ package marsabit_bench_pkg;
       ports.ready_mode = READY_LOW;
     endtask
 
-    // The window is placed from the calibration burst, whose report completes
-    // with the port free. The port stage moves a report to the port on the
-    // first clk_fast edge after it completes, as it moves a waiting one on the
-    // first edge after a take, so rpt_valid is first sampled high SHOW_CYCLES
-    // edges after the completion. At offset 0 the report at the port is taken
-    // on the completion edge, where two still wait. At offset -1 the report
-    // completes as the waiting one moves, and one waits from then on.
-    task sweep_offset(input int offset);
-      int port_index;
+    // The model's burst
+
+    // Words of the own tone burst as the model gives them
+    function void load_model_tone();
+      load_case("own_tone");
+      if (expected_report_data.size() != 2 || expected_offset_word.size() != 2) begin
+        fail("own_tone.expect does not hold one report and one offset word a rate");
+        return;
+      end
+      for (int rate = 0; rate < 2; rate++) begin
+        model_report[rate] = expected_report_data[rate];
+        model_offset[rate] = expected_offset_word[rate];
+      end
+    endfunction
+
+    // The tone from its first position, after zero frames when the history may hold anything
+    task model_burst(input bit lead);
+      foreach (tone_position[s]) begin
+        tone_position[s] = (4 * s) % 256;
+      end
+      if (lead) begin
+        stream.sync();
+        repeat (MODEL_LEAD_FRAMES) own_frame(1'b0, 1'b0);
+      end
+      own_burst(1'b0);
+    endtask
+
+    function void check_model_report(input logic [63:0] data, input int number, input bit rate,
+                                     input string what);
+      logic [63:0] expected;
+      expected = {8'(number), model_report[rate][55:0]};
+      if (data !== expected) begin
+        fail($sformatf("%s: report 0x%016h, the model's 0x%016h", what, data, expected));
+      end
+    endfunction
+
+    function void check_model_offset(input logic [23:0] word, input bit rate, input string what);
+      if (word !== model_offset[rate]) begin
+        fail($sformatf("%s: offset word 0x%06h, the model's 0x%06h", what, word,
+                       model_offset[rate]));
+      end
+    endfunction
+
+    // Report race
+
+    // Every report shown so far taken, then rpt_ready low again
+    task race_drain(input string what);
+      realtime deadline;
+      ports.ready_mode = READY_HIGH;
+      deadline = $realtime + 2000.0;
+      while ((ports.report_time.size() < race_first + race_kept.size()
+              || (ports.report_time.size() > 0
+                  && ports.report_taken[ports.report_time.size() - 1] == 0.0))
+             && $realtime < deadline) begin
+        #20.0;
+      end
+      ports.ready_mode = READY_LOW;
+      #20.0;
+      if (ports.report_time.size() != race_first + race_kept.size()) begin
+        fail($sformatf("%s: %0d reports shown, %0d kept", what,
+                       ports.report_time.size() - race_first, race_kept.size()));
+      end
+      race_queue.delete();
+    endtask
+
+    // Bursts without a take until the wanted number of reports wait
+    task race_fill(input int waiting, input string what);
+      int shown_before;
       int offset_index;
-      int moved;
+      if (race_queue.size() > waiting) begin
+        race_drain(what);
+      end
+      while (race_queue.size() < waiting) begin
+        shown_before = ports.report_time.size();
+        offset_index = ports.offset_time.size();
+        model_burst(1'b0);
+        race_number++;
+        race_kept.push_back(race_number);
+        race_queue.push_back(race_number);
+        if (ports.offset_time.size() != offset_index + 1) begin
+          fail($sformatf("%s: refill gave %0d offset words", what,
+                         ports.offset_time.size() - offset_index));
+        end
+        if (ports.report_time.size() != shown_before + int'(race_queue.size() == 1)) begin
+          fail($sformatf("%s: refill with %0d waiting showed %0d reports", what,
+                         race_queue.size() - 1, ports.report_time.size() - shown_before));
+        end
+      end
+    endtask
+
+    function void race_show(input int index, input int number, input longint at_ps,
+                            input string what);
+      if (ports.report_time.size() <= index) begin
+        fail($sformatf("%s: report of burst %0d not shown", what, number));
+        return;
+      end
+      check_model_report(ports.report_data[index], number, half, what);
+      if (time_ps(ports.report_time[index]) != at_ps) begin
+        fail($sformatf("%s: report of burst %0d shown at %0.3f ns, expected at %0.3f ns", what,
+                       number, ports.report_time[index], at_ps / 1000.0));
+      end
+    endfunction
+
+    function void race_taken(input int index, input longint at_ps, input string what);
+      if (index < 0 || index >= ports.report_time.size()) begin
+        fail($sformatf("%s: no report to take", what));
+      end else if (time_ps(ports.report_taken[index]) != at_ps) begin
+        fail($sformatf("%s: report taken at %0.3f ns, expected at %0.3f ns", what,
+                       ports.report_taken[index], at_ps / 1000.0));
+      end
+    endfunction
+
+    // A burst placed so that its report completes offset clk_fast edges before
+    // the take, with waiting reports at the port and in the core. rpt_valid is
+    // first sampled high SHOW_CYCLES edges after the report reaches the port.
+    task race_trial(input int waiting, input int offset);
+      int shown_before;
+      int offset_index;
+      int number;
       longint start_ps;
+      longint completion_ps;
       longint take_ps;
+      longint show_ps;
       logic [31:0] drops;
       logic [31:0] status;
       bit expect_drop;
       bit dropped;
-      string outcome;
-      string rule;
       string what;
 
-      what = $sformatf("%s rate, rpt_ready at %0d", rate_name(half), offset);
-      port_index = ports.report_time.size() - 1;
+      what = $sformatf("%s rate, %0d waiting, rpt_ready at %0d", rate_name(half), waiting, offset);
+      shown_before = ports.report_time.size();
       offset_index = ports.offset_time.size();
-      moved = sweep_shown[sweep_shown.size() - 1];
       align_pattern(start_ps);
-      take_ps = start_ps + report_after_ps + (offset - SHOW_CYCLES) * period_ps;
+      completion_ps = start_ps + report_after_ps - SHOW_CYCLES * period_ps;
+      take_ps = completion_ps + offset * period_ps;
       fork
-        own_burst(1'b0);
+        model_burst(1'b0);
         take_at(take_ps);
       join
-      sweep_number++;
+      race_number++;
+      number = race_number;
 
       // The burst ran as the calibration did
       if (ports.offset_time.size() != offset_index + 1) begin
         fail($sformatf("%s: %0d offset words", what, ports.offset_time.size() - offset_index));
-      end else if (time_ps(ports.offset_time[offset_index]) - start_ps != offset_after_ps) begin
-        fail($sformatf("%s: offset word %0d ps after the start, %0d ps in the calibration", what,
-                       time_ps(ports.offset_time[offset_index]) - start_ps, offset_after_ps));
-      end
-
-      // Take, then the core's report at the port one cycle later
-      if (time_ps(ports.report_taken[port_index]) != take_ps) begin
-        fail($sformatf("%s: report taken at %0.3f ns, not at %0.3f ns", what,
-                       ports.report_taken[port_index], take_ps / 1000.0));
-      end
-      if (ports.report_time.size() != port_index + 2) begin
-        fail($sformatf("%s: %0d reports shown after the take", what,
-                       ports.report_time.size() - port_index - 1));
       end else begin
-        check_own_report(ports.report_data[port_index + 1], moved, half);
-        if (time_ps(ports.report_time[port_index + 1]) != take_ps + SHOW_CYCLES * period_ps) begin
-          fail($sformatf("%s: waiting report shown %0.2f cycles after the take", what,
-                         (ports.report_time[port_index + 1] - ports.report_taken[port_index])
-                         / fast_period_ns));
+        check_model_offset(ports.offset_word[offset_index], half, what);
+        if (time_ps(ports.offset_time[offset_index]) - start_ps != offset_after_ps) begin
+          fail($sformatf("%s: offset word %0d ps after the start, %0d ps in the calibration",
+                         what, time_ps(ports.offset_time[offset_index]) - start_ps,
+                         offset_after_ps));
         end
       end
 
-      // Two wait at the completion from offset 0 on
-      expect_drop = offset >= 0;
+      // Release 2.0 dropped a report completing while two waited, so a take on
+      // the completion edge (offset 0) and at half rate on the next clk_fast
+      // edge (offset 1) now keep it. The staged report is dropped only when the
+      // take comes on or after the next core_clk edge (specification, Report;
+      // interface, Where requests meet, rows "A report that completes on the
+      // edge on which rpt_ready takes the report at the port, while another
+      // waits in the core" and "A report that completes while two wait and
+      // neither is taken before the next core_clk edge").
+      expect_drop = waiting == 2 && offset >= (half ? 2 : 1);
+      case (waiting)
+        0: begin
+          race_show(shown_before, number, completion_ps + SHOW_CYCLES * period_ps, what);
+          if (offset >= SHOW_CYCLES) begin
+            race_taken(shown_before, take_ps, what);
+          end else begin
+            race_taken(shown_before, 0, what);
+          end
+        end
+        1: begin
+          race_taken(shown_before - 1, take_ps, what);
+          show_ps = completion_ps > take_ps ? completion_ps : take_ps;
+          race_show(shown_before, number, show_ps + SHOW_CYCLES * period_ps, what);
+        end
+        default: begin
+          race_taken(shown_before - 1, take_ps, what);
+          race_show(shown_before, race_queue[1], take_ps + SHOW_CYCLES * period_ps, what);
+        end
+      endcase
+      if (ports.report_time.size() != shown_before + 1) begin
+        fail($sformatf("%s: %0d reports shown", what, ports.report_time.size() - shown_before));
+      end
+
       apb_read(ADDR_RPT_DROPS, drops);
       read_status(status);
-      dropped = drops != 32'(sweep_drops);
-      outcome = "kept";
-      if (dropped) begin
-        outcome = "dropped";
-      end
-      rule = "keeps";
-      if (expect_drop) begin
-        rule = "drops";
-      end
-      $display("SWEEP %s: burst %0d %0s, RPT_DROPS %0d, RDROP %0d, rule %s", what, sweep_number,
-               outcome, drops, status[STATUS_RDROP], rule);
-      if (drops != 32'(sweep_drops + int'(expect_drop)) || status[STATUS_RDROP] != expect_drop)
-      begin
+      dropped = drops != 32'(race_drops);
+      $display("RACE %s: burst %0d %0s, RPT_DROPS %0d, RDROP %0d, expected %0s", what, number,
+               dropped ? "dropped" : "kept", drops, status[STATUS_RDROP],
+               expect_drop ? "dropped" : "kept");
+      if (drops != 32'(race_drops + int'(expect_drop)) || status[STATUS_RDROP] != expect_drop) begin
         fail($sformatf("%s: burst %0d RPT_DROPS %0d and RDROP %0d, expected %0d and %0d", what,
-                       sweep_number, drops, status[STATUS_RDROP], sweep_drops + int'(expect_drop),
+                       number, drops, status[STATUS_RDROP], race_drops + int'(expect_drop),
                        expect_drop));
       end
       if (status[STATUS_RDROP]) begin
         apb_write(ADDR_STATUS, 32'h1 << STATUS_RDROP);
       end
 
-      // Later offsets follow what the block did, so that one error stays one
-      sweep_drops = int'(drops);
+      // Later trials follow what the block did, so that one error stays one
+      race_drops = int'(drops);
+      if (waiting > 0) begin
+        void'(race_queue.pop_front());
+      end
       if (!dropped) begin
-        sweep_shown.push_back(sweep_number);
-      end else if (offset < SWEEP_LAST) begin
-        port_index = ports.report_time.size();
-        own_burst(1'b0);
-        sweep_number++;
-        sweep_shown.push_back(sweep_number);
-        if (ports.report_time.size() != port_index) begin
-          fail($sformatf("%s: refill report shown with the port full", what));
-        end
+        race_queue.push_back(number);
+        race_kept.push_back(number);
+      end
+      if (waiting == 0 && offset >= SHOW_CYCLES) begin
+        void'(race_queue.pop_front());
       end
     endtask
 
-    // Calibration, a second report into the core, then every offset
-    task sweep_rate();
+    // Calibration with the port free, then every take position with none, one
+    // and two reports waiting. Two waiting is the rpt_ready sweep at the
+    // boundary of the staging rule.
+    task race_rate();
       int errors_before;
-      int first_report;
       int first_offset;
       longint start_ps;
       string what;
 
+      what = $sformatf("report race at %s rate", rate_name(half));
       errors_before = errors;
-      what = $sformatf("report sweep at %s rate", rate_name(half));
       ports.ready_mode = READY_LOW;
-      sweep_shown.delete();
-      first_report = ports.report_time.size();
+      race_kept.delete();
+      race_queue.delete();
+      race_first = ports.report_time.size();
       first_offset = ports.offset_time.size();
 
       align_pattern(start_ps);
-      own_burst(1'b0);
-      sweep_number++;
-      sweep_shown.push_back(sweep_number);
-      if (ports.report_time.size() != first_report + 1
+      model_burst(1'b0);
+      race_number++;
+      race_kept.push_back(race_number);
+      race_queue.push_back(race_number);
+      if (ports.report_time.size() != race_first + 1
           || ports.offset_time.size() != first_offset + 1) begin
         fail($sformatf("%s: calibration gave %0d reports and %0d offset words", what,
-                       ports.report_time.size() - first_report,
+                       ports.report_time.size() - race_first,
                        ports.offset_time.size() - first_offset));
         return;
       end
-      report_after_ps = time_ps(ports.report_time[first_report]) - start_ps;
+      report_after_ps = time_ps(ports.report_time[race_first]) - start_ps;
       offset_after_ps = time_ps(ports.offset_time[first_offset]) - start_ps;
-      $display("SWEEP %s rate: calibration report shown %0.3f ns after the start", rate_name(half),
+      check_model_report(ports.report_data[race_first], race_number, half, what);
+      check_model_offset(ports.offset_word[first_offset], half, what);
+      $display("RACE %s rate: calibration report shown %0.3f ns after the start", rate_name(half),
                report_after_ps / 1000.0);
+      group({what, ", calibration"}, errors_before);
 
-      own_burst(1'b0);
-      sweep_number++;
-      sweep_shown.push_back(sweep_number);
-      if (ports.report_time.size() != first_report + 1) begin
-        fail($sformatf("%s: second report shown with the port full", what));
+      for (int waiting = 0; waiting <= 2; waiting++) begin
+        errors_before = errors;
+        for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+          race_fill(waiting, what);
+          race_trial(waiting, offset);
+        end
+        group($sformatf("%s, %0d waiting", what, waiting), errors_before);
       end
 
-      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
-        sweep_offset(offset);
-      end
-
-      // Every kept report once and in order
-      ports.ready_mode = READY_HIGH;
-      wait_report(first_report + sweep_shown.size(), 2000.0, what);
-      #200.0;
-      ports.ready_mode = READY_LOW;
-      if (ports.report_time.size() != first_report + sweep_shown.size()) begin
-        fail($sformatf("%s: %0d reports shown, expected %0d", what,
-                       ports.report_time.size() - first_report, sweep_shown.size()));
-      end
-      foreach (sweep_shown[i]) begin
-        if (first_report + i < ports.report_time.size()) begin
-          check_own_report(ports.report_data[first_report + i], sweep_shown[i], half);
-          if (ports.report_taken[first_report + i] == 0.0) begin
-            fail($sformatf("%s: report of burst %0d never taken", what, sweep_shown[i]));
+      // Every kept report once, in order, with the model's contents
+      errors_before = errors;
+      race_drain(what);
+      foreach (race_kept[i]) begin
+        if (race_first + i < ports.report_time.size()) begin
+          check_model_report(ports.report_data[race_first + i], race_kept[i], half, what);
+          if (ports.report_taken[race_first + i] == 0.0) begin
+            fail($sformatf("%s: report of burst %0d never taken", what, race_kept[i]));
           end
         end
       end
-      apb_check(ADDR_BURSTS, 32'(sweep_number), what);
-      apb_check(ADDR_RPT_DROPS, 32'(sweep_drops), what);
+      apb_check(ADDR_BURSTS, 32'(race_number), what);
+      apb_check(ADDR_RPT_DROPS, 32'(race_drops), what);
+      group({what, ", kept reports in order"}, errors_before);
+    endtask
+
+    task test_report_race();
+      int errors_before;
+      watchdog_ns = $realtime + 600000.0;
+      period_ps = time_ps(fast_period_ns);
+      pattern_ps = common_period(2 * period_ps, FE_PAIR_PS);
+      race_number = 0;
+      race_drops = 0;
+      load_model_tone();
+      power_up();
+      write_short_config();
+      report_probe_on = probes_bound;
+      race_rate();
+      set_rate(1'b1);
+      race_rate();
+      report_probe_on = 1'b0;
+      if (!probes_bound) begin
+        return;
+      end
+
+      // Release 2.0 gave no bound from completion to the port (specification,
+      // Report: rpt_valid rises one clk_fast edge after completion)
+      errors_before = errors;
+      $display("RACE %0d reports complete with the port empty, each checked at the port one clk_fast edge later",
+               shown_checked);
+      if (shown_checked < 2 * (RACE_LAST - RACE_FIRST + 2)) begin
+        fail($sformatf("only %0d reports checked at the port after completion", shown_checked));
+      end
+      group("report at the port one clk_fast edge after completion", errors_before);
+    endtask
+
+    // Reset overlap
+
+    task fe_pin_pulse(input int cycles);
+      stream.sync();
+      vif.fe_rst_n = 1'b0;
+      -> vif.inputs_changed;
+      repeat (cycles) stream.sync();
+      vif.fe_rst_n = 1'b1;
+      -> vif.inputs_changed;
+    endtask
+
+    task core_pin_pulse(input int cycles);
+      fast_sync();
+      vif.core_rst_n = 1'b0;
+      -> vif.inputs_changed;
+      repeat (cycles) fast_sync();
+      vif.core_rst_n = 1'b1;
+      -> vif.inputs_changed;
+    endtask
+
+    function string place_name(input int place);
+      case (place)
+        0: return "from its start";
+        1: return "in its middle";
+        2: return "across its release";
+        default: return "just after its release";
+      endcase
+    endfunction
+
+    // Inactive beats offered from the fall of core_rst_n. The core is in reset
+    // two clk_fast edges later, before the write pointer has crossed, so the
+    // beats accepted before fe_tready falls stay in the FIFO.
+    task queue_inactive(input int count);
+      if (count == 0) begin
+        return;
+      end
+      wait (vif.core_rst_n === 1'b0);
+      stream.sync();
+      for (int i = 0; i < count; i++) begin
+        beat(-1, 8'(96 + i), 64'hC1EA_5EED_0000_0000 + 64'(overlap_number));
+      end
+    endtask
+
+    // The inner pulse starts with the outer one, in its middle, one inner
+    // cycle before its release or one after it. The last is no overlap at the
+    // pins, but the stretched core reset still overlaps fe_rst_n inside.
+    task overlap_trial(input bit fe_outer, input int length, input int place);
+      realtime outer_ns;
+      realtime inner_ns;
+      realtime cycle_ns;
+      realtime inner_start;
+      int errors_before;
+      int report_base;
+      int offset_base;
+      int queued;
+      bit clear;
+      longint active_before;
+      longint inactive_before;
+      longint held;
+      longint expected_drops;
+      logic [31:0] beats;
+      logic [31:0] drops;
+      logic [31:0] status;
+      string what;
+
+      if (fe_outer) begin
+        what = $sformatf("core_rst_n of %0d clk_fast cycles %0s within fe_rst_n at %s rate",
+                         length, place_name(place), rate_name(half));
+        outer_ns = OUTER_FE_CYCLES * FE_PERIOD_NS;
+        cycle_ns = fast_period_ns;
+      end else begin
+        what = $sformatf("fe_rst_n of %0d clk_fe cycles %0s within core_rst_n at %s rate",
+                         length, place_name(place), rate_name(half));
+        outer_ns = OUTER_CORE_CYCLES * fast_period_ns;
+        cycle_ns = FE_PERIOD_NS;
+      end
+      inner_ns = length * cycle_ns;
+      case (place)
+        0: inner_start = 0.0;
+        1: inner_start = outer_ns > inner_ns ? (outer_ns - inner_ns) / 2.0 : 0.0;
+        2: inner_start = outer_ns - cycle_ns;
+        default: inner_start = outer_ns + cycle_ns;
+      endcase
+      errors_before = errors;
+      overlap_number++;
+
+      // Release 2.0 left a short pulse inside the other reset undefined. Any
+      // overlap now clears the FIFO, judged on the write side's copy of the
+      // core reset, two clk_fe edges behind the stretched core reset
+      // (specification, Resets, row "Both overlapping"; interface, Where
+      // requests meet, row "fe_rst_n and the core reset overlapping"). Beats
+      // queued at an fe_rst_n pulse in core_rst_n are therefore lost, but a
+      // one-cycle pulse from the start of core_rst_n ends before that copy
+      // falls and keeps them. Longer pulses from the start end near that edge,
+      // so they queue nothing.
+      queued = 0;
+      clear = 1'b1;
+      if (!fe_outer) begin
+        queued = place > 0 || length == 1 ? QUEUED_BEATS : 0;
+        clear = place > 0;
+      end
+
+      // Traffic before, drained, with the FIFO pointers off zero and its last
+      // sixteen entries active beats
+      stream.sync();
+      for (int i = 0; i <= overlap_number % 15; i++) begin
+        beat(-1, 8'(64 + i), 64'hC1EA_0000_0000_0000 + 64'(overlap_number));
+      end
+      own_frame(1'b0, 1'b0);
+      stream.idle(60);
+
+      ports.check_on = 1'b0;
+      inactive_before = stream.accepted_inactive;
+      held = 0;
+      fork
+        begin
+          fork
+            begin
+              if (fe_outer) begin
+                fe_pin_pulse(OUTER_FE_CYCLES);
+              end else begin
+                core_pin_pulse(OUTER_CORE_CYCLES);
+              end
+            end
+            begin
+              #(inner_start);
+              if (fe_outer) begin
+                core_pin_pulse(length);
+              end else begin
+                fe_pin_pulse(length);
+              end
+            end
+          join
+          held = stream.accepted_inactive - inactive_before;
+        end
+        queue_inactive(queued);
+      join
+      core_reset_released();
+      frame_reset(1'b1);
+
+      // Traffic after, offered from the first cycle with both pins high
+      report_base = ports.report_time.size();
+      offset_base = ports.offset_time.size();
+      active_before = stream.accepted_active;
+      fork
+        watch_cleared(20, what);
+        model_burst(1'b0);
+      join
+      wait_report(report_base + 1, 2000.0, what);
+      #200.0;
+
+      if (ports.report_time.size() != report_base + 1) begin
+        fail($sformatf("%s: %0d reports after the resets", what,
+                       ports.report_time.size() - report_base));
+      end else begin
+        check_model_report(ports.report_data[report_base], 1, half, what);
+      end
+      if (ports.offset_time.size() != offset_base + 1) begin
+        fail($sformatf("%s: %0d offset words after the resets", what,
+                       ports.offset_time.size() - offset_base));
+      end else begin
+        check_model_offset(ports.offset_word[offset_base], half, what);
+      end
+
+      // Every beat accepted after the resets processed once, and the queued
+      // beats unless cleared
+      read_beats(beats, drops);
+      expected_drops = clear ? queued - held : queued;
+      if (longint'(beats) != stream.accepted_active - active_before
+          || longint'(drops) != expected_drops) begin
+        fail($sformatf("%s: BEATS %0d and DROPS %0d, %0d active beats accepted after the resets and %0d inactive beats expected",
+                       what, beats, drops, stream.accepted_active - active_before,
+                       expected_drops));
+      end
+      apb_check(ADDR_BURSTS, 32'h1, what);
+      apb_check(ADDR_RPT_DROPS, 32'h0, what);
+      read_status(status);
+      if ((status & 32'h0000_0303) !== ((32'h1 << STATUS_READY) | (32'(half) << STATUS_HALF))) begin
+        fail($sformatf("%s: STATUS 0x%08h after the burst", what, status));
+      end
       group(what, errors_before);
     endtask
 
-    task test_report_sweep();
-      watchdog_ns = $realtime + 400000.0;
-      period_ps = time_ps(fast_period_ns);
-      pattern_ps = common_period(2 * period_ps, FE_PAIR_PS);
-      sweep_number = 0;
-      sweep_drops = 0;
+    // A core pulse of any length is stretched to at least eight clk_fast cycles
+    // and passes two clk_fe flops, so one cycle stands for every pulse inside
+    // the stretch and twelve outlast both. An fe_rst_n pulse of three clk_fe
+    // cycles is one past the depth of the core reset's synchronizer.
+    task overlap_rate();
+      int core_lengths [2];
+      int fe_lengths [2];
+      core_lengths = '{1, 12};
+      fe_lengths = '{1, 3};
+      foreach (core_lengths[i]) begin
+        for (int place = 0; place < 3; place++) begin
+          overlap_trial(1'b1, core_lengths[i], place);
+        end
+      end
+      foreach (fe_lengths[i]) begin
+        for (int place = 0; place < 4; place++) begin
+          overlap_trial(1'b0, fe_lengths[i], place);
+        end
+      end
+    endtask
+
+    task test_reset_overlap();
+      watchdog_ns = $realtime + 500000.0;
+      overlap_number = 0;
+      load_model_tone();
       power_up();
       write_short_config();
-      sweep_rate();
+      ports.ready_mode = READY_HIGH;
+      overlap_rate();
       set_rate(1'b1);
-      sweep_rate();
+      overlap_rate();
+    endtask
+
+    // Rate switch in each burst state
+
+    function string point_name(input int point);
+      case (point)
+        0: return "ARMED";
+        1: return "GROW";
+        2: return "GUARD";
+        3: return "EST";
+        4: return "DELAY";
+        5: return "CAPTURE";
+        6: return "CORRELATE";
+        7: return "QUIET";
+        MID_OFFSET: return "EST, mid-offset";
+        default: return "EST, offset leaving";
+      endcase
+    endfunction
+
+    // One frame of the burst, then the state once the core has taken it
+    task switch_frame(input bit tone, output logic [2:0] state);
+      logic [31:0] status;
+      own_frame(tone, 1'b0);
+      stream.idle(40);
+      read_status(status);
+      state = status[14:12];
+      stream.sync();
+    endtask
+
+    // The estimate frame but its last beat, whose acceptance is placed so that
+    // core_clk stops for the switch with the offset inside the CORDIC or, when
+    // leaving, at the input of its last stage
+    task switch_mid_offset(input bit rate, input bit leaving, input string what);
+      logic [7:0] streams [$];
+      realtime change_ns;
+      realtime lead_ns;
+      realtime accepted;
+      logic [31:0] unused;
+      bit error;
+      int waits;
+      int pauses;
+
+      frame_streams(1'b0, streams);
+      for (int i = 0; i + 1 < streams.size(); i++) begin
+        beat(-1, streams[i], tone_pair(int'(streams[i])));
+      end
+      stream.idle(40);
+      pauses = pause_start.size();
+      if (leaving) begin
+        lead_ns = half ? LEAVING_LEAD_HALF_NS : LEAVING_LEAD_FULL_NS;
+      end else begin
+        lead_ns = half ? MID_LEAD_HALF_NS : MID_LEAD_FULL_NS;
+      end
+
+      // The write starts at the next pclk drive point and lands two pclk edges later
+      apb.sync();
+      change_ns = $realtime - APB_DRIVE_DELAY + 3.0 * PCLK_PERIOD_NS;
+      fork
+        begin
+          apb.sync();
+          apb.transfer_now(1'b1, ADDR_CTRL, {30'h0, rate, 1'b1}, unused, error, waits);
+          accepted_access(1'b1, ADDR_CTRL, {30'h0, rate, 1'b1}, error, waits, 1'b1);
+        end
+        begin
+          #(change_ns - lead_ns - FE_PERIOD_NS - $realtime);
+          stream.sync();
+          beat(-1, streams[streams.size() - 1], tone_pair(int'(streams[streams.size() - 1])));
+          accepted = stream.last_accept;
+        end
+      join
+      own_frame_count++;
+      frame_reset(1'b0);
+      wait_status(STATUS_HALF, rate, 5000.0, what);
+      if (!probes_bound) begin
+        return;
+      end
+
+      // The offset must be at the place the trial is named for on the first
+      // edge of the new rate, else the trial tests another case
+      if (pause_start.size() != pauses + 1) begin
+        fail($sformatf("%s: core_clk paused %0d times", what, pause_start.size() - pauses));
+      end else begin
+        $display("MIDOFFSET %s: last estimate beat %0.1f ns before core_clk paused for %0.1f ns, offset in the CORDIC %0d for %0d edges, at its last stage %0d",
+                 what, pause_start[pauses] - accepted, pause_end[pauses] - pause_start[pauses],
+                 pause_busy[pauses], pause_depth[pauses], pause_leaving[pauses]);
+        if (!pause_busy[pauses] || pause_leaving[pauses] != leaving) begin
+          fail($sformatf("%s: core_clk paused with the offset elsewhere", what));
+        end
+      end
+    endtask
+
+    // Switch at one point of a burst, finish that burst at the new rate, then
+    // the model's burst
+    task switch_at(input int point);
+      bit rate;
+      bit whole_rate;
+      int errors_before;
+      int report_base;
+      int offset_base;
+      int frames;
+      int tone_frames;
+      int reports;
+      int offsets;
+      logic [2:0] state;
+      logic [2:0] target;
+      logic [31:0] status;
+      logic [31:0] bursts;
+      logic [63:0] previous_report;
+      string what;
+
+      rate = !half;
+      what = $sformatf("switch to %s rate in %0s", rate_name(rate), point_name(point));
+      errors_before = errors;
+      report_base = ports.report_time.size();
+      offset_base = ports.offset_time.size();
+      previous_report = report_base > 0 ? ports.report_data[report_base - 1] : '0;
+      target = point >= MID_OFFSET ? STATE_ESTIMATE : 3'(point);
+      apb_read(ADDR_BURSTS, bursts);
+
+      // The burst up to the switch point, a frame at a time
+      foreach (tone_position[s]) begin
+        tone_position[s] = (4 * s) % 256;
+      end
+      stream.sync();
+      repeat (MODEL_LEAD_FRAMES - 1) own_frame(1'b0, 1'b0);
+      switch_frame(1'b0, state);
+      frames = 0;
+      tone_frames = 0;
+      while (state != target && frames < SWITCH_FRAME_LIMIT) begin
+        if (state == STATE_CORRELATE) begin
+          // CORRELATE ends with the report, not at a frame close
+          #200.0;
+          read_status(status);
+          state = status[14:12];
+          stream.sync();
+        end else begin
+          switch_frame(tone_frames < TONE_FRAMES, state);
+          if (tone_frames < TONE_FRAMES) begin
+            tone_frames++;
+          end
+        end
+        frames++;
+      end
+      if (state != target) begin
+        fail($sformatf("%s: state %0d after %0d frames", what, state, frames));
+      end
+
+      if (point >= MID_OFFSET) begin
+        switch_mid_offset(rate, point == OFFSET_LEAVING, what);
+        tone_frames++;
+      end else begin
+        apb_write(ADDR_CTRL, {30'h0, rate, 1'b1});
+        wait_status(STATUS_HALF, rate, 5000.0, what);
+        frame_reset(1'b0);
+      end
+
+      // The rest of that burst at the new rate, then zeros until the detector rearms
+      stream.sync();
+      for (; tone_frames < TONE_FRAMES; tone_frames++) begin
+        own_frame(1'b1, 1'b0);
+      end
+      status = 32'h0000_7000;
+      for (int i = 0; i < REARM_LIMIT && status[14:12] != STATE_ARMED; i++) begin
+        stream.idle(100);
+        own_frame(1'b0, 1'b0);
+        read_status(status);
+        stream.sync();
+      end
+      if (status[14:12] != STATE_ARMED) begin
+        fail($sformatf("%s: detector not armed after the burst (STATUS 0x%08h)", what, status));
+      end
+      #1000.0;
+      reports = ports.report_time.size() - report_base;
+      offsets = ports.offset_time.size() - offset_base;
+      $display("SWITCH %s: %0d report and %0d offset word from the burst it crossed", what,
+               reports, offsets);
+
+      // Release 2.0 allowed no switch while an offset was computed and bounded
+      // nothing else. A burst in progress (GROW to CORRELATE) now gives one
+      // report, undefined and with no latency bound, and one offset word
+      // unless its offset is still in the CORDIC on the first edge of the new
+      // rate. That report then carries the previous estimate's magnitude. An
+      // offset leaving the last stage on that edge was computed at the old
+      // rate and is delivered. A switch in ARMED or QUIET leaves the burst
+      // whole at one rate, which gives the model's words (interface, Where
+      // requests meet, row "CTRL.HALF written while beats flow"; specification,
+      // Timing contract, the paragraph on the CORDIC's bypass select).
+      if (reports != 1 || offsets != (point == MID_OFFSET ? 0 : 1)) begin
+        fail($sformatf("%s: %0d reports and %0d offset words from the burst crossed", what,
+                       reports, offsets));
+      end else if (point == MID_OFFSET) begin
+        if (ports.report_data[report_base][55:40] !== previous_report[55:40]) begin
+          fail($sformatf("%s: report 0x%016h, magnitude of the previous estimate 0x%04h", what,
+                         ports.report_data[report_base], previous_report[55:40]));
+        end
+      end else if (point == OFFSET_LEAVING) begin
+        check_model_offset(ports.offset_word[offset_base], !rate, what);
+        if (ports.report_data[report_base][55:40] !== model_report[!rate][55:40]) begin
+          fail($sformatf("%s: report 0x%016h, magnitude of the model's estimate 0x%04h", what,
+                         ports.report_data[report_base], model_report[!rate][55:40]));
+        end
+      end else if (point == int'(STATE_ARMED) || point == int'(STATE_QUIET)) begin
+        whole_rate = point == int'(STATE_ARMED) ? rate : !rate;
+        check_model_report(ports.report_data[report_base], int'(bursts) + 1, whole_rate, what);
+        check_model_offset(ports.offset_word[offset_base], whole_rate, what);
+      end
+
+      // The next burst gives the model's words
+      apb_read(ADDR_BURSTS, bursts);
+      report_base = ports.report_time.size();
+      offset_base = ports.offset_time.size();
+      model_burst(1'b1);
+      wait_report(report_base + 1, 2000.0, what);
+      #200.0;
+      if (ports.report_time.size() != report_base + 1) begin
+        fail($sformatf("%s: %0d reports from the next burst", what,
+                       ports.report_time.size() - report_base));
+      end else begin
+        check_model_report(ports.report_data[report_base], int'(bursts) + 1, rate, what);
+      end
+      if (ports.offset_time.size() != offset_base + 1) begin
+        fail($sformatf("%s: %0d offset words from the next burst", what,
+                       ports.offset_time.size() - offset_base));
+      end else begin
+        check_model_offset(ports.offset_word[offset_base], rate, what);
+      end
+      group(what, errors_before);
+    endtask
+
+    task test_switch_states();
+      int errors_before;
+      watchdog_ns = $realtime + 500000.0;
+      load_model_tone();
+      power_up();
+      write_short_config();
+      ports.ready_mode = READY_HIGH;
+      select_probe_on = probes_bound;
+
+      // Every state once with the rates taking turns, then each offset point into each rate
+      for (int point = 0; point < BURST_STATES; point++) begin
+        switch_at(point);
+      end
+      repeat (2) switch_at(MID_OFFSET);
+      repeat (2) switch_at(OFFSET_LEAVING);
+      select_probe_on = 1'b0;
+      if (!probes_bound) begin
+        return;
+      end
+
+      errors_before = errors;
+      $display("SELECT %0d clk_fast and %0d clk_slow edges of core_clk checked", fast_edges_checked,
+               slow_edges_checked);
+      if (fast_edges_checked == 0 || slow_edges_checked == 0) begin
+        fail("the CORDIC select was not checked at both rates");
+      end
+      group("CORDIC select on every core_clk edge", errors_before);
     endtask
   endclass
 

@@ -111,6 +111,23 @@ package marsabit_tb_pkg;
     return "full";
   endfunction
 
+  // RTL probes, bound in by an extra bench on the RTL only
+  bit probes_bound = 1'b0;
+  bit report_probe_on = 1'b0;
+  bit select_probe_on = 1'b0;
+  int shown_checked = 0;
+  int fast_edges_checked = 0;
+  int slow_edges_checked = 0;
+
+  // Pauses of the CORDIC's clock: last edge before, first edge after, whether
+  // an offset was in the CORDIC across the pause, whether it was then at the
+  // input of the last stage, and the edges since it entered
+  realtime pause_start [$];
+  realtime pause_end [$];
+  bit pause_busy [$];
+  bit pause_leaving [$];
+  int pause_depth [$];
+
   // Run error count, the first errors printed
   int errors = 0;
 
