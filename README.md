@@ -39,10 +39,14 @@ runs/power.rst). The targets table gives its figures.
 **Release 1.2** (commit 82d7f38) stays as released and is rebuilt from its
 commit (runs/releases.rst).
 
-**The head** is release 2.0 with its records, and the SRAM clock gate watch
-(tests/sram_gates/), an extra bench of the sign-off configuration that
-catches general mutant 26 (run fn-watch); the design and flow are those of
-42b9abb.
+**The head** is the candidate for release 2.1, not yet signed off: the
+three hazards below release 2.0's weaknesses fixed at their causes (a
+report staged for one core cycle instead of dropped on the edge of a take,
+a clear handshake for any overlap of the front-end and core resets, and a
+CORDIC select that changes with the clock), each with a bench run that
+fails on release 2.0's RTL, and a fourth design of the clock path at the
+mux (inverter pairs at the `clk_fast` port, runs/mux_duty.rst). Its figures
+below are still release 2.0's.
 
 Closed in release 2.0: the specification and interface, the reference
 model, the RTL of all six units with the clock mux and the SRAM clock gates,
@@ -125,22 +129,17 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 ## Known weaknesses
 
-- A report that completes on the edge on which `rpt_ready` takes the report
-  at the port, while another waits in the core, is dropped, because the core
-  does not see `rpt_ready` (doc/interface.rst, colliding requests).
-- Overlapping short resets (a one-cycle `fe_rst_n` pulse inside a long
-  `core_rst_n`, or the reverse at half rate) can leave the ingress FIFO's
-  pointers apart in a unit simulation. The bench tests each reset alone, and
-  the integration notes give the rule.
-- An offset being computed across a rate switch is undefined, and its
-  `ofs_valid` pulse can come twice or not at all (integration notes, Rate
-  switch).
+- The release 2.1 probes (a report shown one `clk_fast` edge after
+  completion, the CORDIC select against the clock) bind by module name, so
+  they run on the RTL in the extra bench only and catch no mutant; the
+  rate-switch run's mid-offset trials depend on fixed beat timing.
+- The FIFO clear's gating of the read side (its request and acknowledge
+  terms) is not exercised by any test, because every clear follows a core
+  reset whose sweep already stops the reader.
 - The netlist switch simulation takes the worst arc at SS and the best at
   FF, with the routed SDF on the clock path only. The netlist words check
   runs the short round_trip case only, without setup or hold checks.
-- The bench's `rpt_ready` sweep assumes a report shows at the port two
-  `clk_fast` edges after it completes, which the specification does not
-  state. In the rate-switch run the second report always waits in the core.
+- In the rate-switch run the second report always waits in the core.
 - The check that catches control mutant 104 has a margin of 0.28 cycles.
   General mutant 17 is proved equivalent by the project's own SAT miter, not
   by sign-off, and mutant 26 (an SRAM gate held open) is caught only by the
