@@ -453,6 +453,19 @@ was swapped into the same databases.
      - 444.260
      - 444.640
 
+The whole switch simulation (``make switch-sim-netlist`` with SWITCH_DB set to
+the clock tree database of this branch's flow) passes at SS and FF: 829 beats
+in and read back, 0 errors, narrowest phases 444.22 ps high and 444.68 ps low
+at SS, 444.80 ps high and 444.09 ps low at FF with the per-cell delays, and
+the figures above with the SDF. Its first run gave a low phase of 443.76 ps
+at SS with the per-cell delays. The netlist builder added a pin's wire delay
+by the output edge, and the wire on a port's net carries the driving cell's
+delay, 8.20 ps rising and 7.74 ps falling at SS. An inverter on the port
+therefore took the wrong one, twice in each phase. The builder now takes the
+wire delay of the input edge that starts each output edge, and the two
+methods agree within 0.02 ps. The release 2.0 figures are unchanged by this,
+since its port buffer does not invert.
+
 The chosen design meets 444 ps in every case, with 0.085 ps to spare at FF on
 the placed tree. With placement estimates the skew at FF moves by about
 0.3 ps toward a narrow low phase. The INVx2 gate drive is centered better on
@@ -511,7 +524,8 @@ What was not run
 
 Nothing of the fourth design has been routed, so the routed wires, the
 sign-off timing and the netlist switch simulation with the routed SDF are
-still to come. The placed check's margin at FF is 0.085 ps, and routing can
+still to come. The switch simulation above ran on the clock tree database,
+before timing repair. The placed check's margin at FF is 0.085 ps, and routing can
 move each net's load by tenths of a femtofarad, which moved the skew by up
 to 0.35 ps in the wire scan above. The flow was not run past the clock
 tree, and the ECO's flavor swaps were not tried on the new cells. On the

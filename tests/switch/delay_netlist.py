@@ -6,7 +6,8 @@ Usage: delay_netlist.py SDF NETLIST min|max OUTPUT_FOLDER MODEL_FILE...
 We don't use $sdf_annotate, because Icarus looks each instance up by a scan of the
 flat top level and takes hours on this netlist. Each cell type becomes a wrapper of
 its model (renamed TYPE__function) with parameterized specify paths instead. The
-wire delay to a pin is added to the arcs that leave it, and a pin without an arc
+wire delay to a pin is added to the arcs that leave it, by the input edge that each
+output edge starts from, and a pin without an arc
 (D, SI, SE, a macro input) gets its own delayed copy inside the wrapper. COND arcs
 and timing checks are dropped, since Icarus makes no timing checks.
 """
@@ -21,7 +22,9 @@ index = 1 if pick == "max" else 0
 choose = max if pick == "max" else min
 value = r"\((?:([-0-9.]+)::([-0-9.]+))?\)"
 interconnect = re.compile(r"\(INTERCONNECT (\S+) (\S+) " + value + " " + value + r"\)")
-iopath = re.compile(r"\(IOPATH (?:\((?:posedge|negedge) )?(\w+)\)? (\w+)(?:\[\d+\])? " + value + r"(?: " + value + r")?\)")
+iopath = re.compile(r"\(IOPATH (?:\((posedge|negedge) )?(\w+)\)? (\w+)(?:\[\d+\])? " + value + r"(?: " + value + r")?\)")
+# Cells whose every arc inverts: an output edge starts from the opposite edge of the input
+inverting = re.compile(r"^(INV|CKINV|NAND|NOR|AOI|OAI|MAJI)")
 
 
 # A negative delay, which the timer can give an arc with a slow input, is taken as zero
@@ -58,20 +61,27 @@ for block in re.finditer(r" \(CELL\n.*?\n \)\n", sdf, re.S):
             depth = line.count("(") - line.count(")")
         else:
             plain.append(line)
+    cell = re.search(r"\(CELLTYPE \"(\S+)\"\)", body).group(1)
     found = collections.defaultdict(list)
     for match in iopath.finditer("\n".join(plain)):
-        pin, output = match.group(1), match.group(2)
-        rise = pick_value(match, 3)
-        fall = pick_value(match, 5)
+        edge, pin, output = match.group(1), match.group(2), match.group(3)
+        rise = pick_value(match, 4)
+        fall = pick_value(match, 6)
         if fall is None:
             fall = rise
         if rise is None:
             continue
-        wire = wires.get(f"{instance}/{pin}", (0.0, 0.0))
-        found[("P", pin, output)].append((rise + wire[0], fall + wire[1]))
+        # The wire delay of the input edge that makes each output edge. They differ on a port's
+        # net, whose wire carries the driving cell's delay: the clk_fast inverters took the wrong
+        # one and lost 0.9 ps of phase at SS.
+        wire_rise, wire_fall = wires.get(f"{instance}/{pin}", (0.0, 0.0))
+        if edge:
+            wire_rise = wire_fall = wire_rise if edge == "posedge" else wire_fall
+        elif inverting.match(cell):
+            wire_rise, wire_fall = wire_fall, wire_rise
+        found[("P", pin, output)].append((rise + wire_rise, fall + wire_fall))
     if found:
         values[instance] = found
-        cell = re.search(r"\(CELLTYPE \"(\S+)\"\)", body).group(1)
         types.setdefault(cell, {})[instance] = None
 
 arc_pins = {instance: {key[1] for key in found} for instance, found in values.items()}
