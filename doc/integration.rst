@@ -374,7 +374,8 @@ assert and release it on that clock.
        either rate. ``rpt_valid`` and ``ofs_valid`` are low after the third
        ``clk_fast`` edge, counting the edge that first samples the pin low as
        the first, and ``fe_tready`` is low from the fourth ``clk_fe`` edge
-       after that sample. Beats already accepted stay queued. After release
+       after that sample. Beats already accepted stay queued, unless
+       ``fe_rst_n`` overlaps the reset (below). After release
        the core clears its memories (128 cycles), takes the configuration
        from the APB side and sets ``STATUS.READY``.
    * - ``fe_rst_n``
@@ -405,9 +406,10 @@ Either reset alone can be pulsed at any time, and the beats already queued
 are kept. When the two overlap, as at power-up, the ingress FIFO is cleared by
 a handshake between its two sides and the queued beats are lost. The overlap
 may be of any length and in either order, and ``fe_tready`` stays low until
-the clear has ended, a few cycles of each clock later. The front-end side sees
-the core reset through a synchronizer, about three ``clk_fe`` cycles late, so
-an overlap that ends sooner can leave the queue as it was. The core then
+the clear has ended, within 8 ``core_clk`` and 9 ``clk_fe`` cycles of the last
+``clk_fe`` edge that sees both resets. The front-end side sees the core reset
+through a synchronizer, two ``clk_fe`` edges late, so an overlap that ends
+sooner can leave the queue as it was. The core then
 processes it as after either reset alone, and the pointers stay together in
 both cases.
 
@@ -437,9 +439,11 @@ as follows:
 
 Step 2 protects only the burst in progress. The CORDIC's half-rate select
 follows the clock and changes on the first ``core_clk`` edge of the new rate,
-so no path timed only in mode ``half`` runs at full rate. The CORDIC drops
-an offset that is still in its pipeline on that edge, so the burst gives no
-``ofs_valid``, and the offsets of later bursts are not affected.
+so no path timed only in mode ``half`` runs at full rate. A burst in progress
+at the switch still gives one report, but its result is undefined and it has
+no latency bound. The CORDIC drops an offset that is still in its pipeline on
+the first edge of the new rate, so such a burst gives no ``ofs_valid``, and
+the offsets of later bursts are not affected.
 
 If the sequence is not kept, the outcomes are defined but costly. A switch in
 mid-frame closes that frame early and sets ``STATUS.PROTO``. Beats of
