@@ -608,7 +608,8 @@ showed, each answered in the specification before the RTL was merged
        interface and integration notes say so.
      - bench run ``rate_switch`` with switches in every burst state and
        mid-offset
-     - open
+     - closed by run bench-82759c8 (fails on release 2.0 in run
+       bench-rtl20)
    * - R3
      - medium
      - The specification's Timing contract still named the core's copy of
@@ -627,7 +628,8 @@ showed, each answered in the specification before the RTL was merged
      - The specification defines the overlap on that copy and gives both
        edges of the window.
      - bench run ``fe_reset`` with the overlap sweep
-     - open
+     - closed by run bench-82759c8 (11 of 28 overlaps fail on release
+       2.0 in run bench-rtl20)
    * - R5
      - medium
      - Three FIFO rows of Where requests meet (a beat in the first cycle
@@ -635,7 +637,7 @@ showed, each answered in the specification before the RTL was merged
        core reset) contradicted the clear.
      - The rows name the clear as an exception.
      - bench runs ``fe_reset`` and ``core_reset``
-     - open
+     - closed by run bench-82759c8
    * - R6
      - low
      - The clear had no bound, and whether the read side answers during a
@@ -644,7 +646,9 @@ showed, each answered in the specification before the RTL was merged
        within 8 ``core_clk`` and 9 ``clk_fe`` cycles of the last edge that
        sees both resets.
      - unit test of the FIFO (tests/unit) and bench run ``fe_reset``
-     - open
+     - closed in part by run crossings-82759c8, whose FIFO bench follows
+       a reference of the handshake cycle by cycle under the core reset;
+       no test asserts the stated bound
    * - R7
      - low
      - The read side can see part of the pointer's jump before the request;
@@ -653,7 +657,8 @@ showed, each answered in the specification before the RTL was merged
      - Stated in the specification (Resets), with the rule that the sweep
        stays longer than the clear.
      - unit test of the FIFO
-     - open
+     - closed by run crossings-82759c8 (pointer synchronizers skewed by
+       one edge)
    * - R8
      - low
      - The staging rule counted only two take edges and missed takes while
@@ -664,14 +669,16 @@ showed, each answered in the specification before the RTL was merged
        and the switch row corrected.
      - bench run ``protocol`` (report sweep and race trials), unit test of
        the report unit
-     - open
+     - closed by runs bench-82759c8 and crossings-82759c8 (fail on
+       release 2.0 in run bench-rtl20 and in the unit bench)
    * - R9
      - medium
      - The integration notes still described the old drop rule, the old
        clear and the old select.
      - Reports, Resets and Rate switch sections rewritten with the release.
      - reading of the integration notes against the interface rows
-     - open
+     - closed by a reading of the integration notes against the
+       interface rows (commit after 26960d6)
    * - R10
      - low
      - A switch during CORRELATE runs the rest of the correlation at the
@@ -680,4 +687,4 @@ showed, each answered in the specification before the RTL was merged
      - The ``CTRL.HALF`` row gives such a burst one report with an
        undefined result and no latency bound.
      - bench run ``rate_switch``
-     - open
+     - closed by run bench-82759c8 (one report from each crossed burst)
