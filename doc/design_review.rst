@@ -678,7 +678,7 @@ showed, each answered in the specification before the RTL was merged
      - Reports, Resets and Rate switch sections rewritten with the release.
      - reading of the integration notes against the interface rows
      - closed by a reading of the integration notes against the
-       interface rows (commit after 26960d6)
+       interface rows (commit c80aaa1)
    * - R10
      - low
      - A switch during CORRELATE runs the rest of the correlation at the
