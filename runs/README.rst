@@ -550,6 +550,56 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 20 min 47 s: global placement path 1,062 s (synth 159, floorplan 9, power grid 64, taps 58, global placement 771 s, of which the timing- and routability-driven placement 724 s), sign-off's function checks 242 s beside it, then early sign-off 183 s beside detailed placement and the floorplan check 123 s
+   * - fn-merge
+     - 82759c8
+     - signoff run --only lock,design,bench on the merged release 2.1 RTL and bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock, design (12 runs, none inside the design) and bench 19 of 19 passed (runs/release_21.rst)
+   * - bench-rtl20
+     - 26960d6's bench on 6c5a72d's RTL
+     - scripts/bench.sh with release 2.0's RTL files (BENCH_RTL)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10 passed, 5 failed: protocol (3 race trials), fe_reset (11 of 28 overlaps), rate_switch (both mid-offset switches), extra protocol and extra rate_switch (86 edges with the wrong CORDIC select), as the new rules expect (runs/release_21.rst)
+   * - bench-82759c8
+     - 82759c8
+     - scripts/bench.sh on the head
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15 passed, 0 failed (runs/release_21.rst)
+   * - crossings-82759c8
+     - 82759c8
+     - tests/unit/run_crossings.sh
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 of 5 unit benches passed: clock_mux_tb 12,067, reset_stretch_tb 87, ingress_fifo_tb 249,597, report_unit_tb 11,080, register_file_tb 55 checks
+   * - ci-e91caf1
+     - e91caf1
+     - .ci/run from a clean clone with an empty HOME (make ci), niced beside run release-26960d6's placement and repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 21 min 31 s: global placement path 1,096 s, sign-off's function checks 300 s beside it, detailed placement and the floorplan check 129 s, early sign-off 193 s
 
 Records
 -------
