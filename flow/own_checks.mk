@@ -29,13 +29,16 @@ scan-shift:
 # General mutant 17 (the slow gate of the port clock stage, whose B pin is tied low) proved
 # equivalent, and the same proof on the live fast gate, which must find a counterexample
 mutant-proof:
-	@tests/mutants/prove_port_gate.sh clk_slow; slow=$$?; \
-	tests/mutants/prove_port_gate.sh clk_fast; fast=$$?; \
-	if [ $$slow -eq 0 ] && [ $$fast -eq 1 ]; then \
-	  echo "PASS mutant_proof: clk_slow mutant proved equivalent, clk_fast mutant refuted"; \
-	else \
-	  echo "FAIL mutant_proof: clk_slow proof exit $$slow (0 wanted), clk_fast exit $$fast (1 wanted)"; exit 1; \
-	fi
+	@status=0; \
+	for value in 0 1; do \
+	  tests/mutants/prove_port_gate.sh clk_slow $$value; slow=$$?; \
+	  tests/mutants/prove_port_gate.sh clk_fast $$value; fast=$$?; \
+	  if [ $$slow -ne 0 ] || [ $$fast -ne 1 ]; then \
+	    echo "FAIL mutant_proof: stuck at $$value, clk_slow proof exit $$slow (0 wanted), clk_fast exit $$fast (1 wanted)"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS mutant_proof: clk_slow mutants stuck at 0 and 1 proved equivalent, clk_fast mutants refuted"; \
+	exit $$status
 
 cell-mix:
 	@mkdir -p $(OWN_BUILD)
