@@ -122,7 +122,9 @@ Findings
        443.38 ps at FF on the routed netlist with its delays, 439.766 and
        443.398 ps with the routed SDF (run release-62efc9f, make
        switch-sim-netlist); three matched designs missed too (see C5);
-       sign-off's pulse-width check passes
+       sign-off's pulse-width check passes. Closed on the release 2.1
+       candidate (run release-26960d6): 444.41 ps at SS and 444.20 ps at FF
+       with the inverter pairs at the port (see C5)
    * - B1
      - high
      - A mux chain of three non-inverting stages, a trunk and a stock tree
@@ -225,8 +227,8 @@ Second reading
      - The mux flops take no reset and the rate select initializes them, and
        the core reset is held until the core has seen four edges.
      - bench run ``test=core_reset`` at half rate, mode-switch simulation
-     - open: bench and RTL switch simulation pass; the routed netlist's
-       low phase misses 444 ps (see L5)
+     - closed on the release 2.1 candidate (run release-26960d6): bench,
+       RTL and netlist switch simulations pass (see L5)
    * - S5
      - high
      - Frames sent back to back at half rate leave 8 beats queued, which
@@ -340,7 +342,10 @@ cases and their fixes.
        ``clk_fast`` port buffer alone costs 2.66 ps at SS. A fourth design
        with inverter pairs in place of the port buffer gives 444.27 ps at SS
        and 444.43 ps at FF on the small netlist and 444.41 and 444.13 ps on
-       a placed tree, not yet routed (runs/mux_duty.rst)
+       a placed tree (runs/mux_duty.rst). Closed by that design on the
+       release 2.1 candidate (run release-26960d6): 444.41 ps at SS and
+       444.20 ps at FF routed, 444.481 and 444.210 ps with the routed SDF,
+       and no insertion cost in full
    * - C6
      - medium
      - Hold missed by up to 4.0 ps at FF in full and half and 13.1 ps at FF
@@ -483,9 +488,13 @@ cases and their fixes.
        ECO's detailed routing beside it (1,163 s, run
        signoff-frozen-d3cf1c2) and with nothing beside it (1,023 s, run
        signoff-frozen-alone-cce929f). The cause of release-6fc33db's
-       failure is not found, so a repeat is possible (README, Known
-       weaknesses; runs/functional_eco.rst, Repeatability and Second
-       clean-checkout make signoff, of 846c078)
+       failure is not found, so a repeat is possible (runs/functional_eco.rst,
+       Repeatability and Second clean-checkout make signoff, of 846c078).
+       Open again: the release 2.1 candidate's clean-checkout run
+       (release-26960d6) failed the rtl check with the same count (2,396 of
+       13,978, 708 RTL registers without a partner) and failed it again on
+       every one of five runs alone on that build, so there it does not
+       depend on load; tb/pending lists it (runs/release_21.rst)
 
 Power plan
 ----------
@@ -597,7 +606,9 @@ showed, each answered in the specification before the RTL was merged
        kept from repair (runs/mux_duty.rst, Fourth design).
      - tests/switch/mux_duty.sh at SS and FF, then switch-sim-netlist on the
        routed netlist
-     - open
+     - closed by run release-26960d6: narrowest phase 444.41 ps at SS
+       and 444.20 ps at FF on the routed netlist (444.481 and 444.210 ps
+       with the SDF)
    * - R2
      - medium
      - A switch with an offset in the CORDIC doubles its valid token (half
@@ -619,7 +630,9 @@ showed, each answered in the specification before the RTL was merged
        (``u_detect.u_cordic.bypass_select_reg``) in both functional modes.
      - sign-off's sdc and slack checks in full and half; the select watch
        of the extra bench
-     - open
+     - closed by run release-26960d6: sdc, constrained, exceptions and
+       slack passed in every mode, setup +30.2 ps in full and +41.8 ps in
+       half; the select watch passed in run bench-82759c8
    * - R4
      - medium
      - The clear is judged on the write side's copy of the core reset,

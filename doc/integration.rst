@@ -10,17 +10,18 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-Figures in this document are those of release 2.0, the last signed-off
-release, unless a figure names another run. They come from run
-release-42b9abb, a clean-checkout ``make signoff`` of commit 42b9abb that
-ended with SIGNOFF PASS. Release 2.0 carries release 1.2's report fix in its
-own RTL and gates the clock pins of the 14 SRAM ports, which lowered the
-workload's power from 73.4 to 46.3 mW and moved the latest ``core_clk``
-sink to a gated macro clock pin. The slack, IR drop, power, clock insertion
-and skew and port-flop skew figures below were read from that run's
-sign-off report and own checks.
+These notes describe the release 2.1 candidate, and its figures are those
+of run release-26960d6, a clean-checkout ``make signoff`` of commit 26960d6,
+unless a figure names another run. The candidate stages a report that finds
+both places taken, clears the ingress FIFO on any overlap of the two resets,
+makes the CORDIC's select follow the clock and feeds each clock mux from an
+inverter pair at the ``clk_fast`` pin. The slack, IR drop, power, clock
+insertion and skew and port-flop skew figures below were read from that
+run's sign-off report and own checks. Release 2.0 (run release-42b9abb,
+commit 42b9abb) is the last signed-off release.
 
-That run signed the block off; what stays open is under Open items. Every
+That run met every target, but its sign-off failed in the rtl check, so the
+candidate is not signed off; what stays open is under Open items. Every
 figure below names its source, and figures that rest
 on the SRAM macros' typical-only views are estimates (see Timing views and
 corners).
@@ -128,13 +129,13 @@ extra M5 straps every 2.16 um over each macro.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 1.62%
+     - 1.41%
      - sign-off check ir, limit 3%
    * - Static IR drop, VSS
-     - 1.70%
+     - 2.45%
      - sign-off check ir, limit 3%
    * - Power
-     - 46.3 mW
+     - 46.2 mW
      - sign-off's recorded figure, the workload at full rate (73.4 mW in
        release 1.2)
 
@@ -201,15 +202,16 @@ mux stage, so the demodulator side sees only ``clk_fast``.
 
 The mux's narrowest phase leaves almost nothing for duty-cycle error. The
 half period of ``clk_fast`` is 444.45 ps against a 444 ps minimum pulse, and
-on the routed netlist the low phase at the mux output is already 439.72 ps at
-SS and 443.28 ps at FF (switch simulation of the run, open). The SoC must
+on the routed netlist the narrowest phase at the mux output is 444.41 ps at
+SS and 444.20 ps at FF (switch simulation of the run), with a 50% duty cycle
+at the pin. The SoC must
 deliver ``clk_fast`` at 50% duty cycle with as little distortion as its tree
 allows.
 
 Clock insertion from the pin, from the clock report and port-skew checks of
 the run (nominal arrivals at the registers and SRAM clock pins, SPEF of the
 final database), in mode ``full``, latest sink of each domain; mode
-``half`` differs only in ``core_clk``, by up to 2.8 ps:
+``half`` differs only in ``core_clk``, by up to 4.8 ps:
 
 .. list-table::
    :header-rows: 1
@@ -218,30 +220,30 @@ final database), in mode ``full``, latest sink of each domain; mode
    * - Figure
      - SS
      - FF
-   * - ``core_clk`` insertion (a gated SRAM clock pin)
-     - 336.5 ps
-     - 227.4 ps
+   * - ``core_clk`` insertion (latest sink)
+     - 326.0 ps
+     - 228.0 ps
    * - ``clk_fast`` insertion (port flops)
-     - 327.6 ps
-     - 213.5 ps
+     - 330.3 ps
+     - 215.4 ps
    * - ``clk_fe`` insertion
-     - 233.3 ps
-     - 146.4 ps
+     - 245.4 ps
+     - 153.5 ps
    * - ``pclk`` insertion
-     - 140.9 ps
-     - 89.2 ps
+     - 142.0 ps
+     - 90.1 ps
    * - Skew within ``core_clk``
-     - 45.4 ps
-     - 33.6 ps
+     - 30.4 ps
+     - 33.2 ps
    * - Port flops against the core's mean arrival
-     - 20.1 ps
-     - 6.7 ps
+     - 19.5 ps
+     - 6.1 ps
    * - ``scan_clk`` insertion in mode ``shift``
-     - 341.4 ps
-     - 232.9 ps
+     - 349.4 ps
+     - 240.0 ps
    * - Skew within ``scan_clk`` in mode ``shift``
-     - 45.4 ps
-     - 33.6 ps
+     - 43.3 ps
+     - 33.2 ps
 
 In mode ``shift`` every tree hangs from ``scan_clk``. Its pin drives two
 buffers beside it, one for the core and port muxes and one heading a chain of
@@ -540,25 +542,30 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - +16.6 ps (the ingress FIFO's read pointer into the autocorrelator's
-       beat staging register)
+     - +30.2 ps (a lane's tap register into its product register)
    * - Setup WNS at SS, half
      - at least 0
-     - +21.9 ps
+     - +41.8 ps
    * - Hold WNS at FF, full and half
      - at least 0
-     - +7.9 ps
+     - +7.8 ps
    * - Hold WNS at FF, shift
      - at least 0
-     - +7.7 ps
+     - +6.2 ps
 
 The figures are the worst paths of sign-off's timing reports in the run.
 
 Open items
 ----------
 
-Sign-off passed every check in the run. The project's own checks leave one
-item open. What matters to the SoC:
+Sign-off passed every check of the run but rtl, which matched only part of
+the registers of the final netlist to the RTL while it proved every output
+equal (review row C14, runs/release_21.rst). The candidate is
+therefore not signed off. The project's own checks all passed. What matters
+to the SoC:
 
-* The clock mux's low phase on the routed netlist is 439.72 ps at SS against
-  444 ps (see Clocks).
+* The block's behaviour at its ports is the bench's and the model's on the
+  RTL and on both netlists, but sign-off has not judged the final netlist's
+  registers against the RTL.
+* ``scan_clk`` reaches its latest register 349.4 ps after the pin at SS, 0.6
+  ps under the 350 ps limit.

@@ -94,3 +94,179 @@ On release 2.0's RTL the mid-offset switches gave one ``ofs_valid`` in each
 direction, not the two or none that the review's R2 reasoned from the
 pipeline; the runs fail either way, since the specification now asks for
 none.
+
+The release run (release-26960d6)
+---------------------------------
+
+Run release-26960d6 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+clone of commit 26960d6 (empty build folder, 8 threads, nothing else beside
+it after its first 30 minutes): the flow to GDS in 1 h 55 min, sign-off, then
+the own checks beside the views. A first run of the same candidate at commit
+82759c8 was stopped in its clock tree step, because the own check's netlist
+builder (tests/switch/delay_netlist.py) still added a port wire's delay by the
+output edge, which reads an inverter pair at the port wrong; the fix went in
+26960d6 and that run was started again from an empty folder.
+
+Sign-off failed in one check, rtl, and passed the other 27 (excerpt):
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  slack        54 of 54 items passed, 638 s
+   FAIL  rtl          5 of 6 items passed, 1030 s
+           fail registers: 2396 of 13978 registers' next states differ from the RTL:
+             u_autocorr.gen_history[0].u_history.u_write_gate.enable, ... and 2391 more
+           note: 708 registers of the RTL have no partner: u_xcorr.window_tap[4], ...
+           note: 513 registers of the final netlist have no partner: scan_lockup_15_0, ...
+   PASS  gatesim      24 of 24 items passed, 1254 s
+   PASS  mutants      2 of 2 items passed, 1405 s
+           note: survivor 26 (all): rtl/port_clock_stage.sv:45: u_clocks.u_core_mux.u_sync_slow.clock
+             stuck at 1 at pin A of u_clocks.u_port_mux.u_gate_slow
+   PASS  clocks       27 of 27 items passed, 1504 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: synth_cells=89420 cell_area_um2=13470 wire_length_um=5.0458e+05 power_mw=46.245
+            setup_slack_ns=0.030246 hold_slack_ns=0.006203
+   SIGNOFF FAIL marsabit_sync (not signed off): 27 passed; failed: rtl; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+The rtl check proved all 125 outputs, every register's clock and reset and
+every macro input equal to the RTL, but matched only part of the registers:
+points.txt lists 2,357 unmatched registers (most in the lanes, the CORDIC
+pipeline, ``u_detect.u_queue.storage`` and ``u_detect.u_occupancy.run``) and
+39 differing next states, all in the autocorrelator's beat stages
+(``stage_beat[2]``, ``stage_valid``, the history write gates' enables, the
+sums read enable and the update loop's valid), whose inputs include the
+unmatched ``stage_beat[1]``. The check ran alone on the same build four
+more times (run rtl-alone-26960d6 and three more), each with the same
+result in about 290 s, so on this layout it is not the load-dependent
+failure of run release-6fc33db, which had the same count and passed alone.
+The synthesis netlist and the final netlist are equal (equiv 6 of 6), and
+the bench passed on both (gatesim 24 of 24). The cause is not found. It
+stands in tb/pending with this figure, so the candidate is not signed off.
+
+The own checks all passed: xcheck, clock-report, port-skew (19.5 ps at SS,
+6.1 ps at FF), cell-mix (SLVT 1.1%, utilization 53.5%), switch-sim-rtl,
+switch-sim-netlist, switch-words-rtl and the rest listed below. The views
+and their smoke test passed (lef, physical, lib, full_ss, half_ff,
+shift_ff; 1,460 drivers without parasitics, none with a load).
+
+.. code-block:: text
+
+   SS: 3618 phases, high 444.41 to 890.39 ps, narrowest low 444.49 ps, longest low 3115.33 ps
+   FF: 3618 phases, high 444.70 to 887.77 ps, narrowest low 444.20 ps, longest low 3118.35 ps
+   SS clock path with SDF: 180 phases, narrowest high 444.419 ps, narrowest low 444.481 ps
+   FF clock path with SDF: 180 phases, narrowest high 444.690 ps, narrowest low 444.210 ps
+   PASS switch-sim netlist: final at SS and FF, no core_clk phase under 444 ps with per-cell
+        delays or with the SDF, no beat lost
+
+The fourth design of the clock path therefore meets 444 ps on the routed
+netlist, 0.41 ps clear at SS and 0.20 ps at FF, where release 2.0 missed by
+4.28 and 0.72 ps.
+
+Mutant 26 of this draw, ``clk_slow`` stuck at 1 on pin A of the port clock
+stage's slow gate, survived. That gate's B pin is tied low, so the mutant
+changes nothing. ``make mutant-proof`` in the run proved only the stuck-at-0
+mutant of the same pin; it was extended after the run to prove both values
+(and to refute both on ``clk_fast``), and passed on the head.
+
+Before and after
+----------------
+
+Release 2.0 is run release-42b9abb, the candidate run release-26960d6. Both
+at 8 threads from an empty folder. Figures at SS unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 2.0
+     - Candidate
+     - Limit
+   * - Narrowest ``core_clk`` low phase at the mux, SS (SDF)
+     - 439.731 ps
+     - 444.481 ps
+     - at least 444
+   * - Narrowest ``core_clk`` phase at the mux, FF (SDF)
+     - 443.302 ps
+     - 444.210 ps
+     - at least 444
+   * - Insertion, ``core_clk`` full, latest sink
+     - 336.5 ps
+     - 326.0 ps
+     - at most 350
+   * - Insertion, ``core_clk`` half, latest sink
+     - 339.3 ps
+     - 330.4 ps
+     - at most 350
+   * - Insertion, ``scan_clk`` shift, latest sink
+     - 341.4 ps
+     - 349.4 ps
+     - at most 350
+   * - Skew, ``core_clk`` full and half
+     - 45.4, 33.6 ps
+     - 30.4, 30.4 ps
+     - at most 80
+   * - Skew, ``scan_clk`` shift
+     - 45.4 ps
+     - 43.3 ps
+     - at most 80
+   * - Port flops from the core mean, SS and FF
+     - 20.1, 6.7 ps
+     - 19.5, 6.1 ps
+     - at most 80
+   * - Setup WNS, full and half
+     - +16.581, +21.888 ps
+     - +30.246, +41.793 ps
+     - at least 0
+   * - Hold WNS, worst (shift, FF), full FF
+     - +7.665, +7.865 ps
+     - +6.203, +7.833 ps
+     - at least 0
+   * - Clock-pin slew at TT
+     - 39.41 ps
+     - 41.71 ps
+     - at most 60
+   * - Static IR drop, VDD and VSS
+     - 1.62, 1.70%
+     - 1.41, 2.45%
+     - at most 3%
+   * - Power on the workload (TT)
+     - 46.312 mW
+     - 46.245 mW
+     - goal at most 52
+   * - Cells, sign-off count and routed
+     - 89,037, 97,479
+     - 89,420, 97,310
+     - 100,000
+   * - Cell area (sign-off)
+     - 13,481.8 um2
+     - 13,470 um2
+     - \-
+   * - Wire length
+     - 522,036 um
+     - 504,583 um
+     - \-
+   * - Mutants, design's bench and with the extra benches
+     - 93.3%, 96.7%
+     - 93.3%, 96.7%
+     - 85%
+   * - Sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 27 passed, rtl failed
+     - SIGNOFF PASS
+
+``scan_clk`` in shift now reaches its latest sink (``u_resets.pin_sample``)
+0.6 ps under the 350 ps limit. The inverter pairs cost nothing in full, and
+the NAND2x1p5 scan gates load the scan clock's last repeater more (runs/mux_duty.rst,
+Insertion); the ``core_clk`` trees came out shorter than in release 2.0.
+VSS drop rose to 2.45%, its worst point at the clock H-tree.
+
+What was not run
+----------------
+
+The landing checks ran on commit e91caf1 beside this run's placement (run
+ci-e91caf1, 21 min 31 s), not alone. No second clean-checkout run was made,
+so the rtl check's result was not seen on another build of the same commit.
+The extended mutant proof did not run inside the release run.

@@ -12,7 +12,7 @@ flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 
 ![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Routed layout of release 2.0 (run release-42b9abb, 192.24 x 192.24 um),
+*Routed layout of the release 2.1 candidate (run release-26960d6, 192.24 x 192.24 um),
 drawn from its GDS by scripts/routed_picture.py: M4 red, M5 green, M6 blue,
 M7 yellow, the nine SRAM outlines with their roles, the PLL keep-out at the
 northeast corner (dashed), and the signal pins by side with their groups.
@@ -36,74 +36,78 @@ their smoke test, and the own checks passed but the one listed miss below.
 The workload's power fell from 73.4 mW (release 1.2) to 46.3 mW (-36.9%;
 runs/power.rst). The targets table gives its figures.
 
-**Release 1.2** (commit 82d7f38) stays as released and is rebuilt from its
-commit (runs/releases.rst).
+**Release 1.2** (commit 82d7f38) stays as released (runs/releases.rst).
 
-**The head** is the candidate for release 2.1, not yet signed off: the
-three hazards below release 2.0's weaknesses fixed at their causes (a
+**The head** is the release 2.1 candidate, not signed off. It fixes the
+three hazards that release 2.0 listed as weaknesses at their causes (a
 report staged for one core cycle instead of dropped on the edge of a take,
 a clear handshake for any overlap of the front-end and core resets, and a
 CORDIC select that changes with the clock), each with a bench run that
-fails on release 2.0's RTL, and a fourth design of the clock path at the
-mux (inverter pairs at the `clk_fast` port, runs/mux_duty.rst). Its figures
-below are still release 2.0's.
+fails on release 2.0's RTL (run bench-rtl20), and has a fourth design of
+the clock path at the mux (inverter pairs at the `clk_fast` port). One
+clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit 26960d6 (run
+release-26960d6, runs/release_21.rst) met every target below, the mux's
+444 ps phase included, but sign-off's rtl check failed, so the verdict was
+SIGNOFF FAIL with 27 checks passed. The table gives that run's figures;
+runs/signoff.csv still holds release 2.0's.
 
-Closed in release 2.0: the specification and interface, the reference
-model, the RTL of all six units with the clock mux and the SRAM clock gates,
-the testbench, mutants and coverage, the flow from synthesis to GDS with
-scan, clock trunk and H-tree, repair in every mode, routing, the timing ECO
-and flavor swaps after it, fill, the hand-off views, every sign-off check
+Closed in release 2.0 and kept by the candidate: the specification and
+interface, the reference model, the RTL of all six units with the clock mux
+and the SRAM clock gates, the testbench, mutants and coverage, the flow from
+synthesis to GDS with scan, clock trunk and H-tree, repair in every mode,
+routing, the timing ECO and flavor swaps after it, fill, the hand-off views
 and the power goal (at most 52 mW). Antenna (ASAP7 has no antenna rules),
-frozen, rebuilt, levels and faults had nothing to judge.
+frozen, rebuilt, levels and faults had nothing to judge. Closed by the
+candidate: the three hazards and the mux's narrowest phase (444.41 ps at SS,
+444.20 ps at FF on the routed netlist).
 
 Open:
 
-- The clock mux's narrowest low phase on the routed netlist is 439.72 ps at
-  SS and 443.28 ps at FF against 444 ps (switch-sim-netlist, run
-  release-42b9abb), the one row of tb/pending. Three matched mux designs
-  also missed, the best at 440.94 ps. A fourth, with inverter pairs in place
-  of the port buffer, reaches 444.13 ps at worst on a placed tree and awaits
-  a routed run (runs/mux_duty.rst).
+- Sign-off's rtl check fails on the candidate's layout: 2,396 of 13,978
+  registers' next states differ, 708 RTL registers without a partner,
+  while every output, clock, reset and macro input is proved equal and
+  equiv and gatesim pass. It failed the same way alone five times on that
+  build. Release 1.1's clean-checkout run once failed with the same count
+  (review row C14). The cause is not found, and the row stands in
+  tb/pending, so release 2.1 is not signed off.
+- Insertion of `scan_clk` in shift is 349.4 ps at SS, 0.6 ps under 350 ps.
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
 - The landing checks aim at 20 minutes. Run ci-e6c5905 (.ci/run from a
   clean clone, empty HOME, nothing beside it) passed 6 of 6 steps in 20 min
-  47 s, the flow through global placement 1,062 s of it (724 s in the
-  timing- and routability-driven global placement); run ci-9da3824 took 24
-  min 33 s, and the landing run of commit 42b9abb 16 min 22 s. Global
-  placement bounds them, and cutting it changes the placement that the
-  whole flow closes on, so it has not been tried.
-- The cause of the rtl check's failure in run release-6fc33db is not found
-  (review row C14).
+  47 s, and run ci-e91caf1, beside the candidate's placement, in 21 min
+  31 s. The flow through global placement bounds them (1,062 and 1,096 s),
+  and cutting it changes the placement that the whole flow closes on, so it
+  has not been tried.
 
-| Target | Limit | Measured in release 2.0 | Run |
+| Target | Limit | Measured on the release 2.1 candidate (commit 26960d6) | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-42b9abb (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-42b9abb (bench) |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-42b9abb (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30), 100%; survivor 17 proved equivalent by make mutant-proof, survivor 26 caught by the SRAM gate watch after the release | release-42b9abb (mutants), fn-watch |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-42b9abb (coverage) |
-| Setup WNS at SS, extracted | at least 0 | +16.581 ps in full, +21.888 ps in half | release-42b9abb (slack) |
-| Hold WNS, extracted, every mode and corner | at least 0 | +7.665 ps (shift, FF) | release-42b9abb (slack) |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-42b9abb (electrical) |
-| Clock-pin slew at TT | at most 60 ps | 39.41 ps | release-42b9abb (clocks) |
-| Static IR drop | at most 3% | 1.62% VDD, 1.70% VSS (typical-only SRAM power) | release-42b9abb (ir) |
-| DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-42b9abb (drc, lvs) |
-| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.312 mW, 17.8 of it in the macros (73.4 mW in release 1.2) | release-42b9abb (power, goals) |
-| Utilization over the core less the keep-out | 53% at the start | 53.5% after routing | release-42b9abb (cell-mix) |
-| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-42b9abb |
-| SLVT share of cells | at most 25% | 1.1% | release-42b9abb (cell-mix) |
-| Cells | about 50,000 (sign-off allows 100,000) | 97,479 routed, 89,037 as sign-off counts them | release-42b9abb |
-| Insertion delay, full and half | at most 350 ps | core_clk 336.5 ps at SS in full, 339.3 ps in half | release-42b9abb (clock-report) |
-| Insertion delay, scan_clk in shift | at most 350 ps | 341.4 ps at SS | release-42b9abb (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 45.4 ps, scan_clk 45.4 ps at SS | release-42b9abb (clock-report) |
-| Port-flop skew against the core mean | at most 80 ps | 20.1 ps at SS, 6.7 ps at FF | release-42b9abb (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 439.72 ps at SS, 443.28 ps at FF routed (missed) | release-42b9abb (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-42b9abb (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains, 15 lockup latches, at SS and FF | release-42b9abb (scan-shift) |
-| Four-state check after reset | no X on a control output | none | release-42b9abb (xcheck) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, record written | release-42b9abb |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-26960d6 (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-26960d6 (bench) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-26960d6 (bench) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof as extended after the run | release-26960d6 (mutants) |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-26960d6 (coverage) |
+| Setup WNS at SS, extracted | at least 0 | +30.246 ps in full, +41.793 ps in half | release-26960d6 (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | +6.203 ps (shift, FF) | release-26960d6 (slack) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-26960d6 (electrical) |
+| Clock-pin slew at TT | at most 60 ps | 41.71 ps | release-26960d6 (clocks) |
+| Static IR drop | at most 3% | 1.41% VDD, 2.45% VSS (typical-only SRAM power) | release-26960d6 (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-26960d6 (drc, lvs) |
+| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.245 mW, 17.8 of it in the macros (46.312 mW in release 2.0) | release-26960d6 (power, goals) |
+| Utilization over the core less the keep-out | 53% at the start | 53.5% after routing | release-26960d6 (cell-mix) |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-26960d6 |
+| SLVT share of cells | at most 25% | 1.1% | release-26960d6 (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 97,310 routed, 89,420 as sign-off counts them | release-26960d6 |
+| Insertion delay, full and half | at most 350 ps | core_clk 326.0 ps at SS in full, 330.4 ps in half | release-26960d6 (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 349.4 ps at SS | release-26960d6 (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 30.4 ps, scan_clk 43.3 ps at SS | release-26960d6 (clock-report) |
+| Port-flop skew against the core mean | at most 80 ps | 19.5 ps at SS, 6.1 ps at FF | release-26960d6 (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.41 ps at SS, 444.20 ps at FF routed (439.72 and 443.28 ps in release 2.0) | release-26960d6 (switch-sim-rtl, switch-sim-netlist) |
+| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-26960d6 (switch-words-rtl, switch-words-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains, 15 lockup latches, at SS and FF | release-26960d6 (scan-shift) |
+| Four-state check after reset | no X on a control output | none | release-26960d6 (xcheck) |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, rtl failed (listed in tb/pending); release 2.0 gave SIGNOFF PASS (run release-42b9abb) | release-26960d6 |
 
 ## Building and testing
 
@@ -115,10 +119,10 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (20 min 47 s in run ci-e6c5905) |
+| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (20 min 47 s in run ci-e6c5905, alone) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
-| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB, and exits 1 on the listed switch-sim-netlist miss after its SIGNOFF PASS line |
+| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB |
 | `make views`, `make views-check` | the hand-off views (doc/views.rst) into `build/flow/views/`, and their smoke test |
 | `make power-estimate STAGE=cts` | the flow's power estimate of a stage's database on the workload's activity, before routing (about 6 mW above sign-off, from its logic figure) |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the own checks that sign-off does not make, one PASS or FAIL line each |
@@ -139,15 +143,10 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 - The netlist switch simulation takes the worst arc at SS and the best at
   FF, with the routed SDF on the clock path only. The netlist words check
   runs the short round_trip case only, without setup or hold checks.
-- In the rate-switch run the second report always waits in the core.
-- The check that catches control mutant 104 has a margin of 0.28 cycles.
-  General mutant 17 is proved equivalent by the project's own SAT miter, not
-  by sign-off, and mutant 26 (an SRAM gate held open) is caught only by the
-  SRAM gate watch, which runs on the RTL only and is not counted at a
-  release.
-- Clock insertion at SS is 339.3 ps in half and 341.4 ps for `scan_clk` in
-  shift against 350 ps, the latest sink a gated macro clock pin; a new
-  gate in series with the tree would not fit (review row P2).
+- The check that caught control mutant 104 of release 2.0's draw had a
+  margin of 0.28 cycles. General mutant 26 (the port stage's dummy slow gate) is proved equivalent
+  by the project's own SAT miter, not by sign-off, and mutant 25 (an SRAM
+  gate held open) is caught only by the SRAM gate watch, on the RTL.
 - The scan port gates are added at stitching, so they are not in the RTL,
   and sign-off compares with the RTL with the scan ports held at 0.
 - The timing ECO after routing routes the whole block again, which cost 7.5
@@ -160,5 +159,4 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 - The power grid pitch is a hand estimate, checked only by sign-off's static
   drop with typical-only SRAM power.
 - One landing run's mutants check failed without a mutant while another
-  copy of the checks was stopped beside it, and one clean-checkout run's rtl
-  check failed. Neither came back, and neither cause is known.
+  copy of the checks was stopped beside it; the cause is not known.
