@@ -493,7 +493,7 @@ cases and their fixes.
        Open again: the release 2.1 candidate's clean-checkout run
        (release-26960d6) failed the rtl check with the same count (2,396 of
        13,978, 708 RTL registers without a partner) and failed it again on
-       every one of five runs alone on that build, so there it does not
+       every one of four runs alone on that build, so there it does not
        depend on load; tb/pending lists it (runs/release_21.rst)
 
 Power plan

@@ -215,6 +215,11 @@ load:
      - 7.67 ps
      - 0
 
+The views of the release 2.1 candidate (run release-26960d6, not signed
+off) passed every check of the smoke test too, with 1,460 drivers without
+parasitics, none with a load, and 30.25, 223.14 and 4,534.31 ps of setup
+and 27.32, 7.83 and 6.20 ps of hold in full_ss, half_ff and shift_ff.
+
 Release 1.2 (views of run own-eco-d3cf1c2) gave 8.64, 226.59 and
 4,511.85 ps of setup and 28.78, 8.06 and 7.21 ps of hold. The views of the
 ECO's layout were built with ``make -f flow/views.mk

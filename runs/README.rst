@@ -600,6 +600,46 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 21 min 31 s: global placement path 1,096 s, sign-off's function checks 300 s beside it, detailed placement and the floorplan check 129 s, early sign-off 193 s
+   * - release-26960d6
+     - 26960d6 (release 2.1 candidate)
+     - make signoff SIGNOFF_ARGS=--record of a clean checkout, 8 threads: GDS, sign-off with nothing beside it, own checks beside the views
+     - +30.246
+     - 0
+     - +41.793
+     - +6.203 (shift)
+     - 0
+     - 0
+     - SIGNOFF FAIL, 27 passed, rtl failed (2,396 of 13,978 registers); every goal met; 97,310 cells, 13,470 um2; own checks and views passed, switch-sim-netlist 444.41 ps at SS and 444.20 ps at FF (runs/release_21.rst)
+   * - rtl-alone-26960d6
+     - 26960d6
+     - signoff run --only rtl on run release-26960d6's build, alone, then three more such runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - FAIL each time, 2,396 of 13,978 registers, about 290 s
+   * - rtl-pending-63e0471
+     - 63e0471
+     - signoff run --only rtl on the same build with the tb/pending row
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - OPEN rtl, so the row is read
+   * - mutant-proof-468e0ab
+     - 468e0ab
+     - make mutant-proof
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - PASS: clk_slow stuck at 0 and at 1 on the port stage's slow gate proved equivalent (general mutant 26 of run release-26960d6), clk_fast refuted at both
 
 Records
 -------

@@ -18,6 +18,12 @@ other way round, a layout with the same cells and slack within 0.02 ps
 (runs/functional_eco.rst, Clean-checkout make signoff of b5dedf5); from
 af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
 
+Release 2.1 is not released yet. Its candidate, commit 26960d6, met every
+target in one clean-checkout ``make signoff SIGNOFF_ARGS=--record`` (run
+release-26960d6, runs/release_21.rst), the mux's 444 ps phase included, but
+sign-off's rtl check failed, so the verdict was SIGNOFF FAIL and the run's
+record of runs/signoff.csv was not taken.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 9 14 12 59

@@ -66,7 +66,7 @@ Open:
 - Sign-off's rtl check fails on the candidate's layout: 2,396 of 13,978
   registers' next states differ, 708 RTL registers without a partner,
   while every output, clock, reset and macro input is proved equal and
-  equiv and gatesim pass. It failed the same way alone five times on that
+  equiv and gatesim pass. It failed the same way in four runs alone on that
   build. Release 1.1's clean-checkout run once failed with the same count
   (review row C14). The cause is not found, and the row stands in
   tb/pending, so release 2.1 is not signed off.
