@@ -640,6 +640,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - PASS: clk_slow stuck at 0 and at 1 on the port stage's slow gate proved equivalent (general mutant 26 of run release-26960d6), clk_fast refuted at both
+   * - ci-c7d1d4a
+     - c7d1d4a
+     - .ci/run from a clean clone with an empty HOME (make ci), niced beside run release-26960d6's own checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 21 min 31 s: global placement path 1,096 s, sign-off's function checks 258 s beside it, detailed placement and the floorplan check 125 s, early sign-off 192 s
 
 Records
 -------

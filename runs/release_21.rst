@@ -100,8 +100,10 @@ The release run (release-26960d6)
 
 Run release-26960d6 is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
 clone of commit 26960d6 (empty build folder, 8 threads, nothing else beside
-it after its first 30 minutes): the flow to GDS in 1 h 55 min, sign-off, then
-the own checks beside the views. A first run of the same candidate at commit
+it after its first 30 minutes): the flow to GDS in about 1 h 54 min
+(detailed routing 30 min, the ECO's routing 39 min), sign-off in 26 min,
+then the own checks beside the views, 3 h 22 min 8 s in all. ``make``
+exited 2 because sign-off failed; its largest process was not measured. A first run of the same candidate at commit
 82759c8 was stopped in its clock tree step, because the own check's netlist
 builder (tests/switch/delay_netlist.py) still added a port wire's delay by the
 output edge, which reads an inverter pair at the port wrong; the fix went in
@@ -145,9 +147,13 @@ The synthesis netlist and the final netlist are equal (equiv 6 of 6), and
 the bench passed on both (gatesim 24 of 24). The cause is not found. It
 stands in tb/pending with this figure, so the candidate is not signed off.
 
-The own checks all passed: xcheck, clock-report, port-skew (19.5 ps at SS,
-6.1 ps at FF), cell-mix (SLVT 1.1%, utilization 53.5%), switch-sim-rtl,
-switch-sim-netlist, switch-words-rtl and the rest listed below. The views
+The own checks all passed (``own checks failed: none``): xcheck,
+clock-report, port-skew (19.5 ps at SS, 6.1 ps at FF), cell-mix (SLVT 1.1%,
+utilization 53.5%), switch-sim-rtl, switch-sim-netlist (below),
+switch-words-rtl (resume), switch-words-netlist (round_trip at SS and FF,
+3,017 and 2,969 s, every word and counter as the model's), scan-shift
+(13,794 scan flops on 16 chains, every chain at SS and FF) and
+mutant-proof. The views
 and their smoke test passed (lef, physical, lib, full_ss, half_ff,
 shift_ff; 1,460 drivers without parasitics, none with a load).
 
@@ -266,7 +272,8 @@ VSS drop rose to 2.45%, its worst point at the clock H-tree.
 What was not run
 ----------------
 
-The landing checks ran on commit e91caf1 beside this run's placement (run
-ci-e91caf1, 21 min 31 s), not alone. No second clean-checkout run was made,
+The landing checks ran on commits e91caf1 and c7d1d4a beside this run
+(runs ci-e91caf1 and ci-c7d1d4a, 21 min 31 s each, 6 of 6 steps), not
+alone. No second clean-checkout run was made,
 so the rtl check's result was not seen on another build of the same commit.
 The extended mutant proof did not run inside the release run.
