@@ -650,6 +650,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 21 min 31 s: global placement path 1,096 s, sign-off's function checks 258 s beside it, detailed placement and the floorplan check 125 s, early sign-off 192 s
+   * - rtl-synth-26960d6
+     - 26960d6
+     - signoff run --only rtl against a database read from run release-26960d6's synthesis netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - FAIL, 2,390 of 13,964 registers, 694 RTL registers without a partner: the rtl failure comes from synthesis (runs/release_21.rst)
 
 Records
 -------

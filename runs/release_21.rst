@@ -269,6 +269,18 @@ the NAND2x1p5 scan gates load the scan clock's last repeater more (runs/mux_duty
 Insertion); the ``core_clk`` trees came out shorter than in release 2.0.
 VSS drop rose to 2.45%, its worst point at the clock H-tree.
 
+After the run, the same check compared the RTL with the synthesis netlist
+of that build instead of the final one (run rtl-synth-26960d6, a database
+read from ``synth.v`` alone) and failed the same way: 2,390 of 13,964
+registers, 694 RTL registers without a partner. The failure therefore comes
+from synthesis, not from scan, the clock tree or the ECO. Among the
+registers without a partner, the synthesis netlist names 34 flops of the
+autocorrelator's beat stages after the alias ``read_beat`` and 32 as
+``stage_beat[2]``, where the RTL's are ``stage_beat[4]`` and
+``stage_beat[5]``, and the beat queue's ``storage[0]`` against the RTL's
+``storage[4]``, so the check's name matching starts from wrong pairs. Why
+release 2.0's synthesis named them so that the check passed was not read.
+
 What was not run
 ----------------
 
