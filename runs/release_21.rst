@@ -278,7 +278,8 @@ registers without a partner, the synthesis netlist names 34 flops of the
 autocorrelator's beat stages after the alias ``read_beat`` and 32 as
 ``stage_beat[2]``, where the RTL's are ``stage_beat[4]`` and
 ``stage_beat[5]``, and the beat queue's ``storage[0]`` against the RTL's
-``storage[4]``, so the check's name matching starts from wrong pairs. Why
+``storage[4]``. We take that to be where the check's name matching goes
+wrong, but this was not shown. Why
 release 2.0's synthesis named them so that the check passed was not read.
 
 What was not run

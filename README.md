@@ -68,7 +68,8 @@ Open:
   while every output, clock, reset and macro input is proved equal and
   equiv and gatesim pass. It failed the same way in four runs alone on that
   build. Release 1.1's clean-checkout run once failed with the same count
-  (review row C14). The cause is not found, and the row stands in
+  (review row C14). Against the synthesis netlist it fails too (run
+  rtl-synth-26960d6); the cause is not found, and the row stands in
   tb/pending, so release 2.1 is not signed off.
 - Insertion of `scan_clk` in shift is 349.4 ps at SS, 0.6 ps under 350 ps.
 - Gating the register groups that hold most of the time (about 4.4 mW
