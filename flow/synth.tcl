@@ -46,6 +46,20 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# Register arrays (pipeline stages, queue slots) become flops word by word before
+# synthesis's memory passes, which would merge words into wider ones and name their
+# flops after another word or an alias; each flop then keeps the name of its
+# register as the RTL indexes it, which is how the rtl check pairs registers
+yosys proc
+yosys memory_collect
+yosys memory_map
+opt_clean
+
+# Flops are not merged: two registers of equal next state (a pipeline's valid bit and a
+# pulse taken from the same strobe, say) stay two flops, each under its own name, so
+# that every register of the RTL has a partner of its name in the netlist
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff}
+
 # Top-level units keep their boundary until mapped, for their statistics
 set units [tee -q -s result.string select -list-mod $design/* %M A:liberty_cell %d]
 set units [lsearch -all -inline -not [split [string trim $units] \n] {}]
