@@ -660,6 +660,36 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - FAIL, 2,390 of 13,964 registers, 694 RTL registers without a partner: the rtl failure comes from synthesis (runs/release_21.rst)
+   * - rtl-names-memory
+     - af4b8c9 with its synthesis changed
+     - signoff run --only rtl against a database read from a synthesis netlist whose register arrays were mapped to flops word by word right after reading
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - FAIL, 2,153 of 14,381 registers, 7 differing next states, all on the autocorrelator's valid bits (runs/release_21.rst, The rtl failure's cause and the fix)
+   * - rtl-names-keeponly
+     - e7e91f0 without the early array mapping
+     - the same, with the flops kept from merging but the arrays left to the memory passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - FAIL, 367 of 14,100 registers
+   * - rtl-names-keep
+     - e7e91f0
+     - the same, with both changes (e7e91f0's synthesis; 14,159 flops, 90,312 cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - every register proved; the check failed only on the tb/pending row, which e7e91f0 removes (3 of 43,724 compare points rest on random cycles)
 
 Records
 -------

@@ -273,14 +273,43 @@ After the run, the same check compared the RTL with the synthesis netlist
 of that build instead of the final one (run rtl-synth-26960d6, a database
 read from ``synth.v`` alone) and failed the same way: 2,390 of 13,964
 registers, 694 RTL registers without a partner. The failure therefore comes
-from synthesis, not from scan, the clock tree or the ECO. Among the
-registers without a partner, the synthesis netlist names 34 flops of the
-autocorrelator's beat stages after the alias ``read_beat`` and 32 as
-``stage_beat[2]``, where the RTL's are ``stage_beat[4]`` and
-``stage_beat[5]``, and the beat queue's ``storage[0]`` against the RTL's
-``storage[4]``. We take that to be where the check's name matching goes
-wrong, but this was not shown. Why
-release 2.0's synthesis named them so that the check passed was not read.
+from synthesis, not from scan, the clock tree or the ECO.
+
+The rtl failure's cause and the fix
+-----------------------------------
+
+Three runs of the check against databases read from synthesis netlists of
+changed synthesis scripts (``signoff run --only rtl -D flow=...``, 4 jobs,
+about 5 min each) found two causes, both in the flow's synthesis:
+
+- Register arrays went through synthesis's memory passes, which merge
+  words into wider ones and name the flops after another word or an alias:
+  the beat stages ``stage_beat[1:6]`` came out as ``stage_beat[0]``,
+  ``stage_beat[2]`` (80 bits), ``read_beat`` and ``product_beat``, the beat
+  queue's ``storage[4]`` as ``storage[0]``. With the arrays mapped to flops
+  word by word right after reading (run rtl-names-memory), those names are
+  the RTL's, and the failure fell to 2,153 of 14,381 registers with 7
+  differing next states, all on the beat pipeline's valid bits.
+- Synthesis merged registers of equal next state: ``stage_valid[1]`` and
+  ``beat_pulse`` are both the registered ``active`` with the same reset, and
+  left one flop named ``beat_pulse``. The check did not pair the RTL's
+  ``stage_valid[1]`` with it, and everything behind the valid bits stayed
+  unpaired. With the flops kept from merging as well (``keep`` on every
+  flop after reading; run rtl-names-keep), the check proved every register:
+  only the tb/pending row then failed it ("nothing fails under the pending
+  row"). With the merge prevented but the arrays left to the memory passes
+  (run rtl-names-keeponly), 367 of 14,100 registers still differed, so both
+  changes are needed.
+
+Why release 2.0's and release 1.2's synthesis netlists, which had the same
+aliases and the same merge, passed the check was not found. The check's
+register pairing was not read; that the candidate's RTL keeps the beat path
+idle for longer after a reset (the clear handshake) is a guess that was not
+tested.
+
+The fix is commit e7e91f0 (flow/synth.tcl): synthesis has 14,159 flops
+instead of 13,798 and 90,312 cells instead of 89,429. The tb/pending row is
+removed with it, and e7e91f0 is the commit of the second release run.
 
 What was not run
 ----------------
