@@ -690,6 +690,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - every register proved; the check failed only on the tb/pending row, which e7e91f0 removes (3 of 43,724 compare points rest on random cycles)
+   * - rtl-names-r20
+     - 42b9abb (release 2.0)
+     - signoff run --only rtl of release 2.0's checkout against a database read from a synthesis netlist of release 2.0's RTL made at the start of the release 2.1 work
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - FAIL, 2,388 of 13,957 registers, 694 RTL registers without a partner, though release 2.0's final netlist passed (run release-42b9abb)
 
 Records
 -------

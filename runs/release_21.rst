@@ -301,11 +301,14 @@ about 5 min each) found two causes, both in the flow's synthesis:
   (run rtl-names-keeponly), 367 of 14,100 registers still differed, so both
   changes are needed.
 
-Why release 2.0's and release 1.2's synthesis netlists, which had the same
-aliases and the same merge, passed the check was not found. The check's
-register pairing was not read; that the candidate's RTL keeps the beat path
-idle for longer after a reset (the clear handshake) is a guess that was not
-tested.
+A synthesis netlist of release 2.0's RTL, made at the start of the release
+2.1 work with the same aliases and the same merge, fails the check against
+release 2.0's RTL in the same way (run rtl-names-r20: 2,388 of 13,957
+registers), although release 2.0's final netlist passed it (run
+release-42b9abb). Under the old naming, then, the check's result depended on
+what the back end later changed in the netlist, which fits the single
+failure of run release-6fc33db (2,396 of 13,957, passed alone; review row
+C14). The check's register pairing itself was not read.
 
 The fix is commit e7e91f0 (flow/synth.tcl): synthesis has 14,159 flops
 instead of 13,798 and 90,312 cells instead of 89,429. The tb/pending row is
