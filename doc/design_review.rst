@@ -124,7 +124,8 @@ Findings
        switch-sim-netlist); three matched designs missed too (see C5);
        sign-off's pulse-width check passes. Closed on the release 2.1
        candidate (run release-26960d6): 444.41 ps at SS and 444.20 ps at FF
-       with the inverter pairs at the port (see C5)
+       with the inverter pairs at the port (see C5); 444.42 and 444.18 ps
+       in release 2.1 (run release-e7e91f0)
    * - B1
      - high
      - A mux chain of three non-inverting stages, a trunk and a stock tree
@@ -345,7 +346,8 @@ cases and their fixes.
        a placed tree (runs/mux_duty.rst). Closed by that design on the
        release 2.1 candidate (run release-26960d6): 444.41 ps at SS and
        444.20 ps at FF routed, 444.481 and 444.210 ps with the routed SDF,
-       and no insertion cost in full
+       and no insertion cost in full; in release 2.1 (run release-e7e91f0)
+       444.42 and 444.18 ps, 444.480 and 444.196 ps with the SDF
    * - C6
      - medium
      - Hold missed by up to 4.0 ps at FF in full and half and 13.1 ps at FF
@@ -494,7 +496,15 @@ cases and their fixes.
        (release-26960d6) failed the rtl check with the same count (2,396 of
        13,978, 708 RTL registers without a partner) and failed it again on
        every one of four runs alone on that build, so there it does not
-       depend on load; tb/pending lists it (runs/release_21.rst)
+       depend on load. Cause found in synthesis (runs/release_21.rst, The
+       rtl failure's cause and the fix): the memory passes renamed the
+       register arrays' flops and registers of equal next state were merged,
+       so the check could not pair every register by name; release 2.0's own
+       synthesis netlist fails the same way (run rtl-names-r20) although
+       its final netlist passed. Closed by commit e7e91f0, whose synthesis
+       keeps each register's flop under its name: the check proved every
+       register against its synthesis netlist (run rtl-names-keep) and
+       passed 6 of 6 in its clean-checkout run (release-e7e91f0)
 
 Power plan
 ----------
@@ -608,7 +618,8 @@ showed, each answered in the specification before the RTL was merged
        routed netlist
      - closed by run release-26960d6: narrowest phase 444.41 ps at SS
        and 444.20 ps at FF on the routed netlist (444.481 and 444.210 ps
-       with the SDF)
+       with the SDF); 444.42 and 444.18 ps in release 2.1 (run
+       release-e7e91f0)
    * - R2
      - medium
      - A switch with an offset in the CORDIC doubles its valid token (half
@@ -632,7 +643,8 @@ showed, each answered in the specification before the RTL was merged
        of the extra bench
      - closed by run release-26960d6: sdc, constrained, exceptions and
        slack passed in every mode, setup +30.2 ps in full and +41.8 ps in
-       half; the select watch passed in run bench-82759c8
+       half (+33.3 and +42.4 ps in release 2.1, run release-e7e91f0); the
+       select watch passed in run bench-82759c8
    * - R4
      - medium
      - The clear is judged on the write side's copy of the core reset,

@@ -10,19 +10,18 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-These notes describe the release 2.1 candidate, and its figures are those
-of run release-26960d6, a clean-checkout ``make signoff`` of commit 26960d6,
-unless a figure names another run. The candidate stages a report that finds
+These notes describe release 2.1 (commit e7e91f0), and its figures are
+those of run release-e7e91f0, a clean-checkout ``make signoff`` of commit
+e7e91f0, unless a figure names another run. Release 2.1 stages a report that finds
 both places taken, clears the ingress FIFO on any overlap of the two resets,
 makes the CORDIC's select follow the clock and feeds each clock mux from an
 inverter pair at the ``clk_fast`` pin. The slack, IR drop, power, clock
 insertion and skew and port-flop skew figures below were read from that
 run's sign-off report and own checks. Release 2.0 (run release-42b9abb,
-commit 42b9abb) is the last signed-off release.
+commit 42b9abb) is the release before it.
 
-That run met every target, but its sign-off failed in the rtl check, so the
-candidate is not signed off; what stays open is under Open items. Every
-figure below names its source, and figures that rest
+That run gave SIGNOFF PASS and met every target; what stays open is under
+Open items. Every figure below names its source, and figures that rest
 on the SRAM macros' typical-only views are estimates (see Timing views and
 corners).
 
@@ -129,13 +128,13 @@ extra M5 straps every 2.16 um over each macro.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 1.41%
+     - 1.34%
      - sign-off check ir, limit 3%
    * - Static IR drop, VSS
-     - 2.45%
+     - 2.06%
      - sign-off check ir, limit 3%
    * - Power
-     - 46.2 mW
+     - 46.7 mW
      - sign-off's recorded figure, the workload at full rate (73.4 mW in
        release 1.2)
 
@@ -202,8 +201,8 @@ mux stage, so the demodulator side sees only ``clk_fast``.
 
 The mux's narrowest phase leaves almost nothing for duty-cycle error. The
 half period of ``clk_fast`` is 444.45 ps against a 444 ps minimum pulse, and
-on the routed netlist the narrowest phase at the mux output is 444.41 ps at
-SS and 444.20 ps at FF (switch simulation of the run), with a 50% duty cycle
+on the routed netlist the narrowest phase at the mux output is 444.42 ps at
+SS and 444.18 ps at FF (switch simulation of the run), with a 50% duty cycle
 at the pin. The SoC must
 deliver ``clk_fast`` at 50% duty cycle with as little distortion as its tree
 allows.
@@ -211,7 +210,7 @@ allows.
 Clock insertion from the pin, from the clock report and port-skew checks of
 the run (nominal arrivals at the registers and SRAM clock pins, SPEF of the
 final database), in mode ``full``, latest sink of each domain; mode
-``half`` differs only in ``core_clk``, by up to 4.8 ps:
+``half`` differs only in ``core_clk``, by up to 5.4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -221,29 +220,29 @@ final database), in mode ``full``, latest sink of each domain; mode
      - SS
      - FF
    * - ``core_clk`` insertion (latest sink)
-     - 326.0 ps
-     - 228.0 ps
+     - 327.4 ps
+     - 219.8 ps
    * - ``clk_fast`` insertion (port flops)
-     - 330.3 ps
-     - 215.4 ps
+     - 326.2 ps
+     - 211.1 ps
    * - ``clk_fe`` insertion
-     - 245.4 ps
-     - 153.5 ps
+     - 234.8 ps
+     - 147.6 ps
    * - ``pclk`` insertion
-     - 142.0 ps
-     - 90.1 ps
+     - 136.6 ps
+     - 86.9 ps
    * - Skew within ``core_clk``
-     - 30.4 ps
-     - 33.2 ps
+     - 34.0 ps
+     - 24.2 ps
    * - Port flops against the core's mean arrival
-     - 19.5 ps
-     - 6.1 ps
+     - 17.6 ps
+     - 5.3 ps
    * - ``scan_clk`` insertion in mode ``shift``
-     - 349.4 ps
-     - 240.0 ps
+     - 342.6 ps
+     - 231.5 ps
    * - Skew within ``scan_clk`` in mode ``shift``
-     - 43.3 ps
-     - 33.2 ps
+     - 67.9 ps
+     - 49.5 ps
 
 In mode ``shift`` every tree hangs from ``scan_clk``. Its pin drives two
 buffers beside it, one for the core and port muxes and one heading a chain of
@@ -457,7 +456,7 @@ never completes, and each one closes early at the next repeated stream with
 Scan
 ----
 
-The block has 16 scan chains of 861 or 862 flops with 15 lockup latches
+The block has 16 scan chains of 884 or 885 flops with 15 lockup latches
 (scan-shift check of the run, which shifts a marker through every chain at
 SS and FF). The chains are stitched by location after placement. They take the
 clock trees in the order ``clk_fe``, ``core_clk``, ``pclk``, ``clk_fast`` port
@@ -542,30 +541,29 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - +30.2 ps (a lane's tap register into its product register)
+     - +33.3 ps (a lane's product register into its sum register)
    * - Setup WNS at SS, half
      - at least 0
-     - +41.8 ps
+     - +42.4 ps
    * - Hold WNS at FF, full and half
      - at least 0
      - +7.8 ps
    * - Hold WNS at FF, shift
      - at least 0
-     - +6.2 ps
+     - +7.4 ps
 
 The figures are the worst paths of sign-off's timing reports in the run.
 
 Open items
 ----------
 
-Sign-off passed every check of the run but rtl, which matched only part of
-the registers of the final netlist to the RTL while it proved every output
-equal (review row C14, runs/release_21.rst). The candidate is
-therefore not signed off. The project's own checks all passed. What matters
-to the SoC:
+Sign-off passed every check of the run (SIGNOFF PASS), the rtl check
+included, which the release 2.1 candidate's run had failed (review row C14,
+runs/release_21.rst). The project's own checks all passed. What matters to
+the SoC:
 
-* The block's behaviour at its ports is the bench's and the model's on the
-  RTL and on both netlists, but sign-off has not judged the final netlist's
-  registers against the RTL.
-* ``scan_clk`` reaches its latest register 349.4 ps after the pin at SS, 0.6
-  ps under the 350 ps limit.
+* ``scan_clk`` reaches its latest register 342.6 ps after the pin at SS,
+  7.4 ps under the 350 ps limit, and its skew in mode ``shift`` is 67.9 ps
+  of the 80 ps allowed.
+* The mux's narrowest phase is 0.42 ps above 444 ps at SS and 0.18 ps at FF
+  (above), so the duty cycle of ``clk_fast`` at the pin is the SoC's to hold.

@@ -6,8 +6,9 @@ with its signal pins on M4 and M5 at the edges and its supplies on M7
 straps. The top sees it through the views below, which ``make views``
 writes into ``build/flow/views/`` from the flow's final database. The
 figures below are those of release 2.0 (run release-42b9abb) unless they
-name another run; earlier releases are rebuilt from their own commits
-(runs/releases.rst).
+name another run; release 2.1's smoke test (run release-e7e91f0) follows
+release 2.0's below, and earlier releases are rebuilt from their own
+commits (runs/releases.rst).
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,13 @@ The views of the release 2.1 candidate (run release-26960d6, not signed
 off) passed every check of the smoke test too, with 1,460 drivers without
 parasitics, none with a load, and 30.25, 223.14 and 4,534.31 ps of setup
 and 27.32, 7.83 and 6.20 ps of hold in full_ss, half_ff and shift_ff.
+
+The views of release 2.1 (run release-e7e91f0, built by its ``make
+signoff``, which gave SIGNOFF PASS) passed every check of the smoke test
+(lef, physical, lib, full_ss, half_ff, shift_ff), with 1,392 drivers
+without parasitics, none with a load, and 33.31, 227.61 and 4,503.56 ps of
+setup and 27.06, 7.76 and 7.45 ps of hold in full_ss, half_ff and
+shift_ff.
 
 Release 1.2 (views of run own-eco-d3cf1c2) gave 8.64, 226.59 and
 4,511.85 ps of setup and 28.78, 8.06 and 7.21 ps of hold. The views of the

@@ -700,6 +700,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - FAIL, 2,388 of 13,957 registers, 694 RTL registers without a partner, though release 2.0's final netlist passed (run release-42b9abb)
+   * - release-e7e91f0
+     - e7e91f0 (release 2.1)
+     - make signoff SIGNOFF_ARGS=--record of a clean checkout, 8 threads: GDS, sign-off with nothing beside it, own checks beside the views; 3 h 33 min 19 s, make exit 0
+     - +33.309
+     - 0
+     - +42.448
+     - +7.448 (shift)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed, rtl 6 of 6; every goal met, 46.676 mW; 97,495 cells, 13,590 um2; own checks and views passed, switch-sim-netlist 444.42 ps at SS and 444.18 ps at FF (runs/release_21.rst)
 
 Records
 -------

@@ -176,98 +176,187 @@ changes nothing. ``make mutant-proof`` in the run proved only the stuck-at-0
 mutant of the same pin; it was extended after the run to prove both values
 (and to refute both on ``clk_fast``), and passed on the head.
 
+The release 2.1 run (release-e7e91f0)
+-------------------------------------
+
+Run release-e7e91f0 is one ``make signoff SIGNOFF_ARGS=--record`` of a
+clean clone of commit e7e91f0 (empty build folder, 8 threads; only the
+short checks of the rtl-names runs beside it in its first 15 minutes): the
+flow to GDS in 2 h 8 min (global placement 902 s, detailed routing 2,147 s,
+the ECO's routing 2,589 s), sign-off in 27 min with nothing beside it, then
+the own checks beside the views (58 min), 3 h 33 min 19 s in all, ``make``
+exit 0. Sign-off
+passed every check (excerpt):
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 556 s
+   PASS  slack        54 of 54 items passed, 710 s
+   PASS  power        7 of 7 items passed, 724 s
+   PASS  rtl          6 of 6 items passed, 915 s
+   PASS  gatesim      24 of 24 items passed, 1330 s
+   PASS  ir           2 of 2 items passed, 1344 s
+   PASS  mutants      2 of 2 items passed, 1582 s
+           note: survivor 26 (all): rtl/port_clock_stage.sv:45: u_clocks.u_core_mux.u_sync_slow.clock
+             stuck at 1 at pin A of u_clocks.u_port_mux.u_gate_slow
+   PASS  clocks       27 of 27 items passed, 1598 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: synth_cells=90303 cell_area_um2=13590 wire_length_um=4.9968e+05 power_mw=46.676
+            setup_slack_ns=0.033309 hold_slack_ns=0.007448
+   SIGNOFF PASS marsabit_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+            faults, record
+
+The run wrote runs/signoff.csv, committed after it. The own checks all
+passed (``own checks failed: none``): xcheck, clock-report (``core_clk``
+327.4 ps in full and 332.8 ps in half, ``scan_clk`` 342.6 ps in shift, at
+SS), port-skew (17.6 ps at SS, 5.3 ps at FF), cell-mix (SLVT 1.0%,
+utilization 53.8%), switch-sim-rtl, switch-sim-netlist (below),
+switch-words-rtl (resume), switch-words-netlist (round_trip at SS and FF,
+2,825 and 2,749 s, every word and counter as the model's), scan-shift
+(14,155 scan flops on 16 chains of 884 or 885, 15 lockup latches, every
+chain at SS and FF) and mutant-proof (both stuck values of survivor 26
+proved equivalent). The views and
+their smoke test passed (1,392 drivers without parasitics, none with a
+load; full_ss 33.31 / 27.06 ps, half_ff 227.61 / 7.76 ps, shift_ff
+4,503.56 / 7.45 ps of setup / hold).
+
+.. code-block:: text
+
+   SS: 3618 phases, high 444.42 to 890.35 ps, narrowest low 444.48 ps, longest low 3114.92 ps
+   FF: 3618 phases, high 444.71 to 887.77 ps, narrowest low 444.18 ps, longest low 3117.94 ps
+   SS clock path with SDF: 180 phases, narrowest high 444.420 ps, narrowest low 444.480 ps
+   FF clock path with SDF: 180 phases, narrowest high 444.704 ps, narrowest low 444.196 ps
+   PASS switch-sim netlist: final at SS and FF, no core_clk phase under 444 ps with per-cell
+        delays or with the SDF, no beat lost
+
+The clock path at the mux meets 444 ps in release 2.1 by 0.42 ps at SS and
+0.18 ps at FF, within 0.02 ps of the candidate, although the netlist
+around it changed.
+
 Before and after
 ----------------
 
-Release 2.0 is run release-42b9abb, the candidate run release-26960d6. Both
-at 8 threads from an empty folder. Figures at SS unless marked.
+Release 2.0 is run release-42b9abb, the candidate run release-26960d6 and
+release 2.1 run release-e7e91f0, each at 8 threads from an empty folder.
+Figures at SS unless marked. Release 2.1's flops and cells come from its
+synthesis keeping every register (The rtl failure's cause and the fix).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Figure
      - Release 2.0
      - Candidate
+     - Release 2.1
      - Limit
    * - Narrowest ``core_clk`` low phase at the mux, SS (SDF)
      - 439.731 ps
      - 444.481 ps
+     - 444.480 ps
      - at least 444
    * - Narrowest ``core_clk`` phase at the mux, FF (SDF)
      - 443.302 ps
      - 444.210 ps
+     - 444.196 ps
      - at least 444
    * - Insertion, ``core_clk`` full, latest sink
      - 336.5 ps
      - 326.0 ps
+     - 327.4 ps
      - at most 350
    * - Insertion, ``core_clk`` half, latest sink
      - 339.3 ps
      - 330.4 ps
+     - 332.8 ps
      - at most 350
    * - Insertion, ``scan_clk`` shift, latest sink
      - 341.4 ps
      - 349.4 ps
+     - 342.6 ps
      - at most 350
    * - Skew, ``core_clk`` full and half
      - 45.4, 33.6 ps
      - 30.4, 30.4 ps
+     - 34.0, 34.0 ps
      - at most 80
    * - Skew, ``scan_clk`` shift
      - 45.4 ps
      - 43.3 ps
+     - 67.9 ps
      - at most 80
    * - Port flops from the core mean, SS and FF
      - 20.1, 6.7 ps
      - 19.5, 6.1 ps
+     - 17.6, 5.3 ps
      - at most 80
    * - Setup WNS, full and half
      - +16.581, +21.888 ps
      - +30.246, +41.793 ps
+     - +33.309, +42.448 ps
      - at least 0
    * - Hold WNS, worst (shift, FF), full FF
      - +7.665, +7.865 ps
      - +6.203, +7.833 ps
+     - +7.448, +7.755 ps
      - at least 0
    * - Clock-pin slew at TT
      - 39.41 ps
      - 41.71 ps
+     - 48.23 ps
      - at most 60
    * - Static IR drop, VDD and VSS
      - 1.62, 1.70%
      - 1.41, 2.45%
+     - 1.34, 2.06%
      - at most 3%
    * - Power on the workload (TT)
      - 46.312 mW
      - 46.245 mW
+     - 46.676 mW
      - goal at most 52
    * - Cells, sign-off count and routed
      - 89,037, 97,479
      - 89,420, 97,310
+     - 90,303, 97,495
      - 100,000
+   * - Flops at synthesis
+     - \-
+     - 13,798
+     - 14,159
+     - \-
    * - Cell area (sign-off)
      - 13,481.8 um2
      - 13,470 um2
+     - 13,590 um2
      - \-
    * - Wire length
      - 522,036 um
      - 504,583 um
+     - 499,684 um
      - \-
    * - Mutants, design's bench and with the extra benches
+     - 93.3%, 96.7%
      - 93.3%, 96.7%
      - 93.3%, 96.7%
      - 85%
    * - Sign-off
      - SIGNOFF PASS, 28 passed
      - SIGNOFF FAIL, 27 passed, rtl failed
+     - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS
 
-``scan_clk`` in shift now reaches its latest sink (``u_resets.pin_sample``)
-0.6 ps under the 350 ps limit. The inverter pairs cost nothing in full, and
-the NAND2x1p5 scan gates load the scan clock's last repeater more (runs/mux_duty.rst,
-Insertion); the ``core_clk`` trees came out shorter than in release 2.0.
-VSS drop rose to 2.45%, its worst point at the clock H-tree.
+In the candidate, ``scan_clk`` in shift reached its latest sink
+(``u_resets.pin_sample``) 0.6 ps under the 350 ps limit. The inverter pairs
+cost nothing in full, and the NAND2x1p5 scan gates load the scan clock's
+last repeater more (runs/mux_duty.rst, Insertion); the ``core_clk`` trees
+came out shorter than in release 2.0. VSS drop rose to 2.45%, its worst
+point at the clock H-tree. In release 2.1, whose synthesis changed only
+the register count, the layout came out differently: ``scan_clk`` reaches
+its latest sink (``scan_lockup_15_2``) at 342.6 ps, but its earliest at
+274.7 ps, so its skew in shift rose to 67.9 ps of the 80 allowed; which
+sinks came earlier was not read. VSS drop fell to 2.06%.
 
 After the run, the same check compared the RTL with the synthesis netlist
 of that build instead of the final one (run rtl-synth-26960d6, a database
@@ -317,8 +406,10 @@ removed with it, and e7e91f0 is the commit of the second release run.
 What was not run
 ----------------
 
-The landing checks ran on commits e91caf1 and c7d1d4a beside this run
-(runs ci-e91caf1 and ci-c7d1d4a, 21 min 31 s each, 6 of 6 steps), not
-alone. No second clean-checkout run was made,
-so the rtl check's result was not seen on another build of the same commit.
-The extended mutant proof did not run inside the release run.
+The landing checks ran on commits e91caf1 and c7d1d4a beside the
+candidate's run (runs ci-e91caf1 and ci-c7d1d4a, 21 min 31 s each, 6 of 6
+steps), not alone; those of release 2.1's records are run CIRUN. One
+clean-checkout run of e7e91f0 was made, so its rtl verdict has not been
+seen on a second build of the same commit; the rtl-names runs are checks
+against synthesis netlists only. The candidate's run did not include the
+extended mutant proof; release 2.1's did.

@@ -18,11 +18,12 @@ other way round, a layout with the same cells and slack within 0.02 ps
 (runs/functional_eco.rst, Clean-checkout make signoff of b5dedf5); from
 af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
 
-Release 2.1 is not released yet. Its candidate, commit 26960d6, met every
-target in one clean-checkout ``make signoff SIGNOFF_ARGS=--record`` (run
-release-26960d6, runs/release_21.rst), the mux's 444 ps phase included, but
-sign-off's rtl check failed, so the verdict was SIGNOFF FAIL and the run's
-record of runs/signoff.csv was not taken.
+Release 2.1 is commit e7e91f0, the commit that its clean-checkout run
+built; the records of that run came in later commits. Its first candidate,
+commit 26960d6, met every target in one clean-checkout ``make signoff
+SIGNOFF_ARGS=--record`` (run release-26960d6) but failed sign-off's rtl
+check; e7e91f0 changes only synthesis so that every register keeps its name
+(runs/release_21.rst, The rtl failure's cause and the fix).
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,19 @@ record of runs/signoff.csv was not taken.
        them, switch-sim-netlist the one miss; the hand-off views passed
        their smoke test (runs/power.rst, Release 2.0). Its figures were
        recorded in runs/signoff.csv by that run and committed after it.
+   * - 2.1
+     - e7e91f0
+     - release-e7e91f0 (e7e91f0)
+     - SIGNOFF PASS
+     - The three hazards of release 2.0 fixed at their causes (a report
+       staged for one core cycle, a clear handshake for any overlap of the
+       two resets, a CORDIC select that changes with the clock) and a
+       fourth design of the clock path at the mux, which meets the 444 ps
+       phase (444.42 ps at SS, 444.18 ps at FF routed); synthesis keeps
+       each register's flop under its name. Every own check passed and the
+       hand-off views passed their smoke test (runs/release_21.rst). Its
+       figures were recorded in runs/signoff.csv by that run and committed
+       after it.
 
 Rebuilding an earlier release
 -----------------------------

@@ -12,7 +12,7 @@ flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 
 ![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Routed layout of the release 2.1 candidate (run release-26960d6, 192.24 x 192.24 um),
+*Routed layout of release 2.1 (run release-e7e91f0, 192.24 x 192.24 um),
 drawn from its GDS by scripts/routed_picture.py: M4 red, M5 green, M6 blue,
 M7 yellow, the nine SRAM outlines with their roles, the PLL keep-out at the
 northeast corner (dashed), and the signal pins by side with their groups.
@@ -26,52 +26,41 @@ in [runs/releases.rst](runs/releases.rst).
 
 ## Status
 
-**Release 2.0** (commit 42b9abb) is the last signed-off release: the next
-base layout, with release 1.2's report fix in its own RTL, model and bench,
-the functional ECO retired, and a clock gate on each of the 14 SRAM clock
-pins (doc/plan.rst, Power). One clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of 42b9abb (run release-42b9abb) gave SIGNOFF PASS,
-28 checks passed, and recorded runs/signoff.csv; the hand-off views passed
-their smoke test, and the own checks passed but the one listed miss below.
-The workload's power fell from 73.4 mW (release 1.2) to 46.3 mW (-36.9%;
-runs/power.rst). The targets table gives its figures.
-
-**Release 1.2** (commit 82d7f38) stays as released (runs/releases.rst).
-
-**The head** is the release 2.1 candidate, not signed off. It fixes the
-three hazards that release 2.0 listed as weaknesses at their causes (a
+**Release 2.1** (commit e7e91f0) is the last signed-off release. It fixes
+the three hazards that release 2.0 listed as weaknesses at their causes (a
 report staged for one core cycle instead of dropped on the edge of a take,
 a clear handshake for any overlap of the front-end and core resets, and a
 CORDIC select that changes with the clock), each with a bench run that
-fails on release 2.0's RTL (run bench-rtl20), and has a fourth design of
-the clock path at the mux (inverter pairs at the `clk_fast` port). One
-clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit 26960d6 (run
-release-26960d6, runs/release_21.rst) met every target below, the mux's
-444 ps phase included, but sign-off's rtl check failed, so the verdict was
-SIGNOFF FAIL with 27 checks passed. The table gives that run's figures;
-runs/signoff.csv still holds release 2.0's.
+fails on release 2.0's RTL (run bench-rtl20), and meets the mux's 444 ps
+phase with a fourth design of the clock path (inverter pairs at the
+`clk_fast` port). One clean-checkout `make signoff SIGNOFF_ARGS=--record`
+of e7e91f0 (run release-e7e91f0, runs/release_21.rst) gave SIGNOFF PASS, 28
+checks passed, and recorded runs/signoff.csv; the own checks all passed and
+the hand-off views passed their smoke test. The table gives its figures.
 
-Closed in release 2.0 and kept by the candidate: the specification and
-interface, the reference model, the RTL of all six units with the clock mux
-and the SRAM clock gates, the testbench, mutants and coverage, the flow from
-synthesis to GDS with scan, clock trunk and H-tree, repair in every mode,
-routing, the timing ECO and flavor swaps after it, fill, the hand-off views
-and the power goal (at most 52 mW). Antenna (ASAP7 has no antenna rules),
-frozen, rebuilt, levels and faults had nothing to judge. Closed by the
-candidate: the three hazards and the mux's narrowest phase (444.41 ps at SS,
-444.20 ps at FF on the routed netlist).
+The first candidate (commit 26960d6, run release-26960d6) met every target
+but failed sign-off's rtl check. The cause was in synthesis: the memory
+passes renamed the register arrays' flops and equal registers were merged,
+so the check could not pair every register by name (release 2.0's own
+synthesis netlist fails the same way, run rtl-names-r20). Commit e7e91f0
+keeps each register's flop under its name (+361 flops, +0.43 mW); the rest
+of the design is the candidate's. Review row C14 is closed by it.
+
+**Release 2.0** (commit 42b9abb) and **release 1.2** (commit 82d7f38) stay
+as released (runs/releases.rst).
+
+Closed and kept since release 2.0: the specification and interface, the
+reference model, the RTL of all six units with the clock mux and the SRAM
+clock gates, the testbench, mutants and coverage, the flow from synthesis
+to GDS with scan, clock trunk and H-tree, repair in every mode, routing, the
+timing ECO and flavor swaps after it, fill, the hand-off views and the
+power goal (at most 52 mW). Antenna (ASAP7 has no antenna rules), frozen,
+rebuilt, levels and faults had nothing to judge.
 
 Open:
 
-- Sign-off's rtl check fails on the candidate's layout: 2,396 of 13,978
-  registers' next states differ, 708 RTL registers without a partner,
-  while every output, clock, reset and macro input is proved equal and
-  equiv and gatesim pass. It failed the same way in four runs alone on that
-  build. Release 1.1's clean-checkout run once failed with the same count
-  (review row C14). Against the synthesis netlist it fails too (run
-  rtl-synth-26960d6); the cause is not found, and the row stands in
-  tb/pending, so release 2.1 is not signed off.
-- Insertion of `scan_clk` in shift is 349.4 ps at SS, 0.6 ps under 350 ps.
+- The bench is to be locked again at this release; the lock holds only the
+  limits until then, so nothing yet stops a later change to the bench.
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
@@ -82,33 +71,33 @@ Open:
   and cutting it changes the placement that the whole flow closes on, so it
   has not been tried.
 
-| Target | Limit | Measured on the release 2.1 candidate (commit 26960d6) | Run |
+| Target | Limit | Measured in release 2.1 (commit e7e91f0) | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-26960d6 (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-26960d6 (bench) |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-26960d6 (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof as extended after the run | release-26960d6 (mutants) |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-26960d6 (coverage) |
-| Setup WNS at SS, extracted | at least 0 | +30.246 ps in full, +41.793 ps in half | release-26960d6 (slack) |
-| Hold WNS, extracted, every mode and corner | at least 0 | +6.203 ps (shift, FF) | release-26960d6 (slack) |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-26960d6 (electrical) |
-| Clock-pin slew at TT | at most 60 ps | 41.71 ps | release-26960d6 (clocks) |
-| Static IR drop | at most 3% | 1.41% VDD, 2.45% VSS (typical-only SRAM power) | release-26960d6 (ir) |
-| DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-26960d6 (drc, lvs) |
-| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.245 mW, 17.8 of it in the macros (46.312 mW in release 2.0) | release-26960d6 (power, goals) |
-| Utilization over the core less the keep-out | 53% at the start | 53.5% after routing | release-26960d6 (cell-mix) |
-| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-26960d6 |
-| SLVT share of cells | at most 25% | 1.1% | release-26960d6 (cell-mix) |
-| Cells | about 50,000 (sign-off allows 100,000) | 97,310 routed, 89,420 as sign-off counts them | release-26960d6 |
-| Insertion delay, full and half | at most 350 ps | core_clk 326.0 ps at SS in full, 330.4 ps in half | release-26960d6 (clock-report) |
-| Insertion delay, scan_clk in shift | at most 350 ps | 349.4 ps at SS | release-26960d6 (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 30.4 ps, scan_clk 43.3 ps at SS | release-26960d6 (clock-report) |
-| Port-flop skew against the core mean | at most 80 ps | 19.5 ps at SS, 6.1 ps at FF | release-26960d6 (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.41 ps at SS, 444.20 ps at FF routed (439.72 and 443.28 ps in release 2.0) | release-26960d6 (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-26960d6 (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains, 15 lockup latches, at SS and FF | release-26960d6 (scan-shift) |
-| Four-state check after reset | no X on a control output | none | release-26960d6 (xcheck) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, rtl failed (listed in tb/pending); release 2.0 gave SIGNOFF PASS (run release-42b9abb) | release-26960d6 |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-e7e91f0 (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-e7e91f0 (bench) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-e7e91f0 (bench) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof | release-e7e91f0 (mutants, mutant-proof) |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-e7e91f0 (coverage) |
+| Setup WNS at SS, extracted | at least 0 | +33.309 ps in full, +42.448 ps in half | release-e7e91f0 (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | +7.448 ps (shift, FF) | release-e7e91f0 (slack) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-e7e91f0 (electrical) |
+| Clock-pin slew at TT | at most 60 ps | 48.23 ps | release-e7e91f0 (clocks) |
+| Static IR drop | at most 3% | 1.34% VDD, 2.06% VSS (typical-only SRAM power) | release-e7e91f0 (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-e7e91f0 (drc, lvs) |
+| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.676 mW, 17.8 of it in the macros (46.312 mW in release 2.0) | release-e7e91f0 (power, goals) |
+| Utilization over the core less the keep-out | 53% at the start | 53.8% after routing | release-e7e91f0 (cell-mix) |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-e7e91f0 |
+| SLVT share of cells | at most 25% | 1.0% | release-e7e91f0 (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 97,495 routed, 90,303 as sign-off counts them | release-e7e91f0 |
+| Insertion delay, full and half | at most 350 ps | core_clk 327.4 ps at SS in full, 332.8 ps in half | release-e7e91f0 (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 342.6 ps at SS | release-e7e91f0 (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 34.0 ps, scan_clk 67.9 ps at SS | release-e7e91f0 (clock-report) |
+| Port-flop skew against the core mean | at most 80 ps | 17.6 ps at SS, 5.3 ps at FF | release-e7e91f0 (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.42 ps at SS, 444.18 ps at FF routed (439.72 and 443.28 ps in release 2.0) | release-e7e91f0 (switch-sim-rtl, switch-sim-netlist) |
+| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-e7e91f0 (switch-words-rtl, switch-words-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains, 14,155 flops, 15 lockup latches, at SS and FF | release-e7e91f0 (scan-shift) |
+| Four-state check after reset | no X on a control output | none | release-e7e91f0 (xcheck) |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release-e7e91f0 |
 
 ## Building and testing
 
@@ -123,7 +112,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 | `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (20 min 47 s in run ci-e6c5905, alone) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
-| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; the release 2.1 candidate's 3 h 22 min |
+| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views) |
 | `make views`, `make views-check` | the hand-off views (doc/views.rst) into `build/flow/views/`, and their smoke test |
 | `make power-estimate STAGE=cts` | the flow's power estimate of a stage's database on the workload's activity, before routing (about 6 mW above sign-off, from its logic figure) |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the own checks that sign-off does not make, one PASS or FAIL line each |
@@ -134,6 +123,13 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 ## Known weaknesses
 
+- Sign-off's rtl check pairs registers by name. Synthesis keeps every
+  register's flop under its name and merges no equal registers (+361
+  flops); the synthesis before release 2.1 renamed and merged some, and
+  the check then failed or passed by what the back end changed
+  (runs/release_21.rst).
+- `scan_clk` skew in shift is 67.9 ps of 80 at SS; which sinks came early
+  was not read.
 - The release 2.1 probes (a report shown one `clk_fast` edge after
   completion, the CORDIC select against the clock) bind by module name, so
   they run on the RTL in the extra bench only and catch no mutant; the
