@@ -710,6 +710,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0
      - SIGNOFF PASS, 28 passed, rtl 6 of 6; every goal met, 46.676 mW; 97,495 cells, 13,590 um2; own checks and views passed, switch-sim-netlist 444.42 ps at SS and 444.18 ps at FF (runs/release_21.rst)
+   * - ci-d7268bd
+     - d7268bd
+     - .ci/run from a clean clone with an empty HOME (make ci), nothing beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 19 min 6 s: global placement path 948 s, sign-off's function checks 233 s beside it, detailed placement and the floorplan check 118 s, early sign-off 196 s
 
 Records
 -------

@@ -408,7 +408,8 @@ What was not run
 
 The landing checks ran on commits e91caf1 and c7d1d4a beside the
 candidate's run (runs ci-e91caf1 and ci-c7d1d4a, 21 min 31 s each, 6 of 6
-steps), not alone; those of release 2.1's records are run CIRUN. One
+steps), not alone; those of release 2.1's records, run ci-d7268bd, ran alone from a clean
+clone with an empty HOME and passed 6 of 6 in 19 min 6 s. One
 clean-checkout run of e7e91f0 was made, so its rtl verdict has not been
 seen on a second build of the same commit; the rtl-names runs are checks
 against synthesis netlists only. The candidate's run did not include the

@@ -64,12 +64,12 @@ Open:
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
-- The landing checks aim at 20 minutes. Run ci-e6c5905 (.ci/run from a
-  clean clone, empty HOME, nothing beside it) passed 6 of 6 steps in 20 min
-  47 s, and run ci-e91caf1, beside the candidate's placement, in 21 min
-  31 s. The flow through global placement bounds them (1,062 and 1,096 s),
-  and cutting it changes the placement that the whole flow closes on, so it
-  has not been tried.
+- The landing checks aim at 20 minutes. Run ci-d7268bd (.ci/run from a
+  clean clone of release 2.1's records, empty HOME, nothing beside it)
+  passed 6 of 6 steps in 19 min 6 s, but the flow through global placement
+  bounds them (948 s there, 1,062 and 1,096 s in earlier runs), so a slower
+  run can miss the aim. Cutting that step changes the placement that the
+  whole flow closes on, so it has not been tried.
 
 | Target | Limit | Measured in release 2.1 (commit e7e91f0) | Run |
 |---|---|---|---|
@@ -109,7 +109,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (20 min 47 s in run ci-e6c5905, alone) |
+| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (19 min 6 s in run ci-d7268bd, alone) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
 | `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views) |
