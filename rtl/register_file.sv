@@ -81,9 +81,11 @@ module register_file
   config_t     cfg_core;
   logic        rate_half;
   logic        copy_acknowledge;
+  logic        copy_load;
   logic        core_running;
   logic        status_request_core;
   logic        status_acknowledge;
+  logic        status_answer;
   logic [31:0] status_read_data;
   logic        status_clear_now;
   logic        status_proto;
@@ -306,21 +308,31 @@ module register_file
     .data_out (copy_request_core)
   );
 
+  assign copy_load = core_reset_n && copy_request_core && !copy_acknowledge;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       cfg_core <= CONFIG_RESET;
       cfg_loaded <= 1'b0;
-      copy_acknowledge <= 1'b0;
       core_running <= 1'b0;
     end else begin
       core_running <= 1'b1;
-      if (copy_request_core && !copy_acknowledge) begin
+      if (copy_load) begin
         cfg_core <= config_held;
         cfg_loaded <= 1'b1;
-        copy_acknowledge <= 1'b1;
-      end else if (!copy_request_core) begin
-        copy_acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // A core reset leaves both acknowledges alone, so that each request is answered
+  // exactly once. An acknowledge cleared under a standing request would answer it
+  // again and could hand the APB side a word being rewritten. The APB reset drops
+  // the requests, and the acknowledges follow.
+  always_ff @(posedge core_clk) begin
+    if (!copy_request_core) begin
+      copy_acknowledge <= 1'b0;
+    end else if (copy_load) begin
+      copy_acknowledge <= 1'b1;
     end
   end
 
@@ -330,7 +342,7 @@ module register_file
   ) u_rate_bit (
     .clock    (core_clk),
     .reset_n  (core_reset_n),
-    .load     (copy_request_core && !copy_acknowledge),
+    .load     (copy_load),
     .data_in  (config_held.half),
     .data_out (rate_half)
   );
@@ -347,7 +359,8 @@ module register_file
     .data_out (status_request_core)
   );
 
-  assign status_clear_now = status_request_core && !status_acknowledge && status_write;
+  assign status_answer = core_reset_n && status_request_core && !status_acknowledge;
+  assign status_clear_now = status_answer && status_write;
 
   assign status_word = {
     17'd0,
@@ -372,17 +385,15 @@ module register_file
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!status_request_core) begin
       status_acknowledge <= 1'b0;
-    end else if (status_request_core && !status_acknowledge) begin
+    end else if (status_answer) begin
       status_acknowledge <= 1'b1;
-    end else if (!status_request_core) begin
-      status_acknowledge <= 1'b0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (status_request_core && !status_acknowledge) begin
+    if (status_answer) begin
       status_read_data <= status_selected;
     end
   end

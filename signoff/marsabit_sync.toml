@@ -169,7 +169,7 @@ reason = "status index, clear and write bits held on the APB side while the stat
 scheme = "qualified"
 from = ["u_regs.status_read_data[*]_reg"]
 to = ["u_regs.apb_prdata[*]_reg"]
-reason = "status word held in the core while the acknowledge crosses; the APB side loads it when its synchronized acknowledge changes"
+reason = "status word loaded once per request, on the edge where the core acknowledges, and held until that acknowledge falls, which needs the request to fall after the APB side has loaded the word (a core reset keeps the acknowledge)"
 
 # Workload power at full rate. Release 1.2 drew 73.4 mW (run clean-846c078); the SRAM clock
 # gates save about 27 mW at the workload's enable duty (specification, Power), which leaves
