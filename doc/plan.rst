@@ -55,6 +55,10 @@ with two flags:
 * ``last`` is set when the beat completes the set of active streams. ``seen``
   is then cleared.
 
+``seen`` is also cleared when the writer's copy of ``CTRL.HALF`` changes, so
+the first active beat after a rate switch is marked ``first`` and the streams
+of a frame that the old rate left open take no part in the new rate's frames.
+
 The core closes a frame on a beat marked ``last``, after processing it. A beat
 marked ``first`` that arrives while the core has a frame open closes that frame
 early, before the beat is processed, and sets the sticky ``STATUS.PROTO`` bit.
@@ -791,7 +795,8 @@ the PLL keep-out. The APB register file sits at the south edge near its pins,
 and the scan data pins share that edge.
 
 The PLL keep-out is a square at the northeast corner, a quarter of the die
-width on a side, with no cells and no metal below M6. ``clk_fast``,
+width on a side rounded up to whole placement pitches, with no cells and no
+metal below M6. ``clk_fast``,
 ``clk_slow`` and ``scan_clk`` enter on the north edge just west of it, next to
 the clock mux. ``scan_clk`` joins them because it reaches the flops through
 the same mux and the insertion limit counts from its pin too.

@@ -47,6 +47,9 @@ module ingress_fifo (
   logic        push;
   logic        full_next;
   logic [63:0] seen;
+  logic [63:0] seen_now;
+  logic        half_tracked;
+  logic        rate_changed;
   logic [63:0] stream_bit;
   logic [63:0] seen_after;
   logic [63:0] active_streams;
@@ -91,12 +94,19 @@ module ingress_fifo (
   end
 
   // Frame tracking
+  //
+  // A change of the rate copy restarts the tracking, so the first active beat of
+  // the new rate is marked first and closes a frame that the old rate left open.
+  // Streams of that frame left in seen would otherwise pair with the new rate's
+  // frames and keep every later frame out of step with the front end's.
   assign push = fe_tvalid && fe_tready;
   assign stream_active = (fe_tuser[7:6] == 2'b00) && !(half_fe && fe_tuser[3]);
   assign stream_bit = 64'd1 << fe_tuser[5:0];
   assign active_streams = half_fe ? HALF_RATE_STREAMS : '1;
-  assign mark_first = (seen == '0) || seen[fe_tuser[5:0]];
-  assign seen_after = mark_first ? stream_bit : (seen | stream_bit);
+  assign rate_changed = (half_fe != half_tracked);
+  assign seen_now = rate_changed ? '0 : seen;
+  assign mark_first = (seen_now == '0) || seen_now[fe_tuser[5:0]];
+  assign seen_after = mark_first ? stream_bit : (seen_now | stream_bit);
   assign mark_last = (seen_after == active_streams);
 
   always_ff @(posedge fe_clk) begin
@@ -104,7 +114,13 @@ module ingress_fifo (
       seen <= '0;
     end else if (push && stream_active) begin
       seen <= mark_last ? '0 : seen_after;
+    end else begin
+      seen <= seen_now;
     end
+  end
+
+  always_ff @(posedge fe_clk) begin
+    half_tracked <= half_fe;
   end
 
   // Entry write
