@@ -45,8 +45,9 @@ the core with a 2.16 um margin, and stops if the netlist would start above
    * - Core
      - 187.92 x 187.92 um, 35,314 um2
    * - PLL keep-out
-     - 47.95 um square at the northeast corner, x and y from 144.29 to
-       192.24 um
+     - 48.384 um square (112 placement pitches of 0.432 um, the first whole
+       pitch at or above a quarter of the die width, 48.06 um) at the
+       northeast corner, x and y from 143.856 to 192.24 um
    * - Routing layers
      - M2 to M7, nothing above M7
    * - Pin layers
@@ -55,7 +56,7 @@ the core with a 2.16 um margin, and stops if the netlist would start above
      - at least 0.192 um apart, none within 2 um of a corner
 
 The die and core figures are sign-off's die and core areas. The
-keep-out is a quarter of the die side, rounded to the 0.432 um grid, and the
+keep-out is a quarter of the die side, rounded up to the 0.432 um grid, and the
 pin ranges below are where the pin script allows each group on this die. The
 pin placer picks the position of each pin within its range, so the exact
 positions are in the DEF of the release run.
@@ -103,7 +104,9 @@ enter right next to the PLL keep-out, and the core clock mux sits just inside
 them. ``scan_clk`` is there rather than with the other scan pins because it
 reaches the flops through the same mux, and the 350 ps insertion limit counts
 from its pin as well. From the south edge it would cross the die first, about
-270 ps at SS.
+270 ps at SS. This misses the specification's floorplan, which puts the scan
+pins on the south edge; the README lists the miss, and the floorplan check
+names ``scan_clk`` on the north edge as its one listed exception.
 
 The keep-out contains no cell of the block and no metal below M6, so the PLL
 can use M1 to M5 there. M6 and M7 are not kept free, and the block's M6 and M7
@@ -447,7 +450,10 @@ the first edge of the new rate, so such a burst gives no ``ofs_valid``, and
 the offsets of later bursts are not affected.
 
 If the sequence is not kept, the outcomes are defined but costly. A switch in
-mid-frame closes that frame early and sets ``STATUS.PROTO``. Beats of
+mid-frame closes that frame early and sets ``STATUS.PROTO``. The front-end
+side restarts its frame tracking when it sees the new rate, so the first beat
+after the switch opens a new frame, and every later frame of the block is a
+frame of the front end once the front end sends whole frames again. Beats of
 subchannels 8 to 15 sent after the front-end side has switched to half rate
 are dropped and counted in ``DROPS``. At full rate a frame of only 32 streams
 never completes, and each one closes early at the next repeated stream with

@@ -26,7 +26,8 @@ proc floorplan_geometry {} {
     core_x0 [expr {[$core xMin] / double($micron)}] core_y0 [expr {[$core yMin] / double($micron)}] \
     core_x1 [expr {[$core xMax] / double($micron)}] core_y1 [expr {[$core yMax] / double($micron)}]]
   set side [expr {([dict get $geometry die_x1] - [dict get $geometry die_x0]) * $keepout_fraction}]
-  set side [expr {round($side / 0.432) * 0.432}]
+  # Whole placement pitches, rounded up so the keep-out covers the PLL's square
+  set side [expr {ceil($side / 0.432 - 1e-9) * 0.432}]
   dict set geometry keepout [list [expr {[dict get $geometry die_x1] - $side}] [expr {[dict get $geometry die_y1] - $side}] \
     [dict get $geometry die_x1] [dict get $geometry die_y1]]
   return $geometry

@@ -32,9 +32,16 @@ proc overlaps {box x0 y0 x1 y1} {
 
 set geometry [floorplan_geometry]
 dict with geometry {}
-lassign $keepout kx0 ky0 kx1 ky1
 set die_w [expr {$die_x1 - $die_x0}]
 set die_h [expr {$die_y1 - $die_y0}]
+
+# The specification's PLL square, a quarter of the die width on a side, not the
+# flow's rounded keep-out, so that a keep-out short of it is seen
+set quarter [expr {$die_w / 4.0}]
+set kx0 [expr {$die_x1 - $quarter}]
+set ky0 [expr {$die_y1 - $quarter}]
+set kx1 $die_x1
+set ky1 $die_y1
 
 # Die
 set aspect [expr {max($die_w, $die_h) / min($die_w, $die_h)}]
@@ -61,18 +68,24 @@ result utilization [expr {$utilization <= $max_placed_utilization}] \
   [format "%.1f%% of %.0f um2 (cells %.0f um2 in %d instances, macros %.0f um2; at most %.0f%%)" \
     [expr {100 * $utilization}] $free $cell_area $instances $macro_area [expr {100 * $max_placed_utilization}]]
 
-# Keep-out: a hard blockage of the right size, no cells or rows, and no metal below M6
-set expected [expr {$die_w * $keepout_fraction}]
-set side_ok [expr {abs(($kx1 - $kx0) - $expected) < 0.5 && abs($kx1 - $die_x1) < 1e-6 && abs($ky1 - $die_y1) < 1e-6}]
-result keepout_size $side_ok [format "%.2f um square at the northeast corner (a quarter of the die width is %.2f)" [expr {$kx1 - $kx0}] $expected]
-set covered 0
+# Keep-out: a hard blockage over the PLL square, no cells or rows, and no metal below M6
+set corner_blockage {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && abs([um [$box xMin]] - $kx0) < 1e-6 && abs([um [$box yMin]] - $ky0) < 1e-6 && [um [$box xMax]] >= $kx1 - 1e-6 && [um [$box yMax]] >= $ky1 - 1e-6} {
-    set covered 1
+  if {![$blockage isSoft] && abs([um [$box xMax]] - $kx1) < 1e-6 && abs([um [$box yMax]] - $ky1) < 1e-6} {
+    set corner_blockage [list [um [$box xMin]] [um [$box yMin]]]
   }
 }
-result keepout_blockage $covered "hard placement blockage over the keep-out"
+if {[llength $corner_blockage]} {
+  lassign $corner_blockage bx0 by0
+  set keepout_w [expr {$kx1 - $bx0}]
+  set keepout_h [expr {$ky1 - $by0}]
+  set side_ok [expr {min($keepout_w, $keepout_h) >= $quarter - 1e-6 && max($keepout_w, $keepout_h) < $quarter + 0.432}]
+  result keepout_size $side_ok [format "hard blockage %.3f by %.3f um at the northeast corner (at least a quarter of the die width, %.3f um, and within one pitch of it)" \
+    $keepout_w $keepout_h $quarter]
+} else {
+  result keepout_size 0 "no hard blockage at the northeast corner"
+}
 set inside {}
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $kx0 $ky0 $kx1 $ky1]} {
@@ -171,6 +184,32 @@ foreach name $all {
 }
 result pin_sides [expr {![llength $wrong] && ![llength $unplaced]}] \
   "[llength $all] ports, [llength $wrong] on a wrong side, [llength $unplaced] unplaced [lrange [concat $wrong $unplaced] 0 4]"
+# Pin sides of the specification's floorplan. scan_clk is the one listed exception:
+# it enters on the north edge beside the PLL clocks, because from the south its
+# insertion would pass the specification's limit.
+set target_sides {
+  west  {fe_* clk_fe}
+  east  {rpt_* ofs_*}
+  north {clk_fast clk_slow}
+  south {apb_* pclk scan_*}
+}
+set target_exceptions {scan_clk north}
+set missed {}
+set excepted {}
+dict for {side patterns} $target_sides {
+  foreach name [ports_matching $patterns] {
+    set found [pin_side [$block findBTerm $name]]
+    if {$found eq $side} continue
+    if {[dict exists $target_exceptions $name] && [dict get $target_exceptions $name] eq $found} {
+      lappend excepted "$name on $found"
+    } else {
+      lappend missed "$name on $found, not $side"
+    }
+  }
+}
+result pin_targets [expr {![llength $missed]}] \
+  "pins on the specification's sides, [llength $missed] missed [lrange $missed 0 4], listed exception: [expr {[llength $excepted] ? [join $excepted ", "] : "none"}]"
+
 set far {}
 foreach name [ports_matching $keepout_clock_pins] {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
