@@ -668,7 +668,7 @@ showed, each answered in the specification before the RTL was merged
      - The clear had no bound, and whether the read side answers during a
        core reset was unsaid.
      - The read side's clear logic runs under the core reset; a clear ends
-       within 8 ``core_clk`` and 9 ``clk_fe`` cycles of the last edge that
+       within 8 ``core_clk`` cycles plus 9 ``clk_fe`` cycles of the last edge that
        sees both resets.
      - unit test of the FIFO (tests/unit) and bench run ``fe_reset``
      - closed in part by run crossings-82759c8, whose FIFO bench follows

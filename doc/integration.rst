@@ -377,8 +377,9 @@ assert and release it on that clock.
        ``core_clk`` edges, so a pulse of one ``clk_fast`` cycle is enough in
        either rate. ``rpt_valid`` and ``ofs_valid`` are low after the third
        ``clk_fast`` edge, counting the edge that first samples the pin low as
-       the first, and ``fe_tready`` is low from the fourth ``clk_fe`` edge
-       after that sample. Beats already accepted stay queued, unless
+       the first, and ``fe_tready`` falls on the third or fourth ``clk_fe``
+       edge after that sample, by phase, so a beat can be accepted up to that
+       edge and none after it. Beats already accepted stay queued, unless
        ``fe_rst_n`` overlaps the reset (below). After release
        the core clears its memories (128 cycles), takes the configuration
        from the APB side and sets ``STATUS.READY``.
@@ -410,7 +411,7 @@ Either reset alone can be pulsed at any time, and the beats already queued
 are kept. When the two overlap, as at power-up, the ingress FIFO is cleared by
 a handshake between its two sides and the queued beats are lost. The overlap
 may be of any length and in either order, and ``fe_tready`` stays low until
-the clear has ended, within 8 ``core_clk`` and 9 ``clk_fe`` cycles of the last
+the clear has ended, within 8 ``core_clk`` cycles plus 9 ``clk_fe`` cycles of the last
 ``clk_fe`` edge that sees both resets. The front-end side sees the core reset
 through a synchronizer, two ``clk_fe`` edges late, so an overlap that ends
 sooner can leave the queue as it was. The core then

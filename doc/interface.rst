@@ -148,14 +148,16 @@ Front-end stream
 ----------------
 
 A beat is accepted on a ``clk_fe`` edge with ``fe_tvalid`` and ``fe_tready``
-both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted, from the
-fourth ``clk_fe`` edge after ``core_rst_n`` is sampled low (two ``clk_fast``
-flops at the pin, two synchronizer flops and the ``fe_tready`` flop, 7.1 ns at
-most in the testbench), and while the 16-entry FIFO is full. A beat offered
-while ``fe_tready`` is still high in that window is accepted and kept.
-``fe_tready`` rises in the first cycle after ``fe_rst_n`` is released if the
-core is out of reset, no FIFO clear is in progress and the FIFO has room, so a
-beat offered in that cycle is accepted. A clear follows every overlap of
+both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted and while the 16-entry
+FIFO is full. After the ``clk_fast`` edge that first samples ``core_rst_n``
+low, ``fe_tready`` falls on the third or fourth ``clk_fe`` edge after that
+sample, by phase, so a beat can be accepted up to that edge and none after it
+(two ``clk_fast`` flops at the pin, two synchronizer flops and the
+``fe_tready`` flop; it is sampled low from the fifth edge at the latest, 7.1 ns).
+A beat accepted in that window is kept.
+``fe_tready`` rises on the first ``clk_fe`` edge that samples ``fe_rst_n``
+high if the core is out of reset, no FIFO clear is in progress and the FIFO
+has room, so a beat is accepted from the edge after it. A clear follows every overlap of
 ``fe_rst_n`` and the core reset (specification, Resets) and keeps
 ``fe_tready`` low until the read side has acknowledged it and dropped its
 acknowledge, a few cycles of each clock. The front end must keep to the frame contract of the specification
@@ -177,7 +179,9 @@ is stopped by a rate switch. A core reset clears both, and a report waiting
 at the port is lost.
 
 ``rpt_ready`` is ignored while ``rpt_valid`` is low, so it may be held high.
-While ``rpt_valid`` is low, ``rpt_data`` keeps the last report. It has no
+While ``rpt_valid`` is low, ``rpt_data`` keeps the last report, except
+during a core reset, when it can show the report that was waiting in the
+core, which is lost. It has no
 reset, so it is unknown until the first report. A core reset sets
 ``ofs_word`` to 0. The report and offset ports are independent of each
 other.
@@ -267,8 +271,7 @@ handshake of about four ``pclk`` cycles.
      - RW
      - ESTF (4:0), CAPDLY (15:8)
      - 8, 67
-     - estimate frames (values above 16 can wrap the estimate), frames from
-       estimate to capture
+     - estimate frames, frames from estimate to capture
    * - 0x020
      - ``QUIET``
      - RW
@@ -287,7 +290,8 @@ handshake of about four ``pclk`` cycles.
      - PROTO (0), RDROP (1), READY (8), HALF (9), STATE (14:12)
      - 0
      - sticky frame error, sticky report drop, core ready, core at half
-       rate, burst state
+       rate (HALF reads 0 until READY is set), burst state (ARMED 0, GROW 1,
+       GUARD 2, EST 3, DELAY 4, CAPTURE 5, CORRELATE 6, QUIET 7)
    * - 0x044
      - ``DROPS``
      - RO
@@ -463,8 +467,8 @@ either order gives the same result, the order is free.
        clear starts before the beat is read (specification, Resets): a core
        reset seen by the write side while ``fe_rst_n`` is still low clears
        the FIFO and the beat is lost.
-   * - A beat offered in the first ``clk_fe`` cycle after ``fe_rst_n``
-       rises
+   * - A beat offered after the first ``clk_fe`` edge that samples
+       ``fe_rst_n`` high
      - Accepted if the core is out of reset, no clear is in progress and the
        FIFO has room.
    * - ``fe_rst_n`` and the core reset overlapping, in either order and for

@@ -149,8 +149,8 @@ and at least ``max(MINCH, 1)`` of its four chains have
 Burst states
 ~~~~~~~~~~~~
 
-The burst controller advances only at frame closes. Frame counts below are
-frame closes.
+The burst controller advances only at frame closes, except from CORRELATE to
+QUIET. Frame counts below are frame closes.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ frame closes.
      - One frame close, then EST. The guard frame keeps the estimate window
        clear of the decision that gates it.
    * - EST
-     - For ``max(ESTF,1)`` frames (ESTF 0 to 16), the updated S of every beat
+     - For ``max(ESTF,1)`` frames (ESTF 0 to 31), the updated S of every beat
        whose stream's subchannel is in the mask is added to the estimate
        ``E`` (32-bit two's complement for each of re and im, cleared on entry).
        At the close of the last of them the offset is computed and the state
@@ -184,8 +184,9 @@ frame closes.
        capture memories. At the close of frame 31 the capture closes, the
        correlation starts and the state becomes CORRELATE.
    * - CORRELATE
-     - Wait for the correlation and the report, then QUIET with the quiet
-       count at 0.
+     - Wait for the correlation and the report. On the edge on which the
+       report is complete, QUIET with the quiet count at 0. The next close is
+       the first one counted.
    * - QUIET
      - ``PSUM``, the sum of the updated P of every beat in the frame whose
        subchannel is in the mask (26 bits), is compared with
@@ -194,7 +195,7 @@ frame closes.
        frame closes since the declaration reach ``HOLDOFF``, the detector
        rearms (ARMED).
 
-The close that enters QUIET is not counted as quiet, ``HOLDOFF`` is checked
+``HOLDOFF`` is checked
 only in QUIET (the count of closes since the declaration saturates at
 0xFFFF), and a rearm takes effect from the next close, so no burst is declared
 at the close that rearms. The early-close flag of the report counts closes
@@ -262,7 +263,7 @@ the pair layout above. Because the macro has no write mask, the even pair of
 every stream is staged in flops and written with the odd one. A stream missing
 from an odd capture frame leaves that word unwritten, one missing from an even
 frame has its stale staged pair written, and the burst's timing is then
-undefined either way. The streams correlated are those active under
+undefined either way when a stream in the mask misses a capture frame. The streams correlated are those active under
 ``CTRL.HALF`` as held at the capture close.
 
 Cross-correlation and fine timing
@@ -548,8 +549,10 @@ at the port.
        reset. Every core and port-stage flop, the burst state, the counters
        and the status bits return to their reset values, and the port outputs
        (``rpt_valid``, ``ofs_valid``) fall. The read side of the ingress FIFO
-       stops and a synchronized copy drops ``fe_tready`` at the fourth
-       ``clk_fe`` edge (the plan's three did not count the flop at the pin). Beats accepted before that stay queued and are
+       stops and a synchronized copy drops ``fe_tready``, which falls on the
+       third or fourth ``clk_fe`` edge after the ``clk_fast`` edge that first
+       samples the pin low, by phase, so a beat
+       can be accepted up to that edge and none after it. Beats accepted before that stay queued and are
        processed after the reset. After release the core sweeps zeros through
        the history and sums memories (128 cycles) and waits for the
        configuration to be copied in from the APB side before it reads the
@@ -584,7 +587,7 @@ at the port.
        logic is not held by the core reset, so it answers during a core reset
        too. The request stays raised on every edge at which both resets are
        still seen, so a long overlap holds the clear until one of them has
-       ended. A clear then ends within 8 ``core_clk`` and 9 ``clk_fe`` cycles
+       ended. A clear then ends within 8 ``core_clk`` cycles plus 9 ``clk_fe`` cycles
        of the last such edge, and ``fe_tready`` rises after it.
 
        The clear request and the cleared write pointer cross in separate
