@@ -70,6 +70,7 @@ result utilization [expr {$utilization <= $max_placed_utilization}] \
 
 # Keep-out: a hard blockage over the PLL square, no cells or rows, and no metal below M6
 set corner_blockage {}
+set keepout_west $kx0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && abs([um [$box xMax]] - $kx1) < 1e-6 && abs([um [$box yMax]] - $ky1) < 1e-6} {
@@ -78,6 +79,7 @@ foreach blockage [$block getBlockages] {
 }
 if {[llength $corner_blockage]} {
   lassign $corner_blockage bx0 by0
+  set keepout_west $bx0
   set keepout_w [expr {$kx1 - $bx0}]
   set keepout_h [expr {$ky1 - $by0}]
   set side_ok [expr {min($keepout_w, $keepout_h) >= $quarter - 1e-6 && max($keepout_w, $keepout_h) < $quarter + 0.432}]
@@ -214,11 +216,11 @@ set far {}
 foreach name [ports_matching $keepout_clock_pins] {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   set x [um [$box xMax]]
-  if {$x > $kx0 || $x < $kx0 - $clock_pin_span} {
+  if {$x > $keepout_west || $x < $keepout_west - $clock_pin_span} {
     lappend far [format "%s at %.2f" $name $x]
   }
 }
-result clock_pins [expr {![llength $far]}] "clk_fast and clk_slow within $clock_pin_span um west of the keep-out $far"
+result clock_pins [expr {![llength $far]}] "[join $keepout_clock_pins {, }] within $clock_pin_span um west of the keep-out blockage $far"
 set high {}
 foreach name [ports_matching {rpt_* ofs_*}] {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
