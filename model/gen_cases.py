@@ -108,6 +108,17 @@ def spaced(rng, largest_gap):
     return timing
 
 
+def model_write(model, address, data):
+    """An APB write into the model. The model keeps its frame tracking across
+    a change of CTRL.HALF, but the writer restarts it there, so a frame left
+    open at a rate switch closes early at the next beat."""
+    half = model.config.half
+    refused = model.apb_write(address, data)
+    if model.config.half != half:
+        model.seen = 0
+    return refused
+
+
 def expect_words(model):
     words = []
     for kind, index, value in model.outputs:
@@ -143,7 +154,7 @@ class Stim:
     def apb_write(self, address, data, settle=APB_SETTLE):
         self.wait(APB_SETTLE)
         self.words.append(apb_word(address, data))
-        if self.model.apb_write(address, data):
+        if model_write(self.model, address, data):
             raise ValueError(f"{self.name}: APB write to 0x{address:03x} is refused")
         self.wait(settle)
 
@@ -245,8 +256,9 @@ def read_words(path):
     return words
 
 
-def replay(words, correlate_frames=30, report_ready=True):
-    """Run stim words through a fresh model and return its expect words."""
+def replay(words, correlate_frames=30, report_ready=True, restart_tracking=True):
+    """Run stim words through a fresh model and return its expect words.
+    Without `restart_tracking` the frame tracking runs on across a rate switch."""
     model = mm.MarsabitModel(correlate_frames)
     model.set_report_ready(report_ready)
     ended = False
@@ -255,7 +267,10 @@ def replay(words, correlate_frames=30, report_ready=True):
         if op == OP_BEAT:
             model.beat(word >> 104 & 0xFF, word & (1 << 64) - 1)
         elif op == OP_APB:
-            model.apb_write(word >> 96 & 0xFFF, word & 0xFFFFFFFF)
+            if restart_tracking:
+                model_write(model, word >> 96 & 0xFFF, word & 0xFFFFFFFF)
+            else:
+                model.apb_write(word >> 96 & 0xFFF, word & 0xFFFFFFFF)
         elif op == OP_WAIT:
             model.wait(word & 0xFFFFFFFF)
         elif op == OP_END:
@@ -837,19 +852,20 @@ def lag_totals(captures):
     return totals
 
 
-def designed_burst(stim, segment, trigger, capture, tail, rng):
+def designed_burst(stim, segment, trigger, capture, tail, rng, order=None):
     """One burst from the armed state. `trigger(frame, model)` gives the pairs
     of each frame until the capture starts, `capture(theta, mask)` the
     derotated samples wanted in the capture memories, as {stream: 64 samples},
-    or None to go on with the trigger, and `tail` frames of zeros follow."""
+    or None to go on with the trigger, and `tail` frames of zeros follow.
+    Every frame has the streams of `order` when it is given."""
     frame = 0
     while stim.model.state != mm.CAPTURE:
         require(frame < 60, stim, f"{segment}: no capture after {frame} frames")
-        stim.send_frame(trigger(frame, stim.model), segment, frame, rng)
+        stim.send_frame(trigger(frame, stim.model), segment, frame, rng, order)
         frame += 1
     if capture is None:
         while stim.model.state == mm.CAPTURE:
-            stim.send_frame(trigger(frame, stim.model), segment, frame, rng)
+            stim.send_frame(trigger(frame, stim.model), segment, frame, rng, order)
             frame += 1
     else:
         theta = stim.model.theta
@@ -857,10 +873,10 @@ def designed_burst(stim, segment, trigger, capture, tail, rng):
         pairs = {stream: capture_pairs(theta, samples) for stream, samples in wanted.items()}
         while stim.model.state == mm.CAPTURE:
             k = stim.model.capture_frame
-            stim.send_frame({s: p[k] for s, p in pairs.items()}, segment, frame, rng)
+            stim.send_frame({s: p[k] for s, p in pairs.items()}, segment, frame, rng, order)
             frame += 1
     for _ in range(tail):
-        stim.send_frame({}, segment, frame, rng)
+        stim.send_frame({}, segment, frame, rng, order)
         frame += 1
 
 
@@ -1330,6 +1346,89 @@ def case_own_tone():
     return stim, "the bench's own tone burst at full and then half rate"
 
 
+# Rate switches with a frame left open
+
+SWITCH_LAG = 4
+SWITCH_LEAD_FRAMES = 4
+SUBCHANNEL_ZERO = [16 * c for c in range(mm.CHAINS)]
+SUBCHANNEL_ONE = [16 * c + 1 for c in range(mm.CHAINS)]
+
+
+def switch_order(half):
+    """Frames of the new rate, subchannel 0 of every chain last."""
+    return [s for s in ascending(half) if s not in SUBCHANNEL_ZERO] + SUBCHANNEL_ZERO
+
+
+def ltf_capture(rng):
+    """The first L-LTF symbol from capture sample SWITCH_LAG on subchannels 0
+    and 1 of every chain, subchannel 0 at three times the amplitude, so that
+    subchannel 0 alone decides the timing when it is a frame out of step."""
+    symbol = np.roll(signals.legacy_ltf()[32:96], SWITCH_LAG)
+    gains = {}
+    for streams, amplitude in ((SUBCHANNEL_ZERO, 78), (SUBCHANNEL_ONE, 26)):
+        for s in streams:
+            gains[s] = amplitude * rng.uniform(0.8, 1.0) * np.exp(2j * np.pi * rng.uniform())
+
+    def capture(theta, mask):
+        return {s: [(clip8(v.real), clip8(v.imag)) for v in gain * symbol]
+                for s, gain in gains.items()}
+    return capture
+
+
+def case_switch_open():
+    """A frame left open at each rate switch: subchannel 0 of every chain at
+    half rate, then subchannels 0 and 9 of every chain at full rate. The
+    frames of the new rate send subchannel 0 last, so that a writer whose
+    frame tracking runs on across the switch stays a few streams out of step
+    with the front end. Each switch is followed by a burst on subchannels 0
+    and 1 with its L-LTF from capture sample 4."""
+    stim = Stim("switch_open")
+    rng = np.random.default_rng(1301)
+    stim.apb_write(mm.ADDRESS_OCCUPY, DESIGN_OCCUPY)
+    stim.apb_write(mm.ADDRESS_WINDOW, 1 << 8 | 1)
+    stim.apb_write(mm.ADDRESS_REARM, DESIGN_REARM)
+
+    plan = ((True, SUBCHANNEL_ZERO, 120e3), (False, SUBCHANNEL_ZERO + [9, 25, 41, 57], -75e3))
+    for left_half, open_streams, cfo in plan:
+        rate = "half" if left_half else "full"
+        new_rate = "full" if left_half else "half"
+        if stim.half != left_half:
+            stim.set_rate(left_half)
+        listed = ", ".join(str(s) for s in open_streams)
+        stim.comment(f"{rate} rate, three whole frames, then streams {listed} alone")
+        for frame in range(3):
+            stim.send_frame({}, f"{rate}_before", frame, rng)
+        stim.send_frame({}, f"{rate}_open", 0, rng, open_streams)
+        stim.set_rate(not left_half)
+
+        stim.comment(f"{new_rate} rate, subchannel 0 last in every frame, burst on subchannels 0 and 1")
+        order = switch_order(not left_half)
+        for frame in range(SWITCH_LEAD_FRAMES):
+            stim.send_frame({}, f"{new_rate}_lead", frame, rng, order)
+        tone_set = tones(SUBCHANNEL_ZERO, 90, cfo, rng)
+        tone_set.update(tones(SUBCHANNEL_ONE, 30, cfo, rng))
+        designed_burst(stim, f"{new_rate}_burst", lambda f, m: tone_frame(tone_set, f),
+                       ltf_capture(rng), TAIL, rng, order)
+        require(stim.model.state == mm.ARMED, stim, f"not armed after the {new_rate} rate burst")
+    stim.finish()
+
+    reports = [mm.unpack_report(word) for _, word in outputs_of(stim, mm.KIND_REPORT)]
+    require(len(reports) == 2 and len(outputs_of(stim, mm.KIND_OFFSET)) == 2, stim,
+            "not one report and one offset word a switch")
+    require(all(r["lag"] == SWITCH_LAG and r["mask"] == 0x3 and not r["early"] for r in reports),
+            stim, f"reports {reports}")
+    require(len(events_of(stim, "early_close")) == 2, stim, "not one early close a switch")
+    require(stim.model.drops == 0, stim, "drops")
+
+    # Frame tracking that runs on across the switch must give other reports
+    plain = replay(stim.words, restart_tracking=False)
+    plain_reports = [word & (1 << 64) - 1 for word in plain if word >> 120 == mm.KIND_REPORT]
+    plain_lags = [mm.unpack_report(word)["lag"] for word in plain_reports]
+    require(len(plain_lags) == 2 and all(lag != SWITCH_LAG for lag in plain_lags), stim,
+            f"lags {plain_lags} with the frame tracking run on across the switches")
+    return stim, "a frame left open at a switch each way, then a burst timed from capture sample 4"
+
+
 CASES = {
     "workload": case_workload,
     "ppdu_full": lambda: case_ppdus(False),
@@ -1345,6 +1444,7 @@ CASES = {
     "threshold": case_threshold,
     "repeats": case_repeats,
     "own_tone": case_own_tone,
+    "switch_open": case_switch_open,
 }
 
 

@@ -70,6 +70,14 @@ package marsabit_bench_pkg;
   localparam realtime LEAVING_LEAD_FULL_NS = 17.5;
   localparam realtime LEAVING_LEAD_HALF_NS = 23.5;
 
+  // Core reset points after the pclk edge that samples a status read's setup
+  // phase. The core has answered by then: within about four core cycles of
+  // that edge, 3.6 ns at full rate and 7 ns at half rate.
+  localparam realtime ACROSS_FIRST_FULL_NS = 5.0;
+  localparam realtime ACROSS_FIRST_HALF_NS = 8.0;
+  localparam realtime ACROSS_LAST_NS = 30.0;
+  localparam realtime ACROSS_STEP_NS = 0.5;
+
   class marsabit_bench;
     virtual marsabit_bench_if vif;
     apb_requester apb;
@@ -246,6 +254,9 @@ package marsabit_bench_pkg;
       if (half != rate) begin
         rate_time.push_back($realtime);
         rate_half.push_back(rate);
+
+        // The writer restarts its frame tracking with the new rate
+        seen_streams = '0;
       end
       half = rate;
       stream.half = rate;
@@ -974,6 +985,7 @@ package marsabit_bench_pkg;
         "rate_switch": begin
           test_rate_switch();
           test_switch_states();
+          test_switch_open();
         end
         "apb":           test_apb();
         "silent": begin
@@ -1592,6 +1604,106 @@ package marsabit_bench_pkg;
       group("status access during a core reset", errors_before);
     endtask
 
+    // One-cycle core reset from the first clk_fast drive point after a time
+    task core_pulse_at(input realtime when, output realtime fall);
+      if (when - FAST_DRIVE_DELAY > $realtime) begin
+        #(when - FAST_DRIVE_DELAY - $realtime);
+      end
+      fast_sync();
+      set_checks(1'b0);
+      vif.core_rst_n = 1'b0;
+      -> vif.inputs_changed;
+      fall = $realtime;
+      fast_sync();
+      vif.core_rst_n = 1'b1;
+      -> vif.inputs_changed;
+      core_reset_released();
+    endtask
+
+    // A BEATS read with the core reset after the core has answered, which
+    // must return the count from before the reset (interface, Where requests
+    // meet, row "A core reset during a status access")
+    task read_across_reset(input realtime after_ns, input logic [31:0] count, output bit during,
+                           output bit wrong);
+      logic [31:0] data;
+      bit error;
+      int waits;
+      realtime request_edge;
+      realtime fall;
+
+      apb.sync();
+      request_edge = $realtime - APB_DRIVE_DELAY + PCLK_PERIOD_NS;
+      fork
+        apb.transfer_now(1'b0, ADDR_BEATS, 32'h0, data, error, waits);
+        core_pulse_at(request_edge + after_ns, fall);
+      join
+      accepted_access(1'b0, ADDR_BEATS, 32'h0, error, waits, 1'b1);
+      during = apb.done_time > fall;
+      wrong = data !== count;
+      if (wrong) begin
+        fail($sformatf("status read across a core reset at %s rate: BEATS read 0x%08h, expected 0x%08h, since the core had answered before core_rst_n fell %0.2f ns after the request edge (%0.2f ns before the access ended) and an answered access completes with the value read then",
+                       rate_name(half), data, count, fall - request_edge, apb.done_time - fall));
+      end
+    endtask
+
+    // One frame, processed, adds its active beats to BEATS
+    task across_frame(output logic [31:0] count, input string what);
+      logic [31:0] previous;
+      apb_read(ADDR_BEATS, previous);
+      stream.sync();
+      own_frame(1'b0, 1'b0);
+      stream.idle(100);
+      count = previous + (half ? 32'd32 : 32'd64);
+      apb_check(ADDR_BEATS, count, what);
+    endtask
+
+    // Back to a known state after the reset: READY and status at reset values
+    task across_recover(input string what);
+      repeat (4) fast_sync();
+      set_checks(1'b1);
+      wait_status(STATUS_READY, 1'b1, 5000.0, what);
+      check_status_reset(half, 0, what);
+    endtask
+
+    task apb_read_across_reset();
+      int errors_before;
+      int reads;
+      int during_count;
+      int wrong_count;
+      bit during;
+      bit wrong;
+      realtime first;
+      logic [31:0] count;
+      string what;
+
+      for (int rate = 0; rate < 2; rate++) begin
+        set_rate(rate[0]);
+        what = $sformatf("status read across a core reset at %s rate", rate_name(half));
+        errors_before = errors;
+        across_frame(count, what);
+
+        first = half ? ACROSS_FIRST_HALF_NS : ACROSS_FIRST_FULL_NS;
+        reads = 0;
+        during_count = 0;
+        wrong_count = 0;
+        for (int step = 0; first + step * ACROSS_STEP_NS <= ACROSS_LAST_NS + 0.01; step++) begin
+          read_across_reset(first + step * ACROSS_STEP_NS, count, during, wrong);
+          reads++;
+          during_count += int'(during);
+          wrong_count += int'(wrong);
+          across_recover(what);
+          across_frame(count, what);
+        end
+        $display("ACROSS %s rate: %0d reads with core_rst_n low %0.1f to %0.1f ns after the request edge, %0d of them before the access ended, %0d read a value other than the one before the reset",
+                 rate_name(half), reads, first, ACROSS_LAST_NS, during_count, wrong_count);
+        if (during_count == 0) begin
+          fail($sformatf("%s: no core reset fell inside an access", what));
+        end
+        group(what, errors_before);
+      end
+      set_rate(1'b0);
+    endtask
+
     // APB reset alone: configuration back to reset values and seen by the core
     task apb_reset_alone();
       int errors_before;
@@ -1671,6 +1783,7 @@ package marsabit_bench_pkg;
       apb_copy_in_flight();
       apb_sticky();
       apb_during_core_reset();
+      apb_read_across_reset();
       apb_reset_alone();
       apb_enable();
     endtask
@@ -2543,6 +2656,116 @@ package marsabit_bench_pkg;
         fail("the CORDIC select was not checked at both rates");
       end
       group("CORDIC select on every core_clk edge", errors_before);
+    endtask
+
+    // Rate switches with a frame left open
+
+    // The beat after each write of CTRL that changes HALF in the loaded case, and the new rate
+    function void case_switches(output int beats [$], output bit rates [$]);
+      logic [127:0] word;
+      int beat_count;
+      bit rate;
+      beats.delete();
+      rates.delete();
+      beat_count = 0;
+      rate = half;
+      for (int i = 0; i < stim_length; i++) begin
+        word = stim_mem[i];
+        if (word[127:120] == OP_BEAT) begin
+          beat_count++;
+        end else if (word[127:120] == OP_WRITE && word[107:98] == ADDR_CTRL[11:2]
+                     && word[1] != rate) begin
+          rate = word[1];
+          beats.push_back(beat_count);
+          rates.push_back(rate);
+        end
+      end
+    endfunction
+
+    // The case switch_open leaves a frame open at a switch each way, then
+    // sends frames of the new rate with subchannel 0 last and a burst timed
+    // from capture sample 4. The open frame must close early at the first
+    // beat after the switch, and the frames of the block must then be those
+    // of the front end (integration notes, Rate switch; specification,
+    // Streams and frames).
+    task test_switch_open();
+      int errors_before;
+      int offset_base;
+      int report_base;
+      int beats [$];
+      bit rates [$];
+      int open_switches;
+      int frame_beats;
+      bit left_open;
+      logic [31:0] status;
+      logic [63:0] expected;
+      logic [63:0] seen;
+      string what;
+
+      watchdog_ns = $realtime + 400000.0;
+      power_up();
+      load_case("switch_open");
+      errors_before = errors;
+      offset_base = ports.offset_time.size();
+      report_base = ports.report_time.size();
+      ports.ready_mode = READY_RANDOM;
+      case_switches(beats, rates);
+
+      // Each switch polled until the core runs at the new rate, then the first frame
+      open_switches = 0;
+      foreach (beats[i]) begin
+        execute_stim(beats[i]);
+        what = $sformatf("switch_open: switch to %s rate at beat %0d", rate_name(rates[i]),
+                         beats[i]);
+        left_open = core_frame_open;
+        wait_status(STATUS_HALF, rates[i], 5000.0, what);
+        frame_beats = rates[i] ? 32 : 64;
+        execute_stim(beats[i] + frame_beats);
+        stream.idle(100);
+        read_status(status);
+        if (left_open) begin
+          open_switches++;
+          if (!status[STATUS_PROTO] || !proto_expected) begin
+            fail($sformatf("%s with a frame left open: STATUS 0x%08h after the first frame of the new rate, PROTO expected, since a switch in mid-frame closes that frame early",
+                           what, status));
+          end
+          apb_write(ADDR_STATUS, 32'h1 << STATUS_PROTO);
+          proto_expected = 1'b0;
+        end else if (status[STATUS_PROTO]) begin
+          fail($sformatf("%s between frames: STATUS 0x%08h", what, status));
+        end
+      end
+      if (open_switches != 2) begin
+        fail($sformatf("switch_open: %0d switches with a frame left open, expected 2",
+                       open_switches));
+      end
+
+      execute_stim(-1);
+      wait_outputs(offset_base, report_base, 20000.0);
+      group("switch_open stimulus and port protocol", errors_before);
+
+      errors_before = errors;
+      compare_outputs(offset_base, report_base, 1'b1);
+      foreach (expected_report_data[i]) begin
+        if (report_base + i >= ports.report_time.size()) begin
+          break;
+        end
+        expected = expected_report_data[i];
+        seen = ports.report_data[report_base + i];
+        if (seen[3:0] !== expected[3:0]) begin
+          fail($sformatf("switch_open: burst after the switch to %s rate timed at lag %0d, the model's lag for frames in step with the front end is %0d, so the block's frames after a switch with a frame left open are not those of the front end",
+                         rate_name(expected[20]), seen[3:0], expected[3:0]));
+        end
+      end
+      group("switch_open offsets and reports", errors_before);
+
+      errors_before = errors;
+      compare_counters(0);
+      if (stream.accepted_active - case_active_base != longint'(expected_counters[95:64])) begin
+        fail($sformatf("switch_open: bench counted %0d active beats, the model %0d",
+                       stream.accepted_active - case_active_base, expected_counters[95:64]));
+      end
+      group("switch_open counters and status", errors_before);
     endtask
   endclass
 
