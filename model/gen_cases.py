@@ -108,17 +108,6 @@ def spaced(rng, largest_gap):
     return timing
 
 
-def model_write(model, address, data):
-    """An APB write into the model. The model keeps its frame tracking across
-    a change of CTRL.HALF, but the writer restarts it there, so a frame left
-    open at a rate switch closes early at the next beat."""
-    half = model.config.half
-    refused = model.apb_write(address, data)
-    if model.config.half != half:
-        model.seen = 0
-    return refused
-
-
 def expect_words(model):
     words = []
     for kind, index, value in model.outputs:
@@ -154,7 +143,7 @@ class Stim:
     def apb_write(self, address, data, settle=APB_SETTLE):
         self.wait(APB_SETTLE)
         self.words.append(apb_word(address, data))
-        if model_write(self.model, address, data):
+        if self.model.apb_write(address, data):
             raise ValueError(f"{self.name}: APB write to 0x{address:03x} is refused")
         self.wait(settle)
 
@@ -259,7 +248,7 @@ def read_words(path):
 def replay(words, correlate_frames=30, report_ready=True, restart_tracking=True):
     """Run stim words through a fresh model and return its expect words.
     Without `restart_tracking` the frame tracking runs on across a rate switch."""
-    model = mm.MarsabitModel(correlate_frames)
+    model = mm.MarsabitModel(correlate_frames, restart_tracking)
     model.set_report_ready(report_ready)
     ended = False
     for word in words:
@@ -267,10 +256,7 @@ def replay(words, correlate_frames=30, report_ready=True, restart_tracking=True)
         if op == OP_BEAT:
             model.beat(word >> 104 & 0xFF, word & (1 << 64) - 1)
         elif op == OP_APB:
-            if restart_tracking:
-                model_write(model, word >> 96 & 0xFFF, word & 0xFFFFFFFF)
-            else:
-                model.apb_write(word >> 96 & 0xFFF, word & 0xFFFFFFFF)
+            model.apb_write(word >> 96 & 0xFFF, word & 0xFFFFFFFF)
         elif op == OP_WAIT:
             model.wait(word & 0xFFFFFFFF)
         elif op == OP_END:

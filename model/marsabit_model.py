@@ -253,11 +253,14 @@ class MarsabitModel:
 
     Offset words and reports collect in `outputs` as (kind, beat index, value).
     `correlate_frames` is the number of frame closes from the capture close to
-    the report, which stands in for the correlation time.
+    the report, which stands in for the correlation time. `restart_tracking`
+    False keeps the frame tracking across a rate switch, as release 2.1 did,
+    for the case generator's check that a case tells the two apart.
     """
 
-    def __init__(self, correlate_frames=30):
+    def __init__(self, correlate_frames=30, restart_tracking=True):
         self.correlate_frames = correlate_frames
+        self.restart_tracking = restart_tracking
         self.registers = dict(CONFIG_RESET)
         self.config = Config(self.registers)
         self.report_ready = True
@@ -321,8 +324,13 @@ class MarsabitModel:
         address &= 0xFFC
         data &= 0xFFFFFFFF
         if address in CONFIG_MASK:
+            half = self.config.half
             self.registers[address] = data & CONFIG_MASK[address]
             self.config = Config(self.registers)
+            # The writer restarts its frame tracking at a rate switch, so the
+            # first beat of the new rate closes a frame left open
+            if self.config.half != half and self.restart_tracking:
+                self.seen = 0
             return False
         if address == ADDRESS_STATUS:
             if data & 1:

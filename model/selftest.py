@@ -229,6 +229,21 @@ def frame_tracking():
            "register access errors")
     expect(not model.proto, "STATUS.PROTO is not cleared by a write of 1")
 
+    # A frame left open at a rate switch closes at the first beat after it
+    for stream in (0, 16, 32, 48):
+        model.beat(stream, 0)
+    model.apb_write(mm.ADDRESS_CTRL, 1)
+    closes = model.frame_count
+    model.beat(1, 0)
+    expect(model.proto and model.frame_count == closes + 1, "open frame not closed at a rate switch")
+    for stream in range(64):
+        if stream not in (1, 0, 16, 32, 48):
+            model.beat(stream, 0)
+    expect(model.frame_open, "frame closed before its last stream")
+    for stream in (0, 16, 32, 48):
+        model.beat(stream, 0)
+    expect(model.frame_count == closes + 2 and not model.frame_open, "frames after a rate switch out of step")
+
 
 def case_check(directory):
     def check_cases():
