@@ -28,6 +28,7 @@ module ingress_fifo_tb;
   int seed = 11;
   logic [72:0] expected [$];
   logic [63:0] model_seen = '0;
+  logic        model_half = 1'b0;
   int clears = 0;
   int overlaps = 0;
   int overlaps_cleared = 0;
@@ -118,6 +119,12 @@ module ingress_fifo_tb;
     if (!fe_rst_n) begin
       model_seen = '0;
     end
+    // The rate changes only with the front end idle for more than the synchronizer's
+    // two edges, so the reference restarts on the bench's own copy
+    if (half_select != model_half) begin
+      model_seen = '0;
+    end
+    model_half = half_select;
     if (model_clear_start) begin
       expected.delete();
       clears++;
