@@ -165,7 +165,10 @@ set hold_before [worst min]
 # Mode full also mends slew and load on the extracted parasitics: in run release-34a1c06,
 # 49 pins of two wide data nets that the design repair had passed on placement parasitics
 # read up to 374 ps of slew at SS against 320 ps.
-if {$setup_before >= 0 && $hold_before >= 0 && $mode ne "full"} {
+# Hold is mended up to its margin whenever a path is within it, because the ECO's routing of
+# every net moves hold by a few ps: in run layout-c1d87d3 shift read +0.2 ps here, was left
+# alone, and came out at -0.036 ps once routed again (FF, report_buffer to rpt_data).
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $mode ne "full"} {
   log_line "$mode meets timing: no repair"
   exit
 }
@@ -180,7 +183,7 @@ if {$mode eq "full"} {
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -max_passes 10
 }
-if {$hold_before < 0} {
+if {$hold_before < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 
   # The hold repair can give up on a few endpoints (RSZ-0064): a buffer right at each load mends them
