@@ -720,6 +720,56 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 19 min 6 s: global placement path 948 s, sign-off's function checks 233 s beside it, detailed placement and the floorplan check 118 s, early sign-off 196 s
+   * - bench-rtl21
+     - 4ad7071
+     - scripts/bench.sh, the head's bench on release 2.1's RTL (e7e91f0)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 of 15 runs passed: apb (42 of 51 and 36 of 45 status reads across a core reset wrong), rate_switch and extra rate_switch (no PROTO, lag 6 for 4) fail (runs/release_22.rst)
+   * - bench-head
+     - 4ad7071
+     - scripts/bench.sh on the head's RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15 of 15 runs passed; unit benches (run unit-head) 5 of 5
+   * - fn-head
+     - 4ad7071
+     - signoff run --only lock,design,bench,coverage,mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 of 5 passed; bench 19 of 19 (runs took 61 s, over the 40 s that sign-off notes), lines 99.8%, branches 99.7%, mutants 93.3% own bench, control 100%
+   * - layout-c1d87d3
+     - c1d87d3
+     - make gds from a clean clone, stopped in the flavor swaps after the ECO (mode shift)
+     - +18.9 (ECO, before)
+     - 0.0
+     - +46.0 (ECO, before)
+     - -0.036 (shift, FF, after the ECO's routing)
+     - 0
+     - 0 router violations
+     - 97,746 cells, 13,621.6 um2; no floorplan check failure (keep-out 48.384 um, scan_clk the listed exception); early sign-off 5 of 5 on its globally placed database (run early-r22)
+   * - layout-7c15313
+     - 7c15313
+     - make gds in the same build folder from the ECO on, with the ECO's hold repair to its margin
+     - +18.9 (ECO, estimates)
+     - 0.0
+     - +46.0 (ECO, estimates)
+     - +8.0 (ECO, estimates)
+     - \-
+     - \-
+     - ECO to hold +8.0 ps on estimates in every mode (shift 108 nets changed), setup +18.9 ps full; stopped in the ECO's routing at the end of the session
 
 Records
 -------
@@ -747,6 +797,10 @@ Records
   the port stage empties the buffer): the failing and passing bench runs,
   the ECO's stages and the cells and nets it changed, sign-off before and
   after, and the repeatability of the clean-checkout verdict.
+* release_22.rst: release 2.2's RTL fixes (a status read across a core
+  reset, frame tracking across a rate switch) with the bench runs that fail
+  on release 2.1's RTL, the keep-out and pin-side checks, and the first
+  layout, which stopped on a hold miss in shift after the ECO's routing.
 * releases.rst: each release by its commit, with its run and verdict.
 * power.rst: sign-off's power by class and unit on the new base (run
   base-afd7513) and the SRAM clock gates, and the before-and-after record of

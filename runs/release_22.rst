@@ -1,0 +1,209 @@
+Release 2.2: a status read across a core reset, frames across a rate switch and the floorplan targets
+======================================================================================================
+
+Release 2.2 changes two things in release 2.1's RTL and one in its flow, and
+lists one floorplan target as a miss.
+
+The core answers each status request exactly once. In release 2.1 a core
+reset cleared ``status_acknowledge`` while the APB side still held its
+request, and ``status_read_data`` was loaded on every core cycle that saw
+the request without an acknowledge, reset cycles included. The core then
+answered the same request again during and after the reset, and a read that
+the core had answered before the reset completed with the word after it (0
+for ``BEATS``). The acknowledge now falls only when the request falls (the
+APB reset drops the request), and the word is loaded only out of reset, so
+it is held from the answer until the APB side has loaded it, as the status
+crossing's reason in the sign-off configuration states. The configuration
+copy had the same structure: a core reset under a standing copy request
+cleared ``copy_acknowledge`` and the core loaded the held configuration
+again, and an APB side that had seen the first acknowledge could take the
+second as the answer to a later copy. It gets the same change. The report
+and offset handshakes are reset on both sides by the same core reset, and
+the FIFO clear's read side is not held by the core reset, so neither can be
+cut by a one-sided reset in this way.
+
+The ingress FIFO's writer clears ``seen`` when its copy of ``CTRL.HALF``
+changes. In release 2.1 the streams of a frame left open by the old rate
+stayed in ``seen``, the first frame of the new rate completed it, and every
+later frame of the block held streams of two front-end frames, so a burst
+was timed two samples late. The reference model had the same rule and now
+restarts too (specification, Streams and frames).
+
+The PLL keep-out is rounded up to 112 placement pitches (48.384 um); 111
+pitches (47.952 um) left a strip 0.108 um wide of the PLL's square, a
+quarter of the die width (48.06 um), outside the M1 to M5 obstructions. The
+floorplan check now measures the hard blockage against the quarter and
+checks cells, rows and metal over the exact square. ``scan_clk`` stays on
+the north edge, and the check holds every pin to the specification's sides
+with ``scan_clk`` as its one listed exception; the README lists it as a
+miss (integration notes, Pins).
+
+Bench runs on release 2.1's RTL and on the head
+-----------------------------------------------
+
+The new cases are folded into existing runs, because sign-off's bench takes
+at most twelve runs and the main bench must not reach inside the design.
+Run ``apb`` reads ``BEATS`` with ``core_rst_n`` low for one ``clk_fast``
+cycle from 5 to 30 ns after the request edge at full rate (51 reads) and
+from 8 to 30 ns at half rate (45 reads), in 0.5 ns steps, after the core
+has answered; every read must return the count from before the reset, and
+after each reset the bench waits for ``READY``, checks the status registers
+at their reset values and sends a frame again. Run ``rate_switch`` plays the
+new generated case ``switch_open``: a frame left open at half rate
+(subchannel 0 of every chain), a switch to full rate, frames with
+subchannel 0 last and a burst whose L-LTF starts at capture sample 4, then
+a frame left open at full rate (subchannels 0 and 9), a switch to half rate
+and the same kind of burst. It checks ``STATUS.PROTO`` after the first
+frame of the new rate and both reports and offset words against the model,
+and the lag (4) by name.
+
+Run bench-rtl21 is ``scripts/bench.sh`` with release 2.1's RTL files (commit
+e7e91f0, through ``BENCH_RTL``) and the head's bench; run bench-head is the
+same bench on the head's RTL (commit 84ffa34).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - bench-rtl21 (release 2.1 RTL)
+     - bench-head
+   * - ``apb``
+     - FAIL, 42 of 51 reads at full rate and 36 of 45 at half rate
+     - PASS (5.21 s), every read as before the reset
+   * - ``rate_switch``
+     - FAIL, no ``PROTO`` at the switch to full rate, lag 6 after both
+     - PASS (12.44 s)
+   * - extra ``rate_switch``
+     - FAIL, as ``rate_switch``
+     - PASS (18.36 s)
+   * - the other nine runs and the other two extra runs
+     - PASS
+     - PASS
+
+.. code-block:: text
+
+   bench-rtl21:
+   ACROSS full rate: 51 reads with core_rst_n low 5.0 to 30.0 ns after the request edge,
+          51 of them before the access ended, 42 read a value other than the one before the reset
+   ACROSS half rate: 45 reads with core_rst_n low 8.0 to 30.0 ns after the request edge,
+          45 of them before the access ended, 36 read a value other than the one before the reset
+   ERROR: status read across a core reset at full rate: BEATS read 0x00000000, expected
+          0x00000040, since the core had answered before core_rst_n fell 5.71 ns after the
+          request edge (44.29 ns before the access ended) ...
+   ERROR: switch_open: switch to full rate at beat 100 with a frame left open: STATUS
+          0x00000100 after the first frame of the new rate, PROTO expected ...
+   ERROR: switch_open: burst after the switch to full rate timed at lag 6, the model's lag
+          for frames in step with the front end is 4 ...
+   ERROR: switch_open: burst after the switch to half rate timed at lag 6 ...
+   12 passed, 3 failed
+   bench-head:
+   15 passed, 0 failed
+
+The full-to-half direction sets ``PROTO`` on release 2.1 too (a stream of
+the open frame repeats), so only the report and lag checks catch it there.
+The sweep's start (5 ns, 8 ns at half rate) rests on when the core answers,
+which no port shows; the bench checks only that the reset fell before the
+access ended. The bench drives the reset at its ``clk_fast`` drive points,
+so neighbouring 0.5 ns steps can hit the same edge.
+
+The reference model restarts its frame tracking at a rate switch, so
+``switch_open``'s expected words come from the model itself; the case
+generator also replays the case with the old rule and requires other lags
+there. Every other case file was generated unchanged, and the model
+self-test (10 of 10, with a new rate-switch step that fails without the
+restart) and its case check (11 of 11) pass. The FIFO's unit bench
+restarts its reference at a rate change; the five crossing unit benches
+pass (run unit-head: ingress_fifo_tb 249,597 checks, register_file_tb 55).
+On the head, run fn-r22 (``signoff run --only lock,design,bench``, before
+the new cases) passed 3 of 3, and run mut-r22 (coverage and mutants on the
+head's RTL with release 2.1's bench) passed both. ``make xcheck``,
+``switch-words-rtl``, ``switch-sim-rtl`` and ``mutant-proof`` passed on the
+head's RTL. No test shows the configuration copy's double answer on release
+2.1; its change is covered for function only, by the core reset and
+register runs that pass.
+
+The floorplan check on a bad input
+----------------------------------
+
+The check was run on the globally placed and legalized databases of the
+first layout (all checks passed, ``keepout_size`` 48.384 by 48.384 um,
+``pin_targets`` with ``scan_clk on north`` as the listed exception), then on
+two bad inputs: the same floorplan with the hard blockage cut to 111
+pitches, and the check with its exception list emptied.
+
+.. code-block:: text
+
+   FAIL keepout_size: hard blockage 47.952 by 47.952 um at the northeast corner (at least a
+        quarter of the die width, 48.060 um, and within one pitch of it)
+   FAIL pin_targets: pins on the specification's sides, 1 missed {scan_clk on north, not south},
+        listed exception: none
+
+The first layout (run layout-c1d87d3)
+-------------------------------------
+
+Run layout-c1d87d3 is ``make gds`` of a clean clone of commit c1d87d3 (the
+RTL and floorplan changes; the bench came after and changes no flow input),
+8 threads, with the short function checks of this record beside it at
+times. It stopped in the flavor swaps after the ECO, 3 h 55 min in, with a
+hold miss in mode ``shift``:
+
+.. code-block:: text
+
+   ECO, on the first routing's extraction (SS and FF together, ps):
+                        setup_wns  hold_wns
+   shift before            4380.6       0.2     shift meets timing: no repair
+   half before               46.0       3.0     half meets timing: no repair
+   full before               18.9       3.0     4 nets changed
+   Flavor swaps, on the ECO routing's extraction:
+   full before               26.3       2.9
+   half before               50.5       3.2
+   shift before            4380.7      -0.0     1 failing endpoint
+   Error: eco_swap.tcl, 128 flavor swaps in mode shift left a miss
+
+   Startpoint: u_report.report_buffer[27]_reg   Endpoint: u_report.rpt_data[27]_reg
+   Path Group: scan_clk   Corner: ff             -0.036   slack (VIOLATED)
+
+The path runs from a ``core_clk`` leaf (launch at 183.3 ps) to a port flop
+on the port branch (capture at 232.7 ps), through a hold buffer, a NAND2
+and an OA21 (61.8 ps of data). The ECO read +0.2 ps there, took it as met
+and repaired nothing in ``shift``, and its routing of every net took it to
+-0.036 ps. The flow's notes give the ECO's routing a few ps of movement, and
+the ECO already repairs hold to 8 ps once it repairs, so the fix (commit
+7c15313) repairs hold to the margin whenever a path is within it. Flavor
+swaps cannot mend hold here, because the only slower flavor of the path's
+cells is the RVT that the flow keeps for the port drivers.
+
+Other figures of the run: global placement 1,204 s (902 s in release
+2.1), no global routing overflow (19.1% of the resource used), detailed
+routing 4,161 s and the ECO's routing 5,525 s (2,147 and 2,589 s in release
+2.1; the cause was not read), 0 router violations after each, 97,746 cells
+and 13,621.6 um2 after the ECO (97,495 and 13,590 um2 routed in release
+2.1), 506,001 um of wire, largest process 30.8 GB. Setup after the
+repair steps, on placement parasitics: +34.6 ps full, +34.8 ps half.
+
+Run layout-7c15313 is ``make gds`` in the same build folder after the clone
+was moved to commit 7c15313; the content stamps kept every stage before the
+ECO, which ran again:
+
+.. code-block:: text
+
+   shift before                    4380.6         0.0      0       0.2         0.0      0
+   shift after, estimates          4380.6         0.0      0       8.0         0.0      0
+   shift: 108 nets changed, 0 wires removed, cells 97798, cell area 13624.7 um2
+   half before                       46.0         0.0      0       7.7         0.0      0
+   half after, estimates             46.0         0.0      0       8.0         0.0      0
+   full before                       18.9         0.0      0       8.0         0.0      0
+   full after, estimates             18.9         0.0      0       8.0         0.0      0
+   full: 4 nets changed, 2 wires removed, cells 97801, cell area 13625.6 um2
+
+The ECO's routing had started when the session ended, so the run was
+stopped there; whether the hold margin survives that routing was not seen.
+
+What was not run
+----------------
+
+No sign-off run, no own checks on a netlist, no views and no layout picture
+of release 2.2 exist yet, so release 2.1 stays the signed-off release. The
+landing checks were run in parts on the head (model self-test, mutant proof,
+function checks, early sign-off on the first layout's placed database,
+floorplan check on its legalized database), not as one ``.ci/run``.

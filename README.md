@@ -26,7 +26,23 @@ in [runs/releases.rst](runs/releases.rst).
 
 ## Status
 
-**Release 2.1** (commit e7e91f0) is the last signed-off release. It fixes
+**Release 2.2** is in progress on main and is not signed off. Its RTL
+answers each status request and configuration copy exactly once across a
+core reset (a read answered before the reset returned the value after it)
+and restarts the ingress FIFO's frame tracking at a rate switch (a frame
+left open kept every later frame out of step with the front end's). Both
+have bench cases that fail on release 2.1's RTL and pass on the head (runs
+bench-rtl21 and bench-head). The PLL keep-out is rounded up to 48.384 um,
+and `scan_clk` on the north edge is listed below as a miss of the floorplan
+target. The first layout of these changes (run layout-c1d87d3) stopped in
+the flavor swaps on a hold miss of 0.036 ps in `shift` at FF after the
+ECO's routing; the ECO now repairs hold to its 8 ps margin whenever a path
+is within it (commit 7c15313). That layout, its sign-off, the own checks
+and the views have not been run to the end (runs/release_22.rst).
+
+**Release 2.1** (commit e7e91f0) is the last signed-off release. Its
+layout carries the two bugs above and a keep-out of 47.952 um, a strip
+0.108 um wide short of the PLL's square. It fixes
 the three hazards that release 2.0 listed as weaknesses at their causes (a
 report staged for one core cycle instead of dropped on the edge of a take,
 a clear handshake for any overlap of the front-end and core resets, and a
@@ -59,6 +75,11 @@ rebuilt, levels and faults had nothing to judge.
 
 Open:
 
+- Release 2.2: the layout from the ECO on with the hold fix, then one
+  clean-checkout `make signoff SIGNOFF_ARGS=--record` with the own checks
+  and views, the layout picture and the release list.
+- `scan_clk` enters on the north edge, not the south edge that the
+  specification gives for scan (table below).
 - The bench is to be locked again at this release; the lock holds only the
   limits until then, so nothing yet stops a later change to the bench.
 - Gating the register groups that hold most of the time (about 4.4 mW
@@ -87,6 +108,8 @@ Open:
 | Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.676 mW, 17.8 of it in the macros (46.312 mW in release 2.0) | release-e7e91f0 (power, goals) |
 | Utilization over the core less the keep-out | 53% at the start | 53.8% after routing | release-e7e91f0 (cell-mix) |
 | Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-e7e91f0 |
+| PLL keep-out | a square of a quarter of the width (48.06 um) at the northeast corner | miss in release 2.1: 47.952 um (111 pitches). The head's floorplan has 48.384 um (112 pitches), not yet signed off | release-e7e91f0; layout-c1d87d3 (floorplan check) |
+| Pin sides | front end west, report and offset east, APB and scan south, PLL clocks north | miss: `scan_clk` is on the north edge beside the PLL clocks, because it reaches the flops through the clock mux there. From the south edge about 270 ps more at SS would put its insertion (342.6 ps) past the 350 ps limit. Every other pin is on its side; the floorplan check names this one exception | release-e7e91f0; layout-c1d87d3 (floorplan check) |
 | SLVT share of cells | at most 25% | 1.0% | release-e7e91f0 (cell-mix) |
 | Cells | about 50,000 (sign-off allows 100,000) | 97,495 routed, 90,303 as sign-off counts them | release-e7e91f0 |
 | Insertion delay, full and half | at most 350 ps | core_clk 327.4 ps at SS in full, 332.8 ps in half | release-e7e91f0 (clock-report) |
@@ -122,6 +145,15 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 `build/` is a working folder and is never committed.
 
 ## Known weaknesses
+
+- The configuration copy gets the same answer-once change as the status
+  read, but no test shows its double answer on release 2.1; it is covered
+  for function only. The status sweep starts at 5 ns (8 ns at half rate),
+  which rests on when the core answers, and no port shows that. The
+  full-to-half rate-switch case is caught on release 2.1 only by its
+  report and lag checks, because a repeated stream sets `PROTO` there too.
+- Detailed routing and the ECO's routing took 4,161 and 5,525 s in run
+  layout-c1d87d3, about twice release 2.1's; the cause was not read.
 
 - Sign-off's rtl check pairs registers by name. Synthesis keeps every
   register's flop under its name and merges no equal registers (+361
