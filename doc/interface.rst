@@ -148,16 +148,15 @@ Front-end stream
 ----------------
 
 A beat is accepted on a ``clk_fe`` edge with ``fe_tvalid`` and ``fe_tready``
-both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted and while the 16-entry
-FIFO is full. After the ``clk_fast`` edge that first samples ``core_rst_n``
-low, ``fe_tready`` falls on the third or fourth ``clk_fe`` edge after that
-sample, by phase, so a beat can be accepted up to that edge and none after it
-(two ``clk_fast`` flops at the pin, two synchronizer flops and the
-``fe_tready`` flop; it is sampled low from the fifth edge at the latest, 7.1 ns).
-A beat accepted in that window is kept.
-``fe_tready`` rises on the first ``clk_fe`` edge that samples ``fe_rst_n``
-high if the core is out of reset, no FIFO clear is in progress and the FIFO
-has room, so a beat is accepted from the edge after it. A clear follows every overlap of
+both high. ``fe_tready`` is low while ``fe_rst_n`` is asserted and while the
+16-entry FIFO is full. When the ``clk_fast`` flop at the pin first samples
+``core_rst_n`` low, ``fe_tready`` falls on the third or fourth ``clk_fe``
+edge after that sample, by phase, so a beat can be accepted up to that edge
+and none after it. It is sampled low from the fifth edge at the latest (7.1
+ns), and a beat accepted before then is kept. ``fe_tready`` rises on the
+first ``clk_fe`` edge that samples ``fe_rst_n`` high if the core is out of
+reset, no FIFO clear is in progress and the FIFO has room, so a beat is
+accepted from the edge after it. A clear follows every overlap of
 ``fe_rst_n`` and the core reset (specification, Resets) and keeps
 ``fe_tready`` low until the read side has acknowledged it and dropped its
 acknowledge, a few cycles of each clock. The front end must keep to the frame contract of the specification
