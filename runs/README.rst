@@ -760,6 +760,16 @@ tree. A dash means the figure does not exist for that stage.
      - 0
      - 0 router violations
      - 97,746 cells, 13,621.6 um2; no floorplan check failure (keep-out 48.384 um, scan_clk the listed exception); early sign-off 5 of 5 on its globally placed database (run early-r22)
+   * - ci-b15a64d
+     - b15a64d
+     - .ci/run from a clean clone with an empty HOME (make ci), beside the ECO's routing of run layout-7c15313
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 37 min 56 s under that load: global placement path 1,888 s, sign-off's function checks 543 s beside it, detailed placement and the floorplan check 257 s, early sign-off 381 s
    * - layout-7c15313
      - 7c15313
      - make gds in the same build folder from the ECO on, with the ECO's hold repair to its margin

@@ -206,4 +206,6 @@ No sign-off run, no own checks on a netlist, no views and no layout picture
 of release 2.2 exist yet, so release 2.1 stays the signed-off release. The
 landing checks were run in parts on the head (model self-test, mutant proof,
 function checks, early sign-off on the first layout's placed database,
-floorplan check on its legalized database), not as one ``.ci/run``.
+floorplan check on its legalized database), and then as one ``.ci/run``
+of commit b15a64d from a clean clone with an empty HOME (run ci-b15a64d, 6
+of 6 in 37 min 56 s, beside the ECO's routing of run layout-7c15313).

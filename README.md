@@ -89,8 +89,10 @@ Open:
   clean clone of release 2.1's records, empty HOME, nothing beside it)
   passed 6 of 6 steps in 19 min 6 s, but the flow through global placement
   bounds them (948 s there, 1,062 and 1,096 s in earlier runs), so a slower
-  run can miss the aim. Cutting that step changes the placement that the
-  whole flow closes on, so it has not been tried.
+  run can miss the aim. Run ci-b15a64d of release 2.2's records passed 6
+  of 6 in 37 min 56 s beside a routing run (global placement 1,888 s).
+  Cutting that step changes the placement that the whole flow closes on,
+  so it has not been tried.
 
 | Target | Limit | Measured in release 2.1 (commit e7e91f0) | Run |
 |---|---|---|---|
