@@ -38,6 +38,19 @@ module register_file_tb;
   int          collisions = 0;
   logic [31:0] first_count;
   bit          count_beats = 1'b0;
+  config_t     expected_config;
+  logic [7:0]  first_value;
+  logic [7:0]  second_value;
+  int          copy_requests = 0;
+  int          copy_loads = 0;
+  int          requests_before;
+  int          loads_before;
+  bit          reset_under_request;
+  int          trials = 0;
+  int          trials_under_request = 0;
+  int          trials_failed = 0;
+  bit          one_load_each;
+  bit          second_value_held;
 
   register_file u_dut (
     .apb_clk      (apb_clk),
@@ -81,6 +94,22 @@ module register_file_tb;
   always @(posedge core_clk) begin
     if (apb_presetn && core_reset_n && u_dut.copy_request_core && !u_dut.copy_acknowledge) begin
       check($stable(u_dut.config_held), "configuration changed under a copy");
+    end
+  end
+
+  // Copies started on the APB side and loads taken by the core
+  always @(posedge apb_clk) begin
+    if (apb_presetn && u_dut.copy_start) begin
+      copy_requests++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n && u_dut.copy_request_core && !u_dut.copy_acknowledge) begin
+      copy_loads++;
+    end
+    if (!core_reset_n && u_dut.copy_request_core) begin
+      reset_under_request = 1'b1;
     end
   end
 
@@ -261,6 +290,51 @@ module register_file_tb;
     repeat (6) @(posedge apb_clk);
     check(!half_select && !cfg.half && cfg.shift == 4'd3 && cfg.threshold == CONFIG_RESET.threshold,
           "APB reset not copied");
+
+    // Core reset of four core_clk edges swept across the copy of the first of two writes
+    // Each copy must be loaded exactly once and the core must end on the second value. A second
+    // answer to the same request reloads the same held value, so only the load count shows it.
+    // Offsets are multiples of 200 ps and the reset is released on a falling edge, so it never
+    // changes on a rising core_clk edge and the counters sample what the register file samples.
+    expected_config = CONFIG_RESET;
+    expected_config.shift = 4'd3;
+    for (int reset_offset = 0; reset_offset <= 50000; reset_offset += 200) begin
+      first_value = 8'(2 * trials + 1);
+      second_value = 8'(2 * trials + 2);
+      expected_config.threshold = second_value;
+      repeat (10) @(posedge apb_clk);
+      requests_before = copy_requests;
+      loads_before = copy_loads;
+      reset_under_request = 1'b0;
+
+      fork
+        begin
+          access(1'b1, 12'h00C, {24'd0, first_value});
+          access(1'b1, 12'h00C, {24'd0, second_value});
+        end
+        begin
+          @(posedge u_dut.copy_request);
+          #(reset_offset);
+          core_reset_n = 1'b0;
+          repeat (4) @(posedge core_clk);
+          @(negedge core_clk);
+          core_reset_n = 1'b1;
+        end
+      join
+
+      repeat (12) @(posedge apb_clk);
+      trials++;
+      trials_under_request += reset_under_request;
+      one_load_each = (copy_loads - loads_before == copy_requests - requests_before);
+      second_value_held = cfg_loaded && cfg == expected_config;
+      trials_failed += !(one_load_each && second_value_held);
+      check(one_load_each, $sformatf("core reset %0d ps after the copy request: %0d loads for %0d copies",
+                                     reset_offset, copy_loads - loads_before, copy_requests - requests_before));
+      check(second_value_held, $sformatf("core reset %0d ps after the copy request: core THRESH %0d, written %0d",
+                                         reset_offset, cfg.threshold, second_value));
+    end
+    $display("copy across a core reset: %0d trials, %0d with the reset under a request, %0d failed",
+             trials, trials_under_request, trials_failed);
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
