@@ -118,9 +118,23 @@ On the head, run fn-r22 (``signoff run --only lock,design,bench``, before
 the new cases) passed 3 of 3, and run mut-r22 (coverage and mutants on the
 head's RTL with release 2.1's bench) passed both. ``make xcheck``,
 ``switch-words-rtl``, ``switch-sim-rtl`` and ``mutant-proof`` passed on the
-head's RTL. No test shows the configuration copy's double answer on release
-2.1; its change is covered for function only, by the core reset and
-register runs that pass.
+head's RTL.
+
+The configuration copy's double answer shows only inside the register
+file. Its unit bench now writes ``THRESH`` twice, the second write waiting
+behind the first copy, and holds the core in reset for four ``core_clk``
+edges at offsets of 0 to 50 ns after the copy request edge, in 200 ps
+steps. Each trial must take one core load for each copy that the APB side
+starts, and end with the core holding the second value. On release 2.1's
+register file 128 of the 251 trials took 3 loads for 2 copies (offsets
+2.0 to 28.0 ns) and none ended on a wrong value; on the head all 251
+passed and the five crossing unit benches passed (1,231 checks in
+``register_file_tb``). The second load takes the same held value, and the
+acknowledge and the core's running flag fall and rise on the same
+``core_clk`` edges, so the APB side starts no copy between the two answers
+and nothing at the register file's outputs differs. The load count reads
+the copy request and acknowledge inside the unit, and its load condition
+is the RTL's own expression.
 
 The floorplan check on a bad input
 ----------------------------------

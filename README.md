@@ -148,9 +148,12 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 ## Known weaknesses
 
-- The configuration copy gets the same answer-once change as the status
-  read, but no test shows its double answer on release 2.1; it is covered
-  for function only. The status sweep starts at 5 ns (8 ns at half rate),
+- The configuration copy's double answer on release 2.1 is shown only
+  inside the register file: its unit bench counts 3 core loads for 2
+  copies in 128 of 251 core-reset offsets on release 2.1's RTL and none on
+  the head, but the second load takes the same held value, so no output of
+  the register file differs and no block-level test fails on it. The
+  status sweep starts at 5 ns (8 ns at half rate),
   which rests on when the core answers, and no port shows that. The
   full-to-half rate-switch case is caught on release 2.1 only by its
   report and lag checks, because a repeated stream sets `PROTO` there too.
