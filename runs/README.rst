@@ -780,6 +780,26 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - ECO to hold +8.0 ps on estimates in every mode (shift 108 nets changed), setup +18.9 ps full; stopped in the ECO's routing at the end of the session
+   * - unit-copy-r21
+     - 8281fb8
+     - tests/unit/run_crossings.sh with release 2.1's register file (e7e91f0)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 of 5 unit benches passed; register_file_tb failed 128 of 251 core resets across a configuration copy (3 loads for 2 copies), none on the configuration value (runs/release_22.rst)
+   * - unit-copy-head
+     - 8281fb8
+     - tests/unit/run_crossings.sh
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5 of 5 unit benches passed; register_file_tb 1,231 checks, 0 of 251 copy trials failed
 
 Records
 -------

@@ -125,10 +125,12 @@ file. Its unit bench now writes ``THRESH`` twice, the second write waiting
 behind the first copy, and holds the core in reset for four ``core_clk``
 edges at offsets of 0 to 50 ns after the copy request edge, in 200 ps
 steps. Each trial must take one core load for each copy that the APB side
-starts, and end with the core holding the second value. On release 2.1's
-register file 128 of the 251 trials took 3 loads for 2 copies (offsets
-2.0 to 28.0 ns) and none ended on a wrong value; on the head all 251
-passed and the five crossing unit benches passed (1,231 checks in
+starts, and end with the core holding the second value. Run unit-copy-r21
+(``tests/unit/run_crossings.sh`` with release 2.1's register file) failed
+128 of the 251 trials, each with 3 loads for 2 copies (offsets 2.0 to
+28.0 ns), and none ended on a wrong value; the other four crossing unit
+benches passed. Run unit-copy-head (the same on commit 8281fb8) passed all
+251 trials and all five crossing unit benches (1,231 checks in
 ``register_file_tb``). The second load takes the same held value, and the
 acknowledge and the core's running flag fall and rise on the same
 ``core_clk`` edges, so the APB side starts no copy between the two answers
