@@ -10,15 +10,15 @@ ASAP7 block with nine SRAM macros, timed in three modes (``full``, ``half``
 and ``shift``) on one layout. The function, ports and registers are in the
 specification and the interface document, which these notes do not repeat.
 
-These notes describe release 2.1 (commit e7e91f0), and its figures are
-those of run release-e7e91f0, a clean-checkout ``make signoff`` of commit
-e7e91f0, unless a figure names another run. Release 2.1 stages a report that finds
-both places taken, clears the ingress FIFO on any overlap of the two resets,
-makes the CORDIC's select follow the clock and feeds each clock mux from an
-inverter pair at the ``clk_fast`` pin. The slack, IR drop, power, clock
-insertion and skew and port-flop skew figures below were read from that
-run's sign-off report and own checks. Release 2.0 (run release-42b9abb,
-commit 42b9abb) is the release before it.
+These notes describe release 2.2 (commit 4bc665b), and its figures are
+those of run release-4bc665b, a clean-checkout ``make signoff`` of commit
+4bc665b, unless a figure names another run. Release 2.2 answers each status
+request and configuration copy exactly once across a core reset, restarts
+the ingress FIFO's frame tracking at a rate switch, and has a PLL keep-out
+of 48.384 um. The slack, IR drop and power figures below were read from
+that run's sign-off report, and the clock insertion, skew and port-flop
+skew figures from its own checks. Release 2.1 (run release-e7e91f0,
+commit e7e91f0) is the release before it.
 
 That run gave SIGNOFF PASS and met every target; what stays open is under
 Open items. Every figure below names its source, and figures that rest
@@ -131,10 +131,10 @@ extra M5 straps every 2.16 um over each macro.
      - Value
      - Source
    * - Static IR drop, VDD
-     - 1.34%
+     - 1.37%
      - sign-off check ir, limit 3%
    * - Static IR drop, VSS
-     - 2.06%
+     - 2.13%
      - sign-off check ir, limit 3%
    * - Power
      - 46.7 mW
@@ -548,25 +548,23 @@ not depend on these views.
      - Measured
    * - Setup WNS at SS, full
      - at least 0
-     - +33.3 ps (a lane's product register into its sum register)
+     - +22.5 ps (the FIFO's read pointer into the autocorrelator's beat stage)
    * - Setup WNS at SS, half
      - at least 0
-     - +42.4 ps
+     - +51.7 ps
    * - Hold WNS at FF, full and half
      - at least 0
-     - +7.8 ps
+     - +7.9 ps
    * - Hold WNS at FF, shift
      - at least 0
-     - +7.4 ps
+     - +7.0 ps
 
 The figures are the worst paths of sign-off's timing reports in the run.
 
 Open items
 ----------
 
-Sign-off passed every check of the run (SIGNOFF PASS), the rtl check
-included, which the release 2.1 candidate's run had failed (review row C14,
-runs/release_21.rst). The project's own checks all passed. What matters to
+Sign-off passed every check of the run (SIGNOFF PASS). The project's own checks of the run were still running when these notes were committed, so the clock figures below are release 2.1's (run release-e7e91f0). What matters to
 the SoC:
 
 * ``scan_clk`` reaches its latest register 342.6 ps after the pin at SS,

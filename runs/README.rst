@@ -800,6 +800,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 5 of 5 unit benches passed; register_file_tb 1,231 checks, 0 of 251 copy trials failed
+   * - release-4bc665b
+     - 4bc665b (release 2.2)
+     - make signoff SIGNOFF_ARGS=--record of a clean checkout, 8 threads: GDS in 4 h 4 min, sign-off in 51 min with nothing beside it, own checks beside the views
+     - +22.510
+     - 0
+     - +51.713
+     - +6.979 (shift)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; every goal met, 46.712 mW; 97,801 cells, 13,626 um2; xcheck passed; the other own checks and the views were still running at this commit (runs/release_22.rst)
 
 Records
 -------
@@ -812,8 +822,8 @@ Records
 * signoff_routed.rst: the first whole sign-off of the frozen RTL (run
   routed-b715fab), with the own checks.
 * signoff.csv: the figures of the last recorded whole sign-off, written by
-  ``signoff run --record`` (rows ``marsabit_sync``: release 2.0, run
-  release-42b9abb); the rows ``marsabit_sync_eco`` are release 1.2's ECO
+  ``signoff run --record`` (rows ``marsabit_sync``: release 2.2, run
+  release-4bc665b); the rows ``marsabit_sync_eco`` are release 1.2's ECO
   configuration, which the head no longer has, kept as its record.
 * mux_duty.rst: three matched designs of the core clock mux timed against the
   444 ps pulse limit (run mux-duty), and the netlist switch simulation with
@@ -830,7 +840,8 @@ Records
 * release_22.rst: release 2.2's RTL fixes (a status read across a core
   reset, frame tracking across a rate switch) with the bench runs that fail
   on release 2.1's RTL, the keep-out and pin-side checks, and the first
-  layout, which stopped on a hold miss in shift after the ECO's routing.
+  layout, which stopped on a hold miss in shift after the ECO's routing,
+  and the release run release-4bc665b with its before-and-after table.
 * releases.rst: each release by its commit, with its run and verdict.
 * power.rst: sign-off's power by class and unit on the new base (run
   base-afd7513) and the SRAM clock gates, and the before-and-after record of

@@ -1,8 +1,9 @@
 Release 2.2: a status read across a core reset, frames across a rate switch and the floorplan targets
 ======================================================================================================
 
-Release 2.2 changes two things in release 2.1's RTL and one in its flow, and
-lists one floorplan target as a miss.
+Release 2.2 changes two things in release 2.1's RTL and two in its flow
+(the PLL keep-out and the ECO's hold margin), and lists one floorplan
+target as a miss. Its release run, release-4bc665b, gave SIGNOFF PASS.
 
 The core answers each status request exactly once. In release 2.1 a core
 reset cleared ``status_acknowledge`` while the APB side still held its
@@ -215,13 +216,150 @@ ECO, which ran again:
 The ECO's routing had started when the session ended, so the run was
 stopped there; whether the hold margin survives that routing was not seen.
 
+The release run (release-4bc665b)
+---------------------------------
+
+Run release-4bc665b is one ``make signoff SIGNOFF_ARGS=--record`` of a clean
+clone of commit 4bc665b (empty build folder, 8 threads, nothing beside it
+but short unit-bench runs at the lowest priority in its first 20
+minutes). Commit 4bc665b has the flow inputs of 7c15313; the commits after
+it change records, documents and a unit bench only. The flow to GDS took
+4 h 4 min (global placement 1,265 s, detailed routing 4,541 s, the ECO's
+routing 5,500 s) and sign-off 51 min with nothing beside it; the own checks
+then ran beside the views.
+
+Every stage before the ECO gave what run layout-c1d87d3 gave at the same
+thread count (19,712 router violations after the first pass, 0 after the
+last), and the ECO repaired as run layout-7c15313 did (shift 108 nets,
+hold +8.0 ps on estimates). The hold margin held through the ECO's
+routing:
+
+.. code-block:: text
+
+   Flavor swaps, on the ECO routing's extraction (SS and FF together, ps):
+                        setup_wns  hold_wns
+   full before               22.5       7.9
+   half before               52.4       7.9
+   shift before            4377.3       7.0
+   cells 97801, cell area 13625.6 um2
+
+Sign-off passed every check (excerpt):
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 219 s
+   PASS  crossings    10 of 10 items passed, 264 s
+   PASS  slack        54 of 54 items passed, 1159 s
+   PASS  rtl          6 of 6 items passed, 1185 s
+   PASS  power        7 of 7 items passed, 1437 s
+   PASS  gatesim      24 of 24 items passed, 2134 s
+   PASS  ir           2 of 2 items passed, 2244 s
+   PASS  clocks       27 of 27 items passed, 2647 s
+   PASS  drc          3 of 3 items passed, 2822 s
+   PASS  mutants      2 of 2 items passed, 3061 s
+           note: survivor 26 (all): rtl/port_clock_stage.sv:45: u_clocks.u_core_mux.u_sync_slow.clock
+             stuck at 1 at pin A of u_clocks.u_port_mux.u_gate_slow
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: synth_cells=90314 cell_area_um2=13626 wire_length_um=5.0599e+05 power_mw=46.712
+            setup_slack_ns=0.02251 hold_slack_ns=0.006979
+   SIGNOFF PASS marsabit_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+            faults, record
+
+The worst hold path is ``u_report.report_buffer[47]_reg`` to
+``u_report.rpt_data[47]_reg`` in ``shift`` at FF (+6.979 ps), the same
+crossing from a core leaf to the port branch whose bit 27 missed in run
+layout-c1d87d3. The worst setup path in ``full`` at SS runs from the
+FIFO's read pointer into the autocorrelator's beat stage (+22.51 ps), and
+in ``half`` from ``fe_tuser[0]`` into the FIFO's ``seen`` (+51.71 ps). The
+run wrote runs/signoff.csv, committed after it.
+
+The own checks and the hand-off views ran beside each other after sign-off and were still running when this record was committed; xcheck had passed.
+
+Before and after
+----------------
+
+Release 2.1 is run release-e7e91f0 and release 2.2 run release-4bc665b,
+each one clean-checkout ``make signoff`` at 8 threads from an empty folder.
+Sign-off's figures, at SS unless marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+     - Limit
+   * - PLL keep-out side
+     - 47.952 um
+     - 48.384 um
+     - at least 48.06 um
+   * - Setup WNS, ``full``
+     - +33.309 ps
+     - +22.510 ps
+     - at least 0
+   * - Setup WNS, ``half``
+     - +42.448 ps
+     - +51.713 ps
+     - at least 0
+   * - Hold WNS, every mode and corner
+     - +7.448 ps (shift, FF)
+     - +6.979 ps (shift, FF)
+     - at least 0
+   * - Clock-pin slew at TT
+     - 48.23 ps
+     - 45.98 ps
+     - at most 60 ps
+   * - Static IR drop, VDD and VSS
+     - 1.34%, 2.06%
+     - 1.37%, 2.13%
+     - at most 3%
+   * - Power, workload at full rate
+     - 46.676 mW
+     - 46.712 mW
+     - goal at most 52 mW
+   * - Cells as sign-off counts them
+     - 90,303
+     - 90,314
+     - \-
+   * - Cells after routing, cell area
+     - 97,495, 13,590 um2
+     - 97,801, 13,626 um2
+     - \-
+   * - Wire length
+     - 499,684 um
+     - 505,990 um
+     - \-
+   * - Mutants, general and control (design's bench)
+     - 93.3%, 100%
+     - 93.3%, 100%
+     - 85%, 70%
+   * - Coverage, lines and branches
+     - 99.8%, 99.7%
+     - 99.8%, 99.7%
+     - 90%, 90%
+   * - Bench figures (pairs per us, offset cycles, report ns)
+     - 640, 24.28, 3,762.4
+     - 640, 24.28, 3,762.4
+     - at least 639, at most 27, at most 4,000
+   * - Flow to GDS, sign-off
+     - 2 h 8 min, 27 min
+     - 4 h 4 min, 51 min
+     - \-
+
+The run times nearly doubled, with nothing beside the run. Every stage was
+slower, not only routing (global placement 1,265 s against 902 s, sign-off's
+slack check done at 1,159 s against 710 s), and detailed routing took as
+long alone as it had in run layout-c1d87d3 under load, so the doubling
+follows the machine and its tools, not the design or the load. The
+router's passes were not compared with release 2.1's, whose logs are not
+kept.
+
 What was not run
 ----------------
 
-No sign-off run, no own checks on a netlist, no views and no layout picture
-of release 2.2 exist yet, so release 2.1 stays the signed-off release. The
-landing checks were run in parts on the head (model self-test, mutant proof,
-function checks, early sign-off on the first layout's placed database,
-floorplan check on its legalized database), and then as one ``.ci/run``
-of commit b15a64d from a clean clone with an empty HOME (run ci-b15a64d, 6
-of 6 in 37 min 56 s, beside the ECO's routing of run layout-7c15313).
+DRC ran on 80 of the die's 400 windows, as in every release. The
+configuration copy's double answer on release 2.1 is shown by the unit
+bench only (above). Scripts or patches of earlier ECOs that release 2.2
+leaves behind: none, because release 2.1 had no ECO outside the flow's own
+stages.

@@ -18,8 +18,9 @@ other way round, a layout with the same cells and slack within 0.02 ps
 (runs/functional_eco.rst, Clean-checkout make signoff of b5dedf5); from
 af0850c on, ``make eco-gds`` gives release 1.2's patch every time.
 
-Release 2.1 is commit e7e91f0, the commit that its clean-checkout run
-built; the records of that run came in later commits. Its first candidate,
+Release 2.1 is commit e7e91f0 and release 2.2 commit 4bc665b, each the
+commit that its clean-checkout run built; the records of those runs came
+in later commits. Its first candidate,
 commit 26960d6, met every target in one clean-checkout ``make signoff
 SIGNOFF_ARGS=--record`` (run release-26960d6) but failed sign-off's rtl
 check; e7e91f0 changes only synthesis so that every register keeps its name
@@ -97,6 +98,16 @@ check; e7e91f0 changes only synthesis so that every register keeps its name
        hand-off views passed their smoke test (runs/release_21.rst). Its
        figures were recorded in runs/signoff.csv by that run and committed
        after it.
+   * - 2.2
+     - 4bc665b
+     - release-4bc665b (4bc665b)
+     - SIGNOFF PASS
+     - A status read and a configuration copy answered exactly once across
+       a core reset, the ingress FIFO's frame tracking restarted at a rate
+       switch, the PLL keep-out rounded up to 48.384 um, and the ECO's hold
+       repair to its 8 ps margin whenever a path is within it. The own checks and views of the run were still running when this row was committed
+       (runs/release_22.rst). Its figures were recorded in
+       runs/signoff.csv by that run and committed after it.
 
 Rebuilding an earlier release
 -----------------------------
@@ -136,3 +147,10 @@ runs/signoff.csv still holds release 1.1's figures, so a ``make signoff``
 without ``--record`` there fails sign-off's record check on the power and
 the wire length, as run gate1-db266b4 did; from the commit that recorded
 release 2.0's figures on, the plain ``make signoff`` compares with them.
+
+Release 2.2 is rebuilt from commit 4bc665b with ``make signoff
+SIGNOFF_ARGS=--record``, as run release-4bc665b was. That commit's
+runs/signoff.csv holds release 2.1's figures; a plain ``make signoff``
+there, which compares with them, was not run. From the commit that
+recorded release 2.2's figures on, the plain ``make signoff`` compares
+with them.

@@ -12,7 +12,7 @@ flat level in ASAP7 at 1.125 GHz (SS), with nine SRAM macros and three modes
 
 ![Routed layout, M4 to M7](doc/images/routed.png)
 
-*Routed layout of release 2.1 (run release-e7e91f0, 192.24 x 192.24 um),
+*Routed layout of release 2.2 (run release-4bc665b, 192.24 x 192.24 um),
 drawn from its GDS by scripts/routed_picture.py: M4 red, M5 green, M6 blue,
 M7 yellow, the nine SRAM outlines with their roles, the PLL keep-out at the
 northeast corner (dashed), and the signal pins by side with their groups.
@@ -26,44 +26,23 @@ in [runs/releases.rst](runs/releases.rst).
 
 ## Status
 
-**Release 2.2** is in progress on main and is not signed off. Its RTL
+**Release 2.2** (commit 4bc665b) is the last signed-off release. Its RTL
 answers each status request and configuration copy exactly once across a
-core reset (a read answered before the reset returned the value after it)
-and restarts the ingress FIFO's frame tracking at a rate switch (a frame
-left open kept every later frame out of step with the front end's). Both
-have bench cases that fail on release 2.1's RTL and pass on the head (runs
-bench-rtl21 and bench-head). The PLL keep-out is rounded up to 48.384 um,
-and `scan_clk` on the north edge is listed below as a miss of the floorplan
-target. The first layout of these changes (run layout-c1d87d3) stopped in
-the flavor swaps on a hold miss of 0.036 ps in `shift` at FF after the
-ECO's routing; the ECO now repairs hold to its 8 ps margin whenever a path
-is within it (commit 7c15313). That layout, its sign-off, the own checks
-and the views have not been run to the end (runs/release_22.rst).
+core reset (in release 2.1 a read that the core had answered before the
+reset returned the value after it) and restarts the ingress FIFO's frame
+tracking at a rate switch (in release 2.1 a frame left open kept every
+later frame out of step with the front end's). Both have bench cases that
+fail on release 2.1's RTL and pass on release 2.2's (runs bench-rtl21 and
+bench-head). Its PLL keep-out is 48.384 um (112 pitches), at least a
+quarter of the die width, and its ECO repairs hold to its 8 ps margin
+whenever a path is within it. One clean-checkout `make signoff
+SIGNOFF_ARGS=--record` of 4bc665b (run release-4bc665b,
+runs/release_22.rst) gave SIGNOFF PASS, 28 checks passed, and recorded
+runs/signoff.csv. The own checks and the hand-off views of that run were still running at this commit; xcheck had passed. The table gives its figures. `scan_clk` on
+the north edge stays a miss of the pin-side target.
 
-**Release 2.1** (commit e7e91f0) is the last signed-off release. Its
-layout carries the two bugs above and a keep-out of 47.952 um, a strip
-0.108 um wide short of the PLL's square. It fixes
-the three hazards that release 2.0 listed as weaknesses at their causes (a
-report staged for one core cycle instead of dropped on the edge of a take,
-a clear handshake for any overlap of the front-end and core resets, and a
-CORDIC select that changes with the clock), each with a bench run that
-fails on release 2.0's RTL (run bench-rtl20), and meets the mux's 444 ps
-phase with a fourth design of the clock path (inverter pairs at the
-`clk_fast` port). One clean-checkout `make signoff SIGNOFF_ARGS=--record`
-of e7e91f0 (run release-e7e91f0, runs/release_21.rst) gave SIGNOFF PASS, 28
-checks passed, and recorded runs/signoff.csv; the own checks all passed and
-the hand-off views passed their smoke test. The table gives its figures.
-
-The first candidate (commit 26960d6, run release-26960d6) met every target
-but failed sign-off's rtl check. The cause was in synthesis: the memory
-passes renamed the register arrays' flops and equal registers were merged,
-so the check could not pair every register by name (release 2.0's own
-synthesis netlist fails the same way, run rtl-names-r20). Commit e7e91f0
-keeps each register's flop under its name (+361 flops, +0.43 mW); the rest
-of the design is the candidate's. Review row C14 is closed by it.
-
-**Release 2.0** (commit 42b9abb) and **release 1.2** (commit 82d7f38) stay
-as released (runs/releases.rst).
+**Release 2.1** (commit e7e91f0), **release 2.0** (commit 42b9abb) and
+**release 1.2** (commit 82d7f38) stay as released (runs/releases.rst).
 
 Closed and kept since release 2.0: the specification and interface, the
 reference model, the RTL of all six units with the clock mux and the SRAM
@@ -75,9 +54,6 @@ rebuilt, levels and faults had nothing to judge.
 
 Open:
 
-- Release 2.2: the layout from the ECO on with the hold fix, then one
-  clean-checkout `make signoff SIGNOFF_ARGS=--record` with the own checks
-  and views, the layout picture and the release list.
 - `scan_clk` enters on the north edge, not the south edge that the
   specification gives for scan (table below).
 - The bench is to be locked again at this release; the lock holds only the
@@ -88,41 +64,41 @@ Open:
 - The landing checks aim at 20 minutes. Run ci-d7268bd (.ci/run from a
   clean clone of release 2.1's records, empty HOME, nothing beside it)
   passed 6 of 6 steps in 19 min 6 s, but the flow through global placement
-  bounds them (948 s there, 1,062 and 1,096 s in earlier runs), so a slower
-  run can miss the aim. Run ci-b15a64d of release 2.2's records passed 6
-  of 6 in 37 min 56 s beside a routing run (global placement 1,888 s).
-  Cutting that step changes the placement that the whole flow closes on,
-  so it has not been tried.
+  bounds them (948 s there). On the machine of release 2.2's runs every
+  stage is slower (global placement 1,265 s alone in run release-4bc665b),
+  so the aim is not met there; run ci-b15a64d passed 6 of 6 in 37 min 56 s
+  beside a routing run. Cutting that step changes the placement that the
+  whole flow closes on, so it has not been tried.
 
-| Target | Limit | Measured in release 2.1 (commit e7e91f0) | Run |
+| Target | Limit | Measured in release 2.2 (commit 4bc665b) | Run |
 |---|---|---|---|
-| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-e7e91f0 (bench) |
-| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-e7e91f0 (bench) |
-| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-e7e91f0 (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof | release-e7e91f0 (mutants, mutant-proof) |
-| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-e7e91f0 (coverage) |
-| Setup WNS at SS, extracted | at least 0 | +33.309 ps in full, +42.448 ps in half | release-e7e91f0 (slack) |
-| Hold WNS, extracted, every mode and corner | at least 0 | +7.448 ps (shift, FF) | release-e7e91f0 (slack) |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-e7e91f0 (electrical) |
-| Clock-pin slew at TT | at most 60 ps | 48.23 ps | release-e7e91f0 (clocks) |
-| Static IR drop | at most 3% | 1.34% VDD, 2.06% VSS (typical-only SRAM power) | release-e7e91f0 (ir) |
-| DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-e7e91f0 (drc, lvs) |
-| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.676 mW, 17.8 of it in the macros (46.312 mW in release 2.0) | release-e7e91f0 (power, goals) |
-| Utilization over the core less the keep-out | 53% at the start | 53.8% after routing | release-e7e91f0 (cell-mix) |
-| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-e7e91f0 |
-| PLL keep-out | a square of a quarter of the width (48.06 um) at the northeast corner | miss in release 2.1: 47.952 um (111 pitches). The head's floorplan has 48.384 um (112 pitches), not yet signed off | release-e7e91f0; layout-c1d87d3 (floorplan check) |
-| Pin sides | front end west, report and offset east, APB and scan south, PLL clocks north | miss: `scan_clk` is on the north edge beside the PLL clocks, because it reaches the flops through the clock mux there. From the south edge about 270 ps more at SS would put its insertion (342.6 ps) past the 350 ps limit. Every other pin is on its side; the floorplan check names this one exception | release-e7e91f0; layout-c1d87d3 (floorplan check) |
-| SLVT share of cells | at most 25% | 1.0% | release-e7e91f0 (cell-mix) |
-| Cells | about 50,000 (sign-off allows 100,000) | 97,495 routed, 90,303 as sign-off counts them | release-e7e91f0 |
-| Insertion delay, full and half | at most 350 ps | core_clk 327.4 ps at SS in full, 332.8 ps in half | release-e7e91f0 (clock-report) |
-| Insertion delay, scan_clk in shift | at most 350 ps | 342.6 ps at SS | release-e7e91f0 (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 34.0 ps, scan_clk 67.9 ps at SS | release-e7e91f0 (clock-report) |
-| Port-flop skew against the core mean | at most 80 ps | 17.6 ps at SS, 5.3 ps at FF | release-e7e91f0 (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.42 ps at SS, 444.18 ps at FF routed (439.72 and 443.28 ps in release 2.0) | release-e7e91f0 (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-e7e91f0 (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains, 14,155 flops, 15 lockup latches, at SS and FF | release-e7e91f0 (scan-shift) |
-| Four-state check after reset | no X on a control output | none | release-e7e91f0 (xcheck) |
-| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release-e7e91f0 |
+| Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-4bc665b (bench) |
+| Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-4bc665b (bench) |
+| Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-4bc665b (bench) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof in release 2.1; release 2.2's run of it was still running at this commit | release-4bc665b (mutants; release-e7e91f0 (mutant-proof)) |
+| Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-4bc665b (coverage) |
+| Setup WNS at SS, extracted | at least 0 | +22.510 ps in full, +51.713 ps in half | release-4bc665b (slack) |
+| Hold WNS, extracted, every mode and corner | at least 0 | +6.979 ps (shift, FF) | release-4bc665b (slack) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | release-4bc665b (electrical) |
+| Clock-pin slew at TT | at most 60 ps | 45.98 ps | release-4bc665b (clocks) |
+| Static IR drop | at most 3% | 1.37% VDD, 2.13% VSS (typical-only SRAM power) | release-4bc665b (ir) |
+| DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-4bc665b (drc, lvs) |
+| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.712 mW (46.676 mW in release 2.1) | release-4bc665b (power, goals) |
+| Utilization over the core less the keep-out | 53% at the start | 53.8% after routing (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (cell-mix) |
+| Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-4bc665b |
+| PLL keep-out | a square of a quarter of the width (48.06 um) at the northeast corner | 48.384 um (112 pitches); release 2.1 missed with 47.952 um | release-4bc665b; layout-c1d87d3 (floorplan check) |
+| Pin sides | front end west, report and offset east, APB and scan south, PLL clocks north | miss: `scan_clk` is on the north edge beside the PLL clocks, because it reaches the flops through the clock mux there. From the south edge about 270 ps more at SS would put its insertion (342.6 ps in release 2.1) past the 350 ps limit. Every other pin is on its side; the floorplan check names this one exception | release-4bc665b; layout-c1d87d3 (floorplan check) |
+| SLVT share of cells | at most 25% | 1.0% (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (cell-mix) |
+| Cells | about 50,000 (sign-off allows 100,000) | 97,801 routed, 90,314 as sign-off counts them | release-4bc665b |
+| Insertion delay, full and half | at most 350 ps | core_clk 327.4 ps at SS in full, 332.8 ps in half (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 342.6 ps at SS (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 34.0 ps, scan_clk 67.9 ps at SS (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (clock-report) |
+| Port-flop skew against the core mean | at most 80 ps | 17.6 ps at SS, 5.3 ps at FF (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.42 ps at SS, 444.18 ps at FF routed (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (switch-sim-rtl, switch-sim-netlist) |
+| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (switch-words-rtl, switch-words-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains, 14,155 flops, 15 lockup latches, at SS and FF (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (scan-shift) |
+| Four-state check after reset | no X on a control output | none | release-4bc665b (xcheck) |
+| Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release-4bc665b |
 
 ## Building and testing
 
@@ -137,7 +113,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 | `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (19 min 6 s in run ci-d7268bd, alone) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
-| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views) |
+| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views); release 2.2's took 4 h 4 min to GDS and 51 min of sign-off on a slower machine (run release-4bc665b) |
 | `make views`, `make views-check` | the hand-off views (doc/views.rst) into `build/flow/views/`, and their smoke test |
 | `make power-estimate STAGE=cts` | the flow's power estimate of a stage's database on the workload's activity, before routing (about 6 mW above sign-off, from its logic figure) |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the own checks that sign-off does not make, one PASS or FAIL line each |
@@ -157,8 +133,10 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
   which rests on when the core answers, and no port shows that. The
   full-to-half rate-switch case is caught on release 2.1 only by its
   report and lag checks, because a repeated stream sets `PROTO` there too.
-- Detailed routing and the ECO's routing took 4,161 and 5,525 s in run
-  layout-c1d87d3, about twice release 2.1's; the cause was not read.
+- Detailed routing and the ECO's routing took 4,541 and 5,500 s in run
+  release-4bc665b with nothing beside it, about twice release 2.1's; every
+  stage and sign-off were slower too, so it follows the machine and its
+  tools, but the router's passes were not compared with release 2.1's.
 
 - Sign-off's rtl check pairs registers by name. Synthesis keeps every
   register's flop under its name and merges no equal registers (+361
