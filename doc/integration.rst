@@ -204,8 +204,8 @@ mux stage, so the demodulator side sees only ``clk_fast``.
 
 The mux's narrowest phase leaves almost nothing for duty-cycle error. The
 half period of ``clk_fast`` is 444.45 ps against a 444 ps minimum pulse, and
-on the routed netlist the narrowest phase at the mux output is 444.42 ps at
-SS and 444.18 ps at FF (switch simulation of the run), with a 50% duty cycle
+on the routed netlist the narrowest phase at the mux output is 444.29 ps at
+SS and 444.03 ps at FF (switch simulation of the run), with a 50% duty cycle
 at the pin. The SoC must
 deliver ``clk_fast`` at 50% duty cycle with as little distortion as its tree
 allows.
@@ -213,7 +213,7 @@ allows.
 Clock insertion from the pin, from the clock report and port-skew checks of
 the run (nominal arrivals at the registers and SRAM clock pins, SPEF of the
 final database), in mode ``full``, latest sink of each domain; mode
-``half`` differs only in ``core_clk``, by up to 5.4 ps:
+``half`` differs only in ``core_clk``, by up to 4.4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -223,29 +223,29 @@ final database), in mode ``full``, latest sink of each domain; mode
      - SS
      - FF
    * - ``core_clk`` insertion (latest sink)
-     - 327.4 ps
-     - 219.8 ps
+     - 337.0 ps
+     - 224.7 ps
    * - ``clk_fast`` insertion (port flops)
-     - 326.2 ps
-     - 211.1 ps
+     - 325.7 ps
+     - 209.5 ps
    * - ``clk_fe`` insertion
-     - 234.8 ps
-     - 147.6 ps
+     - 233.8 ps
+     - 148.0 ps
    * - ``pclk`` insertion
-     - 136.6 ps
-     - 86.9 ps
+     - 146.7 ps
+     - 94.4 ps
    * - Skew within ``core_clk``
-     - 34.0 ps
-     - 24.2 ps
+     - 38.7 ps
+     - 25.8 ps
    * - Port flops against the core's mean arrival
-     - 17.6 ps
-     - 5.3 ps
+     - 13.3 ps
+     - 8.3 ps
    * - ``scan_clk`` insertion in mode ``shift``
-     - 342.6 ps
-     - 231.5 ps
+     - 340.4 ps
+     - 230.5 ps
    * - Skew within ``scan_clk`` in mode ``shift``
-     - 67.9 ps
-     - 49.5 ps
+     - 44.1 ps
+     - 37.6 ps
 
 In mode ``shift`` every tree hangs from ``scan_clk``. Its pin drives two
 buffers beside it, one for the core and port muxes and one heading a chain of
@@ -564,11 +564,12 @@ The figures are the worst paths of sign-off's timing reports in the run.
 Open items
 ----------
 
-Sign-off passed every check of the run (SIGNOFF PASS). The project's own checks of the run were still running when these notes were committed, so the clock figures below are release 2.1's (run release-e7e91f0). What matters to
+Sign-off passed every check of the run (SIGNOFF PASS). The project's own checks of the run that had ended when these notes were committed passed (xcheck, clock-report, port-skew, cell-mix and both switch simulations); the netlist words check, the scan shift and the mutant proof were still running. What matters to
 the SoC:
 
-* ``scan_clk`` reaches its latest register 342.6 ps after the pin at SS,
-  7.4 ps under the 350 ps limit, and its skew in mode ``shift`` is 67.9 ps
-  of the 80 ps allowed.
-* The mux's narrowest phase is 0.42 ps above 444 ps at SS and 0.18 ps at FF
+* ``core_clk`` reaches its latest sink 340.7 ps after the pin at SS in
+  ``half`` (337.0 ps in ``full``) and ``scan_clk`` 340.4 ps in ``shift``,
+  9.3 and 9.6 ps under the 350 ps limit, so a gate in series with the
+  tree would not fit.
+* The mux's narrowest phase is 0.29 ps above 444 ps at SS and 0.03 ps at FF
   (above), so the duty cycle of ``clk_fast`` at the pin is the SoC's to hold.

@@ -6,9 +6,9 @@ with its signal pins on M4 and M5 at the edges and its supplies on M7
 straps. The top sees it through the views below, which ``make views``
 writes into ``build/flow/views/`` from the flow's final database. The
 figures below are those of release 2.0 (run release-42b9abb) unless they
-name another run; release 2.1's smoke test (run release-e7e91f0) follows
-release 2.0's below, and earlier releases are rebuilt from their own
-commits (runs/releases.rst).
+name another run; the smoke tests of release 2.2 (run release-4bc665b)
+and release 2.1 (run release-e7e91f0) follow release 2.0's below, and
+earlier releases are rebuilt from their own commits (runs/releases.rst).
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,14 @@ load:
      - 4,526.21 ps
      - 7.67 ps
      - 0
+
+The views of release 2.2 (run release-4bc665b, built by its ``make
+signoff``, which gave SIGNOFF PASS) passed every check of the smoke test
+(lef, physical, lib, full_ss, half_ff, shift_ff), with 1,403 drivers
+without parasitics, none with a load, and 22.51, 235.19 and 4,493.03 ps of
+setup and 28.49, 7.86 and 6.98 ps of hold in full_ss, half_ff and
+shift_ff. Each timing model was written in a session with one corner
+loaded.
 
 The views of the release 2.1 candidate (run release-26960d6, not signed
 off) passed every check of the smoke test too, with 1,460 drivers without

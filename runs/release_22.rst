@@ -273,7 +273,30 @@ FIFO's read pointer into the autocorrelator's beat stage (+22.51 ps), and
 in ``half`` from ``fe_tuser[0]`` into the FIFO's ``seen`` (+51.71 ps). The
 run wrote runs/signoff.csv, committed after it.
 
-The own checks and the hand-off views ran beside each other after sign-off and were still running when this record was committed; xcheck had passed.
+The own checks ran beside the views after sign-off. Those that had ended
+when this record was committed passed: xcheck, clock-report (``core_clk``
+337.0 ps in full and 340.7 ps in half, ``scan_clk`` 340.4 ps in shift, at
+SS; skew 38.7 and 44.1 ps), port-skew (13.3 ps at SS, 8.3 ps at FF),
+cell-mix (SLVT 1.1%, utilization 54.0%), switch-sim-rtl, switch-sim-netlist
+(below) and switch-words-rtl (resume). switch-words-netlist, scan-shift
+and mutant-proof were still running. The views and their smoke test
+passed (1,403 drivers without parasitics, none with a load; full_ss
+22.51 / 28.49 ps, half_ff 235.19 / 7.86 ps, shift_ff 4,493.03 / 6.98 ps
+of setup / hold). The layout picture was drawn from the GDS beside them.
+
+.. code-block:: text
+
+   SS: 3618 phases, high 444.60 to 890.39 ps, narrowest low 444.29 ps, longest low 3113.30 ps
+   FF: 3618 phases, high 444.87 to 887.81 ps, narrowest low 444.03 ps, longest low 3117.33 ps
+   SS clock path with SDF: 180 phases, narrowest high 444.606 ps, narrowest low 444.294 ps
+   FF clock path with SDF: 180 phases, narrowest high 444.865 ps, narrowest low 444.035 ps
+   PASS switch-sim netlist: final at SS and FF, no core_clk phase under 444 ps with per-cell
+        delays or with the SDF, no beat lost
+
+The mux's narrowest phase at FF is 0.03 ps above 444 ps (0.18 ps in
+release 2.1). The clock path's cells are the same design; the routed
+netlist around it changed, and the margin was not designed in, so it is
+listed as a weakness.
 
 Before and after
 ----------------
@@ -342,6 +365,22 @@ Sign-off's figures, at SS unless marked.
      - 640, 24.28, 3,762.4
      - 640, 24.28, 3,762.4
      - at least 639, at most 27, at most 4,000
+   * - Narrowest ``core_clk`` phase at the mux, SS and FF (SDF)
+     - 444.480, 444.196 ps
+     - 444.294, 444.035 ps
+     - at least 444 ps
+   * - ``core_clk`` insertion at SS, full and half
+     - 327.4, 332.8 ps
+     - 337.0, 340.7 ps
+     - at most 350 ps
+   * - ``scan_clk`` insertion and skew at SS, shift
+     - 342.6, 67.9 ps
+     - 340.4, 44.1 ps
+     - at most 350, 80 ps
+   * - Port-flop skew, SS and FF
+     - 17.6, 5.3 ps
+     - 13.3, 8.3 ps
+     - at most 80 ps
    * - Flow to GDS, sign-off
      - 2 h 8 min, 27 min
      - 4 h 4 min, 51 min

@@ -38,7 +38,7 @@ quarter of the die width, and its ECO repairs hold to its 8 ps margin
 whenever a path is within it. One clean-checkout `make signoff
 SIGNOFF_ARGS=--record` of 4bc665b (run release-4bc665b,
 runs/release_22.rst) gave SIGNOFF PASS, 28 checks passed, and recorded
-runs/signoff.csv. The own checks and the hand-off views of that run were still running at this commit; xcheck had passed. The table gives its figures. `scan_clk` on
+runs/signoff.csv. The hand-off views passed their smoke test, and the own checks that had ended at this commit passed (xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-sim-netlist, switch-words-rtl); switch-words-netlist, scan-shift and mutant-proof were still running. The table gives its figures. `scan_clk` on
 the north edge stays a miss of the pin-side target.
 
 **Release 2.1** (commit e7e91f0), **release 2.0** (commit 42b9abb) and
@@ -84,17 +84,17 @@ Open:
 | Static IR drop | at most 3% | 1.37% VDD, 2.13% VSS (typical-only SRAM power) | release-4bc665b (ir) |
 | DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-4bc665b (drc, lvs) |
 | Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.712 mW (46.676 mW in release 2.1) | release-4bc665b (power, goals) |
-| Utilization over the core less the keep-out | 53% at the start | 53.8% after routing (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (cell-mix) |
+| Utilization over the core less the keep-out | 53% at the start | 54.0% after routing | release-4bc665b (cell-mix) |
 | Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-4bc665b |
 | PLL keep-out | a square of a quarter of the width (48.06 um) at the northeast corner | 48.384 um (112 pitches); release 2.1 missed with 47.952 um | release-4bc665b; layout-c1d87d3 (floorplan check) |
-| Pin sides | front end west, report and offset east, APB and scan south, PLL clocks north | miss: `scan_clk` is on the north edge beside the PLL clocks, because it reaches the flops through the clock mux there. From the south edge about 270 ps more at SS would put its insertion (342.6 ps in release 2.1) past the 350 ps limit. Every other pin is on its side; the floorplan check names this one exception | release-4bc665b; layout-c1d87d3 (floorplan check) |
-| SLVT share of cells | at most 25% | 1.0% (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (cell-mix) |
+| Pin sides | front end west, report and offset east, APB and scan south, PLL clocks north | miss: `scan_clk` is on the north edge beside the PLL clocks, because it reaches the flops through the clock mux there. From the south edge about 270 ps more at SS would put its insertion (340.4 ps) past the 350 ps limit. Every other pin is on its side; the floorplan check names this one exception | release-4bc665b; layout-c1d87d3 (floorplan check) |
+| SLVT share of cells | at most 25% | 1.1% | release-4bc665b (cell-mix) |
 | Cells | about 50,000 (sign-off allows 100,000) | 97,801 routed, 90,314 as sign-off counts them | release-4bc665b |
-| Insertion delay, full and half | at most 350 ps | core_clk 327.4 ps at SS in full, 332.8 ps in half (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (clock-report) |
-| Insertion delay, scan_clk in shift | at most 350 ps | 342.6 ps at SS (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (clock-report) |
-| Skew within each domain | at most 80 ps | core_clk 34.0 ps, scan_clk 67.9 ps at SS (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (clock-report) |
-| Port-flop skew against the core mean | at most 80 ps | 17.6 ps at SS, 5.3 ps at FF (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.42 ps at SS, 444.18 ps at FF routed (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (switch-sim-rtl, switch-sim-netlist) |
+| Insertion delay, full and half | at most 350 ps | core_clk 337.0 ps at SS in full, 340.7 ps in half | release-4bc665b (clock-report) |
+| Insertion delay, scan_clk in shift | at most 350 ps | 340.4 ps at SS | release-4bc665b (clock-report) |
+| Skew within each domain | at most 80 ps | core_clk 38.7 ps, scan_clk 44.1 ps at SS | release-4bc665b (clock-report) |
+| Port-flop skew against the core mean | at most 80 ps | 13.3 ps at SS, 8.3 ps at FF | release-4bc665b (port-skew) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.29 ps at SS, 444.03 ps at FF routed (444.42 and 444.18 ps in release 2.1) | release-4bc665b (switch-sim-rtl, switch-sim-netlist) |
 | Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (switch-words-rtl, switch-words-netlist) |
 | Scan shift through all 16 chains | every chain | 16 chains, 14,155 flops, 15 lockup latches, at SS and FF (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (scan-shift) |
 | Four-state check after reset | no X on a control output | none | release-4bc665b (xcheck) |
@@ -143,8 +143,12 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
   flops); the synthesis before release 2.1 renamed and merged some, and
   the check then failed or passed by what the back end changed
   (runs/release_21.rst).
-- `scan_clk` skew in shift is 67.9 ps of 80 at SS; which sinks came early
-  was not read.
+- The mux's narrowest `core_clk` phase on the routed netlist is 0.03 ps
+  above 444 ps at FF (0.18 ps in release 2.1), so almost any change near
+  the clock path can break it.
+- Insertion at SS is 9.3 ps under the 350 ps limit for `core_clk` in half
+  and 9.6 ps for `scan_clk`, so a gate in series with the tree would not
+  fit.
 - The release 2.1 probes (a report shown one `clk_fast` edge after
   completion, the CORDIC select against the clock) bind by module name, so
   they run on the RTL in the extra bench only and catch no mutant; the
