@@ -564,7 +564,7 @@ The figures are the worst paths of sign-off's timing reports in the run.
 Open items
 ----------
 
-Sign-off passed every check of the run (SIGNOFF PASS). The project's own checks of the run that had ended when these notes were committed passed (xcheck, clock-report, port-skew, cell-mix and both switch simulations); the netlist words check, the scan shift and the mutant proof were still running. What matters to
+Sign-off passed every check of the run (SIGNOFF PASS). The project's own checks all passed. What matters to
 the SoC:
 
 * ``core_clk`` reaches its latest sink 340.7 ps after the pin at SS in

@@ -809,7 +809,17 @@ tree. A dash means the figure does not exist for that stage.
      - +6.979 (shift)
      - 0
      - 0
-     - SIGNOFF PASS, 28 passed; every goal met, 46.712 mW; 97,801 cells, 13,626 um2; xcheck passed; the other own checks and the views were still running at this commit (runs/release_22.rst)
+     - SIGNOFF PASS, 28 passed; every goal met, 46.712 mW; 97,801 cells, 13,626 um2; own checks and views passed; 6 h 37 min 36 s, make exit 0, largest process 29.4 GiB (runs/release_22.rst)
+   * - ci-58b3e3d
+     - 58b3e3d
+     - .ci/run from a clean clone with an empty HOME (make ci), beside the last two netlist simulations of run release-4bc665b
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 40 min 19 s: global placement 1,508 s
 
 Records
 -------

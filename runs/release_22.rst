@@ -273,13 +273,17 @@ FIFO's read pointer into the autocorrelator's beat stage (+22.51 ps), and
 in ``half`` from ``fe_tuser[0]`` into the FIFO's ``seen`` (+51.71 ps). The
 run wrote runs/signoff.csv, committed after it.
 
-The own checks ran beside the views after sign-off. Those that had ended
-when this record was committed passed: xcheck, clock-report (``core_clk``
+The own checks ran beside the views after sign-off (107 min), and all
+passed (``own checks failed: none``): xcheck, clock-report (``core_clk``
 337.0 ps in full and 340.7 ps in half, ``scan_clk`` 340.4 ps in shift, at
 SS; skew 38.7 and 44.1 ps), port-skew (13.3 ps at SS, 8.3 ps at FF),
 cell-mix (SLVT 1.1%, utilization 54.0%), switch-sim-rtl, switch-sim-netlist
-(below) and switch-words-rtl (resume). switch-words-netlist, scan-shift
-and mutant-proof were still running. The views and their smoke test
+(below), switch-words-rtl (resume), switch-words-netlist (round_trip at SS
+and FF, 4,859 and 4,885 s, every word and counter as the model's),
+scan-shift (14,156 scan flops on 16 chains, 15 lockup latches, every chain
+at SS and FF) and mutant-proof (both stuck values of survivor 26 proved
+equivalent). The whole run took 6 h 37 min 36 s, ``make`` exit 0, with a
+largest process of 29.4 GiB. The views and their smoke test
 passed (1,403 drivers without parasitics, none with a load; full_ss
 22.51 / 28.49 ps, half_ff 235.19 / 7.86 ps, shift_ff 4,493.03 / 6.98 ps
 of setup / hold). The layout picture was drawn from the GDS beside them.
@@ -397,7 +401,11 @@ kept.
 What was not run
 ----------------
 
-DRC ran on 80 of the die's 400 windows, as in every release. The
+DRC ran on 80 of the die's 400 windows, as in every release. The landing
+checks ran as one ``.ci/run`` of commit 58b3e3d from a clean clone with an
+empty HOME (run ci-58b3e3d), beside the release run's last two netlist
+simulations: 6 of 6 in 40 min 19 s, global placement 1,508 s, so the
+20-minute aim is not met on this machine. The
 configuration copy's double answer on release 2.1 is shown by the unit
 bench only (above). Scripts or patches of earlier ECOs that release 2.2
 leaves behind: none, because release 2.1 had no ECO outside the flow's own

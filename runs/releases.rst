@@ -105,7 +105,8 @@ check; e7e91f0 changes only synthesis so that every register keeps its name
      - A status read and a configuration copy answered exactly once across
        a core reset, the ingress FIFO's frame tracking restarted at a rate
        switch, the PLL keep-out rounded up to 48.384 um, and the ECO's hold
-       repair to its 8 ps margin whenever a path is within it. The own checks and views of the run were still running when this row was committed
+       repair to its 8 ps margin whenever a path is within it. Every own
+       check passed and the hand-off views passed their smoke test
        (runs/release_22.rst). Its figures were recorded in
        runs/signoff.csv by that run and committed after it.
 

@@ -38,7 +38,7 @@ quarter of the die width, and its ECO repairs hold to its 8 ps margin
 whenever a path is within it. One clean-checkout `make signoff
 SIGNOFF_ARGS=--record` of 4bc665b (run release-4bc665b,
 runs/release_22.rst) gave SIGNOFF PASS, 28 checks passed, and recorded
-runs/signoff.csv. The hand-off views passed their smoke test, and the own checks that had ended at this commit passed (xcheck, clock-report, port-skew, cell-mix, switch-sim-rtl, switch-sim-netlist, switch-words-rtl); switch-words-netlist, scan-shift and mutant-proof were still running. The table gives its figures. `scan_clk` on
+runs/signoff.csv. Every own check passed and the hand-off views passed their smoke test; `make` exited 0 after 6 h 37 min. The table gives its figures. `scan_clk` on
 the north edge stays a miss of the pin-side target.
 
 **Release 2.1** (commit e7e91f0), **release 2.0** (commit 42b9abb) and
@@ -66,8 +66,9 @@ Open:
   passed 6 of 6 steps in 19 min 6 s, but the flow through global placement
   bounds them (948 s there). On the machine of release 2.2's runs every
   stage is slower (global placement 1,265 s alone in run release-4bc665b),
-  so the aim is not met there; run ci-b15a64d passed 6 of 6 in 37 min 56 s
-  beside a routing run. Cutting that step changes the placement that the
+  so the aim is not met there: run ci-58b3e3d (.ci/run from a clean clone
+  of 58b3e3d, empty HOME) passed 6 of 6 in 40 min 19 s beside two netlist
+  simulations (global placement 1,508 s). Cutting that step changes the placement that the
   whole flow closes on, so it has not been tried.
 
 | Target | Limit | Measured in release 2.2 (commit 4bc665b) | Run |
@@ -75,7 +76,7 @@ Open:
 | Throughput (`pairs_per_us`) | at least 639 | 640.0 | release-4bc665b (bench) |
 | Offset latency (`offset_latency_cycles`) | at most 27 | 24.28 | release-4bc665b (bench) |
 | Report latency (`report_latency_ns`) | at most 4,000 | 3,762.4 | release-4bc665b (bench) |
-| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof in release 2.1; release 2.2's run of it was still running at this commit | release-4bc665b (mutants; release-e7e91f0 (mutant-proof)) |
+| Mutants caught, general and control | 85%, 70% | 93.3% (28 of 30) by the design's bench, 96.7% with the extra benches, 100%; survivor 26 proved equivalent by make mutant-proof | release-4bc665b (mutants, mutant-proof) |
 | Coverage, lines and branches | 90%, 90% | 99.8%, 99.7% | release-4bc665b (coverage) |
 | Setup WNS at SS, extracted | at least 0 | +22.510 ps in full, +51.713 ps in half | release-4bc665b (slack) |
 | Hold WNS, extracted, every mode and corner | at least 0 | +6.979 ps (shift, FF) | release-4bc665b (slack) |
@@ -95,8 +96,8 @@ Open:
 | Skew within each domain | at most 80 ps | core_clk 38.7 ps, scan_clk 44.1 ps at SS | release-4bc665b (clock-report) |
 | Port-flop skew against the core mean | at most 80 ps | 13.3 ps at SS, 8.3 ps at FF | release-4bc665b (port-skew) |
 | Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.29 ps at SS, 444.03 ps at FF routed (444.42 and 444.18 ps in release 2.1) | release-4bc665b (switch-sim-rtl, switch-sim-netlist) |
-| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (switch-words-rtl, switch-words-netlist) |
-| Scan shift through all 16 chains | every chain | 16 chains, 14,155 flops, 15 lockup latches, at SS and FF (release 2.1's figure; release 2.2's check was still running at this commit) | release-e7e91f0 (scan-shift) |
+| Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-4bc665b (switch-words-rtl, switch-words-netlist) |
+| Scan shift through all 16 chains | every chain | 16 chains, 14,156 flops, 15 lockup latches, at SS and FF | release-4bc665b (scan-shift) |
 | Four-state check after reset | no X on a control output | none | release-4bc665b (xcheck) |
 | Sign-off (`signoff run`, all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed | release-4bc665b |
 
@@ -113,7 +114,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 | `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (19 min 6 s in run ci-d7268bd, alone) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
-| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views); release 2.2's took 4 h 4 min to GDS and 51 min of sign-off on a slower machine (run release-4bc665b) |
+| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views); release 2.2's 6 h 38 min on a slower machine (4 h 4 min to GDS, 51 min of sign-off, 107 min of own checks beside the views; run release-4bc665b), with a largest process of 29.4 GiB |
 | `make views`, `make views-check` | the hand-off views (doc/views.rst) into `build/flow/views/`, and their smoke test |
 | `make power-estimate STAGE=cts` | the flow's power estimate of a stage's database on the workload's activity, before routing (about 6 mW above sign-off, from its logic figure) |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the own checks that sign-off does not make, one PASS or FAIL line each |
