@@ -289,8 +289,9 @@ handshake of about four ``pclk`` cycles.
      - PROTO (0), RDROP (1), READY (8), HALF (9), STATE (14:12)
      - 0
      - sticky frame error, sticky report drop, core ready, core at half
-       rate (HALF reads 0 until READY is set), burst state (ARMED 0, GROW 1,
-       GUARD 2, EST 3, DELAY 4, CAPTURE 5, CORRELATE 6, QUIET 7)
+       rate (HALF reads 0 after a core reset until the core holds the
+       configuration), burst state (ARMED 0, GROW 1, GUARD 2, EST 3,
+       DELAY 4, CAPTURE 5, CORRELATE 6, QUIET 7)
    * - 0x044
      - ``DROPS``
      - RO

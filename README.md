@@ -26,31 +26,21 @@ in [runs/releases.rst](runs/releases.rst).
 
 ## Status
 
-**Release 2.2** (commit 4bc665b) is the last signed-off release. Its RTL
-answers each status request and configuration copy exactly once across a
-core reset (in release 2.1 a read that the core had answered before the
-reset returned the value after it) and restarts the ingress FIFO's frame
-tracking at a rate switch (in release 2.1 a frame left open kept every
-later frame out of step with the front end's). Both have bench cases that
-fail on release 2.1's RTL and pass on release 2.2's (runs bench-rtl21 and
-bench-head). Its PLL keep-out is 48.384 um (112 pitches), at least a
-quarter of the die width, and its ECO repairs hold to its 8 ps margin
-whenever a path is within it. One clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of 4bc665b (run release-4bc665b,
-runs/release_22.rst) gave SIGNOFF PASS, 28 checks passed, and recorded
-runs/signoff.csv. Every own check passed and the hand-off views passed their smoke test; `make` exited 0 after 6 h 37 min. The table gives its figures. `scan_clk` on
-the north edge stays a miss of the pin-side target.
+**Release 2.2** (commit 4bc665b) is the last signed-off release. One
+clean-checkout `make signoff SIGNOFF_ARGS=--record` of 4bc665b (run
+release-4bc665b, runs/release_22.rst) gave SIGNOFF PASS with 28 checks
+passed and recorded runs/signoff.csv; every own check passed, the hand-off
+views passed their smoke test, and `make` exited 0 after 6 h 38 min. The
+table gives its figures. `scan_clk` on the north edge stays a miss of the
+pin-side target. Every release, by its commit, is in runs/releases.rst.
 
-**Release 2.1** (commit e7e91f0), **release 2.0** (commit 42b9abb) and
-**release 1.2** (commit 82d7f38) stay as released (runs/releases.rst).
-
-Closed and kept since release 2.0: the specification and interface, the
-reference model, the RTL of all six units with the clock mux and the SRAM
-clock gates, the testbench, mutants and coverage, the flow from synthesis
-to GDS with scan, clock trunk and H-tree, repair in every mode, routing, the
-timing ECO and flavor swaps after it, fill, the hand-off views and the
-power goal (at most 52 mW). Antenna (ASAP7 has no antenna rules), frozen,
-rebuilt, levels and faults had nothing to judge.
+Closed: the specification and interface, the reference model, the RTL of all
+six units with the clock mux and the SRAM clock gates, the testbench,
+mutants and coverage, the flow from synthesis to GDS with scan, clock trunk
+and H-tree, repair in every mode, routing, the timing ECO and flavor swaps
+after it, fill, the hand-off views and the power goal (at most 52 mW).
+Antenna (ASAP7 has no antenna rules), frozen, rebuilt, levels and faults had
+nothing to judge.
 
 Open:
 
@@ -61,15 +51,12 @@ Open:
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
-- The landing checks aim at 20 minutes. Run ci-d7268bd (.ci/run from a
-  clean clone of release 2.1's records, empty HOME, nothing beside it)
-  passed 6 of 6 steps in 19 min 6 s, but the flow through global placement
-  bounds them (948 s there). On the machine of release 2.2's runs every
-  stage is slower (global placement 1,265 s alone in run release-4bc665b),
-  so the aim is not met there: run ci-58b3e3d (.ci/run from a clean clone
-  of 58b3e3d, empty HOME) passed 6 of 6 in 40 min 19 s beside two netlist
-  simulations (global placement 1,508 s). Cutting that step changes the placement that the
-  whole flow closes on, so it has not been tried.
+- The landing checks aim at 20 minutes and take 40 min 19 s: run
+  ci-58b3e3d (.ci/run from a clean clone of 58b3e3d, empty HOME) passed 6
+  of 6 steps beside two netlist simulations. The flow through global
+  placement bounds them (1,508 s there, 1,265 s alone in run
+  release-4bc665b). Cutting that step changes the placement that the whole
+  flow closes on, so it has not been tried.
 
 | Target | Limit | Measured in release 2.2 (commit 4bc665b) | Run |
 |---|---|---|---|
@@ -84,10 +71,10 @@ Open:
 | Clock-pin slew at TT | at most 60 ps | 45.98 ps | release-4bc665b (clocks) |
 | Static IR drop | at most 3% | 1.37% VDD, 2.13% VSS (typical-only SRAM power) | release-4bc665b (ir) |
 | DRC and LVS | no error beyond a stock block's | 0 violations on the windows drawn; LVS passes with macros as black boxes | release-4bc665b (drc, lvs) |
-| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.712 mW (46.676 mW in release 2.1) | release-4bc665b (power, goals) |
+| Power, workload at full rate (`power_mw`) | goal at most 52 mW | 46.712 mW | release-4bc665b (power, goals) |
 | Utilization over the core less the keep-out | 53% at the start | 54.0% after routing | release-4bc665b (cell-mix) |
 | Aspect ratio | at most 1.3 | 1.00 (192.24 um square) | release-4bc665b |
-| PLL keep-out | a square of a quarter of the width (48.06 um) at the northeast corner | 48.384 um (112 pitches); release 2.1 missed with 47.952 um | release-4bc665b; layout-c1d87d3 (floorplan check) |
+| PLL keep-out | a square of a quarter of the width (48.06 um) at the northeast corner | 48.384 um (112 pitches) | release-4bc665b; layout-c1d87d3 (floorplan check) |
 | Pin sides | front end west, report and offset east, APB and scan south, PLL clocks north | miss: `scan_clk` is on the north edge beside the PLL clocks, because it reaches the flops through the clock mux there. From the south edge about 270 ps more at SS would put its insertion (340.4 ps) past the 350 ps limit. Every other pin is on its side; the floorplan check names this one exception | release-4bc665b; layout-c1d87d3 (floorplan check) |
 | SLVT share of cells | at most 25% | 1.1% | release-4bc665b (cell-mix) |
 | Cells | about 50,000 (sign-off allows 100,000) | 97,801 routed, 90,314 as sign-off counts them | release-4bc665b |
@@ -95,7 +82,7 @@ Open:
 | Insertion delay, scan_clk in shift | at most 350 ps | 340.4 ps at SS | release-4bc665b (clock-report) |
 | Skew within each domain | at most 80 ps | core_clk 38.7 ps, scan_clk 44.1 ps at SS | release-4bc665b (clock-report) |
 | Port-flop skew against the core mean | at most 80 ps | 13.3 ps at SS, 8.3 ps at FF | release-4bc665b (port-skew) |
-| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.29 ps at SS, 444.03 ps at FF routed (444.42 and 444.18 ps in release 2.1) | release-4bc665b (switch-sim-rtl, switch-sim-netlist) |
+| Narrowest core_clk phase at the mux | at least 444 ps | 444.45 ps on RTL; 444.29 ps at SS, 444.03 ps at FF routed | release-4bc665b (switch-sim-rtl, switch-sim-netlist) |
 | Report and offset words across rate switches | as the reference model | as the model's on RTL (resume) and on the routed netlist at SS and FF (round_trip) | release-4bc665b (switch-words-rtl, switch-words-netlist) |
 | Scan shift through all 16 chains | every chain | 16 chains, 14,156 flops, 15 lockup latches, at SS and FF | release-4bc665b (scan-shift) |
 | Four-state check after reset | no X on a control output | none | release-4bc665b (xcheck) |
@@ -111,10 +98,10 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (19 min 6 s in run ci-d7268bd, alone) |
+| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (40 min 19 s in run ci-58b3e3d) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
-| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. Release 2.0's took 3 h 18 min on 8 threads (2 h 0 min to GDS, 25 min of sign-off, 63 min of own checks beside the views), with a largest process of 29.3 GiB; release 2.1's 3 h 33 min (2 h 8 min to GDS, 27 min of sign-off, 58 min of own checks beside the views); release 2.2's 6 h 38 min on a slower machine (4 h 4 min to GDS, 51 min of sign-off, 107 min of own checks beside the views; run release-4bc665b), with a largest process of 29.4 GiB |
+| `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. 6 h 38 min on 8 threads in run release-4bc665b (4 h 4 min to GDS, 51 min of sign-off, 107 min of own checks beside the views), with a largest process of 29.4 GiB |
 | `make views`, `make views-check` | the hand-off views (doc/views.rst) into `build/flow/views/`, and their smoke test |
 | `make power-estimate STAGE=cts` | the flow's power estimate of a stage's database on the workload's activity, before routing (about 6 mW above sign-off, from its logic figure) |
 | `make xcheck`, `clock-report`, `port-skew`, `cell-mix`, `switch-sim-rtl`, `switch-sim-netlist`, `switch-words-rtl`, `switch-words-netlist`, `scan-shift`, `mutant-proof` | the own checks that sign-off does not make, one PASS or FAIL line each |
@@ -125,33 +112,24 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 ## Known weaknesses
 
-- The configuration copy's double answer on release 2.1 is shown only
-  inside the register file: its unit bench counts 3 core loads for 2
-  copies in 128 of 251 core-reset offsets on release 2.1's RTL and none on
-  the head, but the second load takes the same held value, so no output of
-  the register file differs and no block-level test fails on it. The
-  status sweep starts at 5 ns (8 ns at half rate),
-  which rests on when the core answers, and no port shows that. The
-  full-to-half rate-switch case is caught on release 2.1 only by its
-  report and lag checks, because a repeated stream sets `PROTO` there too.
+- The `apb` run's sweep of a core reset across a status read starts 5 ns
+  after the request (8 ns at half rate), which rests on when the core
+  answers; no port shows that.
 - Detailed routing and the ECO's routing took 4,541 and 5,500 s in run
-  release-4bc665b with nothing beside it, about twice release 2.1's; every
-  stage and sign-off were slower too, so it follows the machine and its
-  tools, but the router's passes were not compared with release 2.1's.
-
-- Sign-off's rtl check pairs registers by name. Synthesis keeps every
-  register's flop under its name and merges no equal registers (+361
-  flops); the synthesis before release 2.1 renamed and merged some, and
-  the check then failed or passed by what the back end changed
-  (runs/release_21.rst).
+  release-4bc665b with nothing beside it. Every stage and sign-off run
+  about 1.5 to 2 times slower on this machine than in earlier releases'
+  runs; the router's passes were not compared, so the cause is not shown.
+- Sign-off's rtl check pairs registers by name, so synthesis keeps every
+  register's flop under its name and merges no equal registers (361 more
+  flops).
 - The mux's narrowest `core_clk` phase on the routed netlist is 0.03 ps
-  above 444 ps at FF (0.18 ps in release 2.1), so almost any change near
-  the clock path can break it.
+  above 444 ps at FF, so almost any change near the clock path can break
+  it.
 - Insertion at SS is 9.3 ps under the 350 ps limit for `core_clk` in half
   and 9.6 ps for `scan_clk`, so a gate in series with the tree would not
   fit.
-- The release 2.1 probes (a report shown one `clk_fast` edge after
-  completion, the CORDIC select against the clock) bind by module name, so
+- The probes of a report shown one `clk_fast` edge after completion and
+  of the CORDIC select against the clock bind by module name, so
   they run on the RTL in the extra bench only and catch no mutant; the
   rate-switch run's mid-offset trials depend on fixed beat timing.
 - The FIFO clear's gating of the read side (its request and acknowledge
@@ -160,10 +138,10 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 - The netlist switch simulation takes the worst arc at SS and the best at
   FF, with the routed SDF on the clock path only. The netlist words check
   runs the short round_trip case only, without setup or hold checks.
-- The check that caught control mutant 104 of release 2.0's draw had a
-  margin of 0.28 cycles. General mutant 26 (the port stage's dummy slow gate) is proved equivalent
-  by the project's own SAT miter, not by sign-off, and mutant 25 (an SRAM
-  gate held open) is caught only by the SRAM gate watch, on the RTL.
+- General mutant 26 (the port stage's dummy slow gate) is proved
+  equivalent by the project's own SAT miter, not by sign-off, and mutant
+  25 (an SRAM gate held open) is caught only by the SRAM gate watch, on the
+  RTL.
 - The scan port gates are added at stitching, so they are not in the RTL,
   and sign-off compares with the RTL with the scan ports held at 0.
 - The timing ECO after routing routes the whole block again, which cost 7.5
