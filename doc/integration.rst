@@ -12,13 +12,9 @@ specification and the interface document, which these notes do not repeat.
 
 These notes describe release 2.2 (commit 4bc665b), and its figures are
 those of run release-4bc665b, a clean-checkout ``make signoff`` of commit
-4bc665b, unless a figure names another run. Release 2.2 answers each status
-request and configuration copy exactly once across a core reset, restarts
-the ingress FIFO's frame tracking at a rate switch, and has a PLL keep-out
-of 48.384 um. The slack, IR drop and power figures below were read from
-that run's sign-off report, and the clock insertion, skew and port-flop
-skew figures from its own checks. Release 2.1 (run release-e7e91f0,
-commit e7e91f0) is the release before it.
+4bc665b, unless a figure names another run. The slack, IR drop and power
+figures below were read from that run's sign-off report, and the clock
+insertion, skew and port-flop skew figures from its own checks.
 
 That run gave SIGNOFF PASS and met every target; what stays open is under
 Open items. Every figure below names its source, and figures that rest
@@ -138,8 +134,7 @@ extra M5 straps every 2.16 um over each macro.
      - sign-off check ir, limit 3%
    * - Power
      - 46.7 mW
-     - sign-off's recorded figure, the workload at full rate (73.4 mW in
-       release 1.2)
+     - sign-off's recorded figure, the workload at full rate
 
 The drop is judged at the typical corner (0.7 V) from the M7 straps down,
 with every M7 strap taken as an ideal supply pin. The drop of the SoC grid
@@ -353,8 +348,7 @@ At most two reports wait, one at the port and one in the core. A third
 report is held for one ``core_clk`` cycle. It is kept if the report at the
 port is taken in that cycle, a take on its completion edge included, and it
 is otherwise dropped on the next ``core_clk`` edge and counted in
-``RPT_DROPS``. Release 2.0 dropped a report that completed on the edge of
-the take (interface document, Where requests meet).
+``RPT_DROPS`` (interface document, Where requests meet).
 
 Resets
 ------
