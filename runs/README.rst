@@ -820,6 +820,16 @@ tree. A dash means the figure does not exist for that stage.
      - \-
      - \-
      - 6 of 6 steps passed in 40 min 19 s: global placement 1,508 s
+   * - ci-3bab5eb
+     - 3bab5eb
+     - .ci/run from a clean clone with an empty HOME (make ci), nothing beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6 of 6 steps passed in 41 min 16 s: global placement 1,511 s
 
 Records
 -------

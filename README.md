@@ -51,12 +51,11 @@ Open:
 - Gating the register groups that hold most of the time (about 4.4 mW
   more) needs gates at the leaves and their scan order (review rows P2 to
   P4); not started.
-- The landing checks aim at 20 minutes and take 40 min 19 s: run
-  ci-58b3e3d (.ci/run from a clean clone of 58b3e3d, empty HOME) passed 6
-  of 6 steps beside two netlist simulations. The flow through global
-  placement bounds them (1,508 s there, 1,265 s alone in run
-  release-4bc665b). Cutting that step changes the placement that the whole
-  flow closes on, so it has not been tried.
+- The landing checks aim at 20 minutes and take 41 min 16 s: run
+  ci-3bab5eb (.ci/run from a clean clone of 3bab5eb, empty HOME, nothing
+  beside it) passed 6 of 6 steps. The flow through global placement bounds
+  them (1,511 s there). Cutting that step changes the placement that the
+  whole flow closes on, so it has not been tried.
 
 | Target | Limit | Measured in release 2.2 (commit 4bc665b) | Run |
 |---|---|---|---|
@@ -98,7 +97,7 @@ its SIGNOFF PASS signs the design off. The ASAP7 kit is read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (40 min 19 s in run ci-58b3e3d) |
+| `make ci` | the landing checks, and the test command: model self-test, the mutant proof, sign-off's lock, design, bench, coverage and mutants checks beside the flow through global placement, then early sign-off beside detailed placement and the floorplan check (41 min 16 s in run ci-3bab5eb, alone) |
 | `make place` | synthesis, floorplan, power grid, taps, global and detailed placement into `build/flow/` |
 | `make gds` | the back end: scan stitching, clock tree, repair in every mode, routing, the timing ECO and flavor swaps, fill, final views and GDS |
 | `make signoff` | `make gds`, then `signoff run` with nothing beside it, then the own checks beside the hand-off views; `SIGNOFF_ARGS=--record` writes runs/signoff.csv. 6 h 38 min on 8 threads in run release-4bc665b (4 h 4 min to GDS, 51 min of sign-off, 107 min of own checks beside the views), with a largest process of 29.4 GiB |
